@@ -1,0 +1,188 @@
+=========================
+Mondego-ACS design review
+=========================
+
+The plan was reviewed against the requirements, by reading, before design work
+began.
+The review worked concrete cases through the plan in three passes and
+reported only faults that it could show with a failing case:
+
+* ordinary operation,
+* limits, errors and mode changes,
+* budgets (area, timing, clocks and power).
+
+A second reading of the plan found three more cases, entered as DR-16 to
+DR-18.
+Every fix below is part of *Mondego-ACS specification*.
+The last column names the testbench run or flow run that covers the finding.
+Its results are kept in the run records, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - At full load with all four paths on one bank, that bank is read in
+       every cycle, so a host access to it never finds a free cycle and
+       ``host_ack`` never rises. Locking every bank left the controller
+       nowhere to go, and a lock set between jobs let the next job run on a
+       half-written filter.
+     - serious
+     - Bank lock. Paths leave a locked bank at their next job start, and the
+       access waits until no started job uses the bank (within about 320
+       cycles). An access to an unlocked bank in use completes at once with
+       read data 0, no write and ``ERROR[0]`` set. With every bank locked the
+       paths are muted and ``STATUS[0]`` is set.
+     - host_traffic, limits
+   * - DR-2
+     - With one output register per facing pair, an engine read of
+       ``u_coef0`` and a host read of ``u_coef1`` in one cycle both land in it
+       and one is lost. March C- cannot read both macros of a pair in
+       parallel either.
+     - serious
+     - One output register per macro beside its pins, bank select in the
+       next cycle, channels widened to about 80 µm.
+     - host_traffic, mbist
+   * - DR-3
+     - At a filter switch the discriminator compares outputs of two filters.
+       A 20 kHz offset change over 128 taps gives a phase step of about
+       2.8 rad, read as about 230 kHz, so the controller widens just as a
+       neighbour appears and then oscillates.
+     - serious
+     - Each job carries a changed flag, and the tracker skips that output.
+     - switching
+   * - DR-4
+     - The macro forbids an access in the cycle before and the cycle after a
+       change of ``BIST_EN``. The plan idled only the cycle before, history
+       port A is read in the next cycle at full load, and a waiting host write
+       could assert ``MEN`` just after exit.
+     - serious
+     - ``mbist_en`` first holds the paths, the monitor and host coefficient
+       accesses. Then an idle cycle, ``BIST_EN``, another idle cycle and the
+       March, and the reverse order on exit.
+     - mbist
+   * - DR-5
+     - A host reset while the core waits on a locked bank lets the old access
+       complete, and its acknowledge answers the host's first read after the
+       reset. A core reset just after the core acknowledged gives the host
+       synchronizer a short pulse, answered with data from logic in reset.
+     - serious
+     - Each reset is passed to the other domain as a flag. A request not yet
+       answered waits while the core is in reset, a new request starts only
+       when the synchronized acknowledge is low, and the core drops an access
+       not yet performed when the request falls. The read-data register has
+       no reset.
+     - core_reset, host_reset
+   * - DR-6
+     - At k = 0 port B of a history macro writes x[n] while port A could read
+       the same word, which the two-port macro does not resolve.
+     - minor
+     - Port A of that bank is not enabled at k = 0. The wrappers assert that
+       no two-port macro sees a read and a write to one address in one cycle.
+     - every bench run (wrapper assertion)
+   * - DR-7
+     - Every coefficient macro sat under the engine gate, so loading
+       coefficients with every path off got no clock.
+     - minor
+     - Host accesses and the BIST also open the engine and macro gates.
+     - idle
+   * - DR-8
+     - The input registers were gated from schedule state, which the first
+       sample after a reset or an enable has not yet set, so that sample was
+       lost.
+     - minor
+     - The input register's gate follows the path enable bit (extended by
+       DR-16).
+     - limits, core_reset
+   * - DR-9
+     - With every operand at -32768 the imaginary product sum is 2^31, which
+       wraps in 32 bits.
+     - minor
+     - 33-bit products.
+     - limits
+   * - DR-10
+     - Latency was counted from the input register. From the port it is 72
+       cycles, not 71, leaving 2 cycles to the limit of 74.
+     - minor
+     - Latency is counted from ``in_valid`` at the port to ``out_valid`` at the
+       port.
+     - full_load, partial_load, switching (latency figure)
+   * - DR-11
+     - The macro's read data have timing arcs only from ``A_CLK`` and
+       ``B_CLK``, so a separately gated ``BIST_CLK`` left BIST reads untimed.
+     - minor
+     - ``BIST_CLK`` takes the macro's own gated clock.
+     - timing in mode mbist
+   * - DR-12
+     - ``u_mon_power`` was read-modified-written from reset, so the averages
+       started from the power-up contents (unknown in four-state
+       simulation).
+     - minor
+     - The first monitored frame after a restart writes without reading.
+     - full_load, partial_load
+   * - DR-13
+     - ``scan_en`` opens the macro gates, so scan shift caused random SRAM
+       accesses and ``BIST_EN`` changes.
+     - minor
+     - ``MEN``, ``BIST_MEN`` and ``BIST_EN`` are held low while ``test_mode``
+       is 1.
+     - scan shift simulation
+   * - DR-14
+     - The engine column has 511 µm placeable between the stacks, and an
+       engine of 13,000 cells would fill 58 to 67% of it against about 34%
+       elsewhere. The SRAM clock-to-output reaches 5.57 ns at the slow
+       corner, not 5.4 ns.
+     - minor
+     - The engine continues into the south band, and budgets use 5.6 ns.
+     - placement timing and congestion
+   * - DR-15
+     - The catch-all shift entry of the limits gave ``hclk`` 0.22 ns of setup
+       uncertainty instead of the specification's 0.6 ns.
+     - minor
+     - ``hclk`` has its own shift entry in the limits.
+     - signoff --early in mode shift
+   * - not changed
+     - The budget pass proposed a cell ceiling of 31,000 in place of 62,000.
+     - none
+     - Kept at twice the estimate, because synthesis settings alone move the
+       count by half. The outline bounds the area once it joins the limits at
+       RTL freeze, and utilization is measured on its own.
+     - placement timing and congestion (utilization)
+   * - DR-16
+     - A host write clears a path's enable just after ``in_valid`` was high.
+       The gated input register captures valid = 1 and then gets no further
+       edge, so the valid stays 1. The engine never sleeps, runs a false job
+       of that path after every job and delays other paths to about 135
+       cycles. It happens for about one disable in 256.
+     - serious
+     - ``in_valid`` is masked by the enable bit, and the path clock runs until
+       the registered valid is clear. The engine starts no job for a disabled
+       path and drops its pending job, and the fill count restarts at the
+       next enable.
+     - limits
+   * - DR-17
+     - A host reset falls just before the core samples a synchronized write.
+       The address and data flops clear at slightly different times and the
+       cancel flag changes asynchronously to ``clk``, so a wrong register or
+       coefficient can be written while the paths run. RTL simulation does
+       not show it.
+     - serious
+     - The crossing's address, write flag, write data and read data registers
+       have no reset. Both edges of each reset flag are synchronized, and an
+       access is performed completely or dropped.
+     - host_reset
+   * - DR-18
+     - A core reset while ``host_ack`` and ``host_req`` are both high forced
+       ``host_ack`` low. The host side then issued the answered request
+       again, and its acknowledge answered the host's next write, which was
+       never performed.
+     - serious
+     - ``host_ack`` stays high through a core reset until ``host_req`` falls,
+       and the answered request is not issued again. Only requests not yet
+       answered wait for the core.
+     - core_reset

@@ -1,0 +1,497 @@
+=====================
+Mondego-ACS interface
+=====================
+
+This is what you see at the ports and registers of ``acs``.
+Internal structure, number formats and timing budgets are in
+*Mondego-ACS specification*.
+
+
+Ports
+=====
+
+Every input is registered at the port, and every output comes straight from a
+flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 10 58
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 133.12 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - host clock, 50 MHz, asynchronous to ``clk``
+   * - ``hrst_n``
+     - in
+     - 1
+     - async
+     - host reset, active low
+   * - ``in_valid``
+     - in
+     - 4
+     - ``clk``
+     - bit p high for one cycle with each sample of path p
+   * - ``in_i``, ``in_q``
+     - in
+     - 64 each
+     - ``clk``
+     - I and Q of path p on bits 16p+15:16p, two's complement
+   * - ``out_valid``
+     - out
+     - 4
+     - ``clk``
+     - bit p high for one cycle with each filtered sample of path p
+   * - ``out_i``, ``out_q``
+     - out
+     - 64 each
+     - ``clk``
+     - filtered I and Q of path p on bits 16p+15:16p, held until the path's
+       next output
+   * - ``host_req``
+     - in
+     - 1
+     - ``hclk``
+     - host request
+   * - ``host_we``
+     - in
+     - 1
+     - ``hclk``
+     - 1 for a write, held with ``host_req``
+   * - ``host_addr``
+     - in
+     - 16
+     - ``hclk``
+     - word address, held with ``host_req``
+   * - ``host_wdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data, held with ``host_req``
+   * - ``host_ack``
+     - out
+     - 1
+     - ``hclk``
+     - acknowledge
+   * - ``host_rdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data, valid while ``host_ack`` is high after a read
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, opens every clock gate
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs (chains 0 to 6 on ``clk``, chain 7 on ``hclk``)
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, 0 before the chains are stitched
+   * - ``mbist_en``
+     - in
+     - 1
+     - async
+     - level, runs the memory BIST while high
+   * - ``mbist_done``
+     - out
+     - 1
+     - ``clk``
+     - BIST finished, high until ``mbist_en`` falls
+   * - ``mbist_fail``
+     - out
+     - 1
+     - ``clk``
+     - OR of the 13 per-macro fail bits
+
+After a core reset ``out_valid``, ``out_i``, ``out_q``, ``mbist_done`` and
+``mbist_fail`` are 0.
+After a host reset ``host_ack`` is 0.
+``host_rdata`` is defined only while ``host_ack`` is high after a read.
+
+
+Samples
+=======
+
+Path p presents a sample by driving ``in_valid[p]`` high for one cycle with
+its I and Q on ``in_i[16p+15:16p]`` and ``in_q[16p+15:16p]``.
+At the specified rate each path has one sample every 256 cycles and the paths
+are 64 cycles apart (path p's sample n in cycle T0 + 256n + 64p).
+A sample in a cycle in which the path's enable bit (``CTRL[p]``) is clear is
+ignored, and a sample in the first cycle with the bit set is accepted.
+
+Each accepted sample gives exactly one output on ``out_valid[p]``, 72 cycles
+after its ``in_valid[p]`` cycle, in sample order.
+The specification's limit is 74 cycles, and it holds whenever consecutive
+samples of all paths arrive at least 64 cycles apart.
+The output slice of path p changes only with ``out_valid[p]``, and the other
+slices keep their values.
+The exceptions (a replaced sample, a disable, BIST entry) are listed under
+Concurrent requests below.
+
+
+Host port
+=========
+
+The host port is a four-phase request/acknowledge handshake on ``hclk``.
+Every register and coefficient access is one 32-bit word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - step
+     - domain
+     - event
+   * - 1
+     - host
+     - The host drives ``host_addr``, ``host_we`` and ``host_wdata`` and raises
+       ``host_req``. All four stay unchanged until the host has seen
+       ``host_ack`` high.
+   * - 2
+     - ``hclk``
+     - The port registers capture the request. The host side accepts it at the
+       next edge if its own acknowledge from the core is low and the core is
+       not in reset, copies address, write flag and data into the crossing
+       registers and raises its internal request.
+   * - 3
+     - ``clk``
+     - The internal request passes two synchronizer stages. On its rise the
+       core copies the crossing registers and performs the access.
+   * - 4
+     - ``clk``
+     - For a read, the core stores the data in its read-data register. It then
+       raises its acknowledge.
+   * - 5
+     - ``hclk``
+     - The acknowledge passes two synchronizer stages, and ``host_ack`` rises
+       at the next edge with ``host_rdata`` valid. The internal request falls.
+   * - 6
+     - host
+     - The host takes ``host_rdata`` and drops ``host_req``. It may change
+       address and data from then on.
+   * - 7
+     - ``hclk``
+     - ``host_ack`` falls at the edge after the port register has captured
+       ``host_req`` low.
+   * - 8
+     - ``clk``, ``hclk``
+     - The core sees the internal request low and drops its acknowledge,
+       which returns through the synchronizer. Only then is a new request
+       accepted at step 2.
+
+The host may raise ``host_req`` for the next access as soon as ``host_ack``
+is low, and the block holds that request until step 8 has finished.
+A register access, and a coefficient access that is performed at once, is
+acknowledged within 16 ``hclk`` cycles of the edge that registers
+``host_req`` at step 2, when neither domain is in reset.
+A coefficient access that waits for a locked bank is performed within 320
+``clk`` cycles of the ``LOCK`` write, plus the same crossing time.
+Coefficient accesses wait for the whole memory BIST.
+
+No read has a side effect and every write is idempotent, so an access that is
+performed twice (see Resets) changes nothing.
+
+
+Register map
+============
+
+Addresses are word addresses.
+An unmapped address reads 0 and ignores writes.
+Bits that a register does not define read 0 and ignore writes.
+RW fields read back what was written, RO fields ignore writes, and W1C bits
+are cleared by writing 1.
+Every value below is its reset value, taken at a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 9 13 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x41435301
+     - "ACS" and version 1
+   * - 0x0001
+     - ``CTRL``
+     - RW
+     - 0x00000800
+     - [3:0] path enable, one bit per path (0).
+       [4] monitor enable (0).
+       [6:5] monitor decimation d, every 2^d-th frame is monitored (0).
+       [11:8] peak decay shift s, 4 to 15 (8). A write of 0 to 3 sets 4.
+   * - 0x0002
+     - ``LOCK``
+     - RW
+     - 0x00000000
+     - [7:0] lock of coefficient bank b on bit b (0)
+   * - 0x0003
+     - ``STATUS``
+     - RO
+     - 0x00000000
+     - [0] muted, every bank locked.
+       [1] ``mbist_done``.
+       [2] ``mbist_fail``.
+       [3] BIST active, from the synchronized ``mbist_en`` rise to the end of
+       the exit sequence.
+   * - 0x0004
+     - ``ERROR``
+     - W1C
+     - 0x00000000
+     - [0] a coefficient access met an unlocked bank in use (sticky)
+   * - 0x0005
+     - ``MBIST_FAIL``
+     - RO
+     - 0x00000000
+     - [12:0] fail bit per macro: 0 to 7 ``u_coef0`` to ``u_coef7``,
+       8 ``u_hist_even``, 9 ``u_hist_odd``, 10 ``u_mon_capture``,
+       11 ``u_mon_work``, 12 ``u_mon_power``. Cleared at the next BIST start.
+   * - 0x0008
+     - ``HYST``
+     - RW
+     - 0x00000276
+     - [15:0] bandwidth hysteresis in deviation units (630)
+   * - 0x0009
+     - ``EMIN``
+     - RW
+     - 0x00010000
+     - [31:0] minimum side energy for an offset decision
+   * - 0x0010 + b
+     - ``THRESH[b]``, b = 0 to 7
+     - RW
+     - see below
+     - [15:0] largest peak deviation that bandwidth b admits, in units
+   * - 0x0020 + 4p
+     - ``PATH_CTRL[p]``
+     - RW
+     - 0x0000000F
+     - [0] auto mode (1). [3:1] manual bandwidth (7). [5:4] manual offset (0).
+   * - 0x0021 + 4p
+     - ``PATH_STATUS[p]``
+     - RO, a write clears [15:8]
+     - 0x00000000
+     - [5:0] filter of the path's last started job. [6] that job was muted.
+       [15:8] overrun count, saturating at 255.
+   * - 0x0022 + 4p
+     - ``PEAK[p]``
+     - RO
+     - 0x00000000
+     - [15:0] peak deviation in units
+   * - 0x0030 + 2p
+     - ``SIDE_UPPER[p]``
+     - RO
+     - 0x00000000
+     - [31:0] published upper side energy U
+   * - 0x0031 + 2p
+     - ``SIDE_LOWER[p]``
+     - RO
+     - 0x00000000
+     - [31:0] published lower side energy L
+   * - 0x1000 to 0x1FFF
+     - ``COEF``
+     - RW
+     - none
+     - one tap, {hi[15:0], hr[15:0]}
+
+The reset values of ``THRESH[0]`` to ``THRESH[7]`` are 0x0762, 0x0C4F,
+0x113B, 0x1627, 0x1B14, 0x2000, 0x24EC and 0x2C4F (1890, 3151, 4411, 5671,
+6932, 8192, 9452 and 11343).
+One deviation unit is 520 kHz / 65536.
+
+A write of any data to ``PATH_STATUS[p]`` clears the overrun count.
+The count is also cleared by a core reset and is kept through a restart of the
+path.
+``PATH_STATUS[p][6:0]`` reads 0 until the path's first job after a core reset.
+``PEAK[p]``, ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` return to 0 when the path
+restarts.
+
+Coefficient address bits [11:9] select bank b, [8:7] offset o and [6:0] tap t,
+so tap t of filter f = 4b + o is at 0x1000 + 128f + t.
+The tap is the t[0] half of word 64o + t[6:1] of ``u_coef<b>`` (t even in bits
+[31:0], t odd in bits [63:32]).
+A write changes only that half.
+The SRAM contents are not reset, and the memory BIST leaves every coefficient
+at 0.
+
+
+Resets
+======
+
+Each reset is asserted asynchronously and released on the second edge of its
+own clock after the pin rises.
+While the logic behind a port is in reset, the port accepts no transfer.
+
+Core reset alone
+----------------
+
+While ``rst_n`` is low every core register has its reset value, no sample is
+accepted, and the BIST is stopped.
+After the release every path is disabled, so samples are accepted only after
+the host sets the enable bits again.
+Coefficients written before the reset remain.
+A coefficient write under way when ``rst_n`` falls can corrupt its word, but
+that write has not been acknowledged and is performed again after the reset.
+
+The host side keeps running.
+It holds a new request until it sees the core out of reset and then serves it
+normally, so an access in the first ``hclk`` cycle after ``rst_n`` rises is
+performed after the core's reset release.
+A request already answered keeps ``host_ack`` high until ``host_req`` falls
+and is not issued again.
+
+Host reset alone
+----------------
+
+While ``hrst_n`` is low ``host_ack`` is 0 and no request is accepted.
+The core keeps filtering, and every register keeps its value.
+An access that was in flight is either performed completely, with the address
+and data that the host presented, or dropped.
+A host that was reset must therefore repeat any access it has not seen
+acknowledged.
+A request present when the host side leaves reset is accepted once the
+acknowledge of the earlier access has cleared.
+
+Reset in mid-handshake
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - state when the reset asserts
+     - core reset alone
+     - host reset alone
+   * - ``host_req`` registered, access not yet started by the core
+     - performed after the core leaves reset
+     - dropped, and accepted as a new request if ``host_req`` is still high
+       after the reset
+   * - access started, ``host_ack`` still low
+     - either the acknowledge reaches ``host_ack`` with the correct read data,
+       or the access is performed again after the core leaves reset
+     - the access completes and is not acknowledged
+   * - ``host_ack`` high
+     - ``host_ack`` stays high until ``host_req`` falls
+     - ``host_ack`` falls at once
+   * - ``host_req`` low, ``host_ack`` not yet low
+     - ``host_ack`` falls as normal
+     - ``host_ack`` falls at once
+
+An access performed after a core reset acts on the reset values, so a read
+returns the register's reset value unless a write came first.
+
+
+Concurrent requests
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - host coefficient access and engine read of one macro
+     - Never in the same cycle. The bank rules below decide when the host
+       access is performed.
+   * - coefficient access to a locked bank
+     - Waits until no started job uses the bank, then performed. Every path
+       has left the bank at its next job start.
+   * - coefficient access to an unlocked bank that no enabled path's current
+       or next filter uses
+     - Performed at once. The controller may choose the bank at a later job
+       start, so load a bank that may be chosen only under its lock.
+   * - coefficient access to an unlocked bank in use
+     - Completes at once with read data 0 and no write, and ``ERROR[0]`` is set.
+   * - every bank locked
+     - Every job is muted: ``out_valid`` at the normal time with output 0.
+       ``STATUS[0]`` and ``PATH_STATUS[p][6]`` are 1.
+   * - ``LOCK`` write and a job start of a path on that bank in one cycle
+     - The job runs on the old coefficients to its end, and an access to the
+       bank waits for it. The path's next job obeys the lock.
+   * - any register write and a job start of a path
+     - The write takes effect from the path's next job start. Whether a job
+       starting within a few cycles of the write sees the old or the new value
+       is free, but it never sees a mixture.
+   * - sample of a path whose previous job is still pending
+     - The new sample replaces the pending job, which gives no output and is
+       not written to the history. The overrun count of the path is
+       incremented.
+   * - samples of several paths in one cycle
+     - All are accepted. Their jobs start 64 cycles apart, lowest path first,
+       and the later outputs exceed the latency limit by the wait.
+   * - sample and disable of its path
+     - A sample in a cycle with the enable bit clear is ignored. A sample
+       whose job has not started is dropped. A started job completes and its
+       output appears.
+   * - overrun and a write to ``PATH_STATUS[p]`` in one cycle
+     - The clear comes first, so the count reads 1 afterwards.
+   * - monitor capture write and frame load
+     - The capture write goes first, and the load waits one cycle.
+   * - read and write of one address of a two-port macro
+     - Never occurs in the history or FFT memories.
+   * - tracker strobe and monitor publish of one path in one cycle
+     - Both take effect: the strobe sets the bandwidth, the publish the
+       offset.
+   * - host reads of ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` across a publish
+     - Both registers change in one cycle, but two reads may return values of
+       different frames. The order is free.
+   * - host read of ``PEAK[p]`` and its update
+     - The order is free: the value before or after the update is returned.
+   * - ``ERROR`` write and a new coefficient error
+     - Cannot meet, because the host has one access in flight.
+   * - ``mbist_en`` rising during traffic
+     - No further sample is accepted and no job starts. The running job
+       completes and its output appears. Register accesses continue, and
+       coefficient accesses wait.
+   * - ``mbist_en`` falling
+     - After the exit sequence every enabled path restarts. A coefficient
+       access that waited is performed after the exit and never within a
+       cycle of a ``BIST_EN`` change. If the BIST had not finished, it stops
+       and ``mbist_done`` stays 0.
+
+
+Test ports
+==========
+
+``test_mode`` is held at 1 for scan and at 0 otherwise.
+With ``test_mode`` at 1 the reset pins act directly on every flop and the SRAMs
+are never accessed.
+``scan_en`` opens every clock gate and selects the scan path.
+
+``mbist_en`` is a level, synchronized into ``clk``.
+``mbist_done`` rises within 6,000 ``clk`` cycles of ``mbist_en`` and stays high
+until ``mbist_en`` falls.
+``mbist_fail`` is valid while ``mbist_done`` is high and keeps its value until
+the next BIST start or a core reset.
+After a BIST the coefficients must be reloaded, so the normal order is to
+clear the path enables, run the BIST, reload all 32 filters and enable the
+paths again.

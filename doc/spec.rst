@@ -1,0 +1,973 @@
+=========================
+Mondego-ACS specification
+=========================
+
+Mondego-ACS is the FM adjacent-channel suppressor of the car-radio tuner chip.
+It takes the complex IF samples of four tuner paths (two phase-diversity
+antennas and two background tuners that scan alternate frequencies), filters
+each path through a complex FIR whose bandwidth and centre offset follow the
+path's own modulation and its neighbours, and passes the filtered samples on
+to the demodulator in the same format.
+The block is one flat level, ``acs``, in IHP SG13G2, with 13 SRAM macros and
+about 31,000 placed cells on a 133.12 MHz core clock.
+
+One filter engine with two complex MACs serves the four paths in turn.
+A spectrum monitor measures the energy on each side of every channel, a
+deviation tracker follows each path's peak deviation, and one bandwidth
+controller per path chooses the filter that the engine uses for that path.
+The host loads coefficients and reads status through a register port on its
+own 50 MHz clock.
+What you see at the ports and registers is given in *Mondego-ACS interface*.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 48 14 16
+
+   * - module
+     - function
+     - root gate
+     - cells (estimate)
+   * - ``acs_path`` (x4)
+     - input register, sample counter, tap fill count, overrun count
+     - path p
+     - 1,500
+   * - ``acs_fir_engine``
+     - job sequencer, address generation, coefficient and history select,
+       ``acs_cmac`` x2, accumulator sum, rounding, output registers
+     - engine
+     - 11,000 to 13,000
+   * - ``acs_coef_bank``
+     - eight coefficient macros, host access, one output register per macro,
+       BIST compare
+     - engine
+     - in engine
+   * - ``acs_hist_bank``
+     - two history macros (even and odd samples)
+     - engine
+     - in engine
+   * - ``acs_spec_mon``
+     - capture, window, 64-point FFT, power average, side energies
+     - monitor
+     - 8,000
+   * - ``acs_dev_track``
+     - discriminator, CORDIC, peak hold with decay
+     - tracker
+     - 3,500
+   * - ``acs_bw_ctrl`` (x4)
+     - bandwidth with hysteresis, offset from side energies, lock rule
+     - path p
+     - 1,500
+   * - ``acs_host_if``
+     - host port and request/acknowledge crossing
+     - host
+     - 1,000
+   * - ``acs_regs``
+     - configuration and status registers
+     - registers
+     - 2,000
+   * - ``acs_mbist``
+     - March C- over all 13 macros
+     - BIST
+     - 2,000
+   * - wrappers
+     - ``acs_clock_gate``, ``acs_sync``, ``acs_reset_sync``, ``acs_sram_*``
+     -
+     - 500
+
+The engine estimate is the most uncertain, because each of the eight 16-bit
+multipliers takes about 1,000 cells in a library without a full-adder cell.
+The parameter ``NUM_MACS`` (1 or 2, default 2) sets the number of complex MACs,
+and the filter length follows at 64 taps per MAC.
+Only ``NUM_MACS`` = 2 is simulated by the testbench.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 14 50
+
+   * - clock
+     - frequency
+     - period
+     - setup uncertainty
+     - use
+   * - ``clk``
+     - 133.12 MHz
+     - 7.512 ns
+     - 0.22 ns
+     - everything except the host side of the host port
+   * - ``hclk``
+     - 50 MHz
+     - 20 ns
+     - 0.6 ns
+     - host port, asynchronous to ``clk``
+   * - both
+     - 25 MHz
+     - 40 ns
+     - 0.22 ns (``clk``), 0.6 ns (``hclk``)
+     - scan shift, mode ``shift`` only
+
+Hold uncertainty is 50 ps on every clock.
+Setup is checked at the slow corner (1.08 V, 125 °C) and hold at the slow and
+fast corners, with extracted parasitics and 5% OCV.
+The two functional clocks have no timed path between them.
+Single control bits cross through ``acs_sync``, and the multi-bit crossing
+registers of the host port are held stable for as long as the synchronized
+request that qualifies them is high.
+
+.. list-table:: Port budgets (functional and BIST modes)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - budget
+     - note
+   * - ``in_*``
+     - input delay 3.0 ns
+     - from ``clk``
+   * - ``out_*``
+     - output delay 3.4 ns
+     - to ``clk`` at the demodulator
+   * - ``host_*``
+     - 10 ns each way
+     - from and to ``hclk``
+
+In mode ``shift`` every port has 40% of the 40 ns period on its external side.
+Every port is driven by ``sg13g2_buf_2`` and loaded with 15 fF for timing.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 18 14 12 44
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk`` 7.512 ns, ``hclk`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - both 40 ns, still named ``clk`` and ``hclk`` in the constraints
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - as ``func``
+
+The block is implemented flat, so there is no hierarchy whose boundary
+budgets could add up, and the check of flat timing across a hierarchy does not
+apply.
+Every path is timed in the sign-off of the one level.
+
+
+Sample schedule
+===============
+
+Each path delivers a sample every 133.12 MHz / 520 kS/s = 256 cycles, and the
+four paths are staggered by 64 cycles, so one sample arrives every 64 cycles.
+The engine therefore has exactly 64 cycles per job.
+A job runs the 128-tap FIR of one sample with two MACs, so it takes
+128 / 2 = 64 issue cycles and the engine runs back to back at full load with
+no idle cycle.
+Each issue cycle reads one coefficient word (taps 2k and 2k+1) and one sample
+from each history bank.
+
+Cycles are counted from the cycle in which the path's input register holds the
+new sample x[n].
+
+.. list-table:: Job pipeline (``NUM_MACS`` = 2)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - cycle
+     - stage
+   * - -1
+     - ``in_valid[p]`` high at the port
+   * - 0
+     - input register holds x[n], and the engine sees the registered valid
+   * - 1
+     - job start: the engine latches the path, n, the fill count and the
+       controller's next filter (or mute). x[n] is written on port B of
+       history bank n[0]. Issue k = 0 begins, and MAC0 takes x[n] from the
+       input register, so port A of bank n[0] is not enabled.
+   * - 1 to 64
+     - issue k = 0 to 63: coefficient word and history addresses at the macros
+   * - issue + 1
+     - read data captured in the macro's own output register
+   * - issue + 2
+     - bank select into the MAC operand registers, taps t >= fill forced to 0
+   * - issue + 3, + 4
+     - multiply (two stages)
+   * - issue + 5
+     - accumulate (the last one in cycle 69)
+   * - 70
+     - sum of both accumulators, rounding and saturation to 16 bits
+   * - 71
+     - output register, ``out_valid[p]`` high for one cycle
+
+The latency from ``in_valid[p]`` at the port to ``out_valid[p]`` at the port is
+71 - (-1) = 72 cycles, against the specification's limit of 74, which leaves
+a margin of 2 cycles.
+It holds for every output as long as any two consecutive samples (of any paths)
+arrive at least 64 cycles apart, because the engine is then free in the cycle
+after each capture.
+At full load one output leaves every 64 cycles.
+
+The next job can start in the cycle after the previous job's k = 63, while the
+previous job is still in the multiply and accumulate stages.
+Its first accumulate falls in cycle 70 of the previous job, one cycle after
+that job's last.
+
+Jobs start in arrival order.
+Samples of several paths captured in one cycle start in order of path number,
+lowest first, 64 cycles apart, and their latency grows by the wait.
+The engine holds at most one pending job per path.
+A sample that arrives while its own path's job is still pending replaces that
+job, and the path's overrun count is incremented.
+
+Sample x[m] of path p is stored in history bank m[0] (``u_hist_even`` or
+``u_hist_odd``) at address 64p + m[6:1], so each path keeps its last 128
+samples.
+At issue k, MAC0 computes tap 2k with x[n-2k] from bank n[0] and MAC1 computes
+tap 2k+1 with x[n-2k-1] from the other bank.
+The fill count (0 to 128, saturating) is the number of samples captured since
+the path's restart, x[n] included.
+Taps t >= fill contribute 0, so the history needs no clearing after a restart.
+
+The job carries a changed flag, which is 1 when the job's filter or mute
+differs from the path's previous job, and for the first job after a restart.
+The tracker skips an output with the flag set, because the phase step between
+two filters would otherwise read as a deviation of up to 230 kHz.
+
+When every bank is locked the job is muted.
+A muted job still writes x[n] to the history but reads no coefficient or
+history word, and it outputs y = 0 with ``out_valid`` at the normal time.
+
+With ``NUM_MACS`` = 1 the filter has 64 taps.
+Issue k handles tap k, reading half k[0] of coefficient word k >> 1 and
+x[n-k] from bank (n-k)[0], and the latency is the same.
+
+
+Fixed-point formats
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - quantity
+     - bits
+     - format
+   * - sample x = xr + j xi
+     - 16 + 16
+     - two's complement
+   * - tap h = hr + j hi
+     - 16 + 16
+     - two's complement, 15 fraction bits
+   * - product
+     - 33 + 33
+     - pr = hr xr - hi xi, pi = hr xi + hi xr
+   * - accumulator
+     - 40
+     - one per MAC, cleared at job start
+   * - output y
+     - 16 + 16
+     - sat16((acc0 + acc1 + 2^14) >>> 15)
+
+A product needs 33 bits because of a single corner case.
+Each 16 x 16 product lies in [-2^30 + 2^15, 2^30], and the imaginary part
+(-32768)(-32768) + (-32768)(-32768) = 2^31 is one more than a 32-bit signed
+word holds.
+The real part stays within 32 bits, but both parts use 33.
+
+Each MAC adds 64 products of magnitude at most 2^31, giving at most 2^37.
+The sum of both accumulators is at most 2^38, and with the rounding constant
+2^14 it is still below 2^39 - 1, so 40 bits hold every case without
+saturation inside the sum.
+A 39-bit sum would fail only in the corner where every tap and sample
+component is -32768.
+
+The output is rounded half up by adding 2^14 before the arithmetic shift by 15
+and then saturated to [-32768, 32767], real and imaginary parts alike.
+
+
+Coefficients
+============
+
+The 32 filters are eight bandwidths b (0 narrowest, 7 widest) by four offsets o.
+Filter f = 4b + o sits in coefficient bank b (macro ``u_coef<b>``) at words
+64o to 64o + 63, so one bank holds the four offsets of one bandwidth and a
+bank lock removes exactly one bandwidth.
+Word 64o + k holds taps 2k and 2k+1.
+
+.. list-table:: Coefficient word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - content
+   * - [15:0]
+     - hr(2k)
+   * - [31:16]
+     - hi(2k)
+   * - [47:32]
+     - hr(2k+1)
+   * - [63:48]
+     - hi(2k+1)
+
+The host writes one tap (one 32-bit half) at a time through the macro's bit
+mask.
+Offset 0 is the centred filter, offset 1 is shifted down away from an upper
+neighbour, offset 2 is shifted up away from a lower neighbour, and offset 3 is
+the set used with neighbours on both sides.
+The coefficients themselves are loaded by the host and are not part of the
+block.
+
+
+Spectrum monitor
+================
+
+Frames and schedule
+-------------------
+
+Frame F of path p is the path's samples n = 64F to 64F + 63, with n counted
+from the path's restart.
+A frame is monitored when the monitor is enabled (``CTRL[4]``) during all its
+samples and F mod 2^d = 0, where d is ``CTRL[6:5]``.
+Each monitored sample {i, q} is written to ``u_mon_capture`` at address
+64p + n[5:0].
+
+Within 256 cycles of the frame's last sample, before the path's next sample
+overwrites word 0, the frame is loaded into ``u_mon_work`` through the window.
+Sample j is read from ``capture[64p + j]``, and its window product is written
+to ``work[64p + bitrev6(j)]``.
+A capture write has priority over a load read, and loads have priority over
+butterflies.
+The FFT then runs in place, the power of each bin is averaged into
+``u_mon_power``, and the side energies are summed.
+
+.. list-table:: Monitor processing per path
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - step
+     - cycles
+     - note
+   * - load
+     - 64
+     - one word per cycle, a capture write steals a cycle
+   * - FFT
+     - 384
+     - 6 stages x 32 butterflies x 2 cycles
+   * - power and sides
+     - 128
+     - read and write of ``u_mon_power`` per bin
+
+Four monitored paths in a row take 4 x 576 = 2,304 cycles, and an estimated
+2,500 with the stage turn-arounds and the capture writes.
+The results of frame F are published at the capture of the path's sample
+n = 64(F+1) + 16, which is 17 sample slots (4,352 cycles) after the frame's
+last sample.
+Less the 256-cycle load window this leaves a processing budget of 4,096
+cycles, so the worst case has a margin of about 1,600 cycles.
+At the publish point ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` take the new
+values in the same cycle, and controller p receives a strobe.
+If the path restarts before the publish point, nothing is published.
+When the monitor is disabled, no sample is captured and frames in progress are
+dropped, but the per-path averages are kept.
+
+Window
+------
+
+Each component is windowed as xw = (x WIN[j] + 2^15) >>> 16.
+WIN is a periodic Hann window of peak 32767.
+The entries at j = 16 and j = 48 differ by one from the rounding of the table,
+and the table, not the formula, is the reference.
+
+::
+
+   j  0..15     0    79   315   705  1247  1935  2761  3719  4799  5990  7281  8660 10114 11628 13187 14778
+   j 16..31 16383 17989 19580 21139 22653 24107 25486 26777 27968 29048 30006 30832 31520 32062 32452 32688
+   j 32..47 32767 32688 32452 32062 31520 30832 30006 29048 27968 26777 25486 24107 22653 21139 19580 17989
+   j 48..63 16384 14778 13187 11628 10114  8660  7281  5990  4799  3719  2761  1935  1247   705   315    79
+
+FFT
+---
+
+The FFT is a 64-point radix-2 decimation in time on ``work[64p .. 64p+63]``.
+Stage s = 0 to 5 has butterflies of span half = 2^s.
+The butterfly with a at index i and b at i + half, j = i mod half, uses
+twiddle k = j (32 >> s):
+
+| tr = (br WR[k] - bi WI[k] + 2^14) >>> 15
+| ti = (br WI[k] + bi WR[k] + 2^14) >>> 15
+| a' = ((ar + tr) >>> 1, (ai + ti) >>> 1)
+| b' = ((ar - tr) >>> 1, (ai - ti) >>> 1)
+
+A work word holds the real part in [31:16] and the imaginary part in [15:0].
+The twiddles are W[k] = 32767 e^(-j 2 pi k / 64) rounded, so bin k of the
+result is the frequency k x 8.125 kHz (k < 32) or (k - 64) x 8.125 kHz
+(k >= 32).
+
+::
+
+   WR  k  0..15  32767  32609  32137  31356  30273  28898  27245  25329  23170  20787  18204  15446  12539   9512   6393   3212
+   WR  k 16..31      0  -3212  -6393  -9512 -12539 -15446 -18204 -20787 -23170 -25329 -27245 -28898 -30273 -31356 -32137 -32609
+   WI  k  0..15      0  -3212  -6393  -9512 -12539 -15446 -18204 -20787 -23170 -25329 -27245 -28898 -30273 -31356 -32137 -32609
+   WI  k 16..31 -32767 -32609 -32137 -31356 -30273 -28898 -27245 -25329 -23170 -20787 -18204 -15446 -12539  -9512  -6393  -3212
+
+The FFT cannot overflow.
+The window keeps each component within 16383 (WIN[j] / 65536 is at most
+one half), so the complex magnitude of every input is at most
+16383 x sqrt(2) = 23169.
+A twiddle has magnitude below 1, and every butterfly halves its sum, so a
+stage raises the largest magnitude only by its rounding, less than 2 LSB.
+After six stages every magnitude, and so every component, stays below 23,200,
+well inside 16 bits.
+The sums ar + tr and ar - tr need 17 bits before the halving shift.
+The result is the DFT of the windowed frame divided by 64.
+
+Power and side energies
+-----------------------
+
+For each bin k the power is P = Xr^2 + Xi^2, which is below 23,200^2 < 2^30.
+The average A in ``u_mon_power[64p + k]`` follows
+A = A_old + ((P - A_old) >>> 3), with a signed difference and an arithmetic
+shift.
+In the path's first monitored frame after a restart, A = P is written without
+reading the memory, so the power-up contents of the macro are never used.
+A stays between the smallest and largest P it has seen and fits 30 bits.
+
+The side energies are taken from the new averages:
+
+| U = (A[12] + ... + A[28]) >> 4, bins +97.5 kHz to +227.5 kHz
+| L = (A[36] + ... + A[52]) >> 4, bins -227.5 kHz to -97.5 kHz
+
+Each sum of 17 bins is below 17 x 2^30 and needs 35 bits, and after the shift
+by 4 it fits the 32-bit registers.
+A tone of amplitude a centred on a bin from 13 to 27 gives X = a/4 on its bin
+and a/8 on each neighbour of the Hann window, so U is about 3a^2/512.
+
+
+Deviation tracker
+=================
+
+The tracker is one iterative unit shared by the four paths.
+The engine gives it at most one output every 64 cycles, and it finishes each
+output well within that, so it never queues.
+
+For each output y of path p with the changed flag clear, the discriminator
+forms d = y conj(y_prev):
+
+| dr = yr ypr + yi ypi
+| di = yi ypr - yr ypi
+
+with 33-bit parts (the same 2^31 corner as the FIR product), and y_prev
+becomes y.
+An output with the changed flag set only replaces y_prev.
+
+The angle of d is found by CORDIC vectoring with 36-bit x and y and an 18-bit
+angle z.
+A left half-plane vector is first turned by a quarter turn: for dr < 0,
+(x, y, z) = (di, -dr, 16384) when di >= 0 and (-di, dr, -16384) otherwise.
+Otherwise (x, y, z) = (dr, di, 0).
+Twelve iterations i = 0 to 11 follow:
+
+| y >= 0: x' = x + (y >>> i), y' = y - (x >>> i), z' = z + ATAN[i]
+| y < 0:  x' = x - (y >>> i), y' = y + (x >>> i), z' = z - ATAN[i]
+| ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5
+
+The angle a is z[15:0] read as a signed 16-bit number, and the deviation is
+f = abs(a), with -32768 giving 32767.
+
+One angle unit is 2 pi / 65536, and one sample step of one unit is a frequency
+of 520 kHz / 65536 = 7.9346 Hz, so f covers deviations up to 260 kHz.
+The CORDIC gain of 1.647 keeps x within 2^32, inside 36 bits.
+The error of a is within 7 units (about 55 Hz) as long as d is large against
+the truncation of the shifts.
+About 5 units of it are the residue of the last iteration (ATAN[11] = 5.09),
+and the rest is the rounding of the table.
+Note that d = 0, which a silent or muted path gives, turns every iteration the
+same way and reads as 18177 units (144 kHz).
+
+The peak P (24 bits, 16 integer and 8 fraction bits) is updated as
+P = max(f << 8, P - (P >> s)), with s = ``CTRL[11:8]`` (default 8, 4 to 15).
+The decay time constant is 2^s outputs, which at the default is 256 outputs
+of 1.923 µs, or 492 µs.
+Controller p then receives a strobe with peak16 = P[23:8], and ``PEAK[p]``
+shows the same value.
+A restart clears P, y_prev and the first-output state.
+
+
+Bandwidth controller
+====================
+
+Each path has its own controller, which keeps a requested bandwidth b_req
+(0 to 7, 7 after a restart) and a requested offset o_req (0 to 3, 0 after a
+restart).
+In auto mode (``PATH_CTRL[p][0]`` = 1) the tracker's strobe updates b_req:
+
+* need is the smallest b with peak16 <= ``THRESH[b]``, or 7 if there is none.
+* If need > b_req, b_req becomes need at once.
+* Otherwise, if b_req > 0 and peak16 + ``HYST`` < ``THRESH[b_req - 1]``
+  (a 17-bit compare), b_req steps down by one.
+
+The bandwidth therefore widens in one step and narrows one step at a time,
+only when the peak is at least the hysteresis below the next narrower
+threshold.
+
+.. list-table:: Default thresholds
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - register
+     - default (units)
+     - deviation
+   * - ``THRESH[0]``
+     - 1890
+     - 15.0 kHz
+   * - ``THRESH[1]``
+     - 3151
+     - 25.0 kHz
+   * - ``THRESH[2]``
+     - 4411
+     - 35.0 kHz
+   * - ``THRESH[3]``
+     - 5671
+     - 45.0 kHz
+   * - ``THRESH[4]``
+     - 6932
+     - 55.0 kHz
+   * - ``THRESH[5]``
+     - 8192
+     - 65.0 kHz
+   * - ``THRESH[6]``
+     - 9452
+     - 75.0 kHz
+   * - ``THRESH[7]``
+     - 11343
+     - 90.0 kHz
+   * - ``HYST``
+     - 630
+     - 5.0 kHz
+
+The monitor's publish strobe updates o_req from U = ``SIDE_UPPER[p]`` and
+L = ``SIDE_LOWER[p]`` (34-bit compares):
+
+* o_req = 1 (shift down) if U > ``EMIN`` and U > 4L,
+* else o_req = 2 (shift up) if L > ``EMIN`` and L > 4U,
+* else o_req = 3 if U > ``EMIN`` and L > ``EMIN``,
+* else o_req = 0.
+
+A neighbour must therefore be 6 dB stronger than the opposite side to shift
+the filter.
+The default ``EMIN`` of 65536 is reached by a tone of amplitude about 3340 in
+the side band, 19.8 dB below full scale.
+
+In manual mode (``PATH_CTRL[p][0]`` = 0), b_req and o_req follow
+``PATH_CTRL[p][3:1]`` and ``PATH_CTRL[p][5:4]``.
+
+The lock rule then gives the effective bandwidth:
+
+* b_req if its bank is unlocked,
+* else the narrowest unlocked bandwidth wider than b_req,
+* else the widest unlocked bandwidth narrower than b_req,
+* else (every bank locked) mute.
+
+The controller registers the next filter 4 x bandwidth + o_req, or mute, and
+the engine latches it only at the path's job start.
+Under the staggered schedule, a decision made from the output of sample n, and
+an offset published at the capture of sample n, take effect from the job of
+sample n+1.
+Register writes (thresholds, ``HYST``, ``EMIN``, ``PATH_CTRL``, ``LOCK``)
+likewise change a path's filter only at its next job start, never inside a
+job.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 12 43
+
+   * - instance
+     - macro
+     - size (µm)
+     - use and address
+   * - ``u_coef0`` to ``u_coef7``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - coefficients of bandwidth b, word 64o + k. One engine read per issue
+       cycle, host access under the bank lock.
+   * - ``u_hist_even``, ``u_hist_odd``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - sample history, x[m] at 64p + m[6:1], word {i, q}. Port A reads for the
+       MACs, port B writes the new sample.
+   * - ``u_mon_capture``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - monitored samples at 64p + n[5:0], word {i, q}
+   * - ``u_mon_work``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - FFT frame at 64p + index, word {real, imaginary}. Port A reads, port B
+       writes.
+   * - ``u_mon_power``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - averaged power A at 64p + k, read-modify-write per bin
+
+Every macro sits in a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1 and feeds
+both the functional and the BIST clock pins from the macro's own gated clock,
+so that BIST reads are timed on the same arcs.
+``MEN`` is low in every cycle in which the macro is not accessed, and the
+macro's clock gate opens only for an access at the next edge, whether the
+access comes from the engine, the monitor, the host or the BIST.
+While ``test_mode`` is 1 the wrapper holds ``MEN``, ``BIST_MEN`` and ``BIST_EN``
+low.
+
+Read data appear up to 5.6 ns after the clock at the slow corner.
+Every read is captured in a register of its own macro, with no logic between
+the pins and the register, and the select between macros follows in the next
+cycle.
+The register is placed beside the pins, because only
+7.512 - 0.22 - 5.6 = 1.69 ns remain for the route and its setup.
+The inputs of the macros need up to 0.64 ns of hold at the fast corner, which
+hold buffers in the channels provide.
+
+A two-port macro never sees a read on one port and a write on the other to the
+same address in one cycle.
+In the history this is why port A of bank n[0] is not enabled at k = 0.
+In ``u_mon_work`` the loads write other paths' regions than the FFT reads,
+and a stage starts reading only after the previous stage's last write.
+The wrappers assert this rule in simulation.
+
+
+Clock gating
+============
+
+Root gates sit near the clock root and leaf gates inside the units.
+Every gate is an ``sg13g2_slgcp_1`` behind ``acs_clock_gate``, with
+``scan_en`` on ``SCE``, so that scan shift opens every gate.
+Every enable comes from a flop or a static configuration bit, never from a
+port or a long decode.
+This matters most at the root gates, which see the clock before the leaf flops
+do, so their enables have the least time in the cycle.
+
+.. list-table:: Root gates
+   :header-rows: 1
+   :widths: 25 75
+
+   * - gate
+     - enable (OR of)
+   * - ``u_cg_path0`` to ``u_cg_path3``
+     - path enable bit, registered valid of the path, restart in progress,
+       status clear, tracker strobe or monitor publish of the path
+   * - ``u_cg_engine``
+     - registered valid of any path, job pending or in progress or pipeline
+       draining, coefficient access pending, BIST active
+   * - ``u_cg_mon``
+     - capture write pending, monitor busy, restart, BIST active
+   * - ``u_cg_track``
+     - output strobe pending, tracker busy, restart
+   * - ``u_cg_regs``
+     - access pending from the host crossing, status update pending
+   * - ``u_cg_host``
+     - registered ``host_req``, host state machine not idle
+   * - ``u_cg_bist``
+     - synchronized ``mbist_en``, BIST state machine not idle
+
+Because the engine wakes on the registered valid of any path, the first job
+after an idle period still issues k = 0 in cycle 1.
+Leaf gates cover each macro's clock, the pipeline stages and the register
+groups.
+Only the synchronizers, the reset synchronizers and the flops that make root
+gate enables run on the free clocks, and at least 92% of the flops must be
+behind a gate.
+In the idle workload (paths off, host port alive) only the host domain, the
+synchronizers and the gate-enable flops are clocked.
+
+
+Resets, restart and disable
+===========================
+
+Each domain has its own reset, ``rst_n`` for ``clk`` and ``hrst_n`` for
+``hclk``.
+Each is asserted asynchronously and released through the two-stage
+``acs_reset_sync`` of its domain, so the logic leaves reset on the second
+edge after the pin rises.
+While ``test_mode`` is 1 the synchronizers pass the pin straight through, so
+that scan controls every flop's reset.
+
+A core reset alone clears every ``clk`` flop that has a reset, so the
+registers take their reset values, the paths are disabled and the BIST stops.
+The SRAM contents are kept, except a word whose write was under way when the
+reset asserted.
+A host reset alone clears only the host side of the host port.
+The host port is built so that a reset of either side never corrupts or
+repeats a transfer in a harmful way:
+
+* The crossing's address, write flag, write data and read data registers have
+  no reset, so an asynchronous reset cannot change them while the other side
+  samples them.
+* Each reset is passed to the other domain as a flag whose rising and falling
+  edges both pass through ``acs_sync``, so every flop of the receiving side
+  sees the same value in the same cycle.
+* The core copies the crossing registers when the synchronized request rises
+  and starts the access, which then always completes. A request that falls
+  before the core has started it (after a host reset) is dropped, and an
+  access whose request falls after its start is completed but not answered.
+  An access is therefore performed with exactly the host's address and data,
+  or not at all.
+* Once ``host_ack`` is high it stays high through a core reset until
+  ``host_req`` falls, and that request is not issued again. Only requests not
+  yet answered wait for the core to leave reset.
+
+The outcomes at the port, mid-handshake included, are listed in
+*Mondego-ACS interface*, section Resets.
+
+A path restarts on the rising edge of its enable bit, after a core reset and
+at BIST exit.
+A restart sets n and the fill count to 0 and returns the path's tracker,
+controller, monitor state and side energies to their initial values.
+
+A path is disabled by clearing its enable bit.
+A sample at the port in a cycle in which the enable bit is clear is ignored,
+and the path clock keeps running until the registered valid is clear, so the
+valid cannot be frozen at 1 behind a closed gate.
+The engine starts no job for a disabled path, so a sample captured in the
+last enabled cycle and any pending job of the path are dropped.
+A job that has started completes and its output appears.
+
+
+Test
+====
+
+Scan
+----
+
+Scan replaces every flop and stitches eight chains by location after the first
+global placement.
+Chains 0 to 6 run on ``clk`` and chain 7 on ``hclk``.
+No chain crosses a clock domain or ends on the first stage of a synchronizer.
+In mode ``shift`` both clocks run at 25 MHz, ``scan_en`` opens every clock
+gate, and ``test_mode`` bypasses the reset synchronizers and holds every
+macro's ``MEN``, ``BIST_MEN`` and ``BIST_EN`` low, so shifting never accesses
+an SRAM.
+The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unused until the chains
+are stitched.
+
+Memory BIST
+-----------
+
+The memory BIST runs March C- on all 13 macros in parallel at the functional
+clock, through the macros' BIST ports.
+The macro forbids any access in the cycle before and the cycle after a change
+of ``BIST_EN``, so entry and exit follow a fixed sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - step
+     - action
+   * - 1
+     - ``mbist_en`` rises and is synchronized into ``clk``. The block holds
+       its functional users: no sample is captured, no job starts, the
+       running job completes, the monitor drops its work, and host
+       coefficient accesses wait.
+   * - 2
+     - The BIST waits until the engine and the monitor are idle and no
+       coefficient access is in progress.
+   * - 3
+     - One cycle with every ``MEN`` and ``BIST_MEN`` low, then ``BIST_EN``
+       rises on all 13 macros, then one more idle cycle.
+   * - 4
+     - March C- through port A of all 13 macros: up(w0), up(r0, w1),
+       up(r1, w0), down(r0, w1), down(r1, w0), up(r0). The same March
+       follows through port B of the three two-port macros.
+   * - 5
+     - ``mbist_done`` rises and ``mbist_fail`` shows the OR of the 13 fail
+       bits.
+   * - 6
+     - After ``mbist_en`` falls, one idle cycle, ``BIST_EN`` falls, one more
+       idle cycle, and the hold is released.
+
+The data are the pattern bit repeated across the word, with every mask bit
+set.
+Each read is compared at the macro's own output register, and a mismatch sets
+that macro's sticky fail bit, which the host reads in ``MBIST_FAIL``.
+At one operation per cycle each pass takes 10 x 256 = 2,560 cycles, so the
+run takes 5,120 cycles (38.5 µs) plus entry and exit.
+The March leaves every macro at 0, so every enabled path restarts at exit,
+and the coefficients must be reloaded before a path uses them again.
+
+
+Floorplan
+=========
+
+Core outline
+------------
+
+The core is sized from the first synthesis as standard-cell area plus
+1.133 mm² of macros at 56% utilization, with an aspect ratio of 3:2.
+
+.. list-table:: Macro area
+   :header-rows: 1
+   :widths: 40 20 10 30
+
+   * - macro
+     - size (µm)
+     - count
+     - area (mm²)
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 8
+     - 0.7454
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 3
+     - 0.2888
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 2
+     - 0.0990
+   * - total
+     -
+     - 13
+     - 1.1332
+
+.. list-table:: Core size
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - value
+   * - standard-cell area S
+     - from the first synthesis run, to be entered
+   * - core area A
+     - (S + 1.133 mm²) / 0.56
+   * - core width
+     - sqrt(1.5 A)
+   * - core height
+     - sqrt(A / 1.5)
+
+The placement below was drawn for the estimate of 0.55 mm² of cells (about
+31,000 cells), which gives a core of about 3.0 mm², near 2120 x 1415 µm.
+At that width the engine column between the coefficient stacks is
+2120 - 2 x 784.48 = 551 µm between macro edges and 511 µm after the halos.
+Check these figures again once the measured cell area is entered.
+
+Macro placement
+---------------
+
+::
+
+   north  | u_mon_capture R0 | u_mon_work R0 | u_mon_power R0 |
+          |        monitor logic, tracker, controllers          |
+          | u_coef0 R0 |                        | u_coef4 R0 |
+          |  channel   |   filter engine        |  channel   |
+          | u_coef1 MX |   (MACs, select,       | u_coef5 MX |
+          | u_coef2 R0 |   accumulators,        | u_coef6 R0 |
+          |  channel   |   output rounding)     |  channel   |
+          | u_coef3 MX |                        | u_coef7 MX |
+   west   |  input registers, history logic | BIST | output registers |  east
+   in_*   | host if |  u_hist_even MX  clk  u_hist_odd MX  | test    |  out_*
+   south
+
+The macros have all their pins on the bottom edge in R0, on Metal2, and block
+Metal1 to Metal4, so a signal can cross a macro only on Metal5 (east-west).
+Metal5 also carries the horizontal straps of the grid, so those tracks are
+shared.
+The macros are placed in R0 or MX only, never rotated.
+
+The eight coefficient macros form two stacks on the west and east edges, each
+of two facing pairs with the upper macro in R0 and the lower in MX.
+The pins of a pair face a channel of about 80 µm that holds the two macros'
+64-bit output registers, their BIST compare and the hold buffers on their
+inputs.
+Each channel opens toward the engine column, because every issue cycle's
+64-bit word must reach both multipliers from whichever macro holds the
+path's filter.
+The engine continues into the south band above the history macros, to keep
+its density in the column down.
+The history macros sit on the south edge in MX with their pins facing north
+toward the engine, with a gap between them for ``clk`` and ``rst_n``.
+The monitor macros sit along the north edge in R0 with their pins facing
+south.
+Every macro has a halo of 20 µm, and the channels carry soft placement
+blockages so that logic does not fill their mouths.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - side
+     - ports
+     - pins
+   * - west, below the stack
+     - ``in_valid``, ``in_i``, ``in_q``
+     - 132
+   * - east, below the stack
+     - ``out_valid``, ``out_i``, ``out_q``
+     - 132
+   * - south, west half
+     - ``host_*``
+     - 83
+   * - south, centre
+     - ``clk``, ``rst_n``, ``hclk``, ``hrst_n``
+     - 4
+   * - south, east half
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
+     - 21
+
+Signals route on Metal1 to Metal5.
+
+
+Power grid
+==========
+
+The grid has Metal1 follow-pins, horizontal Metal5 straps and vertical
+TopMetal1 straps.
+TopMetal2 belongs to the chip.
+The Metal5 straps cross each macro's Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``), and ``VDDARRAY!`` is joined to ``VDD``.
+The chip feeds each rail at five taps on TopMetal1: the core centre and four
+points a quarter of the width and height in from the corners.
+
+The specification's limit is a static drop of 2% per rail at 1.25 times the
+full-load power.
+Static drop scales with current, so the limit is 2% / 1.25 = 1.6% at
+full-load power (19 mV at the nominal 1.2 V), which is the figure that
+sign-off checks.
+The block is flat and has no level below it, so the whole budget belongs to
+this level.
+Full load, with every MAC and memory toggling, gives the least margin.
+
+.. list-table:: Power targets
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - limit
+   * - standard-cell power in the idle workload
+     - at most 15% of full load
+   * - block power in the partial-load workload, SRAMs included
+     - at most 40% of full load
+   * - flops behind a clock gate
+     - at least 92%
+
+The three workloads are full load (four paths, monitor every frame), partial
+load (one diversity path, monitor every fourth frame) and idle (paths off,
+host port alive).
+Their power comes from the testbench's activity.
