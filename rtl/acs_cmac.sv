@@ -2,7 +2,7 @@
 
 module acs_cmac (
   input  logic               clk,
-  input  logic               test_mode,
+  input  logic               scan_en,
   input  logic               operand_enable,
   input  logic               multiply_enable,
   input  logic               product_enable,
@@ -25,28 +25,28 @@ module acs_cmac (
   acs_clock_gate u_cg_operand (
     .clk         (clk),
     .enable      (operand_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (operand_clk)
   );
 
   acs_clock_gate u_cg_multiply (
     .clk         (clk),
     .enable      (multiply_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (multiply_clk)
   );
 
   acs_clock_gate u_cg_product (
     .clk         (clk),
     .enable      (product_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (product_clk)
   );
 
   acs_clock_gate u_cg_accumulate (
     .clk         (clk),
     .enable      (accumulate_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (accumulate_clk)
   );
 

@@ -4,6 +4,7 @@ module acs_coef_bank (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  input  logic             scan_en,
   input  logic [7:0]       engine_read_next,
   input  logic [7:0]       engine_address_next,
   input  logic [7:0]       host_access_next,
@@ -86,7 +87,7 @@ module acs_coef_bank (
     acs_clock_gate u_cg_macro (
       .clk         (clk),
       .enable      (clock_on_q[index]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (macro_clk)
     );
 
@@ -121,7 +122,7 @@ module acs_coef_bank (
     acs_clock_gate u_cg_capture (
       .clk         (clk),
       .enable      (read_done_q[index]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (capture_clk)
     );
 

@@ -6,6 +6,7 @@ module acs_fir_engine #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  input  logic             scan_en,
   input  logic [3:0]       enable,
   input  logic [3:0]       restart,
   input  logic [3:0]       sample_valid,
@@ -442,6 +443,7 @@ module acs_fir_engine #(
     .clk                 (clk),
     .rst_n               (rst_n),
     .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .engine_read_next    (engine_read_next),
     .engine_address_next (coef_word_next),
     .host_access_next    (host_access_next),
@@ -468,6 +470,7 @@ module acs_fir_engine #(
     .clk                (clk),
     .rst_n              (rst_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .read_next          (hist_read_next),
     .read_address_next  (hist_read_address_next),
     .write_next         (hist_write_next),
@@ -537,7 +540,7 @@ module acs_fir_engine #(
 
   acs_cmac u_mac0 (
     .clk               (clk),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .operand_enable    (s2_valid_q),
     .multiply_enable   (stage_valid_q[3]),
     .product_enable    (stage_valid_q[4]),
@@ -558,7 +561,7 @@ module acs_fir_engine #(
 
   acs_cmac u_mac1 (
     .clk               (clk),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .operand_enable    (s2_valid_q & mac1_on),
     .multiply_enable   (stage_valid_q[3] & mac1_on),
     .product_enable    (stage_valid_q[4] & mac1_on),
@@ -619,7 +622,7 @@ module acs_fir_engine #(
     acs_clock_gate u_cg_out (
       .clk         (clk),
       .enable      (finish_q[path]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (out_clk)
     );
 
@@ -647,7 +650,7 @@ module acs_fir_engine #(
   acs_clock_gate u_cg_result (
     .clk         (clk),
     .enable      (finish_any_q),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (result_clk)
   );
 

@@ -4,6 +4,7 @@ module acs_hist_bank (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  input  logic             scan_en,
   input  logic [1:0]       read_next,
   input  logic [1:0][7:0]  read_address_next,
   input  logic [1:0]       write_next,
@@ -87,7 +88,7 @@ module acs_hist_bank (
     acs_clock_gate u_cg_macro (
       .clk         (clk),
       .enable      (clock_on_q[bank]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (macro_clk)
     );
 
@@ -137,14 +138,14 @@ module acs_hist_bank (
     acs_clock_gate u_cg_capture_a (
       .clk         (clk),
       .enable      (a_read_done_q[bank]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (a_capture_clk)
     );
 
     acs_clock_gate u_cg_capture_b (
       .clk         (clk),
       .enable      (b_read_done_q[bank]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (b_capture_clk)
     );
 

@@ -4,6 +4,7 @@ module acs_spec_mon (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             mon_enable,
   input  logic [1:0]       decimation,
   input  logic [3:0]       restart,
@@ -670,7 +671,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_capture_din (
     .clk         (clk),
     .enable      (any_capture_pending),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (capture_din_clk)
   );
 
@@ -703,7 +704,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_operand (
     .clk         (clk),
     .enable      (tag_valid[1]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (operand_clk)
   );
 
@@ -724,7 +725,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_butterfly_b (
     .clk         (clk),
     .enable      (tag_bottom[2]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (butterfly_b_clk)
   );
 
@@ -735,7 +736,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_butterfly_a (
     .clk         (clk),
     .enable      (tag_top[2]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (butterfly_a_clk)
   );
 
@@ -771,7 +772,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_partial (
     .clk         (clk),
     .enable      (tag_valid[2]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (partial_clk)
   );
 
@@ -798,7 +799,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_sum (
     .clk         (clk),
     .enable      (tag_valid[3]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (sum_clk)
   );
 
@@ -826,7 +827,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_real (
     .clk         (clk),
     .enable      (tag_bottom[4]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (real_clk)
   );
 
@@ -839,7 +840,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_hold (
     .clk         (clk),
     .enable      (hold_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (hold_clk)
   );
 
@@ -857,7 +858,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_work_din (
     .clk         (clk),
     .enable      (work_din_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (work_din_clk)
   );
 
@@ -888,7 +889,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_difference (
     .clk         (clk),
     .enable      (tag_power[4]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (difference_clk)
   );
 
@@ -906,7 +907,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_average (
     .clk         (clk),
     .enable      (tag_power[5]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (average_clk)
   );
 
@@ -921,7 +922,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_power_din (
     .clk         (clk),
     .enable      (tag_power[6]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (power_din_clk)
   );
 
@@ -957,7 +958,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_accumulate (
     .clk         (clk),
     .enable      (tag_power[6]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (accumulate_clk)
   );
 
@@ -994,7 +995,7 @@ module acs_spec_mon (
     acs_clock_gate u_cg_result (
       .clk         (clk),
       .enable      (done_q[p]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (result_clk[p])
     );
 
@@ -1008,7 +1009,7 @@ module acs_spec_mon (
     acs_clock_gate u_cg_side (
       .clk         (clk),
       .enable      (side_enable[p]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (side_clk[p])
     );
 
@@ -1060,49 +1061,49 @@ module acs_spec_mon (
   acs_clock_gate u_cg_capture (
     .clk         (clk),
     .enable      (capture_clock_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (capture_clk)
   );
 
   acs_clock_gate u_cg_work (
     .clk         (clk),
     .enable      (work_clock_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (work_clk)
   );
 
   acs_clock_gate u_cg_power (
     .clk         (clk),
     .enable      (power_clock_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (power_clk)
   );
 
   acs_clock_gate u_cg_capture_data (
     .clk         (clk),
     .enable      (capture_read_d1),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (capture_data_clk)
   );
 
   acs_clock_gate u_cg_work_a_data (
     .clk         (clk),
     .enable      (work_a_read_d1),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (work_a_data_clk)
   );
 
   acs_clock_gate u_cg_work_b_data (
     .clk         (clk),
     .enable      (work_b_read_d1),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (work_b_data_clk)
   );
 
   acs_clock_gate u_cg_power_data (
     .clk         (clk),
     .enable      (power_read_d1),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (power_data_clk)
   );
 
@@ -1200,7 +1201,7 @@ module acs_spec_mon (
   acs_clock_gate u_cg_bist (
     .clk         (clk),
     .enable      (bist_group_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (bist_clk)
   );
 
