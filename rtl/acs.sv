@@ -70,6 +70,7 @@ module acs #(
   logic [15:0]      result_q;
   logic             result_changed;
   logic [3:0]       overrun;
+  logic [3:0]       job_waiting;
   logic [3:0][5:0]  current_filter;
   logic [3:0]       current_mute;
   logic             coef_done;
@@ -280,6 +281,7 @@ module acs #(
     .in_i          (in_i[15:0]),
     .in_q          (in_q[15:0]),
     .overrun       (overrun[0]),
+    .job_waiting   (job_waiting[0]),
     .status_clear  (status_clear[0]),
     .sample_valid  (sample_valid[0]),
     .sample_i      (sample_i[0]),
@@ -301,6 +303,7 @@ module acs #(
     .in_i          (in_i[31:16]),
     .in_q          (in_q[31:16]),
     .overrun       (overrun[1]),
+    .job_waiting   (job_waiting[1]),
     .status_clear  (status_clear[1]),
     .sample_valid  (sample_valid[1]),
     .sample_i      (sample_i[1]),
@@ -322,6 +325,7 @@ module acs #(
     .in_i          (in_i[47:32]),
     .in_q          (in_q[47:32]),
     .overrun       (overrun[2]),
+    .job_waiting   (job_waiting[2]),
     .status_clear  (status_clear[2]),
     .sample_valid  (sample_valid[2]),
     .sample_i      (sample_i[2]),
@@ -343,6 +347,7 @@ module acs #(
     .in_i          (in_i[63:48]),
     .in_q          (in_q[63:48]),
     .overrun       (overrun[3]),
+    .job_waiting   (job_waiting[3]),
     .status_clear  (status_clear[3]),
     .sample_valid  (sample_valid[3]),
     .sample_i      (sample_i[3]),
@@ -398,6 +403,7 @@ module acs #(
     .result_q       (result_q),
     .result_changed (result_changed),
     .overrun        (overrun),
+    .job_waiting    (job_waiting),
     .current_filter (current_filter),
     .current_mute   (current_mute),
     .coef_done      (coef_done),

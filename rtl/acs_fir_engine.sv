@@ -42,6 +42,7 @@ module acs_fir_engine #(
   output logic [15:0]      result_q,
   output logic             result_changed,
   output logic [3:0]       overrun,
+  output logic [3:0]       job_waiting,
   output logic [3:0][5:0]  current_filter,
   output logic [3:0]       current_mute,
   output logic             coef_done,
@@ -700,6 +701,7 @@ module acs_fir_engine #(
   assign result_q = result_q_q;
   assign result_changed = result_changed_q;
   assign overrun = overrun_q;
+  assign job_waiting = pending_next;
   assign current_filter = current_filter_q;
   assign current_mute = current_mute_q;
   assign coef_done = coef_done_q;

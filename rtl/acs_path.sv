@@ -10,6 +10,7 @@ module acs_path (
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
   input  logic        overrun,
+  input  logic        job_waiting,
   input  logic        status_clear,
   output logic        sample_valid,
   output logic [15:0] sample_i,
@@ -22,6 +23,7 @@ module acs_path (
 );
 
   logic       capture;
+  logic       replace;
   logic       restart_now;
   logic       enable_seen_q;
   logic       sample_valid_q;
@@ -38,6 +40,9 @@ module acs_path (
 
   assign capture = in_valid & enable & ~bist_hold;
   assign restart_now = (enable & ~enable_seen_q) | bist_restart;
+
+  // A sample that replaces a job still waiting takes over its index, so the history has no gap.
+  assign replace = capture & job_waiting & ~restart_now;
 
   // Capture the sample
   always_ff @(posedge clk) begin
@@ -56,7 +61,7 @@ module acs_path (
     if (!rst_n) begin
       sample_n_q <= 9'h1ff;
       fill_q <= 8'd0;
-    end else if (capture) begin
+    end else if (capture && !replace) begin
       sample_n_q <= sample_n_base + 9'd1;
       fill_q <= (fill_base == 8'd128) ? 8'd128 : fill_base + 8'd1;
     end else if (restart_now) begin
