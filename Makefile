@@ -1,0 +1,69 @@
+# Mondego-ACS build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := acs
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/acs_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+FLOW_SCRIPTS := flow/config.tcl flow/common.tcl
+EQUIV_LAYOUT := $(FLOW_DIR)/3_place.odb
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place congestion picture early check-floorplan equiv signoff-quick ci clean
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Floorplan, scan swap and power grid
+floorplan: $(FLOW_DIR)/2_pdn.odb
+
+$(FLOW_DIR)/1_2_scan.odb: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	mkdir -p $(FLOW_DIR)
+	$(RUN_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/1_floorplan.log
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_2_scan.odb flow/pdn.tcl
+	$(RUN_LAYOUT) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/2_pdn.log
+
+# Placement, scan stitching and the placed design's checks
+place: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl
+	$(RUN_LAYOUT) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/3_place.log
+
+congestion: $(FLOW_DIR)/3_place.odb flow/congestion.tcl
+	$(RUN_LAYOUT) flow/congestion.tcl 2>&1 | tee $(FLOW_DIR)/3_place_congestion.log
+
+picture: $(FLOW_DIR)/3_place.png
+
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ $(DRAW_LAYOUT) flow/picture.tcl
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	LAYOUT_DEF=$(FLOW_DIR)/3_place.def $(RUN_LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(FLOW_DIR)/3_place.odb
+	$(PROVE_EQUIVALENCE)
+
+# Sign-off of the constraints before routing
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/acs.toml -j 4 --early $(FLOW_DIR)/3_place.def --out build/signoff-early
+
+signoff-quick:
+	signoff run signoff/acs.toml -j 4 --only lock,design,bench
+
+ci: signoff-quick place equiv early check-floorplan
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/equiv build/signoff-early

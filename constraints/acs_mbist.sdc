@@ -1,0 +1,13 @@
+# Mondego-ACS memory BIST mode
+
+set clk_period 7.512
+set hclk_period 20.0
+source constraints/acs_clocks.sdc
+
+# Hold scan off and the BIST request on
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports mbist_en]
+
+source constraints/acs_ports.sdc
+source constraints/acs_crossings.sdc

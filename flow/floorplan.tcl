@@ -1,0 +1,191 @@
+# Floorplan
+
+source flow/config.tcl
+source flow/common.tcl
+set_thread_count $NUM_CORES
+file mkdir $RESULTS_DIR
+
+read_design_views
+read_verilog $SYNTH_NETLIST
+link_design $DESIGN_NAME
+read_constraints_strict
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure the cell and macro area of the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+
+# Count the cells of each unit
+set units {}
+foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] .] 0]
+    dict incr units [expr {[string match u_* $unit] ? $unit : "(top)"}]
+}
+foreach unit [lsort -dictionary [dict keys $units]] {
+    puts [format "floorplan: %-12s %6d cells" $unit [dict get $units $unit]]
+}
+
+# Size the core at the target utilization, snapped to sites and rows
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $PLACE_SITE]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
+set core_width [expr {$site_width * round(sqrt($core_area / $CORE_ASPECT_RATIO) / $site_width)}]
+set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
+set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $PLACE_SITE \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$CORE_MARGIN + $core_width}] [expr {$CORE_MARGIN + $core_height}]]
+
+# Lay tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# Find each macro by its master and instance name
+proc find_macro {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] instances of $master match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+proc size_of {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Put a macro with its lower-left corner on the site grid, fixed, with its halo
+proc put_macro {inst x y orient} {
+    global MACRO_PLACE_HALO site_width row_height dbu core_left core_bottom
+    set x [expr {$core_left + $site_width * floor(($x - $core_left) / $site_width + 1e-6)}]
+    set y [expr {$core_bottom + $row_height * floor(($y - $core_bottom) / $row_height + 1e-6)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set halo [expr {round($MACRO_PLACE_HALO * $dbu)}]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    puts [format "floorplan: %-40s %-3s at %8.2f %8.2f" [$inst getName] $orient $x $y]
+}
+
+# Take the core as the rows snapped it
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set core_centre [expr {($core_left + $core_right) / 2}]
+
+set coef_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set small_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set two_port_master RM_IHPSG13_2P_256x32_c2_bm_bist
+for {set bank 0} {$bank < 8} {incr bank} {
+    set coef($bank) [find_macro $coef_master [dict get $MACRO_INSTANCES coef$bank]]
+}
+set hist_even [find_macro $two_port_master [dict get $MACRO_INSTANCES hist_even]]
+set hist_odd [find_macro $two_port_master [dict get $MACRO_INSTANCES hist_odd]]
+set mon_capture [find_macro $small_master [dict get $MACRO_INSTANCES mon_capture]]
+set mon_work [find_macro $two_port_master [dict get $MACRO_INSTANCES mon_work]]
+set mon_power [find_macro $small_master [dict get $MACRO_INSTANCES mon_power]]
+
+lassign [size_of $coef(0)] coef_width coef_height
+lassign [size_of $hist_even] two_port_width two_port_height
+lassign [size_of $mon_capture] small_width small_height
+
+# Stack the coefficient macros on the west and east edges
+# Each pair faces its pins across a channel, and the pairs sit back to back
+# two halos apart. The stacks share the height that the monitor row leaves
+# between the south band and the monitor band.
+set stack_height [expr {4 * $coef_height + 2 * $COEF_CHANNEL + 2 * $MACRO_PLACE_HALO}]
+set spare_height [expr {$core_height - $stack_height - max($small_height, $two_port_height)}]
+set stack_bottom [expr {$core_bottom + $SOUTH_BAND_SHARE * $spare_height}]
+set pair_step [expr {2 * $coef_height + $COEF_CHANNEL + 2 * $MACRO_PLACE_HALO}]
+set east_x [expr {$core_right - $coef_width}]
+foreach {first x} [list 0 $core_left 4 $east_x] {
+    foreach {upper lower pair} {0 1 1 2 3 0} {
+        set y_lower [expr {$stack_bottom + $pair * $pair_step}]
+        put_macro $coef([expr {$first + $lower}]) $x $y_lower MX
+        put_macro $coef([expr {$first + $upper}]) $x [expr {$y_lower + $coef_height + $COEF_CHANNEL}] R0
+    }
+}
+
+# Put the history macros on the south edge, pins up, either side of the clock gap
+put_macro $hist_even [expr {$core_centre - $HISTORY_GAP / 2 - $two_port_width}] $core_bottom MX
+put_macro $hist_odd [expr {$core_centre + $HISTORY_GAP / 2}] $core_bottom MX
+
+# Put the monitor macros side by side on the north edge, pins down
+# They sit together in the middle, two halos apart, so that the monitor's
+# logic gathers below them and the corners stay free for the tracker.
+set monitor_width [expr {2 * $small_width + $two_port_width + 4 * $MACRO_PLACE_HALO}]
+set monitor_left [expr {$core_centre - $monitor_width / 2}]
+put_macro $mon_capture $monitor_left [expr {$core_top - $small_height}] R0
+put_macro $mon_work [expr {$monitor_left + $small_width + 2 * $MACRO_PLACE_HALO}] [expr {$core_top - $two_port_height}] R0
+put_macro $mon_power [expr {$monitor_left + $small_width + $two_port_width + 4 * $MACRO_PLACE_HALO}] [expr {$core_top - $small_height}] R0
+
+# Keep rows out of the halos
+cut_rows -halo_width_x $MACRO_PLACE_HALO -halo_width_y $MACRO_PLACE_HALO
+
+# Place the pins by interface and side
+proc port_names {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+set west_top [expr {[[$coef(3) getBBox] yMin] / double($dbu) - $MACRO_PLACE_HALO}]
+set east_top [expr {[[$coef(7) getBBox] yMin] / double($dbu) - $MACRO_PLACE_HALO}]
+set even_left [expr {[[$hist_even getBBox] xMin] / double($dbu)}]
+set odd_right [expr {[[$hist_odd getBBox] xMax] / double($dbu)}]
+set gap_left [expr {[[$hist_even getBBox] xMax] / double($dbu)}]
+set gap_right [expr {[[$hist_odd getBBox] xMin] / double($dbu)}]
+set_io_pin_constraint -pin_names [port_names {in_*}] -region left:$core_bottom-$west_top
+set_io_pin_constraint -pin_names [port_names {out_*}] -region right:$core_bottom-$east_top
+set_io_pin_constraint -pin_names [port_names {host_*}] -region bottom:$core_left-$even_left
+set_io_pin_constraint -pin_names [port_names {test_mode scan_* mbist_*}] -region bottom:$odd_right-$core_right
+set_io_pin_constraint -pin_names [port_names {clk rst_n hclk hrst_n}] -region bottom:$gap_left-$gap_right
+place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance $CORE_MARGIN
+
+save_stage 1_1_floorplan
+
+# Swap every flop for its scan twin before the grid is built
+source flow/scan.tcl
+scan_swap
+save_stage 1_2_scan
