@@ -3,11 +3,16 @@
 from dataclasses import dataclass, field
 
 NUM_PATHS = 4
-NUM_TAPS = 128
+TAPS = 64
 NUM_FILTERS = 32
 NUM_BANDWIDTHS = 8
 FRAME_SIZE = 64
 COUNTER_BITS = 9
+FILL_LIMIT = 128
+
+# The host map keeps room for 128 taps per filter. Slots from TAPS on are plain memory that the
+# engine never reads.
+TAP_SLOTS = 128
 
 ID_VALUE = 0x41435301
 THRESH_RESET = (1890, 3151, 4411, 5671, 6932, 8192, 9452, 11343)
@@ -82,7 +87,7 @@ def unpack_job(word):
 
 def coef_line(filter_index, tap):
     bank, offset = filter_index >> 2, filter_index & 3
-    return 512 * bank + 128 * offset + tap
+    return 4 * TAP_SLOTS * bank + TAP_SLOTS * offset + tap
 
 
 def read_hex(path):
@@ -103,12 +108,12 @@ def write_hex(path, words):
 
 def read_coef_file(path):
     words = read_hex(path)
-    if len(words) != NUM_FILTERS * NUM_TAPS:
-        raise ValueError("%s: %d lines, expected %d" % (path, len(words), NUM_FILTERS * NUM_TAPS))
+    if len(words) != NUM_FILTERS * TAP_SLOTS:
+        raise ValueError("%s: %d lines, expected %d" % (path, len(words), NUM_FILTERS * TAP_SLOTS))
     filters = []
     for filter_index in range(NUM_FILTERS):
         taps = []
-        for tap in range(NUM_TAPS):
+        for tap in range(TAPS):
             imag, real = unpack_pair(words[coef_line(filter_index, tap)])
             taps.append((real, imag))
         filters.append(taps)
@@ -116,8 +121,10 @@ def read_coef_file(path):
 
 
 def write_coef_file(path, filters):
-    words = [0] * (NUM_FILTERS * NUM_TAPS)
+    words = [0] * (NUM_FILTERS * TAP_SLOTS)
     for filter_index, taps in enumerate(filters):
+        if len(taps) != TAPS:
+            raise ValueError("filter %d has %d taps, expected %d" % (filter_index, len(taps), TAPS))
         for tap, (real, imag) in enumerate(taps):
             words[coef_line(filter_index, tap)] = pack_pair(imag, real)
     write_hex(path, words)
@@ -127,16 +134,13 @@ def write_coef_file(path, filters):
 
 def fir_output(taps, history, fill):
     """Return y[n] for history[t] = x[n-t]; taps at or beyond fill read as zero."""
-    accumulators = [[0, 0], [0, 0]]
-    for tap in range(min(fill, NUM_TAPS)):
+    real = imag = 0
+    for tap in range(min(fill, TAPS)):
         hr, hi = taps[tap]
         xr, xi = history[tap]
-        mac = accumulators[tap & 1]
-        mac[0] = wrap(mac[0] + hr * xr - hi * xi, 40)
-        mac[1] = wrap(mac[1] + hr * xi + hi * xr, 40)
-    total_real = accumulators[0][0] + accumulators[1][0]
-    total_imag = accumulators[0][1] + accumulators[1][1]
-    return saturate16((total_real + (1 << 14)) >> 15), saturate16((total_imag + (1 << 14)) >> 15)
+        real = wrap(real + hr * xr - hi * xi, 40)
+        imag = wrap(imag + hr * xi + hi * xr, 40)
+    return saturate16((real + (1 << 14)) >> 15), saturate16((imag + (1 << 14)) >> 15)
 
 
 # Deviation tracker
@@ -356,9 +360,9 @@ class PathModel:
     def step(self, sample):
         settings = self.settings
         n = self.count
-        fill = min(n + 1, NUM_TAPS)
+        fill = min(n + 1, FILL_LIMIT)
         self.history.insert(0, sample)
-        del self.history[NUM_TAPS:]
+        del self.history[TAPS:]
 
         # latch the job, before any publish at this capture
         filter_index, mute = self.controller.decision(settings, self.path)

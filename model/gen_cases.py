@@ -48,17 +48,17 @@ def minimum_phase(taps, size=1 << 14, floor=1e-6):
 
 def design_filter(bandwidth, offset):
     attenuation = OFFSET_ATTENUATION_DB[offset]
-    transition = (attenuation - 7.95) * SAMPLE_RATE / (14.36 * (acs.NUM_TAPS - 1))
+    transition = (attenuation - 7.95) * SAMPLE_RATE / (14.36 * (acs.TAPS - 1))
     cutoff = (passband_half_width(bandwidth) + transition / 2) / SAMPLE_RATE
 
     # windowed sinc, then shift the centre
-    position = np.arange(acs.NUM_TAPS) - (acs.NUM_TAPS - 1) / 2
-    lowpass = 2 * cutoff * np.sinc(2 * cutoff * position) * np.kaiser(acs.NUM_TAPS, kaiser_beta(attenuation))
+    position = np.arange(acs.TAPS) - (acs.TAPS - 1) / 2
+    lowpass = 2 * cutoff * np.sinc(2 * cutoff * position) * np.kaiser(acs.TAPS, kaiser_beta(attenuation))
     lowpass *= PASSBAND_GAIN / lowpass.sum()
     prototype = lowpass * np.exp(2j * np.pi * OFFSET_SHIFT_HZ[offset] / SAMPLE_RATE * position)
 
-    # Convert to minimum phase. Linear-phase taps start with about 60 outputs of a few LSB after every
-    # restart, and the deviation tracker reads their random angles as peaks near 190 kHz.
+    # Convert to minimum phase. Linear-phase taps start with about 30 outputs of a few LSB after every
+    # restart, and the deviation tracker reads their random angles as peaks of up to 250 kHz.
     taps = minimum_phase(prototype)
 
     # quantize to Q1.15
@@ -230,15 +230,23 @@ def report(name, scenario, inputs, records, regs_words):
             publishes, peak, upper, lower, status))
 
 
+def check_headroom(name, records):
+    """Raise if any output of the scenario reaches full scale."""
+    for path, path_records in enumerate(records):
+        for n, record in enumerate(path_records):
+            if any(value in (-32768, 32767) for value in record.output):
+                raise AssertionError("%s: path %d output %r at sample %d saturates" % (name, path, record.output, n))
+
+
 def check_switching(records):
     """Raise unless the switching scenario moves every path as intended."""
     failures = []
 
     # path 0 widens at the step up and narrows after the step down
     bandwidths = [record.filter_index >> 2 for record in records[0]]
-    before_step = bandwidths[95]
-    if max(bandwidths[96:176]) <= before_step:
-        failures.append("path 0 never widened after the deviation step at sample 96")
+    # allow a quarter period of the 6.5 kHz tone for the deviation to reach its new peak
+    if max(bandwidths[96:116]) <= bandwidths[95]:
+        failures.append("path 0 did not widen within 20 samples of the deviation step at sample 96")
     widest = max(bandwidths[96:176])
     if min(bandwidths[176:]) >= widest:
         failures.append("path 0 never narrowed after the deviation step at sample 176")
@@ -284,16 +292,30 @@ def generate(directory):
         acs.write_hex(os.path.join(directory, name + "_flt.hex"), flt_words)
         acs.write_hex(os.path.join(directory, name + "_regs.hex"), regs_words)
         report(name, scenario, inputs, records, regs_words)
+        check_headroom(name, records)
         if name == "switching":
             check_switching(records)
 
     print("generated in %.1f s" % (time.time() - started))
 
 
+def unused_slot_errors(directory):
+    words = acs.read_hex(os.path.join(directory, "coef.hex"))
+    errors = []
+    for filter_index in range(acs.NUM_FILTERS):
+        for tap in range(acs.TAPS, acs.TAP_SLOTS):
+            line = acs.coef_line(filter_index, tap)
+            if words[line]:
+                errors.append("coef.hex line %d: tap %d of f%d is beyond the filter length and holds %08x" % (
+                    line, tap, filter_index, words[line]))
+    return errors
+
+
 def check(directory):
     """Rerun the model from the stored inputs and return a list of mismatches with the stored results."""
-    mismatches = []
     filters = acs.read_coef_file(os.path.join(directory, "coef.hex"))
+    mismatches = unused_slot_errors(directory)
+    print("  checked coef.hex: %d nonzero taps beyond the filter length" % len(mismatches))
     for name, scenario in SCENARIOS.items():
         stored_in = acs.read_hex(os.path.join(directory, name + "_in.hex"))
         inputs = [[] for _ in range(acs.NUM_PATHS)]
@@ -314,10 +336,10 @@ def check(directory):
 
 def main():
     parser = argparse.ArgumentParser(description="Generate or check the Mondego-ACS scenario files.")
-    parser.add_argument("--out", default=CASES_DIR, help="output folder (default tests/cases)")
+    parser.add_argument("folder", nargs="?", default=CASES_DIR, help="scenario folder (default tests/cases)")
     parser.add_argument("--check", action="store_true", help="compare the stored files with the model instead")
     arguments = parser.parse_args()
-    directory = os.path.normpath(arguments.out)
+    directory = os.path.normpath(arguments.folder)
 
     if arguments.check:
         print("checking %s against the model" % directory)

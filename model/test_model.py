@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Mondego-ACS reference model self-checks
 
+import argparse
 import cmath
 import math
 import os
@@ -13,8 +14,10 @@ import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import acs_model as acs
+import gen_cases
 
 SAMPLE_RATE = 520e3
+cases_directory = gen_cases.CASES_DIR
 
 
 def tone(length, amplitude, bin_index):
@@ -36,7 +39,7 @@ def manual_path(taps, bandwidth=0, offset=0, **settings):
 
 def random_taps(seed):
     generator = random.Random(seed)
-    taps = [(generator.randint(-32768, 32767), generator.randint(-32768, 32767)) for _ in range(acs.NUM_TAPS)]
+    taps = [(generator.randint(-32768, 32767), generator.randint(-32768, 32767)) for _ in range(acs.TAPS)]
     taps[5] = (-32768, -32768)
     taps[6] = (32767, -32768)
     return taps
@@ -67,36 +70,80 @@ def test_word_formats():
     assert acs.coef_line(29, 5) == 7 * 512 + 1 * 128 + 5
 
 
+def test_coefficient_file_layout():
+    filters = [random_taps(10 + index) for index in range(acs.NUM_FILTERS)]
+    with tempfile.TemporaryDirectory() as directory:
+        path = os.path.join(directory, "coef.hex")
+        acs.write_coef_file(path, filters)
+        words = acs.read_hex(path)
+        assert len(words) == 4096
+        assert words[acs.coef_line(29, 5)] == acs.pack_pair(filters[29][5][1], filters[29][5][0])
+        unused = [acs.coef_line(f, t) for f in range(acs.NUM_FILTERS) for t in range(acs.TAPS, acs.TAP_SLOTS)]
+        assert len(unused) == 2048 and not any(words[line] for line in unused)
+        assert acs.read_coef_file(path) == filters
+
+        # fill the unused slots, which the engine never reads
+        for line in unused:
+            words[line] = 0xDEADBEEF
+        acs.write_hex(path, words)
+        assert acs.read_coef_file(path) == filters
+
+        try:
+            acs.write_coef_file(path, [random_taps(1) * 2] * acs.NUM_FILTERS)
+        except ValueError as error:
+            print("    negative test: a 128-tap filter set was refused (%s)" % error)
+        else:
+            raise AssertionError("a 128-tap filter set was written")
+
+
 # FIR engine
 
 def test_impulse_response_is_the_coefficient_set():
     taps = random_taps(1)
     path = manual_path(taps)
-    records = [path.step((-32768, 0) if n == 0 else (0, 0)) for n in range(acs.NUM_TAPS + 4)]
+    records = [path.step((-32768, 0) if n == 0 else (0, 0)) for n in range(2 * acs.TAPS)]
     for t, (hr, hi) in enumerate(taps):
         assert records[t].output == (acs.saturate16(-hr), acs.saturate16(-hi)), t
-    assert all(record.output == (0, 0) for record in records[acs.NUM_TAPS:])
+    assert all(record.output == (0, 0) for record in records[acs.TAPS:])
 
     path = manual_path(taps)
-    records = [path.step((0, -32768) if n == 0 else (0, 0)) for n in range(acs.NUM_TAPS)]
+    records = [path.step((0, -32768) if n == 0 else (0, 0)) for n in range(acs.TAPS)]
     for t, (hr, hi) in enumerate(taps):
         assert records[t].output == (acs.saturate16(hi), acs.saturate16(-hr)), t
 
 
+def test_fir_matches_a_plain_sum():
+    generator = random.Random(7)
+    taps = random_taps(7)
+    for fill in (1, 2, 37, 63, 64, 65, 128):
+        history = [(generator.choice((-32768, 32767, generator.randint(-32768, 32767))),
+                    generator.randint(-32768, 32767)) for _ in range(acs.TAPS)]
+        real = sum(hr * xr - hi * xi for (hr, hi), (xr, xi) in zip(taps[:fill], history))
+        imag = sum(hr * xi + hi * xr for (hr, hi), (xr, xi) in zip(taps[:fill], history))
+        expected = acs.saturate16((real + 16384) >> 15), acs.saturate16((imag + 16384) >> 15)
+        assert acs.fir_output(taps, history, fill) == expected, fill
+
+
 def test_saturation_with_full_scale_operands():
-    path = manual_path([(-32768, -32768)] * acs.NUM_TAPS)
-    records = [path.step((-32768, -32768)) for _ in range(acs.NUM_TAPS + 2)]
+    # Both sums come within 2^21 of 2^37 or reach it, and the 40-bit accumulator must not wrap.
+    path = manual_path([(-32768, -32768)] * acs.TAPS)
+    records = [path.step((-32768, -32768)) for _ in range(acs.TAPS + 2)]
     assert records[0].output == (0, 32767)
     assert records[-1].output == (0, 32767)
 
-    path = manual_path([(32767, 0)] * acs.NUM_TAPS)
-    records = [path.step((-32768, 32767)) for _ in range(acs.NUM_TAPS)]
+    path = manual_path([(-32768, -32768)] * acs.TAPS)
+    records = [path.step((-32768, 32767)) for _ in range(acs.TAPS)]
+    assert records[0].output == (32767, 1)
+    assert records[-1].output == (32767, 64)
+
+    path = manual_path([(32767, 0)] * acs.TAPS)
+    records = [path.step((-32768, 32767)) for _ in range(acs.TAPS)]
     assert records[-1].output == (-32768, 32767)
     assert records[0].output == (-32767, 32766)
 
 
 def test_rounding_is_half_up():
-    taps = [(1, 0)] + [(0, 0)] * (acs.NUM_TAPS - 1)
+    taps = [(1, 0)] + [(0, 0)] * (acs.TAPS - 1)
     cases = {16384: 1, 16383: 0, -16384: 0, -16385: -1, 32767: 1, -32768: -1}
     for value, expected in cases.items():
         assert acs.fir_output(taps, [(value, value)], 1) == (expected, expected), value
@@ -105,8 +152,8 @@ def test_rounding_is_half_up():
 def test_fill_count_ignores_history_before_restart():
     taps = random_taps(2)
     path = manual_path(taps)
-    for n in range(200):
-        path.step((1000 + n, -n))
+    records = [path.step((1000 + n, -n)) for n in range(200)]
+    assert [record.fill for record in records] == list(range(1, 129)) + [128] * 72
     path.restart()
     record = path.step((300, -200))
     assert record.fill == 1
@@ -235,7 +282,7 @@ def test_first_frame_and_average():
 
 
 def test_publish_is_first_seen_by_the_next_job():
-    filters = [[(16384, 0)] + [(0, 0)] * 127] * acs.NUM_FILTERS
+    filters = [[(16384, 0)] + [(0, 0)] * (acs.TAPS - 1)] * acs.NUM_FILTERS
     settings = acs.Settings(auto_mode=(True,) * 4)
     path = acs.PathModel(0, filters, settings)
     samples = tone(200, 20000, 20)
@@ -246,7 +293,7 @@ def test_publish_is_first_seen_by_the_next_job():
 
 
 def test_decimation_and_monitor_disable():
-    filters = [[(16384, 0)] + [(0, 0)] * 127] * acs.NUM_FILTERS
+    filters = [[(16384, 0)] + [(0, 0)] * (acs.TAPS - 1)] * acs.NUM_FILTERS
     path = acs.PathModel(0, filters, acs.Settings(decimation=2))
     records = [path.step(sample) for sample in tone(400, 20000, 20)]
     assert [n for n, record in enumerate(records) if record.published] == [80, 336]
@@ -263,11 +310,10 @@ def test_decimation_and_monitor_disable():
 # Stored scenario files
 
 def test_stored_scenarios_match_the_model():
-    import gen_cases
-    directory = gen_cases.CASES_DIR
-    if not os.path.exists(os.path.join(directory, "coef.hex")):
-        raise AssertionError("no scenario files in %s: run model/gen_cases.py" % directory)
-    mismatches = gen_cases.check(directory)
+    if not os.path.exists(os.path.join(cases_directory, "coef.hex")):
+        raise AssertionError("no scenario files in %s: run model/gen_cases.py" % cases_directory)
+    print("    checking %s" % cases_directory)
+    mismatches = gen_cases.check(cases_directory)
     assert not mismatches, mismatches[:5]
 
 
@@ -283,22 +329,58 @@ def test_negative_wrong_bin_is_rejected():
     raise AssertionError("bin check accepted a tone in the wrong bin")
 
 
+def corrupted_copy_mismatches(directory, name, line):
+    for file_name in os.listdir(cases_directory):
+        if file_name.endswith(".hex"):
+            shutil.copy(os.path.join(cases_directory, file_name), directory)
+    path = os.path.join(directory, name)
+    lines = open(path).read().split()
+    lines[line] = "%08x" % (int(lines[line], 16) ^ 0x00010000)
+    open(path, "w").write("\n".join(lines) + "\n")
+    return gen_cases.check(directory)
+
+
 def test_negative_corrupted_scenario_is_rejected():
-    import gen_cases
     with tempfile.TemporaryDirectory() as directory:
-        for name in os.listdir(gen_cases.CASES_DIR):
-            if name.endswith(".hex"):
-                shutil.copy(os.path.join(gen_cases.CASES_DIR, name), directory)
-        path = os.path.join(directory, "switching_out.hex")
-        lines = open(path).read().split()
-        lines[1001] = "%08x" % (int(lines[1001], 16) ^ 0x00010000)
-        open(path, "w").write("\n".join(lines) + "\n")
-        mismatches = gen_cases.check(directory)
+        mismatches = corrupted_copy_mismatches(directory, "switching_out.hex", 1001)
     assert len(mismatches) == 1 and "switching_out.hex line 1001" in mismatches[0], mismatches
     print("    negative test: corrupted line reported (%s)" % mismatches[0])
 
 
+def test_negative_generator_checks_reject_bad_runs():
+    records = [[acs.JobRecord((100, -100), 4, False, n == 0, min(n + 1, 128)) for n in range(320)]
+               for _ in range(acs.NUM_PATHS)]
+    try:
+        gen_cases.check_switching(records)
+    except AssertionError as error:
+        print("    negative test: a run without switches was rejected (%s)" % str(error)[:60])
+    else:
+        raise AssertionError("switching check accepted a run without switches")
+
+    records[2][150].output = (-32768, 12)
+    try:
+        gen_cases.check_headroom("switching", records)
+    except AssertionError as error:
+        print("    negative test: a saturated output was rejected (%s)" % error)
+    else:
+        raise AssertionError("headroom check accepted a saturated output")
+
+
+def test_negative_tap_beyond_the_filter_length_is_rejected():
+    line = acs.coef_line(17, acs.TAPS + 3)
+    with tempfile.TemporaryDirectory() as directory:
+        mismatches = corrupted_copy_mismatches(directory, "coef.hex", line)
+    assert len(mismatches) == 1 and "coef.hex line %d" % line in mismatches[0], mismatches
+    print("    negative test: unused tap reported (%s)" % mismatches[0])
+
+
 def main():
+    global cases_directory
+    parser = argparse.ArgumentParser(description="Run the Mondego-ACS reference model self-checks.")
+    parser.add_argument("folder", nargs="?", default=gen_cases.CASES_DIR,
+                        help="scenario folder to check against the model (default tests/cases)")
+    cases_directory = os.path.normpath(parser.parse_args().folder)
+
     tests = [(name, item) for name, item in globals().items() if name.startswith("test_") and callable(item)]
     passed = failed = 0
     started = time.time()

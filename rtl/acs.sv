@@ -1,7 +1,7 @@
 // Adjacent-channel suppressor top level
 
 module acs #(
-  parameter int NUM_MACS = 2
+  parameter int NUM_MACS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // FIR filter engine
 
 module acs_fir_engine #(
-  parameter int NUM_MACS = 2
+  parameter int NUM_MACS = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
