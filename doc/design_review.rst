@@ -14,6 +14,8 @@ reported only faults that it could show with a failing case:
 A second reading of the plan found three more cases, entered as DR-16 to
 DR-18.
 Every fix below is part of *Mondego-ACS specification*.
+The cases are stated for the built configuration, one complex MAC with 64-tap
+filters, which the first synthesis run chose after the review.
 The last column names the testbench run or flow run that covers the finding.
 Its results are kept in the run records, not here.
 
@@ -46,12 +48,15 @@ Its results are kept in the run records, not here.
        parallel either.
      - serious
      - One output register per macro beside its pins, bank select in the
-       next cycle, channels widened to about 80 µm.
+       next cycle, channels widened (100 µm as built, for the register
+       bands).
      - host_traffic, mbist
    * - DR-3
      - At a filter switch the discriminator compares outputs of two filters.
-       A 20 kHz offset change over 128 taps gives a phase step of about
-       2.8 rad, read as about 230 kHz, so the controller widens just as a
+       A 20 kHz offset change on a 64-tap linear-phase filter (delay 31.5
+       samples) gives a phase step of 2 pi x 20 / 520 x 31.5 = 7.6 rad, or
+       1.3 rad once wrapped, read as about 110 kHz. That is above
+       ``THRESH[7]``, so the controller widens to bandwidth 7 just as a
        neighbour appears and then oscillates.
      - serious
      - Each job carries a changed flag, and the tracker skips that output.
@@ -73,10 +78,11 @@ Its results are kept in the run records, not here.
        synchronizer a short pulse, answered with data from logic in reset.
      - serious
      - Each reset is passed to the other domain as a flag. A request not yet
-       answered waits while the core is in reset, a new request starts only
-       when the synchronized acknowledge is low, and the core drops an access
-       not yet performed when the request falls. The read-data register has
-       no reset.
+       answered waits while the core is in reset, and a new request starts
+       only when the synchronized acknowledge is low. An access whose request
+       falls is finished but not acknowledged, and the next access waits for
+       it. The core takes no request for 8 cycles after its reset. The
+       read-data register has no reset.
      - core_reset, host_reset
    * - DR-6
      - At k = 0 port B of a history macro writes x[n] while port A could read
@@ -84,7 +90,7 @@ Its results are kept in the run records, not here.
      - minor
      - Port A of that bank is not enabled at k = 0. The wrappers assert that
        no two-port macro sees a read and a write to one address in one cycle.
-     - every bench run (wrapper assertion)
+     - full_load, switching, limits (wrapper assertion)
    * - DR-7
      - Every coefficient macro sat under the engine gate, so loading
        coefficients with every path off got no clock.
@@ -123,7 +129,8 @@ Its results are kept in the run records, not here.
        started from the power-up contents (unknown in four-state
        simulation).
      - minor
-     - The first monitored frame after a restart writes without reading.
+     - The first monitored frame after a restart, after the BIST hold or
+       after a frame dropped in its power pass writes without reading.
      - full_load, partial_load
    * - DR-13
      - ``scan_en`` opens the macro gates, so scan shift caused random SRAM
@@ -134,18 +141,19 @@ Its results are kept in the run records, not here.
      - scan shift simulation
    * - DR-14
      - The engine column has 511 µm placeable between the stacks, and an
-       engine of 13,000 cells would fill 58 to 67% of it against about 34%
-       elsewhere. The SRAM clock-to-output reaches 5.57 ns at the slow
-       corner, not 5.4 ns.
+       engine at the two-MAC estimate of 13,000 cells would fill 58 to 67% of
+       it against about 34% elsewhere. The SRAM clock-to-output reaches
+       5.57 ns at the slow corner, not 5.4 ns.
      - minor
      - The engine continues into the south band, and budgets use 5.6 ns.
+       The one-MAC engine is smaller, and the fix stands.
      - placement timing and congestion
    * - DR-15
      - The catch-all shift entry of the limits gave ``hclk`` 0.22 ns of setup
        uncertainty instead of the specification's 0.6 ns.
      - minor
      - ``hclk`` has its own shift entry in the limits.
-     - signoff --early in mode shift
+     - early sign-off in mode shift
    * - not changed
      - The budget pass proposed a cell ceiling of 31,000 in place of 62,000.
      - none
@@ -160,10 +168,10 @@ Its results are kept in the run records, not here.
        of that path after every job and delays other paths to about 135
        cycles. It happens for about one disable in 256.
      - serious
-     - ``in_valid`` is masked by the enable bit, and the path clock runs until
-       the registered valid is clear. The engine starts no job for a disabled
-       path and drops its pending job, and the fill count restarts at the
-       next enable.
+     - ``in_valid`` is masked by the enable bit, and the path clock runs one
+       cycle past the fall of the enable. The engine starts no job for a
+       disabled path and drops its waiting job, and the fill count restarts
+       at the next enable.
      - limits
    * - DR-17
      - A host reset falls just before the core samples a synchronized write.

@@ -2,9 +2,11 @@
 Mondego-ACS interface
 =====================
 
-This is what you see at the ports and registers of ``acs``.
-Internal structure, number formats and timing budgets are in
-*Mondego-ACS specification*.
+This is what you see at the ports and registers of ``acs``, built with one
+complex MAC and 64-tap filters.
+Internal structure, number formats and internal timing are in
+*Mondego-ACS specification*, and the port timing budgets in *Mondego-ACS
+integration notes*.
 
 
 Ports
@@ -12,6 +14,9 @@ Ports
 
 Every input is registered at the port, and every output comes straight from a
 flop.
+``host_addr``, ``host_we`` and ``host_wdata`` are captured straight into the
+crossing registers when the host side starts a request, and only ``host_req``
+has a port register of its own.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +97,8 @@ flop.
      - out
      - 32
      - ``hclk``
-     - read data, valid while ``host_ack`` is high after a read
+     - read data, valid while ``host_ack`` is high after a read, 0 after a
+       write, held between accesses
    * - ``test_mode``
      - in
      - 1
@@ -131,8 +137,7 @@ flop.
 
 After a core reset ``out_valid``, ``out_i``, ``out_q``, ``mbist_done`` and
 ``mbist_fail`` are 0.
-After a host reset ``host_ack`` is 0.
-``host_rdata`` is defined only while ``host_ack`` is high after a read.
+After a host reset ``host_ack`` and ``host_rdata`` are 0.
 
 
 Samples
@@ -147,6 +152,7 @@ ignored, and a sample in the first cycle with the bit set is accepted.
 
 Each accepted sample gives exactly one output on ``out_valid[p]``, 72 cycles
 after its ``in_valid[p]`` cycle, in sample order.
+The output of a muted job (every bank locked) is 0.
 The specification's limit is 74 cycles, and it holds whenever consecutive
 samples of all paths arrive at least 64 cycles apart.
 The output slice of path p changes only with ``out_valid[p]``, and the other
@@ -175,14 +181,16 @@ Every register and coefficient access is one 32-bit word.
        ``host_ack`` high.
    * - 2
      - ``hclk``
-     - The port registers capture the request. The host side accepts it at the
-       next edge if its own acknowledge from the core is low and the core is
-       not in reset, copies address, write flag and data into the crossing
-       registers and raises its internal request.
+     - The port register captures ``host_req``. The host side starts the
+       access at the next edge at which its synchronized acknowledge from the
+       core is low and the core is out of reset. At that edge it captures
+       ``host_addr``, ``host_we`` and ``host_wdata`` from the ports into the
+       crossing registers and raises its internal request.
    * - 3
      - ``clk``
      - The internal request passes two synchronizer stages. On its rise the
-       core copies the crossing registers and performs the access.
+       core copies the crossing registers and performs the access (section
+       Concurrent requests for coefficient accesses).
    * - 4
      - ``clk``
      - For a read, the core stores the data in its read-data register. It then
@@ -207,6 +215,8 @@ Every register and coefficient access is one 32-bit word.
 
 The host may raise ``host_req`` for the next access as soon as ``host_ack``
 is low, and the block holds that request until step 8 has finished.
+A register read takes about 8 ``hclk`` cycles from ``host_req`` to
+``host_ack``.
 A register access, and a coefficient access that is performed at once, is
 acknowledged within 16 ``hclk`` cycles of the edge that registers
 ``host_req`` at step 2, when neither domain is in reset.
@@ -250,6 +260,7 @@ Every value below is its reset value, taken at a core reset.
        [4] monitor enable (0).
        [6:5] monitor decimation d, every 2^d-th frame is monitored (0).
        [11:8] peak decay shift s, 4 to 15 (8). A write of 0 to 3 sets 4.
+       Bit 7 reads 0.
    * - 0x0002
      - ``LOCK``
      - RW
@@ -321,7 +332,8 @@ Every value below is its reset value, taken at a core reset.
      - ``COEF``
      - RW
      - none
-     - one tap, {hi[15:0], hr[15:0]}
+     - one tap, {hi[15:0], hr[15:0]} (taps 64 to 127 are not used by the
+       engine)
 
 The reset values of ``THRESH[0]`` to ``THRESH[7]`` are 0x0762, 0x0C4F,
 0x113B, 0x1627, 0x1B14, 0x2000, 0x24EC and 0x2C4F (1890, 3151, 4411, 5671,
@@ -331,15 +343,22 @@ One deviation unit is 520 kHz / 65536.
 A write of any data to ``PATH_STATUS[p]`` clears the overrun count.
 The count is also cleared by a core reset and is kept through a restart of the
 path.
-``PATH_STATUS[p][6:0]`` reads 0 until the path's first job after a core reset.
+``PATH_STATUS[p][6:0]`` reads 0 until the path's first job after a core reset,
+then follows every job start, muted jobs included, and is kept through a
+restart.
 ``PEAK[p]``, ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` return to 0 when the path
 restarts.
+When they change relative to the samples is given in *Mondego-ACS
+specification*, section Timing of decisions and publishes.
 
 Coefficient address bits [11:9] select bank b, [8:7] offset o and [6:0] tap t,
 so tap t of filter f = 4b + o is at 0x1000 + 128f + t.
 The tap is the t[0] half of word 64o + t[6:1] of ``u_coef<b>`` (t even in bits
 [31:0], t odd in bits [63:32]).
 A write changes only that half.
+The engine uses taps 0 to 63 of each filter.
+Taps 64 to 127 are plain memory that you can write and read back, and they
+never affect an output.
 The SRAM contents are not reset, and the memory BIST leaves every coefficient
 at 0.
 
@@ -363,9 +382,11 @@ A coefficient write under way when ``rst_n`` falls can corrupt its word, but
 that write has not been acknowledged and is performed again after the reset.
 
 The host side keeps running.
-It holds a new request until it sees the core out of reset and then serves it
-normally, so an access in the first ``hclk`` cycle after ``rst_n`` rises is
+It holds a new request until it sees the core out of reset, and the core side
+takes no request for 8 ``clk`` cycles after its release.
+An access in the first ``hclk`` cycle after ``rst_n`` rises is therefore
 performed after the core's reset release.
+A request left unanswered by the reset is performed again after it.
 A request already answered keeps ``host_ack`` high until ``host_req`` falls
 and is not issued again.
 
@@ -376,10 +397,15 @@ While ``hrst_n`` is low ``host_ack`` is 0 and no request is accepted.
 The core keeps filtering, and every register keeps its value.
 An access that was in flight is either performed completely, with the address
 and data that the host presented, or dropped.
+Only a request that the core has not yet taken is dropped.
+An access that the core has taken is finished but never acknowledged, and a
+coefficient access waiting on a locked bank is still performed once the bank
+allows.
 A host that was reset must therefore repeat any access it has not seen
 acknowledged.
-A request present when the host side leaves reset is accepted once the
-acknowledge of the earlier access has cleared.
+A request present when the host side leaves reset waits until the earlier
+access has finished and its acknowledge has cleared, so the order of the
+accesses is kept.
 
 Reset in mid-handshake
 ----------------------
@@ -398,7 +424,8 @@ Reset in mid-handshake
    * - access started, ``host_ack`` still low
      - either the acknowledge reaches ``host_ack`` with the correct read data,
        or the access is performed again after the core leaves reset
-     - the access completes and is not acknowledged
+     - the access completes and is not acknowledged, and the next access
+       waits for it
    * - ``host_ack`` high
      - ``host_ack`` stays high until ``host_req`` falls
      - ``host_ack`` falls at once
@@ -424,9 +451,10 @@ Concurrent requests
        access is performed.
    * - coefficient access to a locked bank
      - Waits until no started job uses the bank, then performed. Every path
-       has left the bank at its next job start.
+       has left the bank at its next job start. The lock and the use of the
+       bank are judged again in every cycle while the access waits.
    * - coefficient access to an unlocked bank that no enabled path's current
-       or next filter uses
+       or next filter uses (a muted path uses no bank)
      - Performed at once. The controller may choose the bank at a later job
        start, so load a bank that may be chosen only under its lock.
    * - coefficient access to an unlocked bank in use
@@ -434,24 +462,26 @@ Concurrent requests
    * - every bank locked
      - Every job is muted: ``out_valid`` at the normal time with output 0.
        ``STATUS[0]`` and ``PATH_STATUS[p][6]`` are 1.
-   * - ``LOCK`` write and a job start of a path on that bank in one cycle
+   * - ``LOCK`` write and a job start of a path on that bank in the same or
+       the next cycle
      - The job runs on the old coefficients to its end, and an access to the
        bank waits for it. The path's next job obeys the lock.
    * - any register write and a job start of a path
      - The write takes effect from the path's next job start. Whether a job
        starting within a few cycles of the write sees the old or the new value
        is free, but it never sees a mixture.
-   * - sample of a path whose previous job is still pending
-     - The new sample replaces the pending job, which gives no output and is
-       not written to the history. The overrun count of the path is
-       incremented.
+   * - sample of a path whose previous job is still waiting
+     - The new sample replaces the waiting job and takes over its sample
+       index. The replaced sample gives no output and is not written to the
+       history. The overrun count of the path is incremented.
    * - samples of several paths in one cycle
      - All are accepted. Their jobs start 64 cycles apart, lowest path first,
-       and the later outputs exceed the latency limit by the wait.
+       and the later outputs exceed the latency limit by the wait, up to 327
+       cycles in all.
    * - sample and disable of its path
-     - A sample in a cycle with the enable bit clear is ignored. A sample
-       whose job has not started is dropped. A started job completes and its
-       output appears.
+     - A sample in a cycle with the enable bit clear is ignored, and so is a
+       sample in the last cycle with the bit set. A sample whose job has not
+       started is dropped. A started job completes and its output appears.
    * - overrun and a write to ``PATH_STATUS[p]`` in one cycle
      - The clear comes first, so the count reads 1 afterwards.
    * - monitor capture write and frame load
@@ -461,22 +491,29 @@ Concurrent requests
    * - tracker strobe and monitor publish of one path in one cycle
      - Both take effect: the strobe sets the bandwidth, the publish the
        offset.
+   * - ``CTRL[4]`` cleared between a frame's last sample and its publish
+       sample
+     - Whether that frame is published is not specified. Keep the monitor
+       enabled from a frame's first sample to its publish sample.
    * - host reads of ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` across a publish
      - Both registers change in one cycle, but two reads may return values of
        different frames. The order is free.
    * - host read of ``PEAK[p]`` and its update
      - The order is free: the value before or after the update is returned.
    * - ``ERROR`` write and a new coefficient error
-     - Cannot meet, because the host has one access in flight.
+     - Cannot meet, because the host has one access in flight. Inside the
+       block the error would win.
    * - ``mbist_en`` rising during traffic
-     - No further sample is accepted and no job starts. The running job
-       completes and its output appears. Register accesses continue, and
-       coefficient accesses wait.
+     - No further sample is accepted, no job starts and waiting jobs are
+       dropped. The running job completes and its output appears. Register
+       accesses continue, and coefficient accesses wait.
    * - ``mbist_en`` falling
      - After the exit sequence every enabled path restarts. A coefficient
        access that waited is performed after the exit and never within a
        cycle of a ``BIST_EN`` change. If the BIST had not finished, it stops
        and ``mbist_done`` stays 0.
+   * - ``rst_n`` during the BIST
+     - Not supported: the reset drops ``BIST_EN`` next to macro accesses.
 
 
 Test ports
@@ -488,10 +525,10 @@ are never accessed.
 ``scan_en`` opens every clock gate and selects the scan path.
 
 ``mbist_en`` is a level, synchronized into ``clk``.
-``mbist_done`` rises within 6,000 ``clk`` cycles of ``mbist_en`` and stays high
-until ``mbist_en`` falls.
-``mbist_fail`` is valid while ``mbist_done`` is high and keeps its value until
-the next BIST start or a core reset.
-After a BIST the coefficients must be reloaded, so the normal order is to
-clear the path enables, run the BIST, reload all 32 filters and enable the
-paths again.
+``mbist_done`` rises within 6,000 ``clk`` cycles of ``mbist_en`` (about 5,190
+in the ``mbist`` bench run) and stays high until ``mbist_en`` falls.
+``mbist_fail`` is cleared when the March starts, is valid while
+``mbist_done`` is high, and keeps its value until the next BIST start or a
+core reset.
+The procedure for a BIST run is given in *Mondego-ACS integration notes*,
+section Memory BIST.

@@ -8,16 +8,20 @@ antennas and two background tuners that scan alternate frequencies), filters
 each path through a complex FIR whose bandwidth and centre offset follow the
 path's own modulation and its neighbours, and passes the filtered samples on
 to the demodulator in the same format.
-The block is one flat level, ``acs``, in IHP SG13G2, with 13 SRAM macros and
-about 31,000 placed cells on a 133.12 MHz core clock.
+The block is one flat level, ``acs``, in IHP SG13G2, with 13 SRAM macros on a
+133.12 MHz core clock.
+The specification's size is about 31,000 placed cells.
 
-One filter engine with two complex MACs serves the four paths in turn.
+One filter engine with one complex MAC serves the four paths in turn and runs
+64-tap filters.
 A spectrum monitor measures the energy on each side of every channel, a
 deviation tracker follows each path's peak deviation, and one bandwidth
 controller per path chooses the filter that the engine uses for that path.
 The host loads coefficients and reads status through a register port on its
 own 50 MHz clock.
-What you see at the ports and registers is given in *Mondego-ACS interface*.
+What you see at the ports and registers is given in *Mondego-ACS interface*,
+and what the chip team needs to place the block in *Mondego-ACS integration
+notes*.
 
 .. list-table:: Units
    :header-rows: 1
@@ -33,9 +37,9 @@ What you see at the ports and registers is given in *Mondego-ACS interface*.
      - 1,500
    * - ``acs_fir_engine``
      - job sequencer, address generation, coefficient and history select,
-       ``acs_cmac`` x2, accumulator sum, rounding, output registers
+       ``acs_cmac``, rounding, output registers
      - engine
-     - 11,000 to 13,000
+     - 7,000 to 9,000
    * - ``acs_coef_bank``
      - eight coefficient macros, host access, one output register per macro,
        BIST compare
@@ -74,11 +78,35 @@ What you see at the ports and registers is given in *Mondego-ACS interface*.
      -
      - 500
 
-The engine estimate is the most uncertain, because each of the eight 16-bit
-multipliers takes about 1,000 cells in a library without a full-adder cell.
-The parameter ``NUM_MACS`` (1 or 2, default 2) sets the number of complex MACs,
-and the filter length follows at 64 taps per MAC.
-Only ``NUM_MACS`` = 2 is simulated by the testbench.
+A complex MAC contains four 16-bit multipliers of about 1,000 cells each,
+because the library has no full-adder cell, so the MAC count moves the size
+more than any other choice.
+
+
+Number of MACs
+--------------
+
+The parameter ``NUM_MACS`` of ``acs`` and ``acs_fir_engine`` sets the number of
+complex MACs, and the filter length follows at 64 taps per MAC.
+The built configuration is ``NUM_MACS`` = 1 (the default), with 64-tap filters.
+
+The first synthesis run (slow corner, registers kept) decided it.
+With two MACs it gave 36,093 cells, 4,764 registers and 0.531 mm² of cells,
+and 41,665 cells once placed, before the clock tree.
+With one MAC it gave 29,846 cells and 4,354 registers.
+One MAC gives the count nearest to the specification's about 31,000 placed
+cells.
+
+``NUM_MACS`` = 2 is the parameter's other value.
+It runs 128-tap filters in the same 64 issue cycles: issue k reads coefficient
+word 64o + k for taps 2k and 2k+1, MAC0 takes x[n-2k] from bank n[0], MAC1
+takes x[n-2k-1] from the other bank, and the output is
+sat16((acc0 + acc1 + 2^14) >>> 15) with the same latency.
+The instance ``u_mac1`` stays in the source with its enables tied off when
+``NUM_MACS`` = 1, so that instance names do not move with the parameter, and
+synthesis removes it.
+The testbench, the reference model and the scenario files cover
+``NUM_MACS`` = 1 only.
 
 
 Clocks and modes
@@ -115,27 +143,13 @@ fast corners, with extracted parasitics and 5% OCV.
 The two functional clocks have no timed path between them.
 Single control bits cross through ``acs_sync``, and the multi-bit crossing
 registers of the host port are held stable for as long as the synchronized
-request that qualifies them is high.
-
-.. list-table:: Port budgets (functional and BIST modes)
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - ports
-     - budget
-     - note
-   * - ``in_*``
-     - input delay 3.0 ns
-     - from ``clk``
-   * - ``out_*``
-     - output delay 3.4 ns
-     - to ``clk`` at the demodulator
-   * - ``host_*``
-     - 10 ns each way
-     - from and to ``hclk``
-
-In mode ``shift`` every port has 40% of the 40 ns period on its external side.
-Every port is driven by ``sg13g2_buf_2`` and loaded with 15 fF for timing.
+request or acknowledge that qualifies them is high.
+Every crossing path, and every path from ``rst_n``, ``hrst_n`` and
+``mbist_en`` to its first synchronizer stage, is bounded to 7.5 ns without
+clock latency, and its hold is not checked, because the synchronizers and the
+handshake, not the clock edges, decide when the data are taken.
+The port budgets are given in *Mondego-ACS integration notes*, section Port
+timing.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -174,16 +188,17 @@ Sample schedule
 Each path delivers a sample every 133.12 MHz / 520 kS/s = 256 cycles, and the
 four paths are staggered by 64 cycles, so one sample arrives every 64 cycles.
 The engine therefore has exactly 64 cycles per job.
-A job runs the 128-tap FIR of one sample with two MACs, so it takes
-128 / 2 = 64 issue cycles and the engine runs back to back at full load with
+A job runs the 64-tap FIR of one sample with one MAC, one tap per issue cycle,
+so it takes 64 issue cycles and the engine runs back to back at full load with
 no idle cycle.
-Each issue cycle reads one coefficient word (taps 2k and 2k+1) and one sample
-from each history bank.
+Each issue cycle reads one sample from one history bank, and every second
+issue cycle reads one coefficient word, which holds two taps.
 
 Cycles are counted from the cycle in which the path's input register holds the
 new sample x[n].
+Path p uses filter f = 4b + o, with bank b = f[4:2] and offset o = f[1:0].
 
-.. list-table:: Job pipeline (``NUM_MACS`` = 2)
+.. list-table:: Job pipeline (``NUM_MACS`` = 1)
    :header-rows: 1
    :widths: 18 82
 
@@ -194,24 +209,33 @@ new sample x[n].
    * - 0
      - input register holds x[n], and the engine sees the registered valid
    * - 1
-     - job start: the engine latches the path, n, the fill count and the
-       controller's next filter (or mute). x[n] is written on port B of
-       history bank n[0]. Issue k = 0 begins, and MAC0 takes x[n] from the
-       input register, so port A of bank n[0] is not enabled.
+     - job start: the engine has latched the path, n, the fill count, the
+       controller's next filter (or mute), the changed flag and x[n]. x[n] is
+       written on port B of history bank n[0] at address 64p + n[6:1]. Issue
+       k = 0 begins, and tap 0 takes x[n] from the job register, so port A
+       of bank n[0] is not enabled.
    * - 1 to 64
-     - issue k = 0 to 63: coefficient word and history addresses at the macros
+     - issue k = 0 to 63 for tap k: at even k, word 64o + (k >> 1) of
+       ``u_coef<b>``, and at every k, x[n-k] from bank (n-k)[0] at address
+       64p + (n-k)[6:1], at the macro pins
    * - issue + 1
      - read data captured in the macro's own output register
    * - issue + 2
-     - bank select into the MAC operand registers, taps t >= fill forced to 0
+     - bank select and half k[0] of the word into the MAC operand registers,
+       taps k >= fill forced to 0
    * - issue + 3, + 4
      - multiply (two stages)
    * - issue + 5
      - accumulate (the last one in cycle 69)
    * - 70
-     - sum of both accumulators, rounding and saturation to 16 bits
+     - rounding and saturation of the accumulator to 16 bits
    * - 71
      - output register, ``out_valid[p]`` high for one cycle
+
+At odd k the half comes from the word that the output register still holds
+from k - 1.
+No host access can reach that macro in between, because a host access is
+never given a macro that the running job uses (section Coefficient access).
 
 The latency from ``in_valid[p]`` at the port to ``out_valid[p]`` at the port is
 71 - (-1) = 72 cycles, against the specification's limit of 74, which leaves
@@ -223,37 +247,47 @@ At full load one output leaves every 64 cycles.
 
 The next job can start in the cycle after the previous job's k = 63, while the
 previous job is still in the multiply and accumulate stages.
-Its first accumulate falls in cycle 70 of the previous job, one cycle after
-that job's last.
+Its first accumulate falls in cycle 70 of the previous job, the cycle in which
+that job's result is rounded from the accumulator, and both are written at the
+same edge.
 
-Jobs start in arrival order.
-Samples of several paths captured in one cycle start in order of path number,
-lowest first, 64 cycles apart, and their latency grows by the wait.
-The engine holds at most one pending job per path.
-A sample that arrives while its own path's job is still pending replaces that
-job, and the path's overrun count is incremented.
+Jobs start in arrival order, and samples of several paths captured in one
+cycle start in order of path number, lowest first.
+The engine holds at most one waiting job per path.
+A sample that arrives while its own path's job is still waiting replaces that
+job and takes over its sample index and fill count, so the history has no gap.
+The replaced sample is lost, and the path's overrun count is incremented.
+A sample can therefore wait for the rest of the running job (63 cycles) and
+one job of each other path (3 x 64 cycles), and its latency is at most
+72 + 63 + 192 = 327 cycles.
 
 Sample x[m] of path p is stored in history bank m[0] (``u_hist_even`` or
-``u_hist_odd``) at address 64p + m[6:1], so each path keeps its last 128
-samples.
-At issue k, MAC0 computes tap 2k with x[n-2k] from bank n[0] and MAC1 computes
-tap 2k+1 with x[n-2k-1] from the other bank.
+``u_hist_odd``) at address 64p + m[6:1].
+Each path's region holds its last 128 samples, of which the engine reads the
+last 64.
+The history is written only at job start, so a replaced sample never reaches
+it.
 The fill count (0 to 128, saturating) is the number of samples captured since
 the path's restart, x[n] included.
-Taps t >= fill contribute 0, so the history needs no clearing after a restart.
+Taps k >= fill contribute 0: their memory reads are skipped (``MEN`` low) and
+their operands are forced to 0, so the history needs no clearing after a
+restart.
 
-The job carries a changed flag, which is 1 when the job's filter or mute
-differs from the path's previous job, and for the first job after a restart.
+The job carries a changed flag, which is 1 when the fill count is 1 (the first
+sample since a restart) or when the job's filter or mute differs from the
+path's previous job.
 The tracker skips an output with the flag set, because the phase step between
-two filters would otherwise read as a deviation of up to 230 kHz.
+two filters would otherwise read as a large deviation (*Mondego-ACS design
+review*, DR-3).
 
 When every bank is locked the job is muted.
-A muted job still writes x[n] to the history but reads no coefficient or
-history word, and it outputs y = 0 with ``out_valid`` at the normal time.
+A muted job still writes x[n] to the history and runs its 64 issue cycles, but
+it reads no memory, and it outputs y = 0 with ``out_valid`` at the normal time.
 
-With ``NUM_MACS`` = 1 the filter has 64 taps.
-Issue k handles tap k, reading half k[0] of coefficient word k >> 1 and
-x[n-k] from bank (n-k)[0], and the latency is the same.
+For each path the engine keeps the filter and mute of the path's last started
+job, muted jobs included.
+They are reset only by the core reset, kept through a restart, and read in
+``PATH_STATUS[p]``.
 
 
 Fixed-point formats
@@ -276,11 +310,11 @@ Fixed-point formats
      - 33 + 33
      - pr = hr xr - hi xi, pi = hr xi + hi xr
    * - accumulator
-     - 40
-     - one per MAC, cleared at job start
+     - 40 + 40
+     - cleared at job start
    * - output y
      - 16 + 16
-     - sat16((acc0 + acc1 + 2^14) >>> 15)
+     - sat16((acc + 2^14) >>> 15)
 
 A product needs 33 bits because of a single corner case.
 Each 16 x 16 product lies in [-2^30 + 2^15, 2^30], and the imaginary part
@@ -288,12 +322,11 @@ Each 16 x 16 product lies in [-2^30 + 2^15, 2^30], and the imaginary part
 word holds.
 The real part stays within 32 bits, but both parts use 33.
 
-Each MAC adds 64 products of magnitude at most 2^31, giving at most 2^37.
-The sum of both accumulators is at most 2^38, and with the rounding constant
-2^14 it is still below 2^39 - 1, so 40 bits hold every case without
-saturation inside the sum.
-A 39-bit sum would fail only in the corner where every tap and sample
-component is -32768.
+The accumulator adds 64 products of magnitude at most 2^31, so it stays within
+2^37, and with the rounding constant within 2^37 + 2^14.
+Forty bits hold up to 2^39 - 1, so the accumulator never wraps.
+Thirty-nine bits would also do for one MAC, and the MAC keeps 40 because the
+two-MAC variant adds two accumulators, which reaches 2^38.
 
 The output is rounded half up by adding 2^14 before the arithmetic shift by 15
 and then saturated to [-32768, 32767], real and imaginary parts alike.
@@ -306,7 +339,10 @@ The 32 filters are eight bandwidths b (0 narrowest, 7 widest) by four offsets o.
 Filter f = 4b + o sits in coefficient bank b (macro ``u_coef<b>``) at words
 64o to 64o + 63, so one bank holds the four offsets of one bandwidth and a
 bank lock removes exactly one bandwidth.
-Word 64o + k holds taps 2k and 2k+1.
+Word 64o + w holds taps 2w and 2w+1.
+The engine reads words 64o to 64o + 31 (taps 0 to 63).
+Taps 64 to 127 of each filter (words 64o + 32 to 64o + 63) are host memory that
+the engine never reads.
 
 .. list-table:: Coefficient word
    :header-rows: 1
@@ -315,13 +351,13 @@ Word 64o + k holds taps 2k and 2k+1.
    * - bits
      - content
    * - [15:0]
-     - hr(2k)
+     - hr(2w)
    * - [31:16]
-     - hi(2k)
+     - hi(2w)
    * - [47:32]
-     - hr(2k+1)
+     - hr(2w+1)
    * - [63:48]
-     - hi(2k+1)
+     - hi(2w+1)
 
 The host writes one tap (one 32-bit half) at a time through the macro's bit
 mask.
@@ -330,6 +366,29 @@ neighbour, offset 2 is shifted up away from a lower neighbour, and offset 3 is
 the set used with neighbours on both sides.
 The coefficients themselves are loaded by the host and are not part of the
 block.
+
+Coefficient access
+------------------
+
+A host coefficient access reaches the engine as a request with the bank, the
+word, the half and the data.
+A bank is in use when an enabled path has an unmuted current or next filter in
+it.
+The engine decides every cycle, with the lock and the use of that cycle:
+
+* A locked bank, or an unlocked bank not in use, is given to the host in the
+  first cycle in which no job can start and the running unmuted job is not on
+  that bank. A job start is kept out because its filter is not known early
+  enough.
+* An unlocked bank in use refuses the access at once, with read data 0, no
+  write and the sticky error bit set.
+* During the BIST hold every access waits.
+
+A performed access completes 5 cycles after the request and a refused one
+after 2 cycles.
+The read data come from the macro's own output register, and the engine keeps
+the last read value until the next read or refusal.
+An error and a clear of the error in one cycle leave the error set.
 
 
 Spectrum monitor
@@ -340,49 +399,67 @@ Frames and schedule
 
 Frame F of path p is the path's samples n = 64F to 64F + 63, with n counted
 from the path's restart.
-A frame is monitored when the monitor is enabled (``CTRL[4]``) during all its
-samples and F mod 2^d = 0, where d is ``CTRL[6:5]``.
+A frame is monitored when F mod 2^d = 0, where d is ``CTRL[6:5]`` as it is at
+the frame's sample 0, and the monitor is enabled (``CTRL[4]``) at all of its
+64 samples.
+Clearing ``CTRL[4]`` drops the frame under capture at once.
+The monitor must stay enabled from a frame's first sample to its publish
+sample.
+Whether a frame whose 64 samples were all captured is still published when
+``CTRL[4]`` is cleared before its publish sample is not specified.
+
 Each monitored sample {i, q} is written to ``u_mon_capture`` at address
 64p + n[5:0].
-
-Within 256 cycles of the frame's last sample, before the path's next sample
-overwrites word 0, the frame is loaded into ``u_mon_work`` through the window.
-Sample j is read from ``capture[64p + j]``, and its window product is written
-to ``work[64p + bitrev6(j)]``.
-A capture write has priority over a load read, and loads have priority over
-butterflies.
+Capture writes are granted one per cycle, lowest path first, and a capture
+write has priority over a load read.
+The frame is then loaded into ``u_mon_work`` through the window: sample j is
+read from ``capture[64p + j]``, and its window product is written to
+``work[64p + bitrev6(j)]``.
+Loads are taken lowest path first and have priority over butterflies.
 The FFT then runs in place, the power of each bin is averaged into
 ``u_mon_power``, and the side energies are summed.
+Frames are processed in turn from the last processed path, which takes them in
+arrival order.
 
-.. list-table:: Monitor processing per path
-   :header-rows: 1
-   :widths: 30 20 50
+Each of the six FFT stages issues 32 butterflies of 2 cycles and then pauses
+until its last write has landed.
+The power pass reads one bin every second cycle, so that a read and a write
+of ``u_mon_power`` never fall in one cycle.
+One frame takes 555 cycles of FFT and power pass by this schedule.
+Four monitored paths in a row take at most 2,290 cycles with staggered frames
+and 2,480 cycles when all four frames end in one cycle.
+A frame is loaded at most 84 cycles after its last sample under the staggered
+schedule and at most 272 cycles after it when all four end together.
+In both cases every capture entry is read before the path's next samples
+overwrite it, because a load reads the entries in order.
 
-   * - step
-     - cycles
-     - note
-   * - load
-     - 64
-     - one word per cycle, a capture write steals a cycle
-   * - FFT
-     - 384
-     - 6 stages x 32 butterflies x 2 cycles
-   * - power and sides
-     - 128
-     - read and write of ``u_mon_power`` per bin
-
-Four monitored paths in a row take 4 x 576 = 2,304 cycles, and an estimated
-2,500 with the stage turn-arounds and the capture writes.
 The results of frame F are published at the capture of the path's sample
 n = 64(F+1) + 16, which is 17 sample slots (4,352 cycles) after the frame's
-last sample.
-Less the 256-cycle load window this leaves a processing budget of 4,096
-cycles, so the worst case has a margin of about 1,600 cycles.
+last sample, so even the aligned case (272 + 2,480 cycles) leaves at least
+1,600 cycles to spare.
 At the publish point ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` take the new
 values in the same cycle, and controller p receives a strobe.
-If the path restarts before the publish point, nothing is published.
-When the monitor is disabled, no sample is captured and frames in progress are
-dropped, but the per-path averages are kept.
+If the path restarts before the publish point, nothing is published, and a
+restart sets both registers to 0.
+
+Overload
+--------
+
+The schedule above holds for samples 64 cycles apart.
+Crowded samples are handled as follows, and each case loses at most the frames
+named:
+
+* A path's samples must be at least 5 cycles apart. A sample that arrives
+  while the same path's capture write still waits drops that frame.
+* A frame that is not finished at its publish point is dropped. The RTL
+  asserts that this never happens.
+* A new frame that would overwrite a capture entry not yet loaded drops the
+  older frame.
+* A frame dropped during its power pass leaves that path's averages half
+  updated, so the path's next frame writes without reading, as after a
+  restart.
+* The BIST hold drops every frame and applies the first-frame rule to every
+  path.
 
 Window
 ------
@@ -412,6 +489,8 @@ twiddle k = j (32 >> s):
 | a' = ((ar + tr) >>> 1, (ai + ti) >>> 1)
 | b' = ((ar - tr) >>> 1, (ai - ti) >>> 1)
 
+tr and ti are kept at 18 bits, and a' and b' are the low 16 bits of the
+shifted sums.
 A work word holds the real part in [31:16] and the imaginary part in [15:0].
 The twiddles are W[k] = 32767 e^(-j 2 pi k / 64) rounded, so bin k of the
 result is the frequency k x 8.125 kHz (k < 32) or (k - 64) x 8.125 kHz
@@ -431,8 +510,7 @@ one half), so the complex magnitude of every input is at most
 A twiddle has magnitude below 1, and every butterfly halves its sum, so a
 stage raises the largest magnitude only by its rounding, less than 2 LSB.
 After six stages every magnitude, and so every component, stays below 23,200,
-well inside 16 bits.
-The sums ar + tr and ar - tr need 17 bits before the halving shift.
+so the low 16 bits of a shifted sum are its whole value.
 The result is the DFT of the windowed frame divided by 64.
 
 Power and side energies
@@ -442,8 +520,9 @@ For each bin k the power is P = Xr^2 + Xi^2, which is below 23,200^2 < 2^30.
 The average A in ``u_mon_power[64p + k]`` follows
 A = A_old + ((P - A_old) >>> 3), with a signed difference and an arithmetic
 shift.
-In the path's first monitored frame after a restart, A = P is written without
-reading the memory, so the power-up contents of the macro are never used.
+In the path's first monitored frame after a restart, after the BIST hold or
+after a frame dropped in its power pass, A = P is written without reading the
+memory, so the power-up contents of the macro are never used.
 A stays between the smallest and largest P it has seen and fits 30 bits.
 
 The side energies are taken from the new averages:
@@ -462,7 +541,8 @@ Deviation tracker
 
 The tracker is one iterative unit shared by the four paths.
 The engine gives it at most one output every 64 cycles, and it finishes each
-output well within that, so it never queues.
+output within 33 cycles, so it never queues.
+A restart of the path whose output is being computed aborts that computation.
 
 For each output y of path p with the changed flag clear, the discriminator
 forms d = y conj(y_prev):
@@ -495,8 +575,11 @@ The error of a is within 7 units (about 55 Hz) as long as d is large against
 the truncation of the shifts.
 About 5 units of it are the residue of the last iteration (ATAN[11] = 5.09),
 and the rest is the rounding of the table.
-Note that d = 0, which a silent or muted path gives, turns every iteration the
-same way and reads as 18177 units (144 kHz).
+
+A zero vector d = 0, which a silent or muted path gives, turns every iteration
+the same way and reads as the sum of the ATAN table, 18177 units (144 kHz).
+That is above every default threshold, so a muted or silent path is pushed to
+bandwidth 7.
 
 The peak P (24 bits, 16 integer and 8 fraction bits) is updated as
 P = max(f << 8, P - (P >> s)), with s = ``CTRL[11:8]`` (default 8, 4 to 15).
@@ -573,7 +656,10 @@ The default ``EMIN`` of 65536 is reached by a tone of amplitude about 3340 in
 the side band, 19.8 dB below full scale.
 
 In manual mode (``PATH_CTRL[p][0]`` = 0), b_req and o_req follow
-``PATH_CTRL[p][3:1]`` and ``PATH_CTRL[p][5:4]``.
+``PATH_CTRL[p][3:1]`` and ``PATH_CTRL[p][5:4]``, and a restart loads them from
+there.
+When the path returns to auto mode, the controller starts from the manual
+values.
 
 The lock rule then gives the effective bandwidth:
 
@@ -582,14 +668,48 @@ The lock rule then gives the effective bandwidth:
 * else the widest unlocked bandwidth narrower than b_req,
 * else (every bank locked) mute.
 
-The controller registers the next filter 4 x bandwidth + o_req, or mute, and
-the engine latches it only at the path's job start.
-Under the staggered schedule, a decision made from the output of sample n, and
-an offset published at the capture of sample n, take effect from the job of
-sample n+1.
-Register writes (thresholds, ``HYST``, ``EMIN``, ``PATH_CTRL``, ``LOCK``)
-likewise change a path's filter only at its next job start, never inside a
-job.
+The controller registers the next filter 4 x bandwidth + o_req and the mute,
+which is the AND of the eight lock bits, and the engine latches them only at
+the path's job start.
+
+
+Timing of decisions and publishes
+=================================
+
+Cycles are counted as in section Sample schedule, from the capture of x[n].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - event
+   * - 71
+     - output y[n] at the port and to the tracker
+   * - 104
+     - peak strobe to controller p, ``PEAK[p]`` updated (33 cycles after the
+       output)
+   * - 107
+     - controller p's next filter updated (3 cycles after the strobe)
+   * - 257
+     - job start of the path's next sample under the staggered schedule
+
+A decision made from the output of sample n is therefore first used by the
+job of sample n+1.
+
+A publish is triggered by the capture of the path's sample
+n = 64(F+1) + 16.
+``SIDE_UPPER[p]``, ``SIDE_LOWER[p]`` and the publish strobe change 2 cycles
+after that sample reaches the monitor (cycle 2), and the next filter 2 cycles
+later (cycle 4).
+The job of sample n has already latched its filter in cycle 0, so a publish at
+the capture of sample n is first used by the job of sample n+1, and an offset
+change takes effect from sample 64(F+1) + 17.
+
+The next filter follows a ``LOCK`` write one cycle late, because it is
+registered.
+Other register writes (thresholds, ``HYST``, ``EMIN``, ``PATH_CTRL``) likewise
+change a path's filter only at its next job start, never inside a job.
 
 
 Memories
@@ -606,13 +726,14 @@ Memories
    * - ``u_coef0`` to ``u_coef7``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
-     - coefficients of bandwidth b, word 64o + k. One engine read per issue
-       cycle, host access under the bank lock.
+     - coefficients of bandwidth b, word 64o + w. One engine read every
+       second issue cycle, host access by the rules of section Coefficient
+       access.
    * - ``u_hist_even``, ``u_hist_odd``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - 702.83 x 136.97
      - sample history, x[m] at 64p + m[6:1], word {i, q}. Port A reads for the
-       MACs, port B writes the new sample.
+       MAC, port B writes the new sample.
    * - ``u_mon_capture``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - 416.64 x 118.78
@@ -657,8 +778,8 @@ Clock gating
 ============
 
 Root gates sit near the clock root and leaf gates inside the units.
-Every gate is an ``sg13g2_slgcp_1`` behind ``acs_clock_gate``, with
-``scan_en`` on ``SCE``, so that scan shift opens every gate.
+Every gate is an ``sg13g2_slgcp_1`` behind ``acs_clock_gate``, and every gate,
+root and leaf, has ``scan_en`` on ``SCE``, so that scan shift opens every gate.
 Every enable comes from a flop or a static configuration bit, never from a
 port or a long decode.
 This matters most at the root gates, which see the clock before the leaf flops
@@ -671,26 +792,40 @@ do, so their enables have the least time in the cycle.
    * - gate
      - enable (OR of)
    * - ``u_cg_path0`` to ``u_cg_path3``
-     - path enable bit, registered valid of the path, restart in progress,
-       status clear, tracker strobe or monitor publish of the path
+     - path enable bit, the path's own request (enable, capture or restart in
+       the previous cycle), status clear, tracker strobe and monitor publish
+       of the path, BIST restart
    * - ``u_cg_engine``
-     - registered valid of any path, job pending or in progress or pipeline
-       draining, coefficient access pending, BIST active
+     - the engine's own request (waiting or running job, pipeline, coefficient
+       access), registered valid of any path, restart of any path,
+       coefficient request, error clear, BIST hold
    * - ``u_cg_mon``
-     - capture write pending, monitor busy, restart, BIST active
+     - the monitor's own request, registered valid of any path while the
+       monitor is enabled, a change of the monitor enable bit, restart of any
+       path, BIST hold
    * - ``u_cg_track``
-     - output strobe pending, tracker busy, restart
+     - the tracker's own request, engine result, restart of any path
    * - ``u_cg_regs``
-     - access pending from the host crossing, status update pending
+     - the registers' own request (access or coefficient access outstanding),
+       access from the host crossing
    * - ``u_cg_host``
-     - registered ``host_req``, host state machine not idle
+     - registered ``host_req``, internal request, ``host_ack``
    * - ``u_cg_bist``
      - synchronized ``mbist_en``, BIST state machine not idle
 
+Every core root gate is also open while the core reset is asserted, and the
+host gate while the host reset is asserted, so that the flops behind them see
+clock edges during reset in a simulator that acts only on edges.
+The path's own request keeps its clock for one cycle after the enable bit
+falls, so the path sees the fall.
 Because the engine wakes on the registered valid of any path, the first job
 after an idle period still issues k = 0 in cycle 1.
+The monitor wakes for one cycle when its enable bit changes, so that it sees a
+frame interrupted by a disable.
+
 Leaf gates cover each macro's clock, the pipeline stages and the register
 groups.
+The macro clocks run throughout the BIST hold.
 Only the synchronizers, the reset synchronizers and the flops that make root
 gate enables run on the free clocks, and at least 92% of the flops must be
 behind a gate.
@@ -700,6 +835,9 @@ synchronizers and the gate-enable flops are clocked.
 
 Resets, restart and disable
 ===========================
+
+Resets
+------
 
 Each domain has its own reset, ``rst_n`` for ``clk`` and ``hrst_n`` for
 ``hclk``.
@@ -713,40 +851,70 @@ A core reset alone clears every ``clk`` flop that has a reset, so the
 registers take their reset values, the paths are disabled and the BIST stops.
 The SRAM contents are kept, except a word whose write was under way when the
 reset asserted.
+A core reset during the BIST drops ``BIST_EN`` at once, next to macro
+accesses, so it is not a supported sequence.
 A host reset alone clears only the host side of the host port.
-The host port is built so that a reset of either side never corrupts or
-repeats a transfer in a harmful way:
 
-* The crossing's address, write flag, write data and read data registers have
-  no reset, so an asynchronous reset cannot change them while the other side
-  samples them.
-* Each reset is passed to the other domain as a flag whose rising and falling
-  edges both pass through ``acs_sync``, so every flop of the receiving side
-  sees the same value in the same cycle.
-* The core copies the crossing registers when the synchronized request rises
-  and starts the access, which then always completes. A request that falls
-  before the core has started it (after a host reset) is dropped, and an
-  access whose request falls after its start is completed but not answered.
-  An access is therefore performed with exactly the host's address and data,
-  or not at all.
+Host crossing
+-------------
+
+Only ``host_req`` has a port register.
+When the host side starts a request, it captures ``host_addr``, ``host_we``
+and ``host_wdata`` straight from the ports into crossing registers, and it
+raises its internal request.
+The core side copies the crossing registers when the synchronized request
+rises, performs the access and raises its acknowledge after storing the read
+data in its own read-data register.
+The crossing registers and the core's read-data register have no reset, so an
+asynchronous reset cannot change them while the other side samples them.
+Each reset is passed to the other domain as a flag whose rising and falling
+edges both pass through ``acs_sync``.
+
+The crossing keeps each transfer whole through a reset of either side:
+
+* The host side starts a request only when its synchronized acknowledge is low
+  and the core is out of reset, so a stale acknowledge never answers a new
+  request.
+* After a core reset the core side waits 8 ``clk`` cycles before it takes a
+  request, so that its read-data register stays steady while the host may
+  still be taking an acknowledge given just before the reset.
+* A request left unanswered by a core reset is performed again after it.
+  Writes are idempotent, so this changes nothing.
 * Once ``host_ack`` is high it stays high through a core reset until
-  ``host_req`` falls, and that request is not issued again. Only requests not
-  yet answered wait for the core to leave reset.
+  ``host_req`` falls, and that request is not issued again.
+* An access whose request falls before it completes (after a host reset) is
+  finished but never acknowledged. A coefficient access waiting on a locked
+  bank is still performed once the bank allows. The host's next access waits
+  for it, so the order is kept.
+* Only a request not yet forwarded to the core is dropped.
 
+An access is therefore performed with exactly the host's address and data, or
+not at all.
 The outcomes at the port, mid-handshake included, are listed in
 *Mondego-ACS interface*, section Resets.
 
-A path restarts on the rising edge of its enable bit, after a core reset and
-at BIST exit.
-A restart sets n and the fill count to 0 and returns the path's tracker,
-controller, monitor state and side energies to their initial values.
+Restart
+-------
+
+A path restarts on the rising edge of its enable bit and at BIST exit.
+A restart returns the path's tracker, controller and monitor state to their
+initial values, sets its side energies to 0, sets the fill count to 0 and sets
+the sample index to 511, so the first sample captured after it has n = 0.
+A restart and a capture in one cycle make that sample the first of the new
+run.
+The overrun count and the filter and mute of the last job are kept through a
+restart.
+
+Disable
+-------
 
 A path is disabled by clearing its enable bit.
-A sample at the port in a cycle in which the enable bit is clear is ignored,
-and the path clock keeps running until the registered valid is clear, so the
-valid cannot be frozen at 1 behind a closed gate.
-The engine starts no job for a disabled path, so a sample captured in the
-last enabled cycle and any pending job of the path are dropped.
+A sample at the port in a cycle in which the enable bit is clear is ignored.
+A sample captured in the last cycle with the bit set gets no job, because the
+engine sees the bit clear one cycle later.
+The engine drops a path's waiting job when the path's enable bit is clear,
+when the path restarts and during the BIST hold, and a sample captured during
+the BIST hold is dropped too.
 A job that has started completes and its output appears.
 
 
@@ -756,8 +924,8 @@ Test
 Scan
 ----
 
-Scan replaces every flop and stitches eight chains by location after the first
-global placement.
+Scan flops replace every flop after the floorplan, before the power grid is
+built, and eight chains are stitched by location once the cells are placed.
 Chains 0 to 6 run on ``clk`` and chain 7 on ``hclk``.
 No chain crosses a clock domain or ends on the first stage of a synchronizer.
 In mode ``shift`` both clocks run at 25 MHz, ``scan_en`` opens every clock
@@ -772,8 +940,8 @@ Memory BIST
 
 The memory BIST runs March C- on all 13 macros in parallel at the functional
 clock, through the macros' BIST ports.
-The macro forbids any access in the cycle before and the cycle after a change
-of ``BIST_EN``, so entry and exit follow a fixed sequence.
+The macro forbids any access in the cycle before, the cycle of and the cycle
+after a change of ``BIST_EN``, so entry and exit follow a fixed sequence.
 
 .. list-table::
    :header-rows: 1
@@ -782,33 +950,43 @@ of ``BIST_EN``, so entry and exit follow a fixed sequence.
    * - step
      - action
    * - 1
-     - ``mbist_en`` rises and is synchronized into ``clk``. The block holds
-       its functional users: no sample is captured, no job starts, the
-       running job completes, the monitor drops its work, and host
-       coefficient accesses wait.
+     - ``mbist_en`` rises and passes two synchronizer stages into ``clk``.
+       The BIST hold rises: no sample is captured, no job starts, waiting
+       jobs are dropped, the running job completes, the monitor drops its
+       work, and host coefficient accesses wait. Register accesses go on, and
+       ``STATUS[3]`` follows the hold.
    * - 2
-     - The BIST waits until the engine and the monitor are idle and no
-       coefficient access is in progress.
+     - After the hold has been up for 4 cycles, the BIST waits until the
+       engine and the monitor are idle and no coefficient request is in
+       flight. It then clears the fail bits and ``mbist_fail``.
    * - 3
-     - One cycle with every ``MEN`` and ``BIST_MEN`` low, then ``BIST_EN``
-       rises on all 13 macros, then one more idle cycle.
+     - One cycle with every ``MEN`` and ``BIST_MEN`` low, ``BIST_EN`` rises
+       on all 13 macros, and at least one more idle cycle follows.
    * - 4
      - March C- through port A of all 13 macros: up(w0), up(r0, w1),
-       up(r1, w0), down(r0, w1), down(r1, w0), up(r0). The same March
-       follows through port B of the three two-port macros.
+       up(r1, w0), down(r0, w1), down(r1, w0), up(r0).
    * - 5
+     - 8 cycles later, the same March through port B of the three two-port
+       macros. The coefficient macros take no part.
+   * - 6
      - ``mbist_done`` rises and ``mbist_fail`` shows the OR of the 13 fail
        bits.
-   * - 6
+   * - 7
      - After ``mbist_en`` falls, one idle cycle, ``BIST_EN`` falls, one more
-       idle cycle, and the hold is released.
+       idle cycle, and the hold is released with a restart of every path.
+       The same exit is taken when ``mbist_en`` falls before ``BIST_EN`` has
+       risen.
 
 The data are the pattern bit repeated across the word, with every mask bit
 set.
-Each read is compared at the macro's own output register, and a mismatch sets
-that macro's sticky fail bit, which the host reads in ``MBIST_FAIL``.
-At one operation per cycle each pass takes 10 x 256 = 2,560 cycles, so the
-run takes 5,120 cycles (38.5 µs) plus entry and exit.
+Each read is compared two cycles after it is at the macro pins, in the macro's
+own output register (in the port B pass, the history macros' port B output
+register), and a mismatch sets that macro's sticky fail bit, which the host
+reads in ``MBIST_FAIL``.
+At one operation per cycle each pass takes 10 x 256 = 2,560 cycles, so the two
+passes take 5,120 cycles plus entry, gap and exit.
+The ``mbist`` bench run measures about 5,190 cycles from ``mbist_en`` to
+``mbist_done``.
 The March leaves every macro at 0, so every enabled path restarts at exit,
 and the coefficients must be reloaded before a path uses them again.
 
@@ -821,6 +999,7 @@ Core outline
 
 The core is sized from the first synthesis as standard-cell area plus
 1.133 mm² of macros at 56% utilization, with an aspect ratio of 3:2.
+The die adds a margin of 4.8 µm on every side of the core.
 
 .. list-table:: Macro area
    :header-rows: 1
@@ -857,9 +1036,9 @@ The core is sized from the first synthesis as standard-cell area plus
      - from the first synthesis run, to be entered
    * - core area A
      - (S + 1.133 mm²) / 0.56
-   * - core width
+   * - core width W
      - sqrt(1.5 A)
-   * - core height
+   * - core height H
      - sqrt(A / 1.5)
 
 The placement below was drawn for the estimate of 0.55 mm² of cells (about
@@ -873,40 +1052,49 @@ Macro placement
 
 ::
 
-   north  | u_mon_capture R0 | u_mon_work R0 | u_mon_power R0 |
-          |        monitor logic, tracker, controllers          |
-          | u_coef0 R0 |                        | u_coef4 R0 |
-          |  channel   |   filter engine        |  channel   |
-          | u_coef1 MX |   (MACs, select,       | u_coef5 MX |
-          | u_coef2 R0 |   accumulators,        | u_coef6 R0 |
-          |  channel   |   output rounding)     |  channel   |
-          | u_coef3 MX |                        | u_coef7 MX |
-   west   |  input registers, history logic | BIST | output registers |  east
-   in_*   | host if |  u_hist_even MX  clk  u_hist_odd MX  | test    |  out_*
+   north  |        | u_mon_capture R0 | u_mon_work R0 | u_mon_power R0 |        |
+          |          monitor logic, tracker, controllers                       |
+          | u_coef0 R0 |                                         | u_coef4 R0 |
+          |  channel   |            filter engine                | channel    |
+          | u_coef1 MX |       (MAC, select, rounding)           | u_coef5 MX |
+          | u_coef2 R0 |                                         | u_coef6 R0 |
+          |  channel   |                                         | channel    |
+          | u_coef3 MX |                                         | u_coef7 MX |
+   west   |  input registers, history logic, engine | BIST | output registers |  east
+   in_*   | host if |  u_hist_even MX  clk  u_hist_odd MX  |  test           |  out_*
    south
 
 The macros have all their pins on the bottom edge in R0, on Metal2, and block
 Metal1 to Metal4, so a signal can cross a macro only on Metal5 (east-west).
-Metal5 also carries the horizontal straps of the grid, so those tracks are
-shared.
-The macros are placed in R0 or MX only, never rotated.
+The macros are placed in R0 or MX only, never rotated, and every macro has a
+halo of 20 µm.
 
 The eight coefficient macros form two stacks on the west and east edges, each
 of two facing pairs with the upper macro in R0 and the lower in MX.
-The pins of a pair face a channel of about 80 µm that holds the two macros'
-64-bit output registers, their BIST compare and the hold buffers on their
-inputs.
-Each channel opens toward the engine column, because every issue cycle's
-64-bit word must reach both multipliers from whichever macro holds the
-path's filter.
-The engine continues into the south band above the history macros, to keep
-its density in the column down.
+The pins of a pair face a channel of 100 µm.
+Each macro's read registers are held in a band of 20 µm just outside its halo,
+so the channel is two halos, two bands and 20 µm between them for the BIST
+compare and the hold buffers.
+The channel of 80 µm first planned left no room for the bands, which the read
+timing needs.
+Each channel opens toward the engine column, because every coefficient word
+must reach the MAC from whichever macro holds the path's filter.
+The channels get soft placement blockages after the first placement, once the
+read registers are fixed, so that other logic does not fill their mouths.
+They cannot be made earlier, because the placer treats a soft blockage as
+closed to its own cells and would keep the read registers out.
+
+The stacks are 4 x 118.78 + 2 x 100 + 2 x 20 = 715 µm high.
+Most of the height that the stacks and the monitor row leave goes to the south
+band below the stacks (the share is a flow setting), where the engine
+continues above the history macros to keep its density in the column down.
 The history macros sit on the south edge in MX with their pins facing north
-toward the engine, with a gap between them for ``clk`` and ``rst_n``.
-The monitor macros sit along the north edge in R0 with their pins facing
-south.
-Every macro has a halo of 20 µm, and the channels carry soft placement
-blockages so that logic does not fill their mouths.
+toward the engine, 80 µm apart around the core centre, with ``clk`` and the
+resets in the gap.
+The monitor macros sit together at the north centre in R0 with their pins
+facing south, two halos apart (1,616 µm in all), so that the monitor's logic
+gathers below them and the north corners stay free for the tracker.
+They were first planned along the whole north edge.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -921,30 +1109,47 @@ blockages so that logic does not fill their mouths.
    * - east, below the stack
      - ``out_valid``, ``out_i``, ``out_q``
      - 132
-   * - south, west half
+   * - south, west of ``u_hist_even``
      - ``host_*``
      - 83
-   * - south, centre
+   * - south, between the history macros
      - ``clk``, ``rst_n``, ``hclk``, ``hrst_n``
      - 4
-   * - south, east half
+   * - south, east of ``u_hist_odd``
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
      - 21
 
-Signals route on Metal1 to Metal5.
+The pins are on Metal3 on the west and east edges and on Metal2 on the south
+edge.
+Signals route on Metal2 to Metal5, and Metal1 is left to the cells and their
+rails.
 
 
 Power grid
 ==========
 
-The grid has Metal1 follow-pins, horizontal Metal5 straps and vertical
-TopMetal1 straps.
+The grid has Metal1 follow-pins, vertical TopMetal1 straps over the whole
+core, and horizontal Metal5 straps over the SRAMs only.
+TopMetal1 carries VDD and VSS straps in pairs, 10 µm wide, with each VSS strap
+15 µm beside its VDD strap.
+The pitch is W / 20, so that a VDD strap runs through the chip's tap columns
+at a quarter, a half and three quarters of the width, and both nets cross the
+80 µm gap between the history macros.
+The rails join TopMetal1 directly where the straps cross them.
+Metal5 straps of 4 µm at a pitch of 30 µm cross each macro's Metal4 supply
+pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), join TopMetal1, and carry current
+east and west between the TopMetal1 straps.
+``VDDARRAY!`` is joined to ``VDD``.
 TopMetal2 belongs to the chip.
-The Metal5 straps cross each macro's Metal4 supply pins (``VDD!``,
-``VDDARRAY!`` and ``VSS!``), and ``VDDARRAY!`` is joined to ``VDD``.
+
+The grid was first planned with Metal5 straps over the standard-cell rows as
+well.
+They run the same way as the rails, so joining the rails to them laid a wall
+of vias across Metal2 to Metal4 along every strap and cut the vertical
+routes, and they were taken out.
+
 The chip feeds each rail at five taps on TopMetal1: the core centre and four
 points a quarter of the width and height in from the corners.
-
 The specification's limit is a static drop of 2% per rail at 1.25 times the
 full-load power.
 Static drop scales with current, so the limit is 2% / 1.25 = 1.6% at
@@ -952,7 +1157,7 @@ full-load power (19 mV at the nominal 1.2 V), which is the figure that
 sign-off checks.
 The block is flat and has no level below it, so the whole budget belongs to
 this level.
-Full load, with every MAC and memory toggling, gives the least margin.
+Full load, with the MAC and every memory toggling, gives the least margin.
 
 .. list-table:: Power targets
    :header-rows: 1
