@@ -366,7 +366,8 @@ class PathModel:
 
         # latch the job, before any publish at this capture
         filter_index, mute = self.controller.decision(settings, self.path)
-        changed = self.first_job or (filter_index, mute) != (self.current_filter, self.current_mute)
+        # a filter still filling gives partial sums, which the tracker must not read
+        changed = self.first_job or fill <= TAPS or (filter_index, mute) != (self.current_filter, self.current_mute)
         self.first_job = False
         self.current_filter, self.current_mute = filter_index, mute
 

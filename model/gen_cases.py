@@ -202,7 +202,8 @@ def input_words(scenario, inputs):
 def filter_changes(records):
     changes = []
     for n, record in enumerate(records):
-        if n > 0 and record.changed:
+        previous = records[n - 1] if n > 0 else None
+        if previous and (record.filter_index, record.mute) != (previous.filter_index, previous.mute):
             changes.append((n, record.filter_index, record.mute))
     return changes
 

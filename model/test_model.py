@@ -234,9 +234,9 @@ def test_lock_rule():
 def test_manual_mode_and_mute():
     taps = random_taps(4)
     path = manual_path(taps, bandwidth=3, offset=2)
-    records = [path.step((1000, 1000)) for _ in range(10)]
-    assert [record.filter_index for record in records] == [14] * 10
-    assert [record.changed for record in records] == [True] + [False] * 9
+    records = [path.step((1000, 1000)) for _ in range(acs.TAPS + 4)]
+    assert [record.filter_index for record in records] == [14] * (acs.TAPS + 4)
+    assert [record.changed for record in records] == [True] * acs.TAPS + [False] * 4
 
     path = manual_path(taps, bandwidth=3, offset=2, lock=0xFF)
     records = [path.step((1000, 1000)) for _ in range(4)]

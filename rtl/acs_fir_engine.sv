@@ -54,6 +54,7 @@ module acs_fir_engine #(
 );
 
   localparam int LANES = NUM_MACS;
+  localparam int TAPS = 64 * NUM_MACS;
 
   // Arrivals and queue
 
@@ -169,7 +170,8 @@ module acs_fir_engine #(
   assign start_fill = fill[start_path];
   assign start_filter = next_filter[start_path];
   assign start_mute = next_mute[start_path];
-  assign start_changed = (start_fill == 8'd1)
+  // Flag every output of a filling filter too, because its partial sums read as large deviations
+  assign start_changed = (start_fill <= 8'(TAPS))
                        | (start_mute != current_mute_q[start_path])
                        | (start_filter != current_filter_q[start_path]);
 
