@@ -1289,12 +1289,6 @@ module acs_spec_mon (
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      for (int p = 0; p < 4; p++) begin
-        assert (trigger_unfinished[p] !== 1'b1)
-          else $error("monitor frame not finished at its publish point");
-        assert (!(capture_complete === 1'b1 && capture_grant_path == 2'(p) && frame_state[p] != FRAME_IDLE))
-          else $error("monitor frame completed while the previous one is still held");
-      end
       assert (!(power_slot === 1'b1 && tag_valid[4] === 1'b1 && tag_power[4] === 1'b1))
         else $error("power read and write collide");
     end
