@@ -14,6 +14,14 @@ RUN_LAYOUT = laypnr -exit
 # Picture: OpenROAD, which draws where laypnr does not
 DRAW_LAYOUT = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
+# Clock tree: laypnr's own bound on skew
+# Without it the tree builder spends up to a tenth of the period on skew.
+CTS_TOOL_ARGS = -max_skew 0.2
+
+# GDS merge: KLayout's Python module
+PYTHON_EXE ?= python3
+MERGE_GDS = $(PYTHON_EXE) flow/gds.py
+
 # Equivalence of the placed netlist with the RTL: eqcheck
 # It refuses inputs in its working folder and paths through links, so it
 # runs in the real build folder with its inputs one folder below.
