@@ -4,6 +4,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# Kit and flow platform, where the machine does not name them
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 TOP := acs
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/acs_func.sdc
@@ -67,3 +71,55 @@ ci: signoff-quick place equiv early check-floorplan
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/equiv build/signoff-early
+
+# Back end
+BACK_END_CORES := 8
+RUN_BACK_END = NUM_CORES=$(BACK_END_CORES) $(RUN_LAYOUT)
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF_CORNERS := slow typ fast
+
+.PHONY: cts route finish eco gds final-picture handoff signoff
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" $(RUN_BACK_END) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/4_cts.log
+
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl
+	$(RUN_BACK_END) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/5_route.log
+
+finish: $(FLOW_DIR)/6_1_fill.odb
+
+$(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/5_route.odb flow/finish.tcl
+	$(RUN_BACK_END) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/6_1_fill.log
+
+eco: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_1_fill.odb flow/eco.tcl
+	$(RUN_BACK_END) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/6_final.log
+
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	$(MERGE_GDS) $(FLOW_DIR)/6_final.def $@ $(TOP) 2>&1 | tee $(FLOW_DIR)/6_final_gds.log
+
+final-picture: $(FLOW_DIR)/6_final.png
+
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ $(DRAW_LAYOUT) flow/picture.tcl
+
+# Views for chip integration, each corner's timing model in its own session
+handoff: $(HANDOFF_DIR)/acs.spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/acs_$(corner).lib)
+
+$(HANDOFF_DIR)/acs.spef: $(FLOW_DIR)/6_final.odb flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(RUN_BACK_END) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/views.log
+
+$(HANDOFF_DIR)/acs_%.lib: $(HANDOFF_DIR)/acs.spef
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(RUN_BACK_END) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/model_$*.log
+
+# Whole sign-off of the final layout, with the project's own checks
+signoff: gds handoff final-picture check-floorplan
+	signoff run signoff/acs.toml -j $(BACK_END_CORES) --out build/signoff-full

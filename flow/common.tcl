@@ -28,6 +28,43 @@ proc load_stage {name} {
     read_constraints_strict
 }
 
+# Find the chip's feed points on the built grid
+# The chip feeds each rail at the core centre and a quarter of the core width
+# and height in from each corner, on that rail's TopMetal1 strap nearest to
+# each point.
+proc feed_points {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set points {}
+    foreach name {VDD VSS} {
+        set straps {}
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+                    lappend straps $box
+                }
+            }
+        }
+        foreach {share_x share_y} {0.25 0.25 0.75 0.25 0.5 0.5 0.25 0.75 0.75 0.75} {
+            set x [expr {[$core xMin] + $share_x * [$core dx]}]
+            set y [expr {round([$core yMin] + $share_y * [$core dy])}]
+            set best ""
+            foreach box $straps {
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {$y >= [$box yMin] && $y <= [$box yMax] && ($best eq "" || abs($centre - $x) < abs($best - $x))} {
+                    set best $centre
+                }
+            }
+            if {$best eq ""} {
+                error "grid: no TopMetal1 strap of $name reaches y [expr {double($y) / $dbu}]"
+            }
+            dict lappend points $name [list [format %.2f [expr {double($best) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]]]
+        }
+    }
+    return $points
+}
+
 proc save_stage {name} {
     global RESULTS_DIR
     write_db $RESULTS_DIR/$name.odb
@@ -143,8 +180,31 @@ proc report_placed_design {prefix} {
     report_worst_slack -max
     report_checks -path_delay max -group_path_count 10 -format end > $prefix.endpoints.txt
     report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $prefix.paths.txt
-    report_checks -path_delay max -through [get_pins -quiet *u_mem/A_DOUT*] -group_path_count 4 > $prefix.sram_read.txt
-    report_checks -path_delay max -through [get_pins -quiet *u_mem/B_DOUT*] -group_path_count 2 >> $prefix.sram_read.txt
+    report_sram_reads $prefix.sram_read.txt
     report_checks -path_delay max
     report_check_types -max_slew -max_capacitance -max_fanout > $prefix.limits.txt
+}
+
+# Write the worst read path of each SRAM port
+proc report_sram_reads {path} {
+    set file [open $path w]
+    puts $file [format "%-46s %-4s %6s  %s" macro port slack endpoint]
+    set macros [lmap cell [get_cells -hierarchical *u_mem*] { list [get_full_name $cell] $cell }]
+    foreach entry [lsort -index 0 $macros] {
+        lassign $entry inst cell
+        if {![string match RM_IHPSG13* [get_property $cell ref_name]]} {
+            continue
+        }
+        foreach port {A B} {
+            set pins [get_pins -quiet $inst/${port}_DOUT*]
+            if {![llength $pins]} {
+                continue
+            }
+            foreach ending [find_timing_paths -through $pins -path_delay max -group_path_count 1] {
+                puts $file [format "%-46s %-4s %6.2f  %s" $inst $port [get_property $ending slack] [get_full_name [get_property $ending endpoint]]]
+            }
+        }
+    }
+    close $file
+    puts "report: wrote $path"
 }

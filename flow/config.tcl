@@ -52,7 +52,7 @@ set CORE_MARGIN 4.8
 set MACRO_PLACE_HALO 20.0
 set COEF_CHANNEL 100.0
 set HISTORY_GAP 80.0
-set SOUTH_BAND_SHARE 0.70
+set SOUTH_BAND_SHARE 0.60
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER Metal5
 set IO_PLACER_H Metal3
@@ -62,6 +62,7 @@ set IO_PLACER_V Metal2
 set PDN_RAIL_WIDTH 0.44
 set PDN_TOP_WIDTH 10.0
 set PDN_TOP_STRAPS_PER_QUARTER 5
+set PDN_RAIL_VIA_COLUMNS 4
 set PDN_MACRO_WIDTH 4.0
 set PDN_MACRO_PITCH 30.0
 
@@ -69,8 +70,17 @@ set PDN_MACRO_PITCH 30.0
 set SCAN_CHAINS_CORE 7
 set SCAN_CHAINS_HOST 1
 set SCAN_BAND_HEIGHT 60.0
+set SCAN_HOP_LENGTH 100.0
+set SCAN_HOP_BUFFER sg13g2_buf_1
 
 # Placement
 set READ_REGISTER_BAND 20.0
+set CHANNEL_FEED_BUFFER sg13g2_buf_4
+set CHANNEL_FEED_REACH 100.0
 set PLACE_DENSITY 0.62
 set PLACE_SEED 1
+
+# Global routing
+# Detailed routing on this kit needs these cuts in global capacity, so the
+# placer's view of congestion and the judgement of a placement both use them.
+set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}

@@ -176,11 +176,18 @@ set even_left [expr {[[$hist_even getBBox] xMin] / double($dbu)}]
 set odd_right [expr {[[$hist_odd getBBox] xMax] / double($dbu)}]
 set gap_left [expr {[[$hist_even getBBox] xMax] / double($dbu)}]
 set gap_right [expr {[[$hist_odd getBBox] xMin] / double($dbu)}]
+
+# Keep the clock and reset pins to the middle half of the gap
+# The pin placer otherwise packs them against a macro corner.
+set gap_quarter [expr {($gap_right - $gap_left) / 4}]
+set clock_left [expr {$gap_left + $gap_quarter}]
+set clock_right [expr {$gap_right - $gap_quarter}]
+
 set_io_pin_constraint -pin_names [port_names {in_*}] -region left:$core_bottom-$west_top
 set_io_pin_constraint -pin_names [port_names {out_*}] -region right:$core_bottom-$east_top
 set_io_pin_constraint -pin_names [port_names {host_*}] -region bottom:$core_left-$even_left
 set_io_pin_constraint -pin_names [port_names {test_mode scan_* mbist_*}] -region bottom:$odd_right-$core_right
-set_io_pin_constraint -pin_names [port_names {clk rst_n hclk hrst_n}] -region bottom:$gap_left-$gap_right
+set_io_pin_constraint -pin_names [port_names {clk rst_n hclk hrst_n}] -region bottom:$clock_left-$clock_right
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance $CORE_MARGIN
 
 save_stage 1_1_floorplan

@@ -34,7 +34,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width $PDN_RAIL_WIDTH -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $PDN_TOP_WIDTH -pitch $top_pitch \
     -offset $top_offset -spacing $top_spacing -number_of_straps [expr {4 * $PDN_TOP_STRAPS_PER_QUARTER - 1}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Keep each rail's via stack narrow under the wide straps
+# A stack as wide as the strap closes Metal2 and Metal4 under it to vertical
+# routes, and a few cuts already carry far more than a rail does.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $PDN_RAIL_VIA_COLUMNS
 
 # Cross the SRAMs' Metal4 supply pins with Metal5 straps
 # These straps also carry current east and west between the TopMetal1 straps.
@@ -50,5 +54,18 @@ pdngen
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }
+
+# Write the feed points for the sign-off configuration
+set file [open $RESULTS_DIR/power_sources.toml w]
+puts $file "# Feed points of the grid in $RESULTS_DIR/2_pdn.odb, for \[power\] in signoff/acs.toml"
+dict for {name points} [feed_points] {
+    puts $file "sources.$name = \["
+    foreach point $points {
+        puts $file "    \[\"TopMetal1\", [join $point {, }]\],"
+    }
+    puts $file "\]"
+}
+close $file
+puts "grid: wrote $RESULTS_DIR/power_sources.toml"
 
 save_stage 2_pdn

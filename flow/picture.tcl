@@ -8,11 +8,12 @@ foreach lef $ADDITIONAL_LEFS {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw the cells, macros, pins and grid
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Pins/*" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-save_image -resolution 1.0 $::env(PICTURE_PNG)
+# Draw the cells, macros, halos and blockages without the metal layers
+# In batch mode the display controls of the GUI have no effect, so the
+# picture takes its options from save_image alone. At 3.2 um a pixel the
+# file stays near 250 KB, and the macros are drawn clean (some finer scales
+# fill them with a checkered pattern).
+save_image -resolution 3.2 \
+    -display_option {{Layers/*} false} \
+    -display_option {Blockages/Placement true} \
+    $::env(PICTURE_PNG)

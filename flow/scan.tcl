@@ -141,40 +141,102 @@ proc centre_of {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Order flops up one half of their area and down the other, in bands that
+# Turn flops into stops of a chain, each a place and the flops taken there
+# The flops inside a coefficient channel make one stop at its mouth. They are
+# taken out along the lower register band and back along the upper one, so that
+# the chain enters and leaves the channel through its mouth and never crosses a
+# macro stack, which is closed to vertical routes.
+proc scan_stops {flops} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set channels {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            lappend channels [$blockage getBBox]
+        }
+    }
+    set stops {}
+    set inside {}
+    foreach flop $flops {
+        lassign [centre_of $flop] x y
+        set found -1
+        for {set index 0} {$index < [llength $channels]} {incr index} {
+            set box [lindex $channels $index]
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set found $index
+                break
+            }
+        }
+        if {$found < 0} {
+            lappend stops [list $x $y [list $flop]]
+        } else {
+            dict lappend inside $found $flop
+        }
+    }
+    dict for {index members} $inside {
+        set box [lindex $channels $index]
+        set mouth [expr {[$box xMin] == [$core xMin] ? [$box xMax] : [$box xMin]}]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        set lower {}
+        set upper {}
+        foreach flop $members {
+            lassign [centre_of $flop] x y
+            if {$y < $middle} {
+                lappend lower [list $flop [expr {abs($x - $mouth)}]]
+            } else {
+                lappend upper [list $flop [expr {abs($x - $mouth)}]]
+            }
+        }
+        set order [concat [lmap entry [lsort -integer -index 1 $lower] { lindex $entry 0 }] \
+            [lmap entry [lsort -integer -decreasing -index 1 $upper] { lindex $entry 0 }]]
+        lappend stops [list $mouth $middle $order]
+    }
+    return $stops
+}
+
+# Order stops up one half of their area and down the other, in bands that
 # alternate direction, so that each chain starts and ends at the south edge
-proc order_flops {flops band} {
-    set xs [lsort -integer [lmap flop $flops { lindex [centre_of $flop] 0 }]]
+proc order_stops {stops band} {
+    set xs {}
+    foreach stop $stops {
+        lappend xs {*}[lrepeat [llength [lindex $stop 2]] [lindex $stop 0]]
+    }
+    set xs [lsort -integer $xs]
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
     set up {}
     set down {}
-    foreach flop $flops {
-        lassign [centre_of $flop] x y
+    foreach stop $stops {
+        lassign $stop x y flops
         set row [expr {$y / $band}]
         if {$x < $middle} {
-            lappend up [list $flop $row [expr {$row % 2 ? -$x : $x}]]
+            lappend up [list $flops $row [expr {$row % 2 ? -$x : $x}]]
         } else {
-            lappend down [list $flop $row [expr {$row % 2 ? $x : -$x}]]
+            lappend down [list $flops $row [expr {$row % 2 ? $x : -$x}]]
         }
     }
     set up [lsort -integer -index 2 $up]
     set up [lsort -integer -index 1 $up]
     set down [lsort -integer -index 2 $down]
     set down [lsort -integer -decreasing -index 1 $down]
-    concat [lmap entry $up { lindex $entry 0 }] [lmap entry $down { lindex $entry 0 }]
+    concat {*}[lmap entry $up { lindex $entry 0 }] {*}[lmap entry $down { lindex $entry 0 }]
 }
 
-# Cut a domain's flops into slabs by x and order each slab
+# Cut a domain's stops into slabs by x, of about equal flop counts, and order each slab
 proc domain_chains {flops count band} {
-    set sorted [lsort -integer -index 1 [lmap flop $flops { list $flop [lindex [centre_of $flop] 0] }]]
-    set total [llength $sorted]
+    set stops [lsort -integer -index 0 [scan_stops $flops]]
+    set total [llength $flops]
     set chains {}
-    for {set index 0} {$index < $count} {incr index} {
-        set first [expr {$index * $total / $count}]
-        set last [expr {($index + 1) * $total / $count - 1}]
-        set slab [lmap entry [lrange $sorted $first $last] { lindex $entry 0 }]
-        lappend chains [order_flops $slab $band]
+    set slab {}
+    set taken 0
+    foreach stop $stops {
+        lappend slab $stop
+        incr taken [llength [lindex $stop 2]]
+        if {$taken >= ([llength $chains] + 1) * $total / $count && [llength $chains] < $count - 1} {
+            lappend chains [order_stops $slab $band]
+            set slab {}
+        }
     }
+    lappend chains [order_stops $slab $band]
     return $chains
 }
 
@@ -192,7 +254,7 @@ proc second_stage_name {name} {
 # ahead of its second stage, so that its output feeds only that flop and no
 # chain ends on it.
 proc scan_stitch {} {
-    global SCAN_CHAINS_CORE SCAN_CHAINS_HOST SCAN_BAND_HEIGHT
+    global SCAN_CHAINS_CORE SCAN_CHAINS_HOST SCAN_BAND_HEIGHT SCAN_HOP_LENGTH
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set band [expr {round($SCAN_BAND_HEIGHT * $dbu)}]
@@ -271,4 +333,46 @@ proc scan_stitch {} {
         puts [format "scan: chain %d on %-4s %5d flops, ends at %s" $index $domain [llength $chain] [[lindex $chain end] getName]]
     }
     remove_unloaded_drivers
+
+    # Buffer each long hop at the flop that drives it
+    # A chain crosses from one part of the core to another in a few hops. The
+    # buffer keeps such a wire off the flop's functional output.
+    set reach [expr {round($SCAN_HOP_LENGTH * $dbu)}]
+    set buffered 0
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set chain [lindex $chains $index]
+        set scan_out [$block findBTerm "scan_out\[$index\]"]
+        foreach inst $chain next [lrange $chain 1 end] {
+            lassign [centre_of $inst] x y
+            if {$next ne ""} {
+                set load [$next findITerm SCD]
+                lassign [centre_of $next] load_x load_y
+            } else {
+                set load $scan_out
+                set box [$scan_out getBBox]
+                set load_x [$box xMin]
+                set load_y [$box yMin]
+            }
+            if {abs($x - $load_x) + abs($y - $load_y) > $reach} {
+                incr buffered
+                buffer_scan_hop "scan_hop_$buffered" [[$inst findITerm Q] getNet] $load $x $y
+            }
+        }
+    }
+    puts "scan: buffered $buffered hops longer than $SCAN_HOP_LENGTH um"
+}
+
+# Move one load of a net behind a new buffer placed at the given point
+proc buffer_scan_hop {name net load x y} {
+    global SCAN_HOP_BUFFER
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $SCAN_HOP_BUFFER]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set hop [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $hop
+    $load disconnect
+    $load connect $hop
 }

@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source flow/config.tcl
+source flow/common.tcl
 
 # Take the floorplan and placed DEFs of the flow, unless others are named
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$RESULTS_DIR/1_1_floorplan.def"}]
@@ -198,6 +199,31 @@ foreach net [$block getNets] {
 verdict [expr {"TopMetal2" ni [dict keys $pin_layers] && "TopMetal2" ni [dict keys $supply_layers]}] \
     "pins on [lsort [dict keys $pin_layers]], grid on [lsort [dict keys $supply_layers]], none on TopMetal2"
 verdict [expr {[lsort [dict keys $supply_layers]] eq {Metal1 Metal5 TopMetal1}}] "grid on Metal1, Metal5 and TopMetal1"
+
+# Check the feed points of the sign-off configuration against the built grid
+set config_file [expr {[info exists ::env(SIGNOFF_CONFIG)] ? $::env(SIGNOFF_CONFIG) : "signoff/acs.toml"}]
+set file [open $config_file]
+set configured {}
+set name ""
+foreach line [split [read $file] \n] {
+    if {[regexp {^sources\.(\w+)\s*=\s*\[} $line -> name]} {
+        dict set configured $name {}
+    } elseif {[regexp {^\]} $line]} {
+        set name ""
+    } elseif {$name ne "" && [regexp {\["(\w+)",\s*([-\d.]+),\s*([-\d.]+)\]} $line -> layer x y]} {
+        dict lappend configured $name [list $layer [format %.2f $x] [format %.2f $y]]
+    }
+}
+close $file
+dict for {name points} [feed_points] {
+    set built [lsort [lmap point $points { list TopMetal1 {*}$point }]]
+    set given [expr {[dict exists $configured $name] ? [lsort [dict get $configured $name]] : {}}]
+    if {$given ne $built} {
+        puts "check: $config_file gives $name at {$given}"
+        puts "check: the grid puts $name at {$built}"
+    }
+    verdict [expr {$given eq $built}] "[llength $given] feed points of $name in $config_file on its TopMetal1 straps"
+}
 
 # Trace a clock net back to its port
 proc clock_port {net} {

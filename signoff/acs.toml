@@ -103,21 +103,22 @@ from = ["rst_n", "hrst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers so that the tester drives every flop's reset"
 
-# Feed points of the chip grid: five TopMetal1 taps per rail, at the core centre
-# and a quarter of the core width and height in from each corner; each VSS tap
-# lies on the VSS strap beside its VDD strap
+# Feed points of the chip grid: five TopMetal1 taps per rail, at the core
+# centre and a quarter of the core width and height in from each corner. The
+# grid stage writes them to build/flow/power_sources.toml, and the floorplan
+# check fails when they differ from these.
 [power]
 sources.VDD = [
-    ["TopMetal1", 532.70, 359.10],
-    ["TopMetal1", 1588.50, 359.10],
-    ["TopMetal1", 1060.60, 710.64],
-    ["TopMetal1", 532.70, 1062.18],
-    ["TopMetal1", 1588.50, 1062.18],
+    ["TopMetal1", 520.40, 350.60],
+    ["TopMetal1", 1551.60, 350.60],
+    ["TopMetal1", 1036.00, 693.63],
+    ["TopMetal1", 520.40, 1036.66],
+    ["TopMetal1", 1551.60, 1036.66],
 ]
 sources.VSS = [
-    ["TopMetal1", 547.70, 359.10],
-    ["TopMetal1", 1603.50, 359.10],
-    ["TopMetal1", 1075.60, 710.64],
-    ["TopMetal1", 547.70, 1062.18],
-    ["TopMetal1", 1603.50, 1062.18],
+    ["TopMetal1", 535.40, 350.60],
+    ["TopMetal1", 1566.60, 350.60],
+    ["TopMetal1", 1051.00, 693.63],
+    ["TopMetal1", 535.40, 1036.66],
+    ["TopMetal1", 1566.60, 1036.66],
 ]

@@ -1,0 +1,246 @@
+====
+Runs
+====
+
+Each row is a run of the flow that decided something, failed runs included.
+A record of its own, under the run's number, gives the reports, the diagnosis
+and the fix that followed.
+You can repeat a run by checking out its commit and running ``make clean``,
+``make place`` and ``make congestion``; where the tree had uncommitted changes
+the record says which.
+
+Slack is at the slow corner (1.08 V, 125 C) with ideal clocks, 5% OCV, scan
+flops, clock gates and the specification's setup uncertainty, by placement
+estimates and then by global routes.
+Overflow is the global route's (``GRT-9038``, last iteration) with the layer
+adjustments of Metal2 0.65, Metal3 0.5 and Metal4 to Metal5 0.15.
+No run here reached the clock tree, so hold is not judged (the final
+placement shows -0.65 ns into the SRAMs' data inputs before any hold repair)
+and no run has a DRC count.
+Cells are those of the synthesized netlist and, where counted, of the placed
+design, macros included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 14 14 6 9 6 10 11
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns), place / global route
+     - TNS (ns), place / global route
+     - hold
+     - overflow (tracks)
+     - DRC
+     - core area (mm²)
+     - cells, synthesis / placed
+   * - 01
+     - 71dd049+, d76ad66
+     - synthesis
+     - -1.17 / - (two MACs), -1.31 / - (one MAC)
+     - -247.9, -103.1
+     - -
+     - -
+     - -
+     - -
+     - 36,093 and 29,846
+   * - 02
+     - 71dd049+
+     - global route
+     - -0.21 / 0.00
+     - -0.21 / 0.00
+     - -
+     - 1,745
+     - -
+     - 2.969
+     - 36,093 / 41,665
+   * - 03
+     - d76ad66
+     - global route
+     - -0.25 / -0.62
+     - -0.85 / -4.38
+     - -
+     - 2,866
+     - -
+     - 2.838
+     - 29,846 / 35,261
+   * - 04
+     - d76ad66+
+     - global route
+     - +0.05 / met
+     - 0 / 0
+     - -
+     - 785
+     - -
+     - 2.838
+     - 29,846
+   * - 05
+     - 4904266+
+     - global route
+     - -0.30 / met
+     - -0.88 / 0
+     - -
+     - 737
+     - -
+     - 2.838
+     - 29,846
+   * - 06
+     - 4904266+
+     - global route
+     - -0.30 / -0.15
+     - -0.43 / -0.31
+     - -
+     - 267
+     - -
+     - 2.838
+     - 29,846
+   * - 07
+     - 4904266+
+     - global route
+     - -0.08 / met
+     - -0.20 / 0
+     - -
+     - 195
+     - -
+     - 2.838
+     - 29,846
+   * - 08
+     - 4904266+
+     - global route
+     - -0.69 / -1.00
+     - -3.59 / -5.29
+     - -
+     - 26
+     - -
+     - 2.838
+     - 29,846
+   * - 09
+     - 4904266+
+     - global route
+     - -0.22 / -0.14
+     - -0.98 / -0.14
+     - -
+     - 145
+     - -
+     - 2.838
+     - 29,846
+   * - 10
+     - 4904266+
+     - global route
+     - -0.32 / -0.16
+     - -0.47 / -0.18
+     - -
+     - 44
+     - -
+     - 2.838
+     - 29,846
+   * - 11
+     - 4904266+
+     - global route
+     - +0.75 / met
+     - 0 / 0
+     - -
+     - 59
+     - -
+     - 2.838
+     - 29,846
+   * - 12
+     - 4904266+
+     - global route
+     - +1.15 / +1.11
+     - 0 / 0
+     - -
+     - 172
+     - -
+     - 2.838
+     - 29,846
+   * - 13
+     - c7234bd+
+     - global route
+     - +0.71 / +0.65
+     - 0 / 0
+     - -
+     - 1,508
+     - -
+     - 2.838
+     - 30,010
+   * - 14
+     - 4d080be+
+     - global route
+     - +0.43 / +0.43
+     - 0 / 0
+     - -
+     - 411
+     - -
+     - 2.838
+     - 30,010
+   * - 15
+     - 4d080be+
+     - global route
+     - +1.17 / +1.11
+     - 0 / 0
+     - -
+     - 139 (seeds 2, 3: 156, 210)
+     - -
+     - 2.838
+     - 30,010
+   * - 16
+     - 4d080be+
+     - global route
+     - -8.56 / -9.88
+     - -1,167 / -1,277
+     - -
+     - 66,439
+     - -
+     - 2.838
+     - 30,010
+   * - 18
+     - 4d080be+
+     - floorplan check
+     - +1.17 / +1.11
+     - 0 / 0
+     - -
+     - 139
+     - -
+     - 2.838
+     - 30,010
+   * - 19
+     - 4d080be+
+     - global route, CI
+     - +1.13 / +0.73
+     - 0 / 0
+     - -0.65
+     - 77
+     - -
+     - 2.838
+     - 30,010 / 35,081
+
+A plus after a commit means that the tree had uncommitted changes: the flow
+changes that the run's record describes, and from run 05 on other changes of
+the tree as well (the back end's make targets, and for run 13 the RTL that
+c7234bd then committed).
+"met" is a global-route slack that the report gave only as met, before the
+congestion script printed the worst slack.
+Run 17 repeated run 15 exactly after run 16 was undone, and decided nothing.
+
+Records
+=======
+
+* Run 01: first synthesis, one or two MACs
+* Run 02: first placement, with two MACs
+* Run 03: first placement with one MAC
+* Run 04: narrow rail vias, a taller north band, scan after timing
+* Run 05: repair ahead of the timed placement
+* Run 06: one buffer per channel for shared nets
+* Run 07: feed buffers held in place
+* Run 08: chains through the channel mouths
+* Run 09: long scan hops buffered at the flop
+* Run 10: repeaters of the feed nets returned
+* Run 11: routability and setup repair
+* Run 12: a corridor beside the stacks
+* Run 13: the tracker in the north band
+* Run 14: lower density and narrower rail vias
+* Run 15: three seeds on the new RTL
+* Run 16: a density limit on the engine column
+* Run 18: feed points of the grid
+* Run 19: clock pins in the middle of the gap, final
