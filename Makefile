@@ -65,12 +65,12 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/acs.toml -j 4 --early $(FLOW_DIR)/3_place.def --out build/signoff-early
 
 signoff-quick:
-	signoff run signoff/acs.toml -j 4 --only lock,design,bench
+	signoff run signoff/acs.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci: signoff-quick place equiv early check-floorplan
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/equiv build/signoff-early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/equiv build/signoff-early build/signoff-ci
 
 # Back end
 BACK_END_CORES := 8
@@ -121,5 +121,42 @@ $(HANDOFF_DIR)/acs_%.lib: $(HANDOFF_DIR)/acs.spef
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(RUN_BACK_END) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/model_$*.log
 
 # Whole sign-off of the final layout, with the project's own checks
+# Both run to the end, so that one failure does not hide the other's.
 signoff: gds handoff final-picture check-floorplan
-	signoff run signoff/acs.toml -j $(BACK_END_CORES) --out build/signoff-full
+	status=0; \
+	signoff run signoff/acs.toml -j $(BACK_END_CORES) --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Own checks
+# The netlist checks take the final netlist when the back end has written it,
+# else the placed one, and print which; CHECK_NETLIST=FILE names another.
+OWN_CHECKS_DIR := build/own_checks
+CHECK_NETLIST ?=
+netlist_option = $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST))
+
+.PHONY: scan-shift xprop clock-gating power own-checks
+
+scan-shift:
+	mkdir -p $(OWN_CHECKS_DIR)
+	scripts/scan_shift $(netlist_option) 2>&1 | tee $(OWN_CHECKS_DIR)/scan_shift.log
+
+xprop:
+	mkdir -p $(OWN_CHECKS_DIR)
+	scripts/xprop 2>&1 | tee $(OWN_CHECKS_DIR)/xprop.log
+
+clock-gating:
+	mkdir -p $(OWN_CHECKS_DIR)
+	scripts/clock_gating $(netlist_option) 2>&1 | tee $(OWN_CHECKS_DIR)/clock_gating.log
+
+power:
+	mkdir -p $(OWN_CHECKS_DIR)
+	scripts/power $(netlist_option) 2>&1 | tee $(OWN_CHECKS_DIR)/power.log
+
+# Run all four and fail if any fails
+own-checks:
+	status=0; \
+	for check in scan-shift xprop clock-gating power; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

@@ -107,7 +107,13 @@ reason = "test mode bypasses the reset synchronizers so that the tester drives e
 # centre and a quarter of the core width and height in from each corner. The
 # grid stage writes them to build/flow/power_sources.toml, and the floorplan
 # check fails when they differ from these.
+# Full-load power over the sustained window of the full-load run, at the slow
+# corner where the specification sets its targets
 [power]
+workload = "test=full_load"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+corner = "slow_1p08V_125C"
 sources.VDD = [
     ["TopMetal1", 520.40, 350.60],
     ["TopMetal1", 1551.60, 350.60],
@@ -122,3 +128,36 @@ sources.VSS = [
     ["TopMetal1", 535.40, 1036.66],
     ["TopMetal1", 1566.60, 1036.66],
 ]
+
+# Review findings with their fixes taken out; each must fail the bench
+[[fault]]
+patch = "tests/faults/dr1_no_bank_lock.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr2_pair_read_register.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr3_no_changed_flag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr4_bist_enable_next_to_access.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr5_cancelled_access_answered.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr16_valid_not_masked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr17_crossing_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr18_ack_dropped_in_core_reset.patch"
+fails = "bench"

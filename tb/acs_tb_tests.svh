@@ -256,6 +256,7 @@
   // Idle workload
   task automatic test_idle();
     logic [15:0] unused_addresses [17];
+    logic [31:0] discarded;
     real idle_start;
 
     unused_addresses = '{16'h0006, 16'h0007, 16'h000a, 16'h000f, 16'h0018, 16'h001f, 16'h0023, 16'h002b, 16'h0038,
@@ -337,6 +338,19 @@
       coef_read(4 * b + (b % 4), (b * 37) % 128);
       coef_read(4 * b + ((b + 1) % 4), (b * 53 + 1) % 128);
     end
+    reg_expect(ADDR_ERROR, 32'h0);
+
+    // The read-back comes after test_mode has returned to 0, because a read under test_mode
+    // returns whatever the macro's output register held
+    note("DR-13: coefficient writes with test_mode set leave the macros unchanged");
+    @(negedge clk);
+    test_mode = 1'b1;
+    for (int b = 0; b < 8; b++) host_do(1'b1, coef_address(4 * b + (b % 4), (b * 37) % 128), 32'hdead_0000 | 32'(b), 1'b0, discarded);
+    host_do(1'b1, coef_address(5, 10), 32'h0bad_f00d, 1'b0, discarded);
+    @(negedge clk);
+    test_mode = 1'b0;
+    for (int b = 0; b < 8; b++) coef_read(4 * b + (b % 4), (b * 37) % 128);
+    coef_read(5, 10);
     reg_expect(ADDR_ERROR, 32'h0);
 
     note("long idle stretch");
@@ -422,6 +436,19 @@
     reg_expect(ADDR_ERROR, 32'h1);
     reg_write(ADDR_ERROR, 32'h1);
     wait_cycles(1200);
+    for (int p = 0; p < 4; p++) path_status_expect(p);
+
+    // Each path in turn is the only one whose last job ran on bank 3, and its next filter is back on bank 2
+    note("access to bank 3 while one path's last job used it and its next filter has left it");
+    for (int p = 0; p < 4; p++) begin
+      set_manual(p, 3, p);
+      while (current_filter[p] != 12 + p || current_alternative[p] != NONE) @(negedge clk);
+      set_manual(p, 2, p);
+      coef_read(12 + p, 3 * p + 1);
+      reg_expect(ADDR_ERROR, 32'h1);
+      reg_write(ADDR_ERROR, 32'h1);
+    end
+    wait_cycles(300);
     for (int p = 0; p < 4; p++) path_status_expect(p);
     stop_streams();
     drain();
@@ -606,6 +633,9 @@
       host_raise(1'b1, coef_address(8, tap), value);
       wait_hclk(1 + 2 * k);
       host_reset_pulse(3);
+
+      // Read a register that is not 0 first, so that a late acknowledge of the write shows
+      reg_expect(ADDR_HYST, {16'h0, hyst_reg});
       reg_expect(ADDR_STATUS, status_value());
       reg_read(coef_address(8, tap), data);
       if (data === value) note($sformatf("coefficient write %0d was performed before the host reset", k));
@@ -702,6 +732,19 @@
     coef_read(20, 2);
     coef_read(0, 0);
     coef_read(31, 127);
+
+    note("memory test stopped before BIST_EN rises leaves the memories as they were");
+    @(negedge clk);
+    mbist_en = 1'b1;
+    bist_active = 1'b1;
+    wait_cycles(3);
+    mbist_en = 1'b0;
+    wait_cycles(40);
+    if (mbist_done !== 1'b0) fail("mbist_done rises after a memory test stopped in its hold");
+    bist_active = 1'b0;
+    reg_expect(ADDR_STATUS, status_value());
+    coef_read(20, 3);
+    coef_read(8, 1);
 
     note("memory test stopped before it finishes");
     mbist_en = 1'b1;
@@ -903,12 +946,60 @@
     reg_write(ADDR_CTRL, 32'h0000_0800);
   endtask
 
+  // Monitor decimation 1 and then 3, with the sample counter passing 512
+  task automatic decimation_phase();
+    int first;
+    bit published;
+    logic [31:0] upper;
+    logic [31:0] lower;
+    logic [31:0] upper_before;
+    logic [31:0] lower_before;
+
+    note("decimation 1 for frames 0 to 3 and 3 from frame 4, path 1 alone with a sample every 64 cycles");
+    set_manual(1, 0, 3);
+    reg_write(ADDR_CTRL, 32'h0000_0832);
+    first = next_free_cycle() + 8;
+    stream_on[1] = 1'b1;
+    stream_next[1] = first;
+    stream_period[1] = 64;
+    stream_kind[1] = STREAM_RANDOM;
+    stream_left[1] = 0;
+    upper_before = 32'h0;
+    lower_before = 32'h0;
+
+    // Read k falls at sample 64k + 48, after the publish point of frame k - 1 and before that of frame k
+    for (int k = 0; k < 12; k++) begin
+      wait_cycles(first + 64 * (64 * k + 48) - cycle);
+      reg_read(addr_side_upper(1), upper);
+      reg_read(addr_side_lower(1), lower);
+      published = (k == 1) || (k == 3) || (k == 9);
+      if (k == 0 && (upper !== 32'h0 || lower !== 32'h0))
+        fail($sformatf("side energies of path 1 are %08h and %08h before the first publish", upper, lower));
+      if (published && upper === upper_before && lower === lower_before)
+        fail($sformatf("frame %0d of path 1 was not published (side energies stay %08h and %08h)", k - 1, upper, lower));
+      if (published && (upper === 32'h0 || lower === 32'h0))
+        fail($sformatf("side energies of path 1 are %08h and %08h after the publish of frame %0d", upper, lower, k - 1));
+      if (k > 0 && !published && (upper !== upper_before || lower !== lower_before))
+        fail($sformatf("frame %0d of path 1 was published at decimation %0d", k - 1, (k < 5) ? 1 : 3));
+      upper_before = upper;
+      lower_before = lower;
+
+      // Decimation 3 from frame 4, whose first sample is number 256
+      if (k == 3) reg_write(ADDR_CTRL, 32'h0000_0872);
+    end
+    note($sformatf("path 1 sample counter passed 512, side energies %08h and %08h", upper, lower));
+    stream_on[1] = 1'b0;
+    stream_period[1] = 256;
+    drain();
+    reg_write(ADDR_CTRL, 32'h0000_0800);
+  endtask
+
   // Limits: full scale, crowded samples, overrun, all banks locked, disable with valid high
   task automatic test_limits();
     int base;
     logic [31:0] single;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = 260000;
     bring_up();
 
     note("bank 0: taps of -32768, full-scale taps, one half-scale tap, ordinary taps");
@@ -975,6 +1066,18 @@
     for (int p = 0; p < 4; p++) path_status_expect(p);
     stop_streams();
     drain();
+
+    // The paths stay enabled with a muted last job and their next filters on bank 1
+    note("access to bank 0 after the unlock, with every path's last job muted");
+    for (int p = 0; p < 4; p++) set_manual(p, 1, p);
+    reg_write(ADDR_LOCK, 32'h00);
+    reg_expect(ADDR_STATUS, 32'h0);
+    coef_read(0, 9);
+    coef_write(3, 9, 32'h1357_2468);
+    coef_read(3, 9);
+    reg_expect(ADDR_ERROR, 32'h0);
+    for (int p = 0; p < 4; p++) set_manual(p, 0, p);
+
     reg_write(ADDR_CTRL, 32'h0000_0810);
     reg_write(ADDR_LOCK, 32'h00);
     reg_expect(ADDR_STATUS, 32'h0);
@@ -1012,5 +1115,6 @@
     tracker_phase();
     controller_phase();
     monitor_phase();
+    decimation_phase();
     check_registers();
   endtask
