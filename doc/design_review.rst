@@ -183,7 +183,7 @@ Its results are kept in the run records, not here.
      - The crossing's address, write flag, write data and read data registers
        have no reset. Both edges of each reset flag are synchronized, and an
        access is performed completely or dropped.
-     - host_reset
+     - host_reset, core_reset (the core read-data register)
    * - DR-18
      - A core reset while ``host_ack`` and ``host_req`` are both high forced
        ``host_ack`` low. The host side then issued the answered request
@@ -194,3 +194,92 @@ Its results are kept in the run records, not here.
        and the answered request is not issued again. Only requests not yet
        answered wait for the core.
      - core_reset
+
+
+Review of the one-MAC specification
+===================================
+
+The choice of one MAC changed the architecture, so the specification of the
+built configuration was reviewed again against the requirements, with
+concrete cases worked through it.
+The review reported the eight faults below, R-1 to R-8.
+It also raised ten points that the specification left unclear, and each of
+them is now stated in *Mondego-ACS specification* or *Mondego-ACS interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R-1
+     - After a restart, outputs 2 to 63 come from a filter that is still
+       filling, and only the first output carried the changed flag. If the
+       first output rounds to 0, the next one gives d = 0, which reads as
+       144 kHz, and the path then stays at bandwidth 7 for about 400 outputs
+       (0.77 ms).
+     - serious
+     - RTL (commit c7234bd): every job with a fill count of at most 64
+       carries the changed flag, so the tracker only keeps its output as the
+       previous one. The reference model and the scenario files follow.
+     - full_load, switching (scenario files), the DR-3 fault patch (no
+       changed flag at all)
+   * - R-2
+     - A coefficient access to an unlocked bank that no enabled path uses was
+       said to be performed at once, within 16 ``hclk`` cycles. When the last
+       job of a path disabled just before still runs on that bank, the
+       access waits for it, up to about 23 ``hclk`` cycles in all.
+     - minor
+     - Interface: the access is performed once no started job uses the bank,
+       within 16 ``hclk`` plus 64 ``clk`` cycles.
+     - not simulated (the bench holds the other coefficient accesses to
+       16 ``hclk`` cycles)
+   * - R-3
+     - A core reset during a write of one tap can corrupt the whole 64-bit
+       word. The repeated write after the reset restores only its own tap,
+       so the other tap stays corrupt.
+     - minor
+     - Specification and interface: after a core reset during a coefficient
+       load the host must reload that filter. The RTL is not changed.
+     - not simulated (core_reset interrupts reads only)
+   * - R-4
+     - BIST entry waited until no coefficient request was in flight, while
+       every coefficient request waits for the BIST hold. Read literally,
+       this deadlocks.
+     - minor
+     - Wording: only a granted access that is still completing delays entry.
+       A waiting request keeps waiting until after the exit.
+     - mbist (a coefficient write that waits through the BIST)
+   * - R-5
+     - Samples of one path at the allowed spacing of 5 cycles leave a frame
+       unfinished at its publish point. The specification drops the frame,
+       but the RTL asserted that this never happens.
+     - minor
+     - RTL (commit 4d080be): the two monitor assertions that fired on
+       defined overload behaviour are removed.
+     - full_load, partial_load, switching (side energies against the
+       scenario files)
+   * - R-6
+     - The read budget of 1.69 ns after the SRAM's clock-to-output left out
+       the 5% OCV. Derated, about 1.35 ns remain.
+     - minor
+     - Specification: the derated budget is stated.
+     - run 19 (SRAM read paths), sign-off setup at the slow corner
+   * - R-7
+     - The IR limit of 1.6% was taken of the nominal 1.2 V (19.2 mV), which
+       relaxes it, since the specification sets its targets at the slow
+       corner, where 1.6% of 1.08 V is 17.3 mV.
+     - minor
+     - Sign-off configuration: power and IR drop are analysed at the slow
+       corner, and the limit is 1.6% of the supply analysed.
+     - sign-off IR check on the routed design
+   * - R-8
+     - The floorplan figures were drawn for 0.55 mm² of cells, and the
+       one-MAC core differs from them.
+     - minor
+     - Specification: the built outline, bands and engine column are entered
+       from the layout.
+     - run 19, floorplan check

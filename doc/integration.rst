@@ -9,46 +9,53 @@ samples to the demodulator from its east edge, and has its host register port,
 test ports, clocks and resets on its south edge.
 Its function and registers are described in *Mondego-ACS specification* and
 *Mondego-ACS interface*.
-These notes cover what you need to place it, supply it, clock it and test it.
 
 
 Deliverables
 ============
 
-``make handoff`` builds every view from a clean checkout and the installed
-tools and writes it to ``build/handoff/``.
+``make handoff`` builds the abstract, the netlist, the parasitics, the
+constraints and the three timing models from the final routed database, and
+writes them to ``build/flow/handoff/``.
+``make gds`` writes the layout to ``build/flow/6_final.gds``.
+``make signoff`` builds both from a clean checkout and the installed tools
+before it runs the sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 24 50
+   :widths: 22 30 48
 
    * - view
      - file
      - contents
    * - layout
-     - ``acs.gds``
+     - ``build/flow/6_final.gds``
      - the routed block with its standard cells and SRAM macros merged in
    * - abstract
      - ``acs.lef``
-     - outline, pins, supply straps on TopMetal1, obstructions on Metal1 to
-       Metal5 and TopMetal1
+     - outline, pins, ``VDD`` and ``VSS`` on their TopMetal1 straps,
+       obstructions on Metal1 to Metal5 and TopMetal1
    * - timing models
-     - ``acs_slow.lib``, ``acs_fast.lib``
-     - the block at the slow corner (1.08 V, 125 °C) and the fast corner
-       (1.32 V), with the clock insertion delay of each clock
+     - ``acs_slow.lib``, ``acs_typ.lib``, ``acs_fast.lib``
+     - the block at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
+       fast (1.32 V) corners on the extracted parasitics, with the clock
+       tree's insertion delay of each clock
    * - netlist
      - ``acs.v``
-     - the final Verilog netlist, scan chains included
+     - the final Verilog netlist, scan chains included, without fill cells
    * - parasitics
      - ``acs.spef``
      - extracted from the routed block
    * - constraints
-     - ``acs_func.sdc``, ``acs_shift.sdc``, ``acs_mbist.sdc``
-     - one file per mode, written out with every port budget resolved, so that
-       each stands alone
+     - ``acs.sdc``
+     - the functional mode, written out from the routed database with every
+       port budget resolved and without the port drivers
 
 The fast model combines the cells at -40 °C with the SRAM macros' fast view,
 which the kit characterizes at -55 °C.
+The hand-off has no constraints file of its own for modes shift and mbist.
+Mode mbist is timed as the functional mode with ``mbist_en`` held at 1, and
+the budgets of mode shift are given in section Port timing.
 The views are made from the same routed database as the sign-off run.
 If the README says that the block is not signed off, they come from the best
 routed database, and the README lists what is still open.
@@ -58,10 +65,9 @@ Outline and pins
 ================
 
 The block is a rectangle of aspect ratio about 3:2.
-Its core is sized from the first synthesis run, and the die adds 4.8 µm on
-every side of it.
-The core size is derived in *Mondego-ACS specification*, section Floorplan,
-and the LEF abstract gives the exact outline.
+Its die and core are derived in *Mondego-ACS specification*, section Core
+outline, and the LEF abstract gives the exact outline.
+Every coordinate below is measured from the lower-left corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -79,15 +85,15 @@ and the LEF abstract gives the exact outline.
      - ``out_valid``, ``out_i``, ``out_q``
      - Metal3
      - 132
-   * - south, west part
+   * - south, west of ``u_hist_even``
      - ``host_*``
      - Metal2
      - 83
-   * - south, centre
+   * - south, middle half of the gap between the history macros
      - ``clk``, ``rst_n``, ``hclk``, ``hrst_n``
      - Metal2
      - 4
-   * - south, east part
+   * - south, east of ``u_hist_odd``
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_en``,
        ``mbist_done``, ``mbist_fail``
      - Metal2
@@ -95,8 +101,9 @@ and the LEF abstract gives the exact outline.
 
 Place the block so that the tuner paths reach its west edge and the
 demodulator its east edge.
-The clock and reset pins sit in the gap between the two history macros at the
-middle of the south edge, so bring the clocks in from the south.
+The clock and reset pins stand at x = 1,016.2 to 1,019.0 µm (run 19), next to
+the core centre at the middle of the south edge, so bring the clocks in from
+the south.
 The block routes its signals on Metal2 to Metal5 and its supply on Metal5 and
 TopMetal1, so the chip can cross it only on TopMetal2.
 
@@ -110,20 +117,54 @@ Its grid ends in vertical TopMetal1 straps, 10 µm wide, in VDD and VSS pairs
 across the whole core.
 TopMetal2 belongs to the chip.
 
-Connect each rail at five taps from your TopMetal2 grid down to the TopMetal1
-straps:
+Connect each rail at five taps from your TopMetal2 grid down to its TopMetal1
+straps, at the points below.
+They lie at the core centre and a quarter of the core width and height in from
+each corner, on the strap of each rail nearest to the point, so each VSS tap
+is 15 µm east of its VDD tap.
+The sign-off's IR check feeds the grid at exactly these points.
 
-* the core centre,
-* four points a quarter of the core width and a quarter of the core height in
-  from each corner.
+.. list-table:: Supply taps on TopMetal1 (µm)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
 
-Each VSS tap lies on the VSS strap 15 µm east of its VDD strap.
-The specification's limit on static IR drop is 2% per rail at 1.25 times
-full-load power.
-The block is flat, so the whole of that budget is used inside it, measured
-from the taps.
-Your grid must therefore deliver the nominal supply at the taps and charge
-none of its own drop to the block.
+   * - tap
+     - ``VDD`` x
+     - ``VSS`` x
+     - y
+     - place
+   * - 1
+     - 520.40
+     - 535.40
+     - 350.60
+     - south-west
+   * - 2
+     - 1,551.60
+     - 1,566.60
+     - 350.60
+     - south-east
+   * - 3
+     - 1,036.00
+     - 1,051.00
+     - 693.63
+     - centre
+   * - 4
+     - 520.40
+     - 535.40
+     - 1,036.66
+     - north-west
+   * - 5
+     - 1,551.60
+     - 1,566.60
+     - 1,036.66
+     - north-east
+
+The specification's limit on static IR drop (*Mondego-ACS specification*,
+section Power grid) is judged at the slow corner, 1.08 V, with full-load
+power, and measured from these taps.
+The block is flat, so the whole of that budget is used inside it.
+Your grid must therefore deliver the supply at the taps and charge none of its
+own drop to the block.
 
 
 Clocks and resets
@@ -219,32 +260,9 @@ on it.
 Test modes
 ==========
 
-The block has three modes, which its constraints cover one file each.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 14 12 12 50
-
-   * - mode
-     - ``test_mode``
-     - ``scan_en``
-     - ``mbist_en``
-     - clocks
-   * - func
-     - 0
-     - 0
-     - 0
-     - ``clk`` 133.12 MHz, ``hclk`` 50 MHz
-   * - shift
-     - 1
-     - 1
-     - 0
-     - both 25 MHz
-   * - mbist
-     - 0
-     - 0
-     - 1
-     - as func
+The block has three modes, func, shift and mbist, which are set by
+``test_mode``, ``scan_en`` and ``mbist_en`` as listed in *Mondego-ACS
+specification*, section Clocks and modes.
 
 Scan shift
 ----------
@@ -262,7 +280,8 @@ To shift:
 
 ``scan_en`` opens every clock gate, and ``test_mode`` keeps every SRAM
 disabled, so shifting never accesses a memory.
-The chain lengths follow from the stitched netlist.
+The chain lengths are listed in *Mondego-ACS specification*, section Scan,
+and the netlist of the hand-off carries the chains.
 Only shift is a timed mode of the block.
 If your test program captures with ``scan_en`` at 0, time that capture in the
 chip's own constraints.
@@ -288,10 +307,13 @@ To run it:
 #. Reload all 32 filters, because the March leaves every word at 0, and
    enable the paths again.
 
-Register accesses work throughout, and coefficient accesses wait until the
-BIST has ended.
-Keep ``rst_n`` high while ``mbist_en`` is high, because a core reset in the
-middle of the BIST is not a supported sequence.
+Register accesses work throughout, as long as no coefficient access waits.
+A coefficient access waits until the BIST has ended and holds back every
+later access, register reads included, so do not start one during the BIST.
+A core reset during the BIST leaves every macro's contents undefined, so
+reload all filters after it.
+If ``mbist_en`` is still high when the reset ends, the BIST starts again from
+its beginning.
 
 
 Figures

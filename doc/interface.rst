@@ -217,12 +217,16 @@ The host may raise ``host_req`` for the next access as soon as ``host_ack``
 is low, and the block holds that request until step 8 has finished.
 A register read takes about 8 ``hclk`` cycles from ``host_req`` to
 ``host_ack``.
-A register access, and a coefficient access that is performed at once, is
-acknowledged within 16 ``hclk`` cycles of the edge that registers
-``host_req`` at step 2, when neither domain is in reset.
+A register access is acknowledged within 16 ``hclk`` cycles of the edge that
+registers ``host_req`` at step 2, when neither domain is in reset.
+A coefficient access to an unlocked bank that no enabled path uses can also
+wait for a job that has already started on that bank, such as the last job of
+a path disabled just before, so it is acknowledged within 16 ``hclk`` plus 64
+``clk`` cycles.
 A coefficient access that waits for a locked bank is performed within 320
 ``clk`` cycles of the ``LOCK`` write, plus the same crossing time.
-Coefficient accesses wait for the whole memory BIST.
+Coefficient accesses wait for the whole memory BIST, and because the host has
+one access at a time, every later access waits with them.
 
 No read has a side effect and every write is idempotent, so an access that is
 performed twice (see Resets) changes nothing.
@@ -311,8 +315,8 @@ Every value below is its reset value, taken at a core reset.
      - ``PATH_STATUS[p]``
      - RO, a write clears [15:8]
      - 0x00000000
-     - [5:0] filter of the path's last started job. [6] that job was muted.
-       [15:8] overrun count, saturating at 255.
+     - [4:0] filter of the path's last started job, and bit 5 reads 0.
+       [6] that job was muted. [15:8] overrun count, saturating at 255.
    * - 0x0022 + 4p
      - ``PEAK[p]``
      - RO
@@ -378,8 +382,11 @@ accepted, and the BIST is stopped.
 After the release every path is disabled, so samples are accepted only after
 the host sets the enable bits again.
 Coefficients written before the reset remain.
-A coefficient write under way when ``rst_n`` falls can corrupt its word, but
-that write has not been acknowledged and is performed again after the reset.
+A coefficient write under way when ``rst_n`` falls can corrupt the whole
+64-bit macro word, both of its taps.
+The write has not been acknowledged and is performed again after the reset,
+but that restores only its own tap, so after a core reset during a
+coefficient load you must reload the filter that was being loaded.
 
 The host side keeps running.
 It holds a new request until it sees the core out of reset, and the core side
@@ -455,8 +462,10 @@ Concurrent requests
        bank are judged again in every cycle while the access waits.
    * - coefficient access to an unlocked bank that no enabled path's current
        or next filter uses (a muted path uses no bank)
-     - Performed at once. The controller may choose the bank at a later job
-       start, so load a bank that may be chosen only under its lock.
+     - Performed once no started job uses the bank. A job that started before
+       its path was disabled still runs to its end. The controller may choose
+       the bank at a later job start, so load a bank that may be chosen only
+       under its lock.
    * - coefficient access to an unlocked bank in use
      - Completes at once with read data 0 and no write, and ``ERROR[0]`` is set.
    * - every bank locked
@@ -506,14 +515,19 @@ Concurrent requests
    * - ``mbist_en`` rising during traffic
      - No further sample is accepted, no job starts and waiting jobs are
        dropped. The running job completes and its output appears. Register
-       accesses continue, and coefficient accesses wait.
+       accesses continue, and coefficient accesses wait. A coefficient access
+       that waits holds back every later access, register accesses
+       included, until after the exit.
    * - ``mbist_en`` falling
      - After the exit sequence every enabled path restarts. A coefficient
        access that waited is performed after the exit and never within a
        cycle of a ``BIST_EN`` change. If the BIST had not finished, it stops
        and ``mbist_done`` stays 0.
    * - ``rst_n`` during the BIST
-     - Not supported: the reset drops ``BIST_EN`` next to macro accesses.
+     - The reset drops ``BIST_EN`` next to macro accesses, so the contents of
+       every macro are undefined and all coefficients must be reloaded. If
+       ``mbist_en`` is still high when the reset ends, the BIST starts again
+       from its entry sequence.
 
 
 Test ports

@@ -23,60 +23,81 @@ What you see at the ports and registers is given in *Mondego-ACS interface*,
 and what the chip team needs to place the block in *Mondego-ACS integration
 notes*.
 
+The table gives the plan's estimate for each unit and the count of the first
+synthesis with one MAC (run 01).
+Both columns count all instances of a row, except the figures marked each.
+
 .. list-table:: Units
    :header-rows: 1
-   :widths: 22 48 14 16
+   :widths: 20 40 12 14 14
 
    * - module
      - function
      - root gate
-     - cells (estimate)
+     - cells, estimate
+     - cells, run 01
    * - ``acs_path`` (x4)
      - input register, sample counter, tap fill count, overrun count
      - path p
      - 1,500
+     - 233 to 243 each
    * - ``acs_fir_engine``
      - job sequencer, address generation, coefficient and history select,
        ``acs_cmac``, rounding, output registers
      - engine
      - 7,000 to 9,000
+     - 10,368, both banks included
    * - ``acs_coef_bank``
      - eight coefficient macros, host access, one output register per macro,
        BIST compare
      - engine
      - in engine
+     - in engine
    * - ``acs_hist_bank``
      - two history macros (even and odd samples)
      - engine
+     - in engine
      - in engine
    * - ``acs_spec_mon``
      - capture, window, 64-point FFT, power average, side energies
      - monitor
      - 8,000
+     - 7,321
    * - ``acs_dev_track``
      - discriminator, CORDIC, peak hold with decay
      - tracker
      - 3,500
+     - 5,407
    * - ``acs_bw_ctrl`` (x4)
      - bandwidth with hysteresis, offset from side energies, lock rule
      - path p
      - 1,500
+     - 674 to 683 each
    * - ``acs_host_if``
      - host port and request/acknowledge crossing
      - host
      - 1,000
+     - 588
    * - ``acs_regs``
      - configuration and status registers
      - registers
      - 2,000
+     - 1,667
    * - ``acs_mbist``
      - March C- over all 13 macros
      - BIST
      - 2,000
+     - 199
    * - wrappers
      - ``acs_clock_gate``, ``acs_sync``, ``acs_reset_sync``, ``acs_sram_*``
      -
      - 500
+     - 34 root gates and reset synchronizers, the rest in their units
+   * - top level
+     - glue between the units
+     -
+     -
+     - 599
 
 A complex MAC contains four 16-bit multipliers of about 1,000 cells each,
 because the library has no full-adder cell, so the MAC count moves the size
@@ -90,12 +111,16 @@ The parameter ``NUM_MACS`` of ``acs`` and ``acs_fir_engine`` sets the number of
 complex MACs, and the filter length follows at 64 taps per MAC.
 The built configuration is ``NUM_MACS`` = 1 (the default), with 64-tap filters.
 
-The first synthesis run (slow corner, registers kept) decided it.
-With two MACs it gave 36,093 cells, 4,764 registers and 0.531 mm² of cells,
-and 41,665 cells once placed, before the clock tree.
-With one MAC it gave 29,846 cells and 4,354 registers.
-One MAC gives the count nearest to the specification's about 31,000 placed
-cells.
+The first synthesis (run 01, slow corner, registers kept) decided it.
+With two MACs it gave 36,093 cells and 4,764 registers, and with one MAC
+29,846 cells and 4,354 registers.
+The specification's size of about 31,000 is a count of placed cells, so the
+counts to compare are those after placement and before the clock tree:
+41,665 cells with two MACs (run 02) and 35,261 with one (run 03).
+One MAC is the nearer.
+The built design has 30,010 synthesized cells, 35,081 cells after placement
+(run 19) and 37,367 after the clock tree and repair (the sign-off of the
+routed design), macros included.
 
 ``NUM_MACS`` = 2 is the parameter's other value.
 It runs 128-tap filters in the same 64 issue cycles: issue k reads coefficient
@@ -106,7 +131,7 @@ The instance ``u_mac1`` stays in the source with its enables tied off when
 ``NUM_MACS`` = 1, so that instance names do not move with the parameter, and
 synthesis removes it.
 The testbench, the reference model and the scenario files cover
-``NUM_MACS`` = 1 only.
+``NUM_MACS`` = 1 only, and ``NUM_MACS`` = 2 has never been simulated.
 
 
 Clocks and modes
@@ -209,8 +234,9 @@ Path p uses filter f = 4b + o, with bank b = f[4:2] and offset o = f[1:0].
    * - 0
      - input register holds x[n], and the engine sees the registered valid
    * - 1
-     - job start: the engine has latched the path, n, the fill count, the
-       controller's next filter (or mute), the changed flag and x[n]. x[n] is
+     - job start: at the edge that begins this cycle the engine has latched
+       the path, n, the fill count, the controller's next filter (or mute) as
+       it stood in cycle 0, the changed flag and x[n]. x[n] is
        written on port B of history bank n[0] at address 64p + n[6:1]. Issue
        k = 0 begins, and tap 0 takes x[n] from the job register, so port A
        of bank n[0] is not enabled.
@@ -273,12 +299,12 @@ Taps k >= fill contribute 0: their memory reads are skipped (``MEN`` low) and
 their operands are forced to 0, so the history needs no clearing after a
 restart.
 
-The job carries a changed flag, which is 1 when the fill count is 1 (the first
-sample since a restart) or when the job's filter or mute differs from the
-path's previous job.
-The tracker skips an output with the flag set, because the phase step between
-two filters would otherwise read as a large deviation (*Mondego-ACS design
-review*, DR-3).
+The job carries a changed flag, which is 1 when the fill count is at most 64
+(the first 64 samples after a restart) or when the job's filter or mute
+differs from the path's previous job.
+The tracker skips an output with the flag set, because the partial sums of a
+filling filter and the phase step between two filters would otherwise read as
+large deviations (*Mondego-ACS design review*, DR-3 and R-1).
 
 When every bank is locked the job is muted.
 A muted job still writes x[n] to the history and runs its 64 issue cycles, but
@@ -451,8 +477,8 @@ named:
 
 * A path's samples must be at least 5 cycles apart. A sample that arrives
   while the same path's capture write still waits drops that frame.
-* A frame that is not finished at its publish point is dropped. The RTL
-  asserts that this never happens.
+* A frame that is not finished at its publish point is dropped, and nothing
+  is published for it. Samples of one path 5 cycles apart can cause this.
 * A new frame that would overwrite a capture entry not yet loaded drops the
   older frame.
 * A frame dropped during its power pass leaves that path's averages half
@@ -702,9 +728,9 @@ n = 64(F+1) + 16.
 ``SIDE_UPPER[p]``, ``SIDE_LOWER[p]`` and the publish strobe change 2 cycles
 after that sample reaches the monitor (cycle 2), and the next filter 2 cycles
 later (cycle 4).
-The job of sample n has already latched its filter in cycle 0, so a publish at
-the capture of sample n is first used by the job of sample n+1, and an offset
-change takes effect from sample 64(F+1) + 17.
+The job of sample n has latched its filter at its start in cycle 1, so a
+publish at the capture of sample n is first used by the job of sample n+1, and
+an offset change takes effect from sample 64(F+1) + 17.
 
 The next filter follows a ``LOCK`` write one cycle late, because it is
 registered.
@@ -761,8 +787,14 @@ Read data appear up to 5.6 ns after the clock at the slow corner.
 Every read is captured in a register of its own macro, with no logic between
 the pins and the register, and the select between macros follows in the next
 cycle.
-The register is placed beside the pins, because only
-7.512 - 0.22 - 5.6 = 1.69 ns remain for the route and its setup.
+The register is placed beside the pins, because little of the cycle is left
+for the route and the register's setup.
+With the 5% OCV of sign-off the clock-to-output counts as 5.6 x 1.05 = 5.88 ns,
+so 7.512 - 0.22 - 5.88 = 1.41 ns remain, or about 1.35 ns once the derate of
+the clock paths is counted too.
+Over global routes in run 19 these paths kept 1.20 to 1.53 ns of slack with
+ideal clocks, and the sign-off of the routed design gives +0.86 ns of setup
+slack at the slow corner over all paths.
 The inputs of the macros need up to 0.64 ns of hold at the fast corner, which
 hold buffers in the channels provide.
 
@@ -851,8 +883,13 @@ A core reset alone clears every ``clk`` flop that has a reset, so the
 registers take their reset values, the paths are disabled and the BIST stops.
 The SRAM contents are kept, except a word whose write was under way when the
 reset asserted.
+A coefficient word holds two taps, and a write of one tap can corrupt both, so
+after a core reset during a coefficient load the host must reload that filter.
 A core reset during the BIST drops ``BIST_EN`` at once, next to macro
-accesses, so it is not a supported sequence.
+accesses, so the contents of every macro are undefined afterwards and the
+coefficients must be reloaded.
+The BIST state is reset too, so if ``mbist_en`` is still high when the reset
+ends, the BIST starts again from its entry sequence.
 A host reset alone clears only the host side of the host port.
 
 Host crossing
@@ -905,6 +942,18 @@ run.
 The overrun count and the filter and mute of the last job are kept through a
 restart.
 
+The restart cycle is the first cycle in which the enable bit reads 1, or the
+first cycle without the BIST hold.
+The restart reaches the controller one cycle late, and the controller's
+registered next filter follows one cycle later again.
+A job that starts within three cycles of the restart cycle therefore latches
+the next filter from before the restart, which after a core reset is filter 28
+(bandwidth 7, offset 0).
+This applies to the job of a sample at the port in the first two cycles with
+the enable bit set, when the engine is free.
+Its output, like every output while the filter fills, carries the changed
+flag, so the tracker does not use it.
+
 Disable
 -------
 
@@ -925,9 +974,36 @@ Scan
 ----
 
 Scan flops replace every flop after the floorplan, before the power grid is
-built, and eight chains are stitched by location once the cells are placed.
+built.
+Eight chains are stitched by location after the timed placement, so that the
+hops are short and the long shift wires of a rough order do not weigh on that
+placement.
 Chains 0 to 6 run on ``clk`` and chain 7 on ``hclk``.
 No chain crosses a clock domain or ends on the first stage of a synchronizer.
+The flops inside a coefficient channel form one stop at the channel's mouth,
+so a chain enters and leaves the channel there and never crosses a macro
+stack.
+A hop longer than 100 µm gets a buffer at the flop that drives it, which keeps
+the long wire off the flop's functional output.
+
+.. list-table:: Scan chains as stitched in run 19
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - chains
+     - clock
+     - flops
+   * - 0 to 6
+     - ``clk``
+     - 610, 608, 609, 610, 689, 528 and 609
+   * - 7
+     - ``hclk``
+     - 91
+
+Each of the 4,354 flops is on one chain only.
+The clock chains are uneven (an even cut would give 609) because the flops of
+a channel go to one chain as one stop.
+
 In mode ``shift`` both clocks run at 25 MHz, ``scan_en`` opens every clock
 gate, and ``test_mode`` bypasses the reset synchronizers and holds every
 macro's ``MEN``, ``BIST_MEN`` and ``BIST_EN`` low, so shifting never accesses
@@ -941,7 +1017,11 @@ Memory BIST
 The memory BIST runs March C- on all 13 macros in parallel at the functional
 clock, through the macros' BIST ports.
 The macro forbids any access in the cycle before, the cycle of and the cycle
-after a change of ``BIST_EN``, so entry and exit follow a fixed sequence.
+after a change of ``BIST_EN``.
+Every ``MEN`` and ``BIST_MEN`` is therefore low at three clock edges in a row:
+the edge at which a macro first sees the new ``BIST_EN``, the edge before it
+and the edge after it.
+Entry and exit follow a fixed sequence to keep this rule.
 
 .. list-table::
    :header-rows: 1
@@ -954,11 +1034,16 @@ after a change of ``BIST_EN``, so entry and exit follow a fixed sequence.
        The BIST hold rises: no sample is captured, no job starts, waiting
        jobs are dropped, the running job completes, the monitor drops its
        work, and host coefficient accesses wait. Register accesses go on, and
-       ``STATUS[3]`` follows the hold.
+       ``STATUS[3]`` follows the hold. The host has one access at a time, so
+       a coefficient access that waits holds back every later access,
+       register accesses included, until it is performed after the exit.
    * - 2
      - After the hold has been up for 4 cycles, the BIST waits until the
-       engine and the monitor are idle and no coefficient request is in
-       flight. It then clears the fail bits and ``mbist_fail``.
+       engine and the monitor are idle and no coefficient request arrives in
+       that cycle. A coefficient access that the engine has granted and is
+       still completing counts as engine activity. A request that is still
+       waiting does not delay entry, and it keeps waiting until after the
+       exit. The BIST then clears the fail bits and ``mbist_fail``.
    * - 3
      - One cycle with every ``MEN`` and ``BIST_MEN`` low, ``BIST_EN`` rises
        on all 13 macros, and at least one more idle cycle follows.
@@ -997,9 +1082,10 @@ Floorplan
 Core outline
 ------------
 
-The core is sized from the first synthesis as standard-cell area plus
+The core is sized from the synthesized netlist as standard-cell area plus
 1.133 mm² of macros at 56% utilization, with an aspect ratio of 3:2.
-The die adds a margin of 4.8 µm on every side of the core.
+The die adds a margin of 4.8 µm on every side of the core that the
+floorplan asks for.
 
 .. list-table:: Macro area
    :header-rows: 1
@@ -1026,26 +1112,33 @@ The die adds a margin of 4.8 µm on every side of the core.
      - 13
      - 1.1332
 
-.. list-table:: Core size
+.. list-table:: Core size (run 19)
    :header-rows: 1
    :widths: 35 65
 
    * - item
      - value
    * - standard-cell area S
-     - from the first synthesis run, to be entered
+     - 0.4553 mm², the 30,010 synthesized cells
    * - core area A
-     - (S + 1.133 mm²) / 0.56
+     - (S + 1.1332 mm²) / 0.56 = 2.837 mm²
    * - core width W
-     - sqrt(1.5 A)
+     - sqrt(1.5 A) = 2,062.7 µm, 2,062.56 µm on the 0.48 µm site grid
    * - core height H
-     - sqrt(A / 1.5)
+     - A / W = 1,375.3 µm, 1,375.92 µm on the 3.78 µm rows
+   * - die
+     - 2,072.16 x 1,385.52 µm
+   * - core as built
+     - 2,062.56 x 1,372.14 µm, from (4.80, 7.56) µm
 
-The placement below was drawn for the estimate of 0.55 mm² of cells (about
-31,000 cells), which gives a core of about 3.0 mm², near 2120 x 1415 µm.
-At that width the engine column between the coefficient stacks is
-2120 - 2 x 784.48 = 551 µm between macro edges and 511 µm after the halos.
-Check these figures again once the measured cell area is entered.
+The rows lie on the 3.78 µm row grid of the die, so the core that they cover
+starts at y = 7.56 µm and holds 363 rows, one fewer than asked for.
+The die and the built core are the sign-off's figures.
+On the built core the floorplan has a utilization of 56.1%, which the
+floorplan check measures.
+After routing the standard cells, with the clock tree and the repair
+buffers, cover 0.5911 mm², and the sign-off's utilization is
+(0.5911 + 1.1332) / 2.8301 = 60.9%.
 
 Macro placement
 ---------------
@@ -1068,10 +1161,13 @@ The macros have all their pins on the bottom edge in R0, on Metal2, and block
 Metal1 to Metal4, so a signal can cross a macro only on Metal5 (east-west).
 The macros are placed in R0 or MX only, never rotated, and every macro has a
 halo of 20 µm.
+Each macro's lower-left corner is snapped down to the site grid and the rows,
+so the built positions below differ from the planned ones by less than one
+row.
 
 The eight coefficient macros form two stacks on the west and east edges, each
 of two facing pairs with the upper macro in R0 and the lower in MX.
-The pins of a pair face a channel of 100 µm.
+The pins of a pair face a channel of 100 µm (100.46 µm as built).
 Each macro's read registers are held in a band of 20 µm just outside its halo,
 so the channel is two halos, two bands and 20 µm between them for the BIST
 compare and the hold buffers.
@@ -1083,11 +1179,39 @@ The channels get soft placement blockages after the first placement, once the
 read registers are fixed, so that other logic does not fill their mouths.
 They cannot be made earlier, because the placer treats a soft blockage as
 closed to its own cells and would keep the read registers out.
+A net that feeds the macros of several channels, such as the host write data,
+gets one buffer of its own for each channel, held at the channel's mouth.
+Otherwise its buffer tree would join stacked channels straight across the
+macros, which are closed to vertical routes.
 
-The stacks are 4 x 118.78 + 2 x 100 + 2 x 20 = 715 µm high.
-Most of the height that the stacks and the monitor row leave goes to the south
-band below the stacks (the share is a flow setting), where the engine
-continues above the history macros to keep its density in the column down.
+The stacks are planned as 4 x 118.78 + 2 x 100 + 2 x 20 = 715.12 µm high.
+The height that the stacks and the taller monitor macro leave in the built
+core is 1,372.14 - 715.12 - 136.97 = 520.05 µm, and 60% of it goes to the
+south band
+below the stacks, where the engine continues above the history macros to keep
+its density in the column down.
+The other 40% lies between the stacks and the monitor row.
+
+.. list-table:: Built floorplan (run 19)
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - value
+   * - stacks, both edges
+     - y = 317.52 to 1,033.54 µm
+   * - engine column between the stacks
+     - x = 789.28 to 1,282.56 µm, 493.28 µm wide, 453.28 µm outside the
+       halos
+   * - south band below the stacks
+     - 309.96 µm high, of which 172.99 µm above the history macros
+   * - band between the stacks and the monitor row
+     - 206.30 µm high
+   * - history macros
+     - x = 292.80 and 1,075.68 µm at the south edge, 80.05 µm apart
+   * - monitor macros
+     - x = 228.00 to 1,843.68 µm at the north edge
+
 The history macros sit on the south edge in MX with their pins facing north
 toward the engine, 80 µm apart around the core centre, with ``clk`` and the
 resets in the gap.
@@ -1096,31 +1220,16 @@ facing south, two halos apart (1,616 µm in all), so that the monitor's logic
 gathers below them and the north corners stay free for the tracker.
 They were first planned along the whole north edge.
 
-.. list-table:: Pins
-   :header-rows: 1
-   :widths: 25 55 20
-
-   * - side
-     - ports
-     - pins
-   * - west, below the stack
-     - ``in_valid``, ``in_i``, ``in_q``
-     - 132
-   * - east, below the stack
-     - ``out_valid``, ``out_i``, ``out_q``
-     - 132
-   * - south, west of ``u_hist_even``
-     - ``host_*``
-     - 83
-   * - south, between the history macros
-     - ``clk``, ``rst_n``, ``hclk``, ``hrst_n``
-     - 4
-   * - south, east of ``u_hist_odd``
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
-     - 21
-
-The pins are on Metal3 on the west and east edges and on Metal2 on the south
-edge.
+The samples enter on the west edge below the coefficient stack and leave on
+the east edge below the other stack.
+The host port enters on the south edge west of ``u_hist_even``, and the test
+ports east of ``u_hist_odd``.
+``clk``, ``rst_n``, ``hclk`` and ``hrst_n`` are kept to the middle half of
+the gap between the history macros, where the clock tree starts and the
+centre's supply straps cross the gap, because the pin placer would otherwise
+push them against a macro corner.
+The pins and their layers are listed in *Mondego-ACS integration notes*,
+section Outline and pins.
 Signals route on Metal2 to Metal5, and Metal1 is left to the cells and their
 rails.
 
@@ -1130,12 +1239,15 @@ Power grid
 
 The grid has Metal1 follow-pins, vertical TopMetal1 straps over the whole
 core, and horizontal Metal5 straps over the SRAMs only.
-TopMetal1 carries VDD and VSS straps in pairs, 10 µm wide, with each VSS strap
-15 µm beside its VDD strap.
-The pitch is W / 20, so that a VDD strap runs through the chip's tap columns
-at a quarter, a half and three quarters of the width, and both nets cross the
-80 µm gap between the history macros.
-The rails join TopMetal1 directly where the straps cross them.
+TopMetal1 carries 19 pairs of VDD and VSS straps, 10 µm wide, with each VSS
+strap 15 µm east of its VDD strap.
+The pitch is W / 20 = 103.12 µm, so that a VDD strap runs through the chip's
+tap columns at a quarter, a half and three quarters of the width, and both
+nets cross the 80 µm gap between the history macros.
+The rails join TopMetal1 where the straps cross them, through via stacks four
+cuts wide.
+A stack as wide as the strap would close Metal2 and Metal4 under it to
+vertical routes, and four cuts carry far more than a rail does.
 Metal5 straps of 4 µm at a pitch of 30 µm cross each macro's Metal4 supply
 pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), join TopMetal1, and carry current
 east and west between the TopMetal1 straps.
@@ -1149,15 +1261,22 @@ of vias across Metal2 to Metal4 along every strap and cut the vertical
 routes, and they were taken out.
 
 The chip feeds each rail at five taps on TopMetal1: the core centre and four
-points a quarter of the width and height in from the corners.
+points a quarter of the core width and height in from the corners, each on
+that rail's strap nearest to the point.
+Their coordinates are given in *Mondego-ACS integration notes*, section
+Supply.
 The specification's limit is a static drop of 2% per rail at 1.25 times the
 full-load power.
 Static drop scales with current, so the limit is 2% / 1.25 = 1.6% at
-full-load power (19 mV at the nominal 1.2 V), which is the figure that
-sign-off checks.
+full-load power.
+The specification sets its targets at the slow corner, so the drop is judged
+there, against 1.6% of 1.08 V = 17.3 mV, with the full-load power of the
+testbench's activity at that corner.
 The block is flat and has no level below it, so the whole budget belongs to
 this level.
 Full load, with the MAC and every memory toggling, gives the least margin.
+The sign-off of the routed design measured a worst drop of 2.53 mV (0.23%)
+on ``VDD`` and 2.45 mV on ``VSS``.
 
 .. list-table:: Power targets
    :header-rows: 1
@@ -1176,3 +1295,14 @@ The three workloads are full load (four paths, monitor every frame), partial
 load (one diversity path, monitor every fourth frame) and idle (paths off,
 host port alive).
 Their power comes from the testbench's activity.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 4d080be, the last commit that changed ``rtl/``.
+The die and the built core of section Core outline are the frozen outline.
+From the freeze on, an RTL change needs a reason that is a line of a report,
+a review finding or a failing test, and every such change is listed here with
+its commit and its reason.
+No RTL change has been made since the freeze.
