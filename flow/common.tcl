@@ -1,4 +1,4 @@
-# Stage helpers
+# Stage procedures
 
 proc read_design_views {} {
     global TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES
