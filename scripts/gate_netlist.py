@@ -1,0 +1,399 @@
+# Gate-level netlist reader for the own checks
+
+import os
+import re
+import sys
+
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+KIT_LIBS = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref")
+PLATFORM_LIB = os.path.join(FLOW_HOME, "platforms", "ihp-sg13g2", "lib")
+MACRO_MASTERS = [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+]
+CORNERS = {
+    "slow": ("sg13g2_stdcell_slow_1p08V_125C", "slow_1p08V_125C"),
+    "typ": ("sg13g2_stdcell_typ_1p20V_25C", "typ_1p20V_25C"),
+    "fast": ("sg13g2_stdcell_fast_1p32V_m40C", "fast_1p32V_m55C"),
+}
+
+
+class CheckError(Exception):
+    pass
+
+
+def say(tag, text):
+    print(f"{tag}: {text}", flush=True)
+
+
+def need_file(path, what):
+    if not os.path.isfile(path):
+        raise CheckError(f"{what} {path} is missing")
+    return path
+
+
+# List the cell and macro Liberty files of a corner
+def liberty_files(corner):
+    cells, macros = CORNERS[corner]
+    files = [os.path.join(PLATFORM_LIB, cells + ".lib")]
+    files += [os.path.join(KIT_LIBS, "sg13g2_sram", "lib", f"{master}_{macros}.lib") for master in MACRO_MASTERS]
+    return [need_file(path, "Liberty file") for path in files]
+
+
+# List the kit's simulation models of cells and macros
+def kit_models():
+    files = [
+        os.path.join(KIT_LIBS, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
+        os.path.join(KIT_LIBS, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
+    ]
+    files += [os.path.join(KIT_LIBS, "sg13g2_sram", "verilog", master + ".v") for master in MACRO_MASTERS]
+    files += [
+        os.path.join(KIT_LIBS, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+        os.path.join(KIT_LIBS, "sg13g2_sram", "verilog", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
+    ]
+    return [need_file(path, "kit model") for path in files]
+
+
+# Pick the netlist to check
+# Without a 6_final.v the final netlist is the hand-off copy written from
+# 6_final.odb, unless that copy is older than the database.
+def default_netlist():
+    flow = os.path.join("build", "flow")
+    final = os.path.join(flow, "6_final.v")
+    handoff = os.path.join(flow, "handoff", "acs.v")
+    database = os.path.join(flow, "6_final.odb")
+    if os.path.isfile(final):
+        return final, "final"
+    if os.path.isfile(handoff) and os.path.isfile(database) and os.path.getmtime(handoff) >= os.path.getmtime(database):
+        return handoff, "final"
+    return os.path.join(flow, "3_place.v"), "placed"
+
+
+# Find the parasitics written beside a netlist
+def parasitics_for(netlist):
+    folder, name = os.path.split(netlist)
+    spef = os.path.join(folder, os.path.splitext(name)[0] + ".spef")
+    return spef if os.path.isfile(spef) else None
+
+
+class LibertyCell:
+    def __init__(self, name):
+        self.name = name
+        self.pins = {}
+        self.functions = {}
+        self.sequential = None
+        self.clock_pin = None
+        self.clock_gate = False
+
+    def outputs(self):
+        return [pin for pin, direction in self.pins.items() if direction == "output"]
+
+    def inputs(self):
+        return [pin for pin, direction in self.pins.items() if direction == "input"]
+
+
+# Read cells, pin directions, functions and state elements from Liberty
+LIBERTY_ITEM = re.compile(
+    r'(\w+)\s*\(([^)]*)\)\s*\{'
+    r'|(\w+)\s*:\s*("[^"]*"|[^;{}]*?)\s*;'
+    r'|(\})'
+    r'|(\w+)\s*\(([^)]*)\)\s*;')
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        with open(need_file(path, "Liberty file")) as handle:
+            text = re.sub(r"/\*.*?\*/", " ", handle.read(), flags=re.S)
+        stack = []
+        cell = None
+        for item in LIBERTY_ITEM.finditer(text):
+            if item.group(1):
+                kind, name = item.group(1), item.group(2).strip().strip('"').strip()
+                stack.append((kind, name))
+                if kind == "cell" and len(stack) == 2:
+                    cell = cells.setdefault(name, LibertyCell(name))
+                elif cell is not None and len(stack) == 3 and kind in ("ff", "latch"):
+                    cell.sequential = kind
+            elif item.group(5):
+                if not stack:
+                    raise CheckError(f"unbalanced braces in {path}")
+                stack.pop()
+                if len(stack) < 2:
+                    cell = None
+            elif item.group(3) and cell is not None:
+                key, value = item.group(3), item.group(4).strip().strip('"').strip()
+                depth = len(stack)
+                kind, name = stack[-1]
+                if depth == 2 and key == "clock_gating_integrated_cell":
+                    cell.clock_gate = True
+                elif depth == 3 and kind in ("pin", "bus") and key == "direction":
+                    cell.pins[name] = value
+                elif depth == 3 and kind == "pin" and key == "function":
+                    cell.functions[name] = value
+                elif depth == 3 and kind in ("ff", "latch") and key in ("clocked_on", "enable"):
+                    cell.clock_pin = value.strip("!'")
+        if stack:
+            raise CheckError(f"unbalanced braces in {path}")
+    if not cells:
+        raise CheckError("no cell found in the Liberty files")
+    return cells
+
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}:;,.=]")
+
+
+def clean(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+class Instance:
+    def __init__(self, name, cell):
+        self.name = name
+        self.cell = cell
+        self.pins = {}
+
+
+# Read a flat structural netlist as written by the layout tools
+class GateNetlist:
+    def __init__(self, path, cells):
+        self.path = need_file(path, "netlist")
+        self.cells = cells
+        self.ports = {}
+        self.widths = {}
+        self.instances = {}
+        self.alias = {}
+        self.module = None
+        self._parse()
+        self._connect()
+
+    def _parse(self):
+        with open(self.path) as handle:
+            tokens = TOKEN.findall(handle.read())
+        position = 0
+        count = len(tokens)
+        statement = []
+        while position < count:
+            token = tokens[position]
+            position += 1
+            if token == ";":
+                self._statement(statement)
+                statement = []
+            elif token == "endmodule":
+                if statement:
+                    raise CheckError(f"unfinished statement before endmodule: {' '.join(statement[:8])}")
+                break
+            else:
+                statement.append(token)
+        if self.module is None:
+            raise CheckError(f"{self.path} holds no module")
+        if not self.instances:
+            raise CheckError(f"{self.path} holds no cell")
+
+    def _range(self, tokens, index):
+        if index < len(tokens) and tokens[index] == "[":
+            msb, lsb = int(tokens[index + 1]), int(tokens[index + 3])
+            return (msb, lsb), index + 5
+        return None, index
+
+    def _statement(self, tokens):
+        if not tokens:
+            return
+        head = tokens[0]
+        if head == "module":
+            self.module = clean(tokens[1])
+        elif head in ("input", "output", "inout", "wire"):
+            bits, index = self._range(tokens, 1)
+            for name in tokens[index:]:
+                if name == ",":
+                    continue
+                name = clean(name)
+                self.widths[name] = bits
+                if head != "wire":
+                    self.ports[name] = (head, bits)
+        elif head == "assign":
+            split = tokens.index("=")
+            left = self._expression(tokens[1:split])
+            right = self._expression(tokens[split + 1:])
+            if len(left) != len(right):
+                raise CheckError(f"assign of unequal widths: {' '.join(tokens)}")
+            for target, source in zip(left, right):
+                self.alias[target] = source
+        elif len(tokens) >= 3 and tokens[2] == "(":
+            self._instance(tokens)
+        else:
+            raise CheckError(f"unparsed statement: {' '.join(tokens[:12])}")
+
+    def _instance(self, tokens):
+        cell, name = tokens[0], clean(tokens[1])
+        if cell not in self.cells:
+            raise CheckError(f"cell {cell} of {name} is in no Liberty file")
+        instance = Instance(name, self.cells[cell])
+        index = 3
+        while index < len(tokens):
+            if tokens[index] == ".":
+                pin = tokens[index + 1]
+                depth = 0
+                start = index + 3
+                end = start
+                while True:
+                    if tokens[end] == "(":
+                        depth += 1
+                    elif tokens[end] == ")":
+                        if depth == 0:
+                            break
+                        depth -= 1
+                    end += 1
+                instance.pins[pin] = self._expression(tokens[start:end])
+                index = end + 1
+            else:
+                index += 1
+        self.instances[name] = instance
+
+    def _expression(self, tokens):
+        bits = []
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("{", "}", ","):
+                index += 1
+                continue
+            if "'" in token:
+                size, value = token.split("'")
+                base = value[0].lower()
+                digits = value[1:].replace("_", "")
+                number = int(digits, {"b": 2, "h": 16, "d": 10}[base])
+                bits += [f"1'b{(number >> bit) & 1}" for bit in reversed(range(int(size)))]
+                index += 1
+                continue
+            name = clean(token)
+            index += 1
+            if index < len(tokens) and tokens[index] == "[":
+                if tokens[index + 2] == ":":
+                    msb, lsb = int(tokens[index + 1]), int(tokens[index + 3])
+                    step = -1 if msb >= lsb else 1
+                    bits += [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+                    index += 5
+                else:
+                    bits.append(f"{name}[{tokens[index + 1]}]")
+                    index += 3
+            elif self.widths.get(name):
+                msb, lsb = self.widths[name]
+                step = -1 if msb >= lsb else 1
+                bits += [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+            else:
+                bits.append(name)
+        return bits
+
+    def resolve(self, net):
+        seen = 0
+        while net in self.alias:
+            net = self.alias[net]
+            seen += 1
+            if seen > 100:
+                raise CheckError(f"assign loop at {net}")
+        return net
+
+    # Index drivers and loads of every net
+    def _connect(self):
+        self.drivers = {}
+        self.loads = {}
+        self.port_bits = {}
+        for name, (direction, _) in self.ports.items():
+            self.port_bits[name] = self._expression([name])
+            for bit in self.port_bits[name]:
+                if direction == "input":
+                    self.drivers[bit] = ("port", bit)
+                else:
+                    self.loads.setdefault(self.resolve(bit), []).append(("port", bit, 0))
+        for instance in self.instances.values():
+            directions = instance.cell.pins
+            for pin, nets in instance.pins.items():
+                direction = directions.get(pin)
+                if direction is None:
+                    raise CheckError(f"{instance.cell.name} has no pin {pin} ({instance.name})")
+                for offset, net in enumerate(nets):
+                    net = self.resolve(net)
+                    if direction == "output":
+                        if net in self.drivers:
+                            raise CheckError(f"net {net} has two drivers")
+                        self.drivers[net] = (instance, pin)
+                    else:
+                        self.loads.setdefault(net, []).append((instance, pin, offset))
+
+    def net_of(self, instance, pin, offset=0):
+        nets = instance.pins.get(pin)
+        if not nets:
+            return None
+        return self.resolve(nets[offset])
+
+
+# Return the input, output and inversion of a buffer or inverter
+def is_buffer(cell):
+    outputs = cell.outputs()
+    inputs = cell.inputs()
+    if cell.sequential or cell.clock_gate or len(outputs) != 1 or len(inputs) != 1:
+        return None
+    function = cell.functions.get(outputs[0], "").replace(" ", "")
+    if function in (inputs[0], f"({inputs[0]})"):
+        return (inputs[0], outputs[0], False)
+    if function in (f"!{inputs[0]}", f"!({inputs[0]})", f"{inputs[0]}'", f"({inputs[0]})'"):
+        return (inputs[0], outputs[0], True)
+    return None
+
+
+# Trace a clock pin back to its port through buffers, inverters and clock gates
+def trace_clock(netlist, net, cache):
+    path = []
+    gates = []
+    while True:
+        if net in cache:
+            port, above = cache[net]
+            result = (port, gates + above)
+            break
+        path.append((net, list(gates)))
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            result = (None, gates)
+            break
+        source, pin = driver
+        if source == "port":
+            result = (pin, gates)
+            break
+        cell = source.cell
+        through = is_buffer(cell)
+        if cell.clock_gate:
+            gates = gates + [source.name]
+            net = netlist.net_of(source, "CLK")
+        elif through:
+            net = netlist.net_of(source, through[0])
+        else:
+            result = (f"logic:{source.name}", gates)
+            break
+        if net is None:
+            result = (None, gates)
+            break
+        if len(path) > 200:
+            raise CheckError(f"clock trace from {path[0][0]} does not end")
+    port, total = result
+    for step_net, before in path:
+        cache[step_net] = (port, total[len(before):])
+    return port, total
+
+
+# Name a cell's unit by the first part of its path
+def unit_of(name):
+    head = name.split(".")[0]
+    return head if "." in name else "(top)"
+
+
+# Run a check, and fail it on any input that cannot be read
+def main_guard(function):
+    try:
+        code = function()
+    except CheckError as error:
+        print(f"error: {error}", flush=True)
+        code = 1
+    sys.exit(code)
