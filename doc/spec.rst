@@ -858,11 +858,14 @@ frame interrupted by a disable.
 Leaf gates cover each macro's clock, the pipeline stages and the register
 groups.
 The macro clocks run throughout the BIST hold.
-Only the synchronizers, the reset synchronizers and the flops that make root
-gate enables run on the free clocks, and at least 92% of the flops must be
-behind a gate.
+The synchronizers, the reset synchronizers, the flops that make root gate
+enables and the core side of the host crossing (its address, write data,
+write flag and read data registers, 81 flops) run on the free clocks.
+At least 92% of the flops must be behind a gate, and the own clock-gating
+check counts 97.54% on the final netlist.
 In the idle workload (paths off, host port alive) only the host domain, the
-synchronizers and the gate-enable flops are clocked.
+core side of the host crossing, the synchronizers and the gate-enable flops are
+clocked.
 
 
 Resets, restart and disable

@@ -214,6 +214,16 @@ design, macros included.
      - -
      - 2.838
      - 30,010 / 35,081
+   * - 20
+     - 835ab53 (RTL 4d080be)
+     - routed, GDS, whole sign-off
+     - +0.86 (sign-off, slow corner, extracted)
+     - 0
+     - +0.049 (fast corner)
+     - 0 (router violations)
+     - 0
+     - 2.830
+     - 29,997 / 37,367
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
@@ -244,3 +254,4 @@ Records
 * Run 16: a density limit on the engine column
 * Run 18: feed points of the grid
 * Run 19: clock pins in the middle of the gap, final
+* Run 20: first full pass and whole sign-off

@@ -1,0 +1,24 @@
+name,figure,value
+acs,bench_crowded_latency_cycles,323
+acs,bench_cycles_per_output,64
+acs,bench_idle_end_ns,270357
+acs,bench_idle_start_ns,120117
+acs,bench_latency_cycles,72
+acs,bench_load_end_ns,1.36913e+06
+acs,bench_load_start_ns,984996
+acs,bench_lock_wait_cycles,38
+acs,bench_mbist_cycles,5159
+acs,bench_peak_deviation_max,7477
+acs,cell_area_um2,591101
+acs,core_area_um2,2.83012e+06
+acs,die_area_um2,2.87102e+06
+acs,excepted_endpoints,3872
+acs,exceptions,13
+acs,hold_slack_ns,0.049143
+acs,max_delays_ns,7.5
+acs,period_ns,7.512
+acs,power_mw,20.2746
+acs,setup_slack_ns,0.859311
+acs,synth_cells,29997
+acs,timed_endpoints,36389
+acs,wire_length_um,3.02946e+06
