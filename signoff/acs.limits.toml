@@ -85,3 +85,9 @@ max = 64
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 74
+
+# outline at RTL freeze: the die that 56% utilization gives the frozen netlist,
+# 2,072.16 x 1,385.52 um (2,871,019 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 2871100
