@@ -105,10 +105,13 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	$(MERGE_GDS) $(FLOW_DIR)/6_final.def $@ $(TOP) 2>&1 | tee $(FLOW_DIR)/6_final_gds.log
 
-final-picture: $(FLOW_DIR)/6_final.png
+final-picture: $(FLOW_DIR)/6_final.png $(FLOW_DIR)/6_final_routed.png
 
 $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ $(DRAW_LAYOUT) flow/picture.tcl
+
+$(FLOW_DIR)/6_final_routed.png: $(FLOW_DIR)/6_final.gds flow/picture_gds.py
+	$(PYTHON_EXE) flow/picture_gds.py $< $@
 
 # Views for chip integration, each corner's timing model in its own session
 handoff: $(HANDOFF_DIR)/acs.spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/acs_$(corner).lib)
