@@ -163,3 +163,14 @@ own-checks:
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Testbench with two MACs and 128-tap filters, outside CI
+TWO_MACS_DIR := build/two_macs
+TWO_MACS_CASES ?= tests/cases/two_macs
+TWO_MACS_RUNS ?=
+
+.PHONY: bench-two-macs
+
+bench-two-macs:
+	mkdir -p $(TWO_MACS_DIR)
+	scripts/bench_two_macs --work $(TWO_MACS_DIR) --cases $(TWO_MACS_CASES) $(if $(TWO_MACS_RUNS),--runs $(TWO_MACS_RUNS)) 2>&1 | tee $(TWO_MACS_DIR)/summary.log

@@ -130,8 +130,58 @@ sat16((acc0 + acc1 + 2^14) >>> 15) with the same latency.
 The instance ``u_mac1`` stays in the source with its enables tied off when
 ``NUM_MACS`` = 1, so that instance names do not move with the parameter, and
 synthesis removes it.
-The testbench, the reference model and the scenario files cover
-``NUM_MACS`` = 1 only, and ``NUM_MACS`` = 2 has never been simulated.
+
+The cycle schedule with two MACs below was derived from the RTL of
+``acs_fir_engine``, because section Sample schedule covers one MAC only.
+It is checked only by the two-MAC build of the testbench.
+Cycles are counted as in the one-MAC job pipeline, and every stage falls in
+the same cycle as there, so the job start, the spacing of one job per 64
+cycles, the latency of 72 cycles and the queueing bound do not change.
+
+.. list-table:: Job pipeline (``NUM_MACS`` = 2), rows that differ from one MAC
+   :header-rows: 1
+   :widths: 18 82
+
+   * - cycle
+     - stage
+   * - 1
+     - job start as with one MAC, x[n] written on port B of bank n[0]. Issue
+       k = 0 begins: tap 0 takes x[n] from the job register, and port A of
+       the other bank reads x[n-1] for tap 1.
+   * - 1 to 64
+     - issue k = 0 to 63 for taps 2k and 2k+1: word 64o + k of
+       ``u_coef<b>`` at every k, x[n-2k] from bank n[0] at address
+       64p + (n-2k)[6:1] from k = 1 on, and x[n-2k-1] from the other bank at
+       address 64p + (n-2k-1)[6:1], at the macro pins
+   * - issue + 2
+     - word bits [31:0] (tap 2k) and x[n-2k] into the operand registers of
+       ``u_mac0``, bits [63:32] (tap 2k+1) and x[n-2k-1] into those of
+       ``u_mac1``, taps at or above the fill count forced to 0
+   * - 70
+     - rounding and saturation of acc0 + acc1 to 16 bits
+
+Every issue cycle therefore reads the coefficient macro and both history
+macros (bank n[0] from k = 1 on), against every second cycle and one history
+macro with one MAC.
+A read is skipped, as with one MAC, when its tap is at or above the fill
+count.
+Host coefficient accesses are given a bank as with one MAC, because that rule
+keeps the bank of the running job from the host for the whole job and not
+only in its read cycles.
+
+The changed flag does not carry over.
+The engine sets it when the fill count is at most the filter length, and the
+fill count saturates at 128, so with 128 taps every job carries the flag.
+The tracker then skips every output, ``PEAK[p]`` stays 0, and in automatic
+mode the controller never leaves bandwidth 7.
+The reference model and the testbench set the flag for the first 128 outputs
+after a restart, the outputs of a filter that is still filling, so the
+two-MAC build fails at the first job that the model starts on a narrower
+filter.
+A fill count that reaches 129 would mend it, but the RTL is frozen and keeps
+the flag as it is.
+The runs and their results are listed in *Mondego-ACS testbench*, section
+Two MACs.
 
 
 Clocks and modes

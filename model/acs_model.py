@@ -10,8 +10,8 @@ FRAME_SIZE = 64
 COUNTER_BITS = 9
 FILL_LIMIT = 128
 
-# The host map keeps room for 128 taps per filter. Slots from TAPS on are plain memory that the
-# engine never reads.
+# The host map keeps room for 128 taps per filter, the length of the two-MAC engine. Slots beyond the
+# filter length are plain memory that the engine never reads.
 TAP_SLOTS = 128
 
 ID_VALUE = 0x41435301
@@ -106,25 +106,25 @@ def write_hex(path, words):
             handle.write("%08x\n" % (word & 0xFFFFFFFF))
 
 
-def read_coef_file(path):
+def read_coef_file(path, filter_length=TAPS):
     words = read_hex(path)
     if len(words) != NUM_FILTERS * TAP_SLOTS:
         raise ValueError("%s: %d lines, expected %d" % (path, len(words), NUM_FILTERS * TAP_SLOTS))
     filters = []
     for filter_index in range(NUM_FILTERS):
         taps = []
-        for tap in range(TAPS):
+        for tap in range(filter_length):
             imag, real = unpack_pair(words[coef_line(filter_index, tap)])
             taps.append((real, imag))
         filters.append(taps)
     return filters
 
 
-def write_coef_file(path, filters):
+def write_coef_file(path, filters, filter_length=TAPS):
     words = [0] * (NUM_FILTERS * TAP_SLOTS)
     for filter_index, taps in enumerate(filters):
-        if len(taps) != TAPS:
-            raise ValueError("filter %d has %d taps, expected %d" % (filter_index, len(taps), TAPS))
+        if len(taps) != filter_length:
+            raise ValueError("filter %d has %d taps, expected %d" % (filter_index, len(taps), filter_length))
         for tap, (real, imag) in enumerate(taps):
             words[coef_line(filter_index, tap)] = pack_pair(imag, real)
     write_hex(path, words)
@@ -135,7 +135,7 @@ def write_coef_file(path, filters):
 def fir_output(taps, history, fill):
     """Return y[n] for history[t] = x[n-t]; taps at or beyond fill read as zero."""
     real = imag = 0
-    for tap in range(min(fill, TAPS)):
+    for tap in range(min(fill, len(taps))):
         hr, hi = taps[tap]
         xr, xi = history[tap]
         real = wrap(real + hr * xr - hi * xi, 40)
@@ -336,6 +336,7 @@ class PathModel:
     path: int
     filters: list
     settings: Settings
+    filter_length: int = TAPS
     current_filter: int = 0
     current_mute: bool = False
     controller: BandwidthController = field(default_factory=BandwidthController)
@@ -362,12 +363,13 @@ class PathModel:
         n = self.count
         fill = min(n + 1, FILL_LIMIT)
         self.history.insert(0, sample)
-        del self.history[TAPS:]
+        del self.history[self.filter_length:]
 
         # latch the job, before any publish at this capture
         filter_index, mute = self.controller.decision(settings, self.path)
-        # a filter still filling gives partial sums, which the tracker must not read
-        changed = self.first_job or fill <= TAPS or (filter_index, mute) != (self.current_filter, self.current_mute)
+        # A filter still filling gives partial sums, which the tracker must not read. Count the samples,
+        # not the fill, because the fill saturates at 128 and would never clear the flag at 128 taps.
+        changed = self.first_job or n < self.filter_length or (filter_index, mute) != (self.current_filter, self.current_mute)
         self.first_job = False
         self.current_filter, self.current_mute = filter_index, mute
 
@@ -425,9 +427,9 @@ class PathModel:
 
 # Whole block
 
-def run_block(filters, inputs, enabled, settings, changes=None):
+def run_block(filters, inputs, enabled, settings, changes=None, filter_length=TAPS):
     """Run the enabled paths over inputs[p][n]; changes maps n to settings updates applied before sample n."""
-    models = [PathModel(path, filters, settings) for path in range(NUM_PATHS)]
+    models = [PathModel(path, filters, settings, filter_length) for path in range(NUM_PATHS)]
     records = [[] for _ in range(NUM_PATHS)]
     length = max(len(samples) for samples in inputs)
     for n in range(length):

@@ -17,6 +17,7 @@ import acs_model as acs
 
 SAMPLE_RATE = 520e3
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+TWO_MACS_DIR = os.path.join(CASES_DIR, "two_macs")
 
 PASSBAND_GAIN = 0.9
 OFFSET_SHIFT_HZ = (0.0, -10e3, 10e3, 0.0)
@@ -46,14 +47,14 @@ def minimum_phase(taps, size=1 << 14, floor=1e-6):
     return np.fft.ifft(np.exp(np.fft.fft(folded)))[:len(taps)]
 
 
-def design_filter(bandwidth, offset):
+def design_filter(bandwidth, offset, filter_length=acs.TAPS):
     attenuation = OFFSET_ATTENUATION_DB[offset]
-    transition = (attenuation - 7.95) * SAMPLE_RATE / (14.36 * (acs.TAPS - 1))
+    transition = (attenuation - 7.95) * SAMPLE_RATE / (14.36 * (filter_length - 1))
     cutoff = (passband_half_width(bandwidth) + transition / 2) / SAMPLE_RATE
 
     # windowed sinc, then shift the centre
-    position = np.arange(acs.TAPS) - (acs.TAPS - 1) / 2
-    lowpass = 2 * cutoff * np.sinc(2 * cutoff * position) * np.kaiser(acs.TAPS, kaiser_beta(attenuation))
+    position = np.arange(filter_length) - (filter_length - 1) / 2
+    lowpass = 2 * cutoff * np.sinc(2 * cutoff * position) * np.kaiser(filter_length, kaiser_beta(attenuation))
     lowpass *= PASSBAND_GAIN / lowpass.sum()
     prototype = lowpass * np.exp(2j * np.pi * OFFSET_SHIFT_HZ[offset] / SAMPLE_RATE * position)
 
@@ -67,8 +68,8 @@ def design_filter(bandwidth, offset):
     return [(int(r), int(i)) for r, i in zip(real, imag)]
 
 
-def design_filters():
-    return [design_filter(index >> 2, index & 3) for index in range(acs.NUM_FILTERS)]
+def design_filters(filter_length=acs.TAPS):
+    return [design_filter(index >> 2, index & 3, filter_length) for index in range(acs.NUM_FILTERS)]
 
 
 def band_edges(taps, level_db=-3.0):
@@ -153,6 +154,14 @@ SCENARIOS = {
 
 NOISE = 120.0
 
+# The switching scenario steps the deviation at sample 96, before a 128-tap filter has filled and the
+# tracker starts, so the two-MAC set leaves it out.
+TWO_MACS_SCENARIOS = ("full_load", "partial_load")
+
+
+def scenario_names(filter_length):
+    return TWO_MACS_SCENARIOS if filter_length == 128 else tuple(SCENARIOS)
+
 
 def scenario_settings(scenario):
     return acs.Settings(decimation=scenario["decimation"])
@@ -176,8 +185,9 @@ def scenario_inputs(scenario):
 
 # Scenario files
 
-def expected_words(scenario, filters, inputs):
-    models, records = acs.run_block(filters, inputs, scenario["paths"], scenario_settings(scenario))
+def expected_words(scenario, filters, inputs, filter_length=acs.TAPS):
+    models, records = acs.run_block(filters, inputs, scenario["paths"], scenario_settings(scenario),
+                                    filter_length=filter_length)
     length = scenario["samples"]
     out_words = [0] * (acs.NUM_PATHS * length)
     flt_words = [0] * (acs.NUM_PATHS * length)
@@ -272,22 +282,23 @@ def check_switching(records):
     print("  switching checks passed: path 0 widens and narrows, paths 1 to 3 reach offsets 1, 2 and 3")
 
 
-def generate(directory):
+def generate(directory, filter_length=acs.TAPS):
     os.makedirs(directory, exist_ok=True)
     started = time.time()
 
-    print("designing %d filters" % acs.NUM_FILTERS)
-    filters = design_filters()
+    print("designing %d filters of %d taps" % (acs.NUM_FILTERS, filter_length))
+    filters = design_filters(filter_length)
     for index, taps in enumerate(filters):
         low, high, gain = band_edges(taps)
         print("  f%-2d -3 dB band %6.1f .. %6.1f kHz, peak gain %.3f" % (index, low / 1e3, high / 1e3, gain))
-    acs.write_coef_file(os.path.join(directory, "coef.hex"), filters)
-    filters = acs.read_coef_file(os.path.join(directory, "coef.hex"))
+    acs.write_coef_file(os.path.join(directory, "coef.hex"), filters, filter_length)
+    filters = acs.read_coef_file(os.path.join(directory, "coef.hex"), filter_length)
 
-    for name, scenario in SCENARIOS.items():
+    for name in scenario_names(filter_length):
+        scenario = SCENARIOS[name]
         print("generating %s" % name)
         inputs = scenario_inputs(scenario)
-        out_words, flt_words, regs_words, records = expected_words(scenario, filters, inputs)
+        out_words, flt_words, regs_words, records = expected_words(scenario, filters, inputs, filter_length)
         acs.write_hex(os.path.join(directory, name + "_in.hex"), input_words(scenario, inputs))
         acs.write_hex(os.path.join(directory, name + "_out.hex"), out_words)
         acs.write_hex(os.path.join(directory, name + "_flt.hex"), flt_words)
@@ -300,11 +311,11 @@ def generate(directory):
     print("generated in %.1f s" % (time.time() - started))
 
 
-def unused_slot_errors(directory):
+def unused_slot_errors(directory, filter_length=acs.TAPS):
     words = acs.read_hex(os.path.join(directory, "coef.hex"))
     errors = []
     for filter_index in range(acs.NUM_FILTERS):
-        for tap in range(acs.TAPS, acs.TAP_SLOTS):
+        for tap in range(filter_length, acs.TAP_SLOTS):
             line = acs.coef_line(filter_index, tap)
             if words[line]:
                 errors.append("coef.hex line %d: tap %d of f%d is beyond the filter length and holds %08x" % (
@@ -312,17 +323,18 @@ def unused_slot_errors(directory):
     return errors
 
 
-def check(directory):
+def check(directory, filter_length=acs.TAPS):
     """Rerun the model from the stored inputs and return a list of mismatches with the stored results."""
-    filters = acs.read_coef_file(os.path.join(directory, "coef.hex"))
-    mismatches = unused_slot_errors(directory)
+    filters = acs.read_coef_file(os.path.join(directory, "coef.hex"), filter_length)
+    mismatches = unused_slot_errors(directory, filter_length)
     print("  checked coef.hex: %d nonzero taps beyond the filter length" % len(mismatches))
-    for name, scenario in SCENARIOS.items():
+    for name in scenario_names(filter_length):
+        scenario = SCENARIOS[name]
         stored_in = acs.read_hex(os.path.join(directory, name + "_in.hex"))
         inputs = [[] for _ in range(acs.NUM_PATHS)]
         for path in scenario["paths"]:
             inputs[path] = [acs.unpack_pair(stored_in[4 * n + path]) for n in range(scenario["samples"])]
-        expected = expected_words(scenario, filters, inputs)[:3]
+        expected = expected_words(scenario, filters, inputs, filter_length)[:3]
         for suffix, words in zip(("_out", "_flt", "_regs"), expected):
             stored = acs.read_hex(os.path.join(directory, name + suffix + ".hex"))
             if len(stored) != len(words):
@@ -337,20 +349,24 @@ def check(directory):
 
 def main():
     parser = argparse.ArgumentParser(description="Generate or check the Mondego-ACS scenario files.")
-    parser.add_argument("folder", nargs="?", default=CASES_DIR, help="scenario folder (default tests/cases)")
+    parser.add_argument("folder", nargs="?",
+                        help="scenario folder (default tests/cases, or tests/cases/two_macs for 128 taps)")
     parser.add_argument("--check", action="store_true", help="compare the stored files with the model instead")
+    parser.add_argument("--taps", type=int, choices=(64, 128), default=acs.TAPS,
+                        help="filter length: 64 for one MAC (default), 128 for two")
     arguments = parser.parse_args()
-    directory = os.path.normpath(arguments.folder)
+    default = TWO_MACS_DIR if arguments.taps == 128 else CASES_DIR
+    directory = os.path.normpath(arguments.folder or default)
 
     if arguments.check:
-        print("checking %s against the model" % directory)
-        mismatches = check(directory)
+        print("checking %s against the %d-tap model" % (directory, arguments.taps))
+        mismatches = check(directory, arguments.taps)
         for text in mismatches[:20]:
             print("  " + text)
         print("%d mismatches" % len(mismatches))
         return 1 if mismatches else 0
 
-    generate(directory)
+    generate(directory, arguments.taps)
     return 0
 
 

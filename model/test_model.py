@@ -34,12 +34,12 @@ def manual_path(taps, bandwidth=0, offset=0, **settings):
     filters = [taps] * acs.NUM_FILTERS
     config = acs.Settings(auto_mode=(False,) * 4, manual_bandwidth=(bandwidth,) * 4,
                           manual_offset=(offset,) * 4, **settings)
-    return acs.PathModel(0, filters, config)
+    return acs.PathModel(0, filters, config, len(taps))
 
 
-def random_taps(seed):
+def random_taps(seed, filter_length=acs.TAPS):
     generator = random.Random(seed)
-    taps = [(generator.randint(-32768, 32767), generator.randint(-32768, 32767)) for _ in range(acs.TAPS)]
+    taps = [(generator.randint(-32768, 32767), generator.randint(-32768, 32767)) for _ in range(filter_length)]
     taps[5] = (-32768, -32768)
     taps[6] = (32767, -32768)
     return taps
@@ -159,6 +159,30 @@ def test_fill_count_ignores_history_before_restart():
     assert record.fill == 1
     assert record.output == acs.fir_output(taps[:1], [(300, -200)], 1)
     assert record.changed
+
+
+def test_two_mac_length_response_and_changed_flag():
+    taps = random_taps(8, 128)
+    path = manual_path(taps)
+    records = [path.step((-32768, 0) if n == 0 else (0, 0)) for n in range(260)]
+    for t, (hr, hi) in enumerate(taps):
+        assert records[t].output == (acs.saturate16(-hr), acs.saturate16(-hi)), t
+    assert all(record.output == (0, 0) for record in records[128:])
+
+    # flag the 128 outputs of the filling filter only, although the fill count stops at 128
+    assert [record.changed for record in records] == [True] * 128 + [False] * 132
+    assert records[127].fill == records[200].fill == 128
+
+
+def test_two_mac_coefficient_file():
+    filters = [random_taps(40 + index, 128) for index in range(acs.NUM_FILTERS)]
+    with tempfile.TemporaryDirectory() as directory:
+        path = os.path.join(directory, "coef.hex")
+        acs.write_coef_file(path, filters, 128)
+        words = acs.read_hex(path)
+        assert words[acs.coef_line(29, 100)] == acs.pack_pair(filters[29][100][1], filters[29][100][0])
+        assert acs.read_coef_file(path, 128) == filters
+        assert acs.read_coef_file(path) == [taps[:acs.TAPS] for taps in filters]
 
 
 # Deviation tracker
@@ -314,6 +338,14 @@ def test_stored_scenarios_match_the_model():
         raise AssertionError("no scenario files in %s: run model/gen_cases.py" % cases_directory)
     print("    checking %s" % cases_directory)
     mismatches = gen_cases.check(cases_directory)
+    assert not mismatches, mismatches[:5]
+
+
+def test_stored_two_mac_scenarios_match_the_model():
+    if not os.path.exists(os.path.join(gen_cases.TWO_MACS_DIR, "coef.hex")):
+        raise AssertionError("no scenario files in %s: run model/gen_cases.py --taps 128" % gen_cases.TWO_MACS_DIR)
+    print("    checking %s at 128 taps" % os.path.normpath(gen_cases.TWO_MACS_DIR))
+    mismatches = gen_cases.check(gen_cases.TWO_MACS_DIR, 128)
     assert not mismatches, mismatches[:5]
 
 

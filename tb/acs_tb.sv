@@ -37,7 +37,16 @@ module acs_tb;
   wire         mbist_done;
   wire         mbist_fail;
 
+  // Two-MAC build, with 128-tap filters
+`ifdef ACS_TB_TWO_MACS
+  localparam int NUM_MACS = 2;
+
+  acs #(.NUM_MACS(NUM_MACS)) dut (
+`else
+  localparam int NUM_MACS = 1;
+
   acs dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .hclk       (hclk),

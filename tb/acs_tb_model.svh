@@ -4,7 +4,7 @@
   localparam int NONE = -1;
   localparam int FOREVER = 32'h7fff_ffff;
   localparam int TRACK_LAG = 64;
-  localparam int FILTER_TAPS = 64;
+  localparam int FILTER_TAPS = 64 * NUM_MACS;
 
   int cycle = 0;
   int tick_cycle = -1;
@@ -480,7 +480,8 @@
       foreach (pending[j]) if (pending[j].path == p) replaced = 1'b1;
       if (replaced) path_count[p]--;
       job.n = path_count[p] & 511;
-      job.fill = min_int(path_count[p] + 1, 128);
+      // Count one past the filter length, so that the changed flag clears once a 128-tap filter has filled
+      job.fill = min_int(path_count[p] + 1, FILTER_TAPS + 1);
       job.port = sample.port;
       job.capture = cycle;
       job.x = sample.x;

@@ -999,7 +999,8 @@
     int base;
     logic [31:0] single;
 
-    watchdog_cycles = 260000;
+    // Allow the longer fill of the tracker, controller and full-scale phases at 128 taps
+    watchdog_cycles = 260000 + 3 * 256 * (FILTER_TAPS - 64);
     bring_up();
 
     note("bank 0: taps of -32768, full-scale taps, one half-scale tap, ordinary taps");
