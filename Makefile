@@ -128,8 +128,24 @@ $(HANDOFF_DIR)/acs_%.lib: $(HANDOFF_DIR)/acs.spef
 signoff: gds handoff final-picture check-floorplan
 	status=0; \
 	signoff run signoff/acs.toml -j $(BACK_END_CORES) --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory timing-record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Figures of a run record from the final layout and the sign-off's parasitics
+RECORD_DIR := build/record
+RECORD_SPEF_DIR := build/signoff-full/parasitics
+RECORD_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+.PHONY: timing-record
+
+timing-record: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(RECORD_DIR)
+	set -e; for pair in $(RECORD_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    RECORD_CORNER=$$corner RECORD_SPEF=$(RECORD_SPEF_DIR)/$${pair#*:}.spef \
+	        $(RUN_LAYOUT) scripts/timing_record.tcl 2>&1 | tee $(RECORD_DIR)/$$corner.log; \
+	done
 
 # Own checks
 # The netlist checks take the final netlist when the back end has written it,

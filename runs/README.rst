@@ -224,6 +224,16 @@ design, macros included.
      - 0
      - 2.830
      - 29,997 / 37,367
+   * - 21
+     - 7344899 (clean clone)
+     - ``make signoff``: SIGNOFF PASS, own checks pass
+     - +0.86 (sign-off, slow corner, extracted)
+     - 0
+     - +0.049 (fast corner)
+     - 132 before detailed routing, 0 after
+     - 0
+     - 2.830
+     - 29,997 / 37,367
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
@@ -255,3 +265,4 @@ Records
 * Run 18: feed points of the grid
 * Run 19: clock pins in the middle of the gap, final
 * Run 20: first full pass and whole sign-off
+* Run 21: closure from a clean checkout
