@@ -6,8 +6,8 @@ import sys
 import klayout.lay as lay
 
 # Layers drawn, from the kit's layer properties
-# The cells' own layers turn a picture of this size into a grey field, so only
-# the routing metals and the grid's top metal are drawn.
+# Only the top cell's own shapes (the wires and the grid) are drawn, because
+# the cells' and SRAMs' layers turn a picture of this size into a flat field.
 DRAWN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
 WIDTH_PIXELS = 900
 
@@ -23,9 +23,10 @@ def main():
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     index = view.load_layout(gds_path, True)
-    view.set_config("cell-box-visible", "false")
+    view.set_config("inst-visible", "false")
     view.load_layer_props(properties_path)
-    view.max_hier()
+    view.min_hier_levels = 0
+    view.max_hier_levels = 1
     top = view.cellview(index).cell
     print(f"picture: {top.name} from {gds_path}")
 
