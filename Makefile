@@ -113,15 +113,36 @@ $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 $(FLOW_DIR)/6_final_routed.png: $(FLOW_DIR)/6_final.gds flow/picture_gds.py
 	$(PYTHON_EXE) flow/picture_gds.py $< $@
 
-# Views for chip integration, each corner's timing model in its own session
-handoff: $(HANDOFF_DIR)/acs.spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/acs_$(corner).lib)
+# Views for chip integration
+# Each mode's constraints and each corner's timing model are written in a
+# session of their own.
+HANDOFF_MODES := func shift mbist
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,acs.v acs.lef acs.spef acs_max.spef acs_min.spef)
+HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/acs_$(mode).sdc)
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/acs_$(corner).lib)
 
-$(HANDOFF_DIR)/acs.spef: $(FLOW_DIR)/6_final.odb flow/handoff.tcl
+.PHONY: handoff-check
+
+handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF_VIEWS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_MODELS) $(HANDOFF_DIR)/acs_antennas.rst
+
+$(HANDOFF_VIEWS) &: $(FLOW_DIR)/6_final.odb flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_DIR=$(HANDOFF_DIR) $(RUN_BACK_END) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/views.log
 
-$(HANDOFF_DIR)/acs_%.lib: $(HANDOFF_DIR)/acs.spef
+$(HANDOFF_DIR)/acs_%.sdc: $(HANDOFF_DIR)/acs_max.spef $(SDC_FILES) flow/handoff.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* $(RUN_BACK_END) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/constraints_$*.log
+
+$(HANDOFF_DIR)/acs_%.lib: $(HANDOFF_DIR)/acs_func.sdc $(HANDOFF_VIEWS) flow/handoff.tcl
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(RUN_BACK_END) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/model_$*.log
+
+$(HANDOFF_DIR)/acs_antennas.rst: $(HANDOFF_DIR)/acs.lef scripts/pin_antennas
+	scripts/pin_antennas --def $(FLOW_DIR)/6_final.def --abstract $(HANDOFF_DIR)/acs.lef \
+	    --csv $(HANDOFF_DIR)/acs_antennas.csv --rst $@ 2>&1 | tee $(HANDOFF_DIR)/antennas.log
+
+# Timing models against the netlist and its parasitics at every corner
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/acs_func.sdc $(HANDOFF_MODELS) scripts/timing_model_check scripts/port_timing.tcl
+	scripts/timing_model_check --timer "$(RUN_LAYOUT)" --threads $(BACK_END_CORES) --handoff $(HANDOFF_DIR) \
+	    2>&1 | tee $(HANDOFF_DIR)/model_check.log
 
 # Whole sign-off of the final layout, with the project's own checks
 # Both run to the end, so that one failure does not hide the other's.
@@ -129,6 +150,7 @@ signoff: gds handoff final-picture check-floorplan
 	status=0; \
 	signoff run signoff/acs.toml -j $(BACK_END_CORES) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory timing-record || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

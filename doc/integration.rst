@@ -11,51 +11,73 @@ Its function and registers are described in *Mondego-ACS specification* and
 *Mondego-ACS interface*.
 
 
-Deliverables
-============
+Views
+=====
 
-``make handoff`` builds the abstract, the netlist, the parasitics, the
-constraints and the three timing models from the final routed database, and
-writes them to ``build/flow/handoff/``.
-``make gds`` writes the layout to ``build/flow/6_final.gds``.
-``make signoff`` builds both from a clean checkout and the installed tools
-before it runs the sign-off.
+``make handoff`` builds every view from the final routed database,
+``build/flow/6_final.odb``, and writes them to ``build/flow/handoff/``.
+The layout stays beside the database in ``build/flow/6_final.gds``.
+``make handoff-check`` then compares the timing models with the netlist and
+its parasitics, as described in section Timing models.
+``make signoff`` builds the views from a clean checkout and the installed
+tools before it runs the sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 16 26 58
 
    * - view
      - file
-     - contents
+     - how it is made
    * - layout
      - ``build/flow/6_final.gds``
-     - the routed block with its standard cells and SRAM macros merged in
-   * - abstract
-     - ``acs.lef``
-     - outline, pins, ``VDD`` and ``VSS`` on their TopMetal1 straps,
-       obstructions on Metal1 to Metal5 and TopMetal1
-   * - timing models
-     - ``acs_slow.lib``, ``acs_typ.lib``, ``acs_fast.lib``
-     - the block at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
-       fast (1.32 V) corners on the extracted parasitics, with the clock
-       tree's insertion delay of each clock
+     - The routed DEF streamed out by KLayout, with the standard cells' and
+       SRAM macros' layouts merged in.
    * - netlist
      - ``acs.v``
-     - the final Verilog netlist, scan chains included, without fill cells
+     - Written from the database without fill cells. It contains the
+       stitched scan chains, the clock tree, the repair buffers and the
+       antenna diodes.
+   * - abstract
+     - ``acs.lef``
+     - The outline, every signal pin with its antenna figures, ``VDD`` and
+       ``VSS`` on their TopMetal1 straps, and obstructions over the whole
+       block on Metal1 to TopMetal1.
    * - parasitics
-     - ``acs.spef``
-     - extracted from the routed block
+     - ``acs.spef``, ``acs_max.spef``, ``acs_min.spef``
+     - Extracted from the routed wires with the kit's nominal rules, and
+       scaled for the max and min RC corners.
    * - constraints
-     - ``acs.sdc``
-     - the functional mode, written out from the routed database with every
-       port budget resolved and without the port drivers
+     - ``acs_func.sdc``, ``acs_shift.sdc``, ``acs_mbist.sdc``
+     - Each mode's constraints, read on the routed clock tree with the slow
+       corner's parasitics and written out with every budget resolved.
+   * - timing models
+     - ``acs_slow.lib``, ``acs_typ.lib``, ``acs_fast.lib``
+     - The block in functional mode at each corner, written from
+       ``acs_func.sdc`` with that corner's parasitics.
+   * - antenna table
+     - ``acs_antennas.csv``
+     - The antenna figures and first cell of every signal pin.
 
-The fast model combines the cells at -40 °C with the SRAM macros' fast view,
-which the kit characterizes at -55 °C.
-The hand-off has no constraints file of its own for modes shift and mbist.
-Mode mbist is timed as the functional mode with ``mbist_en`` held at 1, and
-the budgets of mode shift are given in section Port timing.
+The kit's extraction rules hold nominal values only.
+Sign-off takes the max and min RC corners as the nominal capacitance times
+1.12 and 0.88, so the hand-off scales the capacitance unit of the nominal
+file by the same factors and leaves the resistance as it is.
+The database carries the flow platform's via resistance, which is a tenth of
+the technology LEF's (2 Ω against 20 Ω a cut on Via1 to Via4).
+Before it extracts, the hand-off sets every cut layer back to the technology
+LEF's value, as sign-off does.
+
+Each constraints file is written in a session of its own, with plain numbers
+and no ``source`` or proc call left in it.
+Every budget counts from the register whose clock arrival is nearest the mean
+at the slow corner, which the file names by ``-reference_pin``.
+The files leave out the constraints' port drivers, because your own cells
+drive the pins.
+``acs_shift.sdc`` runs ``clk`` and ``hclk`` at 25 MHz, holds ``test_mode`` and
+``scan_en`` at 1 and gives every port the scan budget.
+``acs_mbist.sdc`` is the functional mode with ``mbist_en`` held at 1.
+
 The views are made from the same routed database as the sign-off run.
 If the README says that the block is not signed off, they come from the best
 routed database, and the README lists what is still open.
@@ -106,6 +128,198 @@ the core centre at the middle of the south edge, so bring the clocks in from
 the south.
 The block routes its signals on Metal2 to Metal5 and its supply on Metal5 and
 TopMetal1, so the chip can cross it only on TopMetal2.
+
+
+Antennas
+========
+
+The abstract gives the antenna figures of every signal pin, so your router
+can check the nets that it joins to the block.
+An input pin carries ``ANTENNAGATEAREA``, the sum of the gate areas on its
+net inside the block, and an output pin carries ``ANTENNADIFFAREA``, the
+diffusion area of the cell that drives it.
+An input that the router protected with an ``sg13g2_antennanp`` diode also
+carries that diode's diffusion area.
+The areas come from the cells' own LEF.
+``scripts/pin_antennas`` sums them again from the final DEF, fails if the
+abstract gives another figure, and writes the table below and
+``acs_antennas.csv``, which lists every pin.
+
+The table was generated from run 22.
+Each input drives exactly one cell inside the block, and some inputs also
+carry a diode.
+The in-phase and quadrature inputs drive delay cells where hold repair put
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 26 15 15
+
+   * - pins
+     - direction
+     - first cell (inputs) or driver (outputs)
+     - gate area (µm²)
+     - diffusion area (µm²)
+   * - ``clk``
+     - input
+     - ``sg13g2_buf_16``
+     - 1.4508
+     - 0.0000
+   * - ``hclk``
+     - input
+     - ``sg13g2_buf_16``
+     - 1.4508
+     - 0.0000
+   * - ``host_addr`` [0-15]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``host_req``
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``host_wdata`` [0-3, 5-8, 10-14, 16-18, 20, 22-28, 30-31]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``host_wdata`` [4, 9, 15, 19, 21, 29]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 2.0154
+   * - ``host_we``
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 2.0154
+   * - ``hrst_n``
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
+   * - ``in_i`` [0-2, 4, 6-18, 20-25, 31, 47, 56, 63]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``in_i`` [3, 5]
+     - input
+     - ``sg13g2_dlygate4sd2_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_i`` [19, 26-30, 32-46, 48-55, 57-62]
+     - input
+     - ``sg13g2_dlygate4sd3_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_q`` [0-7, 10-13, 15-16, 19-22, 27-31, 48, 53-54, 59]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``in_q`` [8-9, 14]
+     - input
+     - ``sg13g2_dlygate4sd2_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_q`` [17-18, 23-26, 32-47, 49-52, 55-58, 60-63]
+     - input
+     - ``sg13g2_dlygate4sd3_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_valid`` [2-3]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``in_valid`` [0-1]
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
+   * - ``mbist_en``
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``rst_n``
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
+   * - ``scan_en``
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
+   * - ``scan_in`` [1, 5-6]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``scan_in`` [7]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 2.0154
+   * - ``scan_in`` [2-4]
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
+   * - ``scan_in`` [0]
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 2.0154
+   * - ``test_mode``
+     - input
+     - ``sg13g2_inv_8``
+     - 1.9344
+     - 0.0000
+   * - ``host_ack``
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``host_rdata`` [0-31]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``mbist_done``
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``mbist_fail``
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``out_i`` [0-63]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``out_q`` [0-63]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``out_valid`` [0-3]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``scan_out`` [0-7]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
 
 
 Supply
@@ -255,6 +469,146 @@ The route from the block's east edge to the demodulator's registers, and
 their setup, must fit in the output budget of 3.4 ns.
 ``scan_in[7]`` and ``scan_out[7]`` belong to ``hclk`` because chain 7 shifts
 on it.
+
+
+Timing models
+=============
+
+The three Liberty models hold the block as one cell, ``acs``, in functional
+mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - model
+     - cells and SRAM macros
+     - parasitics
+     - use
+   * - ``acs_slow.lib``
+     - 1.08 V, 125 °C
+     - ``acs_max.spef``
+     - setup
+   * - ``acs_typ.lib``
+     - 1.20 V, 25 °C
+     - ``acs.spef``
+     - typical
+   * - ``acs_fast.lib``
+     - cells 1.32 V, -40 °C, SRAM macros 1.32 V, -55 °C
+     - ``acs_min.spef``
+     - hold
+
+The fast model combines the cells at -40 °C with the SRAM macros' fast view at
+-55 °C, because the PDK characterizes its SRAM macros at no other fast
+temperature.
+Each model is written in a session of its own with only its corner loaded.
+With several corners loaded, a model takes the slow clock-to-output at every
+corner, which would hide hold faults at the chip.
+
+A model has setup and hold arcs from ``clk`` or ``hclk`` to every input,
+clock-to-output arcs to every output, and the earliest and latest clock
+insertion delay of each clock.
+``test_mode`` and ``scan_en`` have no arcs, because functional mode holds them
+at 0.
+For modes shift and mbist, time the netlist with its parasitics and
+``acs_shift.sdc`` or ``acs_mbist.sdc``.
+
+The setup and hold arcs already contain the block's own 5% derates on cells
+and nets.
+The clock-to-output and insertion arcs are nominal.
+Time the instance with the same 5% cell-delay derate as your own cells, and
+give its setup and hold arcs no further derate (``-cell_check``).
+
+``rst_n``, ``hrst_n`` and ``mbist_en`` have a setup arc only, into their
+synchronizers, and that arc counts the clock's insertion delay.
+The block's own constraints bound these inputs to one core period without
+clock latency, which a Liberty arc cannot express.
+If you bound them at the chip with ``-ignore_clock_latency`` too, subtract the
+insertion delay below from your bound.
+
+Clock insertion
+---------------
+
+The figures below are from run 22, without derates and with an ideal edge at
+the clock pin.
+The insertion delay runs from the earliest to the latest clock pin,
+registers and SRAM macros alike.
+The mean and the skew are taken over the registers, at the midpoint of the
+early and late arrival of each, as the port budgets count them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 24 24
+
+   * - corner
+     - clock
+     - insertion delay (ns)
+     - mean at the registers (ns)
+     - skew at the registers (ps)
+   * - slow
+     - ``clk``
+     - 1.742 to 2.001
+     - 1.932
+     - 138
+   * - slow
+     - ``hclk``
+     - 0.850 to 0.875
+     - 0.857
+     - 24
+   * - typical
+     - ``clk``
+     - 1.116 to 1.284
+     - 1.229
+     - 100
+   * - typical
+     - ``hclk``
+     - 0.549 to 0.560
+     - 0.557
+     - 12
+   * - fast
+     - ``clk``
+     - 0.746 to 0.872
+     - 0.825
+     - 90
+   * - fast
+     - ``hclk``
+     - 0.372 to 0.389
+     - 0.385
+     - 17
+
+Balance your clock tree to the mean at the registers, because the port
+budgets count from it.
+Your clock's own slew at the pin adds to these figures as the model's tables
+give.
+
+Model check
+-----------
+
+``make handoff-check`` times the block's port paths twice at each corner,
+once in the netlist with that corner's parasitics and once in a wrapper that
+holds the model.
+Both sessions read ``acs_func.sdc`` with every port delay set to 0 and the
+uncertainties left out, so each slack reads as a setup or hold time or a
+clock-to-output delay.
+The bounds of the asynchronous inputs count the clock latency there, as the
+model's arcs do.
+For each input it compares setup and hold, for each output the late and
+early clock-to-output delay, and for each clock the earliest and latest
+insertion delay.
+A difference passes within 10 ps or 1% of the netlist's figure, whichever is
+larger, and the check fails on any other difference, on a port that only one
+side times and on a session that writes no whole table.
+
+In run 22 every port group and clock was within 1.5 ps of the netlist at
+every corner.
+A model of the fast corner checked against the slow netlist failed at every
+port group, as it must.
+The hand-off's extraction gives about 2% more capacitance than the sign-off's,
+so against the sign-off's own parasitics the models read up to 41 ps slower at
+the slow corner and up to 12 ps at the fast one.
+At the fast corner that leaves an early clock-to-output up to 9 ps late and a
+hold time up to 5 ps short, so keep 10 ps of hold margin at the block's pins.
+The record of run 22 gives the tables.
 
 
 Test modes

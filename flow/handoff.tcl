@@ -8,44 +8,99 @@ if {[info exists ::env(NUM_CORES)]} {
 set_thread_count $NUM_CORES
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$RESULTS_DIR/handoff"}]
 file mkdir $handoff_dir
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : ""}]
+set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : ""}]
 
-# Pick the libraries of one corner
+# Pick the libraries and parasitics of one corner
 # Each timing model is written in a session of its own, because with
 # several corners loaded a model takes the slow clock-to-output.
-set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : ""}]
-set corner_libs {
-    slow {stdcell_slow_1p08V_125C slow_1p08V_125C}
-    typ {stdcell_typ_1p20V_25C typ_1p20V_25C}
-    fast {stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+set corner_views {
+    slow {stdcell_slow_1p08V_125C slow_1p08V_125C max acs_max.spef}
+    typ {stdcell_typ_1p20V_25C typ_1p20V_25C nominal acs.spef}
+    fast {stdcell_fast_1p32V_m40C fast_1p32V_m55C min acs_min.spef}
 }
-lassign [dict get $corner_libs [expr {$corner eq "" ? "slow" : $corner}]] cell_suffix macro_suffix
+lassign [dict get $corner_views [expr {$corner eq "" ? "slow" : $corner}]] cell_suffix macro_suffix rc spef
 read_liberty $PLATFORM_DIR/lib/sg13g2_$cell_suffix.lib
 foreach master $MACRO_MASTERS {
     read_liberty $KIT_DIR/sg13g2_sram/lib/${master}_$macro_suffix.lib
 }
 read_db $RESULTS_DIR/6_final.odb
-
-# Read the constraints without the port drivers
-# The chip's own cells drive the ports, so a model that counted the
-# constraints' drivers too would be slow by one buffer on every input arc.
 set ::clock_tree_built 1
-rename set_driving_cell ::constraints_set_driving_cell
-proc set_driving_cell {args} {}
-read_constraints_strict
-rename set_driving_cell {}
-rename ::constraints_set_driving_cell set_driving_cell
 
-if {$corner eq ""} {
-    # Write the parasitics, the abstract, the netlist and the constraints
+if {$mode eq "" && $corner eq ""} {
+    # Give the vias the resistance of the technology LEF's cut layers
+    # The platform's RC settings, saved with the database, give each cut a
+    # tenth of the kit's resistance. Sign-off extracts with the kit's.
+    set tech [ord::get_db_tech]
+    set lef_file [open $TECH_LEF]
+    set layer ""
+    foreach line [split [read $lef_file] \n] {
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]
+                  && [[$tech findLayer $layer] getType] eq "CUT"} {
+            puts "handoff: $layer [[$tech findLayer $layer] getResistance] ohm a cut, $ohms in the LEF"
+            [$tech findLayer $layer] setResistance $ohms
+        }
+    }
+    close $lef_file
+
+    # Extract the routed wires at nominal RC
     extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
     write_spef $handoff_dir/acs.spef
+
+    # Scale the capacitance for the max and min RC corners
+    # The kit's extraction rules are nominal only. Sign-off takes max and min
+    # RC as the nominal capacitance times 1.12 and 0.88, so the unit of every
+    # capacitance in the file is scaled by the same factors.
+    set spef_file [open $handoff_dir/acs.spef]
+    set nominal [read $spef_file]
+    close $spef_file
+    foreach {rc factor} {max 1.12 min 0.88} {
+        set scaled $nominal
+        if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $factor PF" scaled]} {
+            error "handoff: acs.spef has no line *C_UNIT 1 PF to scale"
+        }
+        set spef_file [open $handoff_dir/acs_$rc.spef w]
+        puts -nonewline $spef_file $scaled
+        close $spef_file
+        puts "handoff: wrote $handoff_dir/acs_$rc.spef, capacitance times $factor"
+    }
+    unset nominal scaled
+
+    # Write the abstract and the netlist
     write_abstract_lef -bloat_occupied_layers $handoff_dir/acs.lef
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $handoff_dir/acs.v
-    write_sdc $handoff_dir/acs.sdc
-    puts "handoff: wrote the parasitics, abstract, netlist and constraints in $handoff_dir"
+    puts "handoff: wrote the parasitics, abstract and netlist in $handoff_dir"
+} elseif {$mode ne ""} {
+    # Read one mode's constraints on the slow extracted wires, without the port drivers
+    # The chip's own cells drive the ports, so the driving cells of the
+    # constraints stay out of the written file and of the timing models.
+    read_spef $handoff_dir/$spef
+    set SDC_FILE constraints/acs_$mode.sdc
+    rename set_driving_cell ::constraints_set_driving_cell
+    proc set_driving_cell {args} {}
+    read_constraints_strict
+    rename set_driving_cell {}
+    rename ::constraints_set_driving_cell set_driving_cell
+
+    # Write the constraints with every budget resolved against the routed tree
+    set sdc_path $handoff_dir/acs_$mode.sdc
+    write_sdc -digits 4 $sdc_path
+    set sdc_file [open $sdc_path]
+    set written [read $sdc_file]
+    close $sdc_file
+    if {[regexp -line {^\s*source\M|\m(set_driving_cell|at_mean_arrival|mean_clock_arrival)\M} $written found]} {
+        error "handoff: $sdc_path still holds $found"
+    }
+    puts "handoff: wrote $sdc_path"
 } else {
-    # Write the timing model of this corner on the extracted wires
-    read_spef $handoff_dir/acs.spef
+    # Write the timing model of this corner from the functional constraints
+    read_spef $handoff_dir/$spef
+    set SDC_FILE $handoff_dir/acs_func.sdc
+    read_constraints_strict
     write_timing_model -library_name acs_$corner -cell_name acs $handoff_dir/acs_$corner.lib
-    puts "handoff: wrote $handoff_dir/acs_$corner.lib"
+    puts "handoff: wrote $handoff_dir/acs_$corner.lib with $rc RC"
 }

@@ -234,6 +234,16 @@ design, macros included.
      - 0
      - 2.830
      - 29,997 / 37,367
+   * - 22
+     - 7344899+ (layout of run 21)
+     - hand-off views and timing-model check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
@@ -266,3 +276,4 @@ Records
 * Run 19: clock pins in the middle of the gap, final
 * Run 20: first full pass and whole sign-off
 * Run 21: closure from a clean checkout
+* Run 22: hand-off views and the timing-model check
