@@ -381,6 +381,119 @@ Your grid must therefore deliver the supply at the taps and charge none of its
 own drop to the block.
 
 
+Power
+=====
+
+The power of the three workloads comes from the testbench's activity on the
+final netlist with its extracted parasitics (``make power``, one of the own
+checks that ``make signoff`` runs).
+Each workload runs on the netlist in the simulator, its activity is dumped
+over a window of the run, and the timer computes the power of that window with
+each corner's Liberty models.
+
+.. list-table:: Windows counted
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - workload
+     - cycles of ``clk``
+     - window
+   * - full load
+     - 16,384
+     - the last 16,384 cycles before the run's last output, in which every
+       path has a monitored frame
+   * - partial load
+     - 65,536
+     - the last 65,536 cycles before the run's last output, four frames of
+       path 0 of which the monitor processes one
+   * - idle
+     - 20,000
+     - the quiet stretch of the ``idle`` run, paths off and the host port
+       alive
+
+.. list-table:: Power of the workloads, run 21 (mW)
+   :header-rows: 1
+   :widths: 18 16 16 16 16
+
+   * - workload
+     - corner
+     - standard cells
+     - SRAM macros
+     - total
+   * - full load
+     - slow
+     - 20.401
+     - 2.094
+     - 22.495
+   * - partial load
+     - slow
+     - 6.302
+     - 0.192
+     - 6.494
+   * - idle
+     - slow
+     - 1.018
+     - 0.015
+     - 1.033
+   * - full load
+     - typical
+     - 25.366
+     - 2.452
+     - 27.819
+   * - partial load
+     - typical
+     - 7.818
+     - 0.208
+     - 8.026
+   * - idle
+     - typical
+     - 1.253
+     - 0.002
+     - 1.255
+
+.. list-table:: Ratios against the specification's limits, run 21
+   :header-rows: 1
+   :widths: 44 16 20 20
+
+   * - ratio
+     - limit
+     - slow
+     - typical
+   * - standard-cell idle power to standard-cell full-load power
+     - at most 15%
+     - 4.99%
+     - 4.94%
+   * - partial-load block power, SRAMs included, to full-load block power
+     - at most 40%
+     - 28.87%
+     - 28.85%
+
+The typical corner runs at 1.20 V against 1.08 V at the slow corner, so its
+switching power is the higher of the two.
+The figures leave out glitch power, because the activity comes from a
+simulation without cell delays.
+The sign-off's own power figure, 20.27 mW at the slow corner, counts the
+whole sustained window of the full-load run, with its first frames, in which
+the monitor has not yet run on every path.
+
+
+Metal fill and density
+======================
+
+The block's rows are filled with plain fill cells (``sg13g2_fill_1`` to
+``sg13g2_fill_8``).
+It carries no decap cells, because their Metal1 breaks rule M1.b next to some
+cells, and no metal fill.
+The block's DRC ran with the kit's main and extra rules but without the
+density rules, so metal and active density are left to the chip's fill.
+The block draws no fill keep-out of its own.
+Your fill may therefore cover the block's area on every layer it fills, at
+the kit's spacing to the block's shapes, and should leave the SRAM macros to
+whatever rule the kit gives them.
+The block's timing was signed off without metal fill, so the capacitance that
+your fill adds next to the block's wires is not in its figures.
+
+
 Clocks and resets
 =================
 
@@ -415,6 +528,32 @@ The release takes effect on the second edge of the domain's clock after the
 pin rises, so that clock must run.
 You can reset either domain alone, and *Mondego-ACS interface*, section
 Resets, gives what the other domain sees.
+
+.. list-table:: Synchronizers at the block's inputs
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - instance
+     - clock
+     - input
+   * - ``u_rst_core``
+     - ``clk``
+     - ``rst_n``, two stages, asserted at once and released on the second
+       edge
+   * - ``u_rst_host``
+     - ``hclk``
+     - ``hrst_n``, likewise
+   * - ``u_mbist.u_enable_sync``
+     - ``clk``
+     - ``mbist_en``, two stages
+
+Inside the block, the host request and acknowledge and the two reset states
+cross between the clocks through two-stage synchronizers of their own
+(``u_host.u_req_sync``, ``u_ack_sync``, ``u_core_ready_sync`` and
+``u_host_ready_sync``).
+In test mode the reset pins bypass ``u_rst_core`` and ``u_rst_host`` and
+reach every flop's reset directly.
+
 
 
 Port timing
