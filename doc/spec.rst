@@ -917,6 +917,76 @@ In the idle workload (paths off, host port alive) only the host domain, the
 core side of the host crossing, the synchronizers and the gate-enable flops are
 clocked.
 
+Run-on
+------
+
+A gate may be open only while its unit has work, and for the run-on in the
+table once that work has ended.
+Cycles are counted as in section Sample schedule, from the cycle in which the
+input register holds a sample (cycle 0), or from cycle A, in which the core
+performs a host access.
+A register write takes effect from cycle A + 1.
+A path that it enables restarts in cycle A + 1, and the engine, the monitor
+and the tracker see the restart in cycle A + 2.
+
+.. list-table:: Clock request windows
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - gate
+     - open for
+     - run-on
+   * - ``u_cg_path<p>``
+     - every cycle with the enable bit set, cycle A + 1 of a write to
+       ``PATH_STATUS[p]``, the peak strobe of an output of path p (cycle 104),
+       the restart at BIST exit
+     - 1 cycle after the enable bit falls, so open in cycle A + 1 of the write
+       that clears it and closed from A + 2
+   * - ``u_cg_engine``
+     - cycles 0 to 71 of each sample (to the output cycle of a job that
+       waits), a coefficient access from cycle A + 1 until it completes,
+       cycle A + 1 of an ``ERROR`` clear, a restart, the BIST hold
+     - none after the output cycle
+   * - ``u_cg_mon``
+     - cycle 0 of each sample while the monitor is enabled, sample 0 of a
+       monitored frame up to the frame's publish sample, cycle A + 1 of a
+       write that changes the enable bit, a restart, the BIST hold
+     - 1 cycle after cycle 0 of a sample and after a restart, 3 cycles after
+       cycle 0 of the publish sample (one after the publish strobe)
+   * - ``u_cg_track``
+     - the output (cycle 71) up to the peak strobe (cycle 104), a restart
+     - 1 cycle after the strobe and after a restart
+   * - ``u_cg_regs``
+     - cycle A, and a coefficient access until the engine answers it
+     - 1 cycle
+   * - ``u_cg_host``
+     - the ``hclk`` cycles after the port register holds ``host_req`` high,
+       up to the fall of ``host_ack``
+     - 1 ``hclk`` cycle, the first with ``host_ack`` low
+   * - ``u_cg_bist``
+     - from the second cycle after the first ``clk`` edge that samples
+       ``mbist_en`` high until the hold is released
+     - 1 cycle, which clears the restart pulse, so closed from the seventh
+       cycle after the last edge that samples ``mbist_en`` high
+
+At BIST exit the path gates are open in the cycle of the restart pulse and
+the next, and the engine, monitor and tracker gates up to two cycles after
+it.
+A leaf gate is open only inside its unit's window, and a macro's clock edge
+always comes with an access on one of its ports, except in scan and in the
+BIST hold.
+Each reset keeps its gates open until the logic leaves reset, at the second
+edge after the reset pin rises.
+
+The monitor keeps its own request high from sample 0 of a monitored frame
+until the frame's publish sample, also while the result only waits for its
+publish point, because the frame's state is held under the monitor clock.
+At decimation 2, as in the partial-load workload, the monitor clock therefore
+runs for 80 of every 256 sample slots and only at the samples in the rest.
+A frame whose publish sample never comes, because its path stops sending
+samples or is disabled, keeps the monitor clock running until the path
+restarts.
+
 
 Resets, restart and disable
 ===========================

@@ -161,3 +161,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/dr18_ack_dropped_in_core_reset.patch"
 fails = "bench"
+
+# Clock requests of every gate against the run-on of the specification, on the runs
+# whose activity gives the power figures and on the memory BIST
+[[extra_bench]]
+top = "acs_clock_tb"
+files = ["tb/acs_tb.sv", "tb/acs_clock_tb.sv"]
+plusargs = ["+test=idle", "+test=partial_load", "+test=mbist"]

@@ -144,8 +144,8 @@ module acs_tb;
           fail($sformatf("path %0d: output for the sample at port cycle %0d never came", p, expected[p][k].port));
     if (latency_max >= 0) $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_max > 74) fail($sformatf("latency %0d cycles over the limit of 74", latency_max));
-    $display("acs_tb: %s, %0d outputs checked, %0d host accesses (slowest prompt one %0d hclk cycles), %0d optional outputs kept and %0d dropped, %0d errors",
-             test_name, outputs_total, host_accesses, host_slowest, may_kept, may_dropped, errors);
+    $display("acs_tb: %s, %0d outputs checked, %0d host accesses (slowest register access %0d hclk cycles, slowest bounded coefficient access %0.1f ns), %0d optional outputs kept and %0d dropped, %0d errors",
+             test_name, outputs_total, host_accesses, host_slowest, host_slowest_coef_ns, may_kept, may_dropped, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -11,6 +11,13 @@
   localparam logic [31:0] ID_VALUE = 32'h4143_5301;
   localparam int PERFORM = 0;
   localparam int REFUSE = 1;
+  localparam int BOUND_NONE = 0;
+  localparam int BOUND_REGISTER = 1;
+  localparam int BOUND_COEF = 2;
+  localparam int BOUND_LOCKED = 3;
+  localparam int CROSSING_HCLK = 16;
+  localparam int BANK_WAIT_CLK = 64;
+  localparam int LOCK_WAIT_CLK = 320;
 
   function automatic logic [15:0] addr_thresh(int bandwidth);
     return 16'h0010 + 16'(bandwidth);
@@ -42,9 +49,13 @@
   int host_accesses = 0;
   int host_longest = 0;
   bit host_quick = 1'b0;
-  bit host_prompt = 1'b0;
+  int host_bound = BOUND_NONE;
   int host_waited = 0;
   int host_slowest = 0;
+  real host_wait_ns = 0.0;
+  real host_slowest_coef_ns = 0.0;
+  realtime host_ack_at = 0.0;
+  realtime lock_written_at [8] = '{8{-1.0e9}};
   realtime host_settled_at = 0.0;
   realtime host_raised_at = 0.0;
   realtime host_idle_since = -1.0;
@@ -71,6 +82,7 @@
       if (host_ack === 1'b1) begin
         acked = 1'b1;
         host_ack_cycle = cycle;
+        host_ack_at = $realtime - HCLK_PERIOD_NS / 2.0;
         return;
       end
       if (host_ack !== 1'b0) fail($sformatf("host_ack is %b during a request", host_ack));
@@ -116,25 +128,42 @@
     if (!write && $isunknown(rdata)) fail($sformatf("unknown read data %08h from address %04h", rdata, addr));
     if (write && rdata !== 32'h0) fail($sformatf("host_rdata is %08h after the write of address %04h", rdata, addr));
 
-    // The acknowledge is due within 16 host cycles of the edge that registers the request.
-    if (host_prompt && rst_n && hrst_n && host_raised_at > host_settled_at) begin
-      host_slowest = max_int(host_slowest, host_waited - 1);
-      if (host_waited > 17)
-        fail($sformatf("%s of address %04h acknowledged %0d host cycles after the request was registered",
-                       write ? "write" : "read", addr, host_waited - 1));
+    // Acknowledge within the interface's bound of the edge that registers the request
+    host_wait_ns = host_ack_at - (host_raised_at + HCLK_PERIOD_NS / 2.0);
+    if (host_bound != BOUND_NONE && rst_n && hrst_n && host_raised_at > host_settled_at) begin
+      real bound_ns;
+      bound_ns = access_bound_ns(host_bound, addr[11:9], host_raised_at + HCLK_PERIOD_NS / 2.0);
+      if (host_bound == BOUND_REGISTER) host_slowest = max_int(host_slowest, host_waited - 1);
+      else if (host_wait_ns > host_slowest_coef_ns) host_slowest_coef_ns = host_wait_ns;
+      if (host_wait_ns > bound_ns + 0.001)
+        fail($sformatf("%s of address %04h acknowledged %0.1f ns (%0d host cycles) after the request was registered, bound %0.1f ns",
+                       write ? "write" : "read", addr, host_wait_ns, host_waited - 1, bound_ns));
     end
-    host_prompt = 1'b0;
+    host_bound = BOUND_NONE;
     host_accesses++;
     host_longest = max_int(host_longest, host_ack_cycle - host_req_cycle);
     host_release(host_hold(), write, rdata);
   endtask
+
+  // Bound of the interface for each kind of access, from the edge that registers the request
+  function automatic real access_bound_ns(int bound, int bank, realtime registered_at);
+    real crossing_ns;
+    real lock_free_ns;
+    crossing_ns = CROSSING_HCLK * HCLK_PERIOD_NS;
+    if (bound == BOUND_COEF) return crossing_ns + BANK_WAIT_CLK * period_ns;
+    if (bound == BOUND_LOCKED) begin
+      lock_free_ns = lock_written_at[bank] + LOCK_WAIT_CLK * period_ns - registered_at;
+      return crossing_ns + ((lock_free_ns > 0.0) ? lock_free_ns : 0.0);
+    end
+    return crossing_ns;
+  endfunction
 
   // Serve every ordinary access from one process, so the access code exists once
   typedef struct {
     bit          write;
     logic [15:0] addr;
     logic [31:0] data;
-    bit          prompt;
+    int          bound;
   } host_op_t;
 
   host_op_t    host_queue [$];
@@ -150,7 +179,7 @@
       logic [31:0] rdata;
       while (host_queue.size() == 0) @(host_request_posted);
       op = host_queue.pop_front();
-      host_prompt = op.prompt;
+      host_bound = op.bound;
       host_access(op.write, op.addr, op.data, rdata);
       host_result = rdata;
       host_served++;
@@ -158,10 +187,10 @@
     end
   end
 
-  task automatic host_do(input bit write, input logic [15:0] addr, input logic [31:0] data, input bit prompt,
+  task automatic host_do(input bit write, input logic [15:0] addr, input logic [31:0] data, input int bound,
                          output logic [31:0] rdata);
     int ticket;
-    host_queue.push_back('{write: write, addr: addr, data: data, prompt: prompt});
+    host_queue.push_back('{write: write, addr: addr, data: data, bound: bound});
     host_posted++;
     ticket = host_posted;
     -> host_request_posted;
@@ -222,13 +251,19 @@
 
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
     logic [31:0] unused;
+    logic [7:0] locked_before;
+    locked_before = lock_reg;
     register_write_begin(addr, data);
-    host_do(1'b1, addr, data, addr[15:12] != 4'h1, unused);
+    host_do(1'b1, addr, data, (addr[15:12] != 4'h1) ? BOUND_REGISTER : BOUND_NONE, unused);
     register_write_end();
+
+    // The lock is written no later than its acknowledge
+    if (addr == ADDR_LOCK)
+      for (int b = 0; b < 8; b++) if (lock_reg[b] && !locked_before[b]) lock_written_at[b] = host_ack_at;
   endtask
 
   task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
-    host_do(1'b0, addr, 32'h0, addr[15:12] != 4'h1, data);
+    host_do(1'b0, addr, 32'h0, (addr[15:12] != 4'h1) ? BOUND_REGISTER : BOUND_NONE, data);
   endtask
 
   // Read a register and compare the bits under a mask
@@ -282,12 +317,20 @@
     return PERFORM;
   endfunction
 
+  // A refused access completes at once, so it has the bound of a register access
+  function automatic int coef_bound(int bank, int outcome);
+    if (bist_active) return BOUND_NONE;
+    if (lock_reg[bank]) return BOUND_LOCKED;
+    if (outcome == REFUSE) return BOUND_REGISTER;
+    return BOUND_COEF;
+  endfunction
+
   task automatic coef_write(input int filter, input int tap, input logic [31:0] value);
     logic [31:0] unused;
     int outcome;
     outcome = bank_outcome(filter / 4);
     if (outcome == PERFORM) coef_write_bank = filter / 4;
-    host_do(1'b1, coef_address(filter, tap), value, !lock_reg[filter / 4] && !bist_active, unused);
+    host_do(1'b1, coef_address(filter, tap), value, coef_bound(filter / 4, outcome), unused);
     coef_write_bank = NONE;
     if (outcome == PERFORM) begin
       coef_image[filter][tap] = value;
@@ -301,7 +344,7 @@
     logic [31:0] data;
     int outcome;
     outcome = bank_outcome(filter / 4);
-    host_do(1'b0, coef_address(filter, tap), 32'h0, !lock_reg[filter / 4] && !bist_active, data);
+    host_do(1'b0, coef_address(filter, tap), 32'h0, coef_bound(filter / 4, outcome), data);
     if (outcome == REFUSE) begin
       error_flag = 1'b1;
       if (data !== 32'h0) fail($sformatf("refused read of filter %0d tap %0d returns %08h", filter, tap, data));

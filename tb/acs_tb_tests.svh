@@ -345,8 +345,8 @@
     note("DR-13: coefficient writes with test_mode set leave the macros unchanged");
     @(negedge clk);
     test_mode = 1'b1;
-    for (int b = 0; b < 8; b++) host_do(1'b1, coef_address(4 * b + (b % 4), (b * 37) % 128), 32'hdead_0000 | 32'(b), 1'b0, discarded);
-    host_do(1'b1, coef_address(5, 10), 32'h0bad_f00d, 1'b0, discarded);
+    for (int b = 0; b < 8; b++) host_do(1'b1, coef_address(4 * b + (b % 4), (b * 37) % 128), 32'hdead_0000 | 32'(b), BOUND_NONE, discarded);
+    host_do(1'b1, coef_address(5, 10), 32'h0bad_f00d, BOUND_NONE, discarded);
     @(negedge clk);
     test_mode = 1'b0;
     for (int b = 0; b < 8; b++) coef_read(4 * b + (b % 4), (b * 37) % 128);
@@ -375,6 +375,7 @@
     int unlock_ack;
     int wait_cycles_seen;
     int lock_bound;
+    int base;
 
     watchdog_cycles = 150000;
     bring_up();
@@ -457,6 +458,26 @@
       logic [15:0] peak;
       peak_expect(p, peak);
     end
+    reg_expect(ADDR_ERROR, 32'h0);
+
+    // Raise the disable about 5 cycles before the job start, so that the core performs it a few
+    // cycles after the start. Earlier would drop the waiting job, and later leaves too little wait.
+    note("access to bank 2 while the last job of a path disabled just after its start reads it");
+    reg_write(ADDR_CTRL, 32'h0000_0811);
+    drain();
+    base = next_free_cycle() + 40;
+    plan_sample(base, 0, random_tap(8192));
+    wait_cycles(base + 2 - 5 - cycle);
+    host_quick = 1'b1;
+    reg_write(ADDR_CTRL, 32'h0000_0810);
+    coef_read(8, 21);
+    host_quick = 1'b0;
+    note($sformatf("access to the released bank acknowledged %0.1f ns (%0d host cycles) after its request was registered, bound %0.1f ns",
+                   host_wait_ns, host_waited - 1, access_bound_ns(BOUND_COEF, 2, 0.0)));
+    if (host_wait_ns <= CROSSING_HCLK * HCLK_PERIOD_NS)
+      fail($sformatf("access to the released bank took %0.1f ns, within the %0d host cycles of a register access",
+                     host_wait_ns, CROSSING_HCLK));
+    drain();
     reg_expect(ADDR_ERROR, 32'h0);
   endtask
 
@@ -994,13 +1015,80 @@
     reg_write(ADDR_CTRL, 32'h0000_0800);
   endtask
 
+  // A frame dropped in its power pass leaves the next frame to write without reading
+  task automatic monitor_drop_phase();
+    localparam int GAP = 128;
+    logic [31:0] samples [64];
+    logic [31:0] upper_first;
+    logic [31:0] lower_first;
+    logic [31:0] upper_before;
+    logic [31:0] lower_before;
+    logic [31:0] upper;
+    logic [31:0] lower;
+    int first;
+    int last;
+
+    note("first frame of path 1 after a restart, for its side energies");
+    for (int k = 0; k < 64; k++) samples[k] = random_tap(16384);
+    set_manual(0, 0, 3);
+    set_manual(1, 0, 3);
+    reg_write(ADDR_CTRL, 32'h0000_0812);
+    first = next_free_cycle() + 8;
+    for (int n = 0; n <= 80; n++) plan_sample(first + 64 * n, 1, (n < 64) ? samples[n] : random_tap(8192));
+    wait_cycles(first + 64 * 80 + 40 - cycle);
+    reg_read(addr_side_upper(1), upper_first);
+    reg_read(addr_side_lower(1), lower_first);
+    if (upper_first === 32'h0 || lower_first === 32'h0) fail("first frame of path 1 not published");
+    drain();
+
+    // Frame 1 of path 1 ends one cycle after a frame of path 0, which the monitor takes first, and
+    // path 1 then runs alone. A gap of 128 cycles before sample 128 puts the publish point of frame 1
+    // about 50 cycles into its power pass, which lasts 128 cycles.
+    note("path 1 frame 1 dropped in its power pass, frame 2 with the same samples as the first frame");
+    reg_write(ADDR_CTRL, 32'h0000_0810);
+    reg_write(ADDR_CTRL, 32'h0000_0812);
+    first = next_free_cycle() + 8;
+    for (int n = 0; n < 64; n++) plan_sample(first + 64 * n, 1, random_tap(16384));
+    reg_write(ADDR_CTRL, 32'h0000_0813);
+    first += 64 * 64;
+    for (int m = 0; m < 64; m++) begin
+      plan_sample(first + 128 * m, 0, random_tap(16384));
+      plan_sample(first + 128 * m + 1, 1, random_tap(16384), 1'b1);
+    end
+    last = first + 128 * 63 + 1;
+    for (int n = 128; n <= 208; n++)
+      plan_sample(last + GAP + 64 * (n - 128), 1, (n < 192) ? samples[n - 128] : random_tap(8192), 1'b1);
+
+    // Frame 0 is published at sample 80, and frame 1 must not be
+    wait_cycles(first + 128 * 20 - cycle);
+    reg_read(addr_side_upper(1), upper_before);
+    reg_read(addr_side_lower(1), lower_before);
+    wait_cycles(last + GAP + 64 * 17 + 40 - cycle);
+    reg_read(addr_side_upper(1), upper);
+    reg_read(addr_side_lower(1), lower);
+    if (upper !== upper_before || lower !== lower_before)
+      fail($sformatf("bench: frame 1 of path 1 was published (side energies %08h and %08h), so it was not dropped", upper, lower));
+
+    // Frame 2 holds the samples of the first frame and must give its side energies
+    wait_cycles(last + GAP + 64 * 80 + 40 - cycle);
+    reg_read(addr_side_upper(1), upper);
+    reg_read(addr_side_lower(1), lower);
+    note($sformatf("side energies %08h and %08h after the dropped frame, %08h and %08h as a first frame",
+                   upper, lower, upper_first, lower_first));
+    if (upper !== upper_first || lower !== lower_first)
+      fail($sformatf("frame after one dropped in its power pass gives side energies %08h and %08h, a first frame with its samples %08h and %08h",
+                     upper, lower, upper_first, lower_first));
+    drain();
+    reg_write(ADDR_CTRL, 32'h0000_0800);
+  endtask
+
   // Limits: full scale, crowded samples, overrun, all banks locked, disable with valid high
   task automatic test_limits();
     int base;
     logic [31:0] single;
 
     // Allow the longer fill of the tracker, controller and full-scale phases at 128 taps
-    watchdog_cycles = 260000 + 3 * 256 * (FILTER_TAPS - 64);
+    watchdog_cycles = 290000 + 3 * 256 * (FILTER_TAPS - 64);
     bring_up();
 
     note("bank 0: taps of -32768, full-scale taps, one half-scale tap, ordinary taps");
@@ -1117,5 +1205,6 @@
     controller_phase();
     monitor_phase();
     decimation_phase();
+    monitor_drop_phase();
     check_registers();
   endtask
