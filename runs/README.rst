@@ -244,6 +244,16 @@ design, macros included.
      - -
      - -
      - -
+   * - 23
+     - 333b1fd (clean clone)
+     - ``make signoff`` and ``--release``: SIGNOFF PASS, release 1.0
+     - +0.86 (sign-off, slow corner, extracted)
+     - 0
+     - +0.049 (fast corner)
+     - 132 before detailed routing, 0 after
+     - 0
+     - 2.830
+     - 29,997 / 37,367
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
@@ -277,3 +287,4 @@ Records
 * Run 20: first full pass and whole sign-off
 * Run 21: closure from a clean checkout
 * Run 22: hand-off views and the timing-model check
+* Run 23: release 1.0
