@@ -112,8 +112,8 @@ With one coordinate moved by 4 µm in a copy of the configuration
 The moved point still lies on the 10 µm strap, so the sign-off would take it,
 but the check holds the points to the rule for the chip's taps.
 
-The placed netlist is equivalent to the RTL (eqcheck: EQUIVALENT, scan_en
-held at 0), and ``signoff run --early`` on the placed DEF passes its lock,
+The equivalence check proved the placed netlist equal to the RTL (with
+scan_en held at 0), and ``signoff run --early`` on the placed DEF passes its lock,
 sdc, constrained and exceptions checks (SIGNOFF PARTIAL).
 ``.ci/run`` in a fresh clone, with the tree's uncommitted changes and the
 untracked testbench copied in, ran with an empty ``HOME`` and nothing but
