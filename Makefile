@@ -212,3 +212,57 @@ TWO_MACS_RUNS ?=
 bench-two-macs:
 	mkdir -p $(TWO_MACS_DIR)
 	scripts/bench_two_macs --work $(TWO_MACS_DIR) --cases $(TWO_MACS_CASES) $(if $(TWO_MACS_RUNS),--runs $(TWO_MACS_RUNS)) 2>&1 | tee $(TWO_MACS_DIR)/summary.log
+
+# Engineering change 1
+# The frozen sources are copied and patched, the patched RTL is synthesized
+# for the equivalence check, and the change is made on the routed database of
+# release 1.0.
+ECO1_DIR := build/eco1
+ECO1_PATCH := eco/eco1.patch
+ECO1_DESIGN := eco/acs_eco1.json
+ECO1_FLOW_DIR := $(ECO1_DIR)/flow
+RELEASE_RTL_FILES := $(RTL_FILES)
+ECO1_SOURCES := $(RELEASE_RTL_FILES) $(wildcard tb/*.sv tb/*.svh model/*.py)
+ECO1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
+ECO1_SIGNOFF_DIR := build/signoff-eco1
+
+.PHONY: eco1-sources eco1-synth eco1 eco1-picture
+
+eco1-sources: $(ECO1_DIR)/patched
+
+$(ECO1_DIR)/patched: $(ECO1_PATCH) $(ECO1_SOURCES)
+	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO1_DIR)/model
+	mkdir -p $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO1_DIR)/model
+	cp $(RELEASE_RTL_FILES) $(ECO1_DIR)/rtl/
+	cp tb/*.sv tb/*.svh $(ECO1_DIR)/tb/
+	cp model/*.py $(ECO1_DIR)/model/
+	patch -p1 -d $(ECO1_DIR) --no-backup-if-mismatch < $(ECO1_PATCH)
+	touch $@
+
+eco1-synth: $(ECO1_DIR)/synth/$(TOP).v
+
+$(ECO1_DIR)/synth/$(TOP).v: SYNTH_DIR := $(ECO1_DIR)/synth
+$(ECO1_DIR)/synth/$(TOP).v: RTL_FILES := $(ECO1_RTL_FILES)
+$(ECO1_DIR)/synth/$(TOP).v: $(ECO1_DIR)/patched $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+eco1: $(ECO1_FLOW_DIR)/6_final.gds $(ECO1_DIR)/synth/$(TOP).v
+
+$(ECO1_FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.odb flow/eco1.tcl flow/timing.tcl $(FLOW_SCRIPTS)
+	mkdir -p $(ECO1_FLOW_DIR)
+	RESULTS_DIR=$(ECO1_FLOW_DIR) ECO_START=$(FLOW_DIR)/6_final.odb $(RUN_BACK_END) flow/eco1.tcl 2>&1 | tee $(ECO1_FLOW_DIR)/6_final.log
+
+$(ECO1_FLOW_DIR)/6_final.gds: $(ECO1_FLOW_DIR)/6_final.odb flow/gds.py
+	$(MERGE_GDS) $(ECO1_FLOW_DIR)/6_final.def $@ $(TOP) 2>&1 | tee $(ECO1_FLOW_DIR)/6_final_gds.log
+
+eco1-picture: $(ECO1_FLOW_DIR)/6_final_routed.png
+
+$(ECO1_FLOW_DIR)/6_final_routed.png: $(ECO1_FLOW_DIR)/6_final.gds flow/picture_gds.py
+	$(PYTHON_EXE) flow/picture_gds.py $< $@
+
+# Quick sign-off of the change's sources, as CI runs it
+.PHONY: eco1-signoff-quick
+
+eco1-signoff-quick: $(ECO1_DIR)/patched
+	signoff run signoff/acs_eco1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-eco1-ci

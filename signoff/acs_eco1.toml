@@ -1,0 +1,63 @@
+include = ["signoff/acs_eco1.limits.toml", "signoff/acs_common.toml"]
+design = "eco/acs_eco1.json"
+
+[files]
+synth = "build/eco1/synth/acs.v"
+def = "build/eco1/flow/6_final.def"
+gds = "build/eco1/flow/6_final.gds"
+
+# The change is made on the routed database of release 1.0. Only fill cells
+# make room for the new gates, and the fill is placed again around them.
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "engineering change 1 adds gates on the released layout and leaves every other cell, pin and the clock tree where they are"
+
+# Review findings with their fixes taken out; each must fail the bench
+# The copy is made again from the patched RTL, so that the fault is in it.
+[[fault]]
+patch = "tests/faults/dr1_no_bank_lock.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr2_pair_read_register.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr3_no_changed_flag.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr4_bist_enable_next_to_access.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr5_cancelled_access_answered.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr16_valid_not_masked.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr17_crossing_reset.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr18_ack_dropped_in_core_reset.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+# Clock requests of every gate against the run-on of the specification, on the
+# power workloads, the memory BIST and the path disables
+[[extra_bench]]
+top = "acs_clock_tb"
+files = ["build/eco1/tb/acs_tb.sv", "build/eco1/tb/acs_clock_tb.sv"]
+plusargs = ["+test=idle", "+test=partial_load", "+test=mbist", "+test=standby", "+test=standby_cases"]
