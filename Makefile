@@ -266,3 +266,37 @@ $(ECO1_FLOW_DIR)/6_final_routed.png: $(ECO1_FLOW_DIR)/6_final.gds flow/picture_g
 
 eco1-signoff-quick: $(ECO1_DIR)/patched
 	signoff run signoff/acs_eco1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-eco1-ci
+
+# Views for chip integration of release 1.1
+# The parasitics are those that sign-off extracts from the changed layout.
+ECO1_PARASITICS := $(ECO1_DIR)/signoff-parasitics/parasitics
+ECO1_HANDOFF_DIR := $(ECO1_FLOW_DIR)/handoff
+ECO1_HANDOFF_VIEWS := $(addprefix $(ECO1_HANDOFF_DIR)/,acs.v acs.lef acs.spef acs_max.spef acs_min.spef)
+ECO1_HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(ECO1_HANDOFF_DIR)/acs_$(mode).sdc)
+ECO1_HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO1_HANDOFF_DIR)/acs_$(corner).lib)
+ECO1_HANDOFF_ENV = RESULTS_DIR=$(ECO1_FLOW_DIR) HANDOFF_DIR=$(ECO1_HANDOFF_DIR)
+
+.PHONY: eco1-handoff eco1-handoff-check
+
+$(ECO1_PARASITICS)/slow_1p08V_125C.spef: $(ECO1_FLOW_DIR)/6_final.gds $(ECO1_DIR)/synth/$(TOP).v
+	signoff run signoff/acs_eco1.toml -j $(BACK_END_CORES) --only parasitics --out $(ECO1_DIR)/signoff-parasitics
+
+eco1-handoff: $(ECO1_FLOW_DIR)/6_final.gds $(ECO1_HANDOFF_VIEWS) $(ECO1_HANDOFF_CONSTRAINTS) $(ECO1_HANDOFF_MODELS) $(ECO1_HANDOFF_DIR)/acs_antennas.rst
+
+$(ECO1_HANDOFF_VIEWS) &: $(ECO1_FLOW_DIR)/6_final.odb $(ECO1_PARASITICS)/slow_1p08V_125C.spef flow/handoff.tcl
+	mkdir -p $(ECO1_HANDOFF_DIR)
+	$(ECO1_HANDOFF_ENV) HANDOFF_SPEF_DIR=$(ECO1_PARASITICS) $(RUN_BACK_END) flow/handoff.tcl 2>&1 | tee $(ECO1_HANDOFF_DIR)/views.log
+
+$(ECO1_HANDOFF_DIR)/acs_%.sdc: $(ECO1_HANDOFF_DIR)/acs_max.spef $(SDC_FILES) flow/handoff.tcl
+	$(ECO1_HANDOFF_ENV) HANDOFF_MODE=$* $(RUN_BACK_END) flow/handoff.tcl 2>&1 | tee $(ECO1_HANDOFF_DIR)/constraints_$*.log
+
+$(ECO1_HANDOFF_DIR)/acs_%.lib: $(ECO1_HANDOFF_DIR)/acs_func.sdc $(ECO1_HANDOFF_VIEWS) flow/handoff.tcl
+	$(ECO1_HANDOFF_ENV) HANDOFF_CORNER=$* $(RUN_BACK_END) flow/handoff.tcl 2>&1 | tee $(ECO1_HANDOFF_DIR)/model_$*.log
+
+$(ECO1_HANDOFF_DIR)/acs_antennas.rst: $(ECO1_HANDOFF_DIR)/acs.lef scripts/pin_antennas
+	scripts/pin_antennas --def $(ECO1_FLOW_DIR)/6_final.def --abstract $(ECO1_HANDOFF_DIR)/acs.lef \
+	    --csv $(ECO1_HANDOFF_DIR)/acs_antennas.csv --rst $@ 2>&1 | tee $(ECO1_HANDOFF_DIR)/antennas.log
+
+eco1-handoff-check: $(ECO1_HANDOFF_VIEWS) $(ECO1_HANDOFF_DIR)/acs_func.sdc $(ECO1_HANDOFF_MODELS) scripts/timing_model_check scripts/port_timing.tcl
+	scripts/timing_model_check --timer "$(RUN_LAYOUT)" --threads $(BACK_END_CORES) --handoff $(ECO1_HANDOFF_DIR) \
+	    2>&1 | tee $(ECO1_HANDOFF_DIR)/model_check.log

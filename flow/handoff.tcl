@@ -27,48 +27,61 @@ foreach master $MACRO_MASTERS {
 read_db $RESULTS_DIR/6_final.odb
 set ::clock_tree_built 1
 
+set signoff_parasitics [expr {[info exists ::env(HANDOFF_SPEF_DIR)] ? $::env(HANDOFF_SPEF_DIR) : ""}]
+
 if {$mode eq "" && $corner eq ""} {
-    # Give the vias the resistance of the technology LEF's cut layers
-    # The platform's RC settings, saved with the database, give each cut a
-    # tenth of the kit's resistance. Sign-off extracts with the kit's.
-    set tech [ord::get_db_tech]
-    set lef_file [open $TECH_LEF]
-    set layer ""
-    foreach line [split [read $lef_file] \n] {
-        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-            set layer $name
-        } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
-            set layer ""
-        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]
-                  && [[$tech findLayer $layer] getType] eq "CUT"} {
-            puts "handoff: $layer [[$tech findLayer $layer] getResistance] ohm a cut, $ohms in the LEF"
-            [$tech findLayer $layer] setResistance $ohms
+    if {$signoff_parasitics ne ""} {
+        # Hand over the parasitics that sign-off extracted from this layout
+        foreach {name source} {acs_max.spef slow_1p08V_125C.spef acs.spef typ_1p20V_25C.spef acs_min.spef fast_1p32V_m40C.spef} {
+            if {![file exists $signoff_parasitics/$source]} {
+                error "handoff: sign-off wrote no $signoff_parasitics/$source"
+            }
+            file copy -force $signoff_parasitics/$source $handoff_dir/$name
+            puts "handoff: copied $signoff_parasitics/$source to $handoff_dir/$name"
         }
-    }
-    close $lef_file
-
-    # Extract the routed wires at nominal RC
-    extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-    write_spef $handoff_dir/acs.spef
-
-    # Scale the capacitance for the max and min RC corners
-    # The kit's extraction rules are nominal only. Sign-off takes max and min
-    # RC as the nominal capacitance times 1.12 and 0.88, so the unit of every
-    # capacitance in the file is scaled by the same factors.
-    set spef_file [open $handoff_dir/acs.spef]
-    set nominal [read $spef_file]
-    close $spef_file
-    foreach {rc factor} {max 1.12 min 0.88} {
-        set scaled $nominal
-        if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $factor PF" scaled]} {
-            error "handoff: acs.spef has no line *C_UNIT 1 PF to scale"
+    } else {
+        # Give the vias the resistance of the technology LEF's cut layers
+        # The platform's RC settings, saved with the database, give each cut a
+        # tenth of the kit's resistance. Sign-off extracts with the kit's.
+        set tech [ord::get_db_tech]
+        set lef_file [open $TECH_LEF]
+        set layer ""
+        foreach line [split [read $lef_file] \n] {
+            if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+                set layer $name
+            } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+                set layer ""
+            } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]
+                      && [[$tech findLayer $layer] getType] eq "CUT"} {
+                puts "handoff: $layer [[$tech findLayer $layer] getResistance] ohm a cut, $ohms in the LEF"
+                [$tech findLayer $layer] setResistance $ohms
+            }
         }
-        set spef_file [open $handoff_dir/acs_$rc.spef w]
-        puts -nonewline $spef_file $scaled
+        close $lef_file
+
+        # Extract the routed wires at nominal RC
+        extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+        write_spef $handoff_dir/acs.spef
+
+        # Scale the capacitance for the max and min RC corners
+        # The kit's extraction rules are nominal only. Sign-off takes max and min
+        # RC as the nominal capacitance times 1.12 and 0.88, so the unit of every
+        # capacitance in the file is scaled by the same factors.
+        set spef_file [open $handoff_dir/acs.spef]
+        set nominal [read $spef_file]
         close $spef_file
-        puts "handoff: wrote $handoff_dir/acs_$rc.spef, capacitance times $factor"
+        foreach {rc factor} {max 1.12 min 0.88} {
+            set scaled $nominal
+            if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $factor PF" scaled]} {
+                error "handoff: acs.spef has no line *C_UNIT 1 PF to scale"
+            }
+            set spef_file [open $handoff_dir/acs_$rc.spef w]
+            puts -nonewline $spef_file $scaled
+            close $spef_file
+            puts "handoff: wrote $handoff_dir/acs_$rc.spef, capacitance times $factor"
+        }
+        unset nominal scaled
     }
-    unset nominal scaled
 
     # Write the abstract and the netlist
     write_abstract_lef -bloat_occupied_layers $handoff_dir/acs.lef
