@@ -518,6 +518,17 @@ values in the same cycle, and controller p receives a strobe.
 If the path restarts before the publish point, nothing is published, and a
 restart sets both registers to 0.
 
+From release 1.1 (section Engineering change 1) a path whose enable bit is
+clear has no frame in the monitor.
+Its frame under capture, waiting for its load, being loaded, waiting for or in
+its FFT or power pass, or waiting for its publish is dropped in the first cycle
+in which the bit reads 0, and it stays dropped for as long as the bit is clear.
+No sample of the path is captured and nothing is published for it, so a sample
+in the cycle of the disabling write is neither captured nor published.
+``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` keep their last published values until
+the restart sets them to 0, and the other paths' frames are not affected.
+Release 1.0 keeps such a frame until the path restarts.
+
 Overload
 --------
 
@@ -952,7 +963,9 @@ and the tracker see the restart in cycle A + 2.
        monitored frame up to the frame's publish sample, cycle A + 1 of a
        write that changes the enable bit, a restart, the BIST hold
      - 1 cycle after cycle 0 of a sample and after a restart, 3 cycles after
-       cycle 0 of the publish sample (one after the publish strobe)
+       cycle 0 of the publish sample (one after the publish strobe), and up
+       to cycle A + 11 after a write that clears every path's enable bit
+       (release 1.1)
    * - ``u_cg_track``
      - the output (cycle 71) up to the peak strobe (cycle 104), a restart
      - 1 cycle after the strobe and after a restart
@@ -983,9 +996,17 @@ until the frame's publish sample, also while the result only waits for its
 publish point, because the frame's state is held under the monitor clock.
 At decimation 2, as in the partial-load workload, the monitor clock therefore
 runs for 80 of every 256 sample slots and only at the samples in the rest.
-A frame whose publish sample never comes, because its path stops sending
-samples or is disabled, keeps the monitor clock running until the path
-restarts.
+A frame whose publish sample never comes because its path stops sending
+samples while it stays enabled keeps the monitor clock running until the
+samples resume or the path is disabled.
+In release 1.0 a disable did not end it either, and the clock ran until the
+path restarted.
+From release 1.1 a disabled path's frame is dropped, so after a write in
+cycle A that clears the enable bit of every path, with no restart and no BIST
+hold under way, ``u_cg_mon`` is closed from cycle A + 12 at the latest.
+The frames are dropped at the edge that ends cycle A + 1, the access pipeline
+of the monitor empties by cycle A + 8, and the monitor's registered request
+falls two cycles after its last access.
 
 
 Resets, restart and disable
@@ -1088,6 +1109,8 @@ The engine drops a path's waiting job when the path's enable bit is clear,
 when the path restarts and during the BIST hold, and a sample captured during
 the BIST hold is dropped too.
 A job that has started completes and its output appears.
+The monitor drops the path's frame for as long as the bit is clear (release
+1.1, section Spectrum monitor).
 
 
 Test
@@ -1428,4 +1451,85 @@ The die and the built core of section Core outline are the frozen outline.
 From the freeze on, an RTL change needs a reason that is a line of a report,
 a review finding or a failing test, and every such change is listed here with
 its commit and its reason.
-No RTL change has been made since the freeze.
+No change has been made to ``rtl/`` since the freeze.
+Engineering change 1 changes the monitor on a patched copy, so that ``rtl/``
+still builds release 1.0.
+
+
+Engineering change 1
+====================
+
+Release 1.1 is release 1.0 with engineering change 1, which closes the monitor
+clock after the paths are disabled in the middle of a frame.
+The head unit enters muted standby by clearing the path enable bits at any
+point of a frame and stays there for hours.
+At full load the monitor runs every frame, so the disable nearly always falls
+inside a monitored frame.
+Release 1.0 keeps such a frame, whose publish sample never comes, and so keeps
+``u_cg_mon`` open for the whole standby.
+Its idle workload starts from reset and does not show this.
+
+Change
+------
+
+While ``CTRL[p]`` is clear, the monitor's frame logic takes the frame restart
+``restart[p] | ~CTRL[p]`` where it took the restart, which drops the frame as a
+level and not as a one-cycle event:
+
+* a frame in any state is dropped, and the load or the job that works on it
+  is stopped,
+* ``capturing[p]`` and ``capture_pending[p]`` are cleared,
+* the publish trigger of the path is masked,
+* a sample is taken only with ``CTRL[p]`` set, so the sample that reaches the
+  monitor in the cycle after the disabling write is not captured.
+
+The side registers, the publish strobe and the monitor's clock request keep
+the plain restart, so ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` hold their values
+until the path restarts.
+The monitor takes the four enable bits from the register flops and adds a few
+gates but no flop, so the clock tree, the scan chains and the gated-flop count
+stay as released.
+A one-cycle drop would not serve, because the sample of the disabling cycle
+reaches the monitor one cycle after the bit falls (*Mondego-ACS design
+review*, DR-E3).
+
+Implementation
+--------------
+
+``rtl/``, the testbench and the flow scripts stay as released, so that
+``make`` still rebuilds release 1.0.
+The RTL, testbench and model changes are the patch ``eco/eco1.patch``, which
+``make eco1-sources`` applies to a copy in ``build/eco1``.
+The patched RTL is synthesized for the equivalence check (``make eco1-synth``).
+
+The stage ``flow/eco1.tcl`` (``make eco1``) makes the change on release 1.0's
+final database.
+For each path it follows the restart flop's net through the gates to the
+register inputs and sorts every gate by the inputs that it reaches.
+A gate that reaches only the monitor's frame registers takes the new signal in
+place, and a gate that reaches both those and other registers (the engine, the
+tracker, the publish, the side registers or the clock request) is copied, and
+the copy takes the new signal.
+A NAND2B with an inverted input forms the frame restart from the restart and
+the enable bit, and an AND2 with the enable bit is put before the D input of
+``capturing[p]`` and ``capture_pending[p]``.
+Scan inputs keep their chain.
+Each new cell is placed in the nearest run of fill cells beside the gate that
+it copies or the register that it feeds, after those fill cells are taken
+out.
+No other cell moves.
+The touched nets are routed again by incremental global routing and detailed
+routing, the rules and antennas are checked, and the gaps are filled again.
+
+The change is not metal-only, because the block has no spare cells.
+A metal-only version would have needed 24 spare cells placed before the
+release in the monitor's frame logic and beside the restart flops: for each
+path a NAND2B and two AND2 gates, and the copies of the shared gates (one
+NOR2, one OR2 and ten inverters or buffers of the restart nets), all with tied
+inputs.
+
+The configuration ``signoff/acs_eco1.toml`` signs the change off with the same
+limits as release 1.0.
+Its ``[frozen]`` table starts from release 1.0's final DEF and keeps ports,
+pins, pin order, outline, clock tree and placement.
+The runs and figures are in the README and in the run records.
