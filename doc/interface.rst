@@ -352,6 +352,8 @@ then follows every job start, muted jobs included, and is kept through a
 restart.
 ``PEAK[p]``, ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` return to 0 when the path
 restarts.
+From release 1.1, ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` do not change while
+``CTRL[p]`` is clear: they keep the last published values until the restart.
 When they change relative to the samples is given in *Mondego-ACS
 specification*, section Timing of decisions and publishes.
 
@@ -491,6 +493,10 @@ Concurrent requests
      - A sample in a cycle with the enable bit clear is ignored, and so is a
        sample in the last cycle with the bit set. A sample whose job has not
        started is dropped. A started job completes and its output appears.
+       From release 1.1 the monitor drops the path's frame and publishes
+       nothing for the path while the bit is clear, so the ignored sample
+       neither completes a frame nor triggers a publish. Release 1.0 could
+       publish at that sample.
    * - overrun and a write to ``PATH_STATUS[p]`` in one cycle
      - The clear comes first, so the count reads 1 afterwards.
    * - monitor capture write and frame load
