@@ -5,20 +5,26 @@ Runs
 Each row is a run of the flow that decided something, failed runs included.
 A record of its own, under the run's number, gives the reports, the diagnosis
 and the fix that followed.
-You can repeat a run by checking out its commit and running ``make clean``,
-``make place`` and ``make congestion``; where the tree had uncommitted changes
-the record says which.
+You can repeat a run by checking out its commit and running ``make clean``
+and then ``make place`` and ``make congestion`` (runs 01 to 19) or
+``make signoff`` (from run 20 on).
+Where the tree had uncommitted changes the record says which.
 
-Slack is at the slow corner (1.08 V, 125 C) with ideal clocks, 5% OCV, scan
-flops, clock gates and the specification's setup uncertainty, by placement
-estimates and then by global routes.
+Runs 01 to 19 stop at placement or global routing.
+Their slack is at the slow corner (1.08 V, 125 C) with ideal clocks, 5% OCV,
+scan flops, clock gates and the specification's setup uncertainty, by
+placement estimates and then by global routes, and they judge neither hold
+(the placement of run 19 shows -0.65 ns into the SRAMs' data inputs before any
+hold repair) nor DRC.
+From run 20 on the runs reach the routed GDS and the whole sign-off: slack and
+hold are the sign-off's, with extracted parasitics and propagated clocks, setup
+at the slow corner and hold at the fast one, and DRC is the count of the kit's
+deck on the GDS.
 Overflow is the global route's (``GRT-9038``, last iteration) with the layer
-adjustments of Metal2 0.65, Metal3 0.5 and Metal4 to Metal5 0.15.
-No run here reached the clock tree, so hold is not judged (the final
-placement shows -0.65 ns into the SRAMs' data inputs before any hold repair)
-and no run has a DRC count.
+adjustments of Metal2 0.65, Metal3 0.5 and Metal4 to Metal5 0.15, before
+detailed routing.
 Cells are those of the synthesized netlist and, where counted, of the placed
-design, macros included.
+or routed design, macros included.
 
 .. list-table::
    :header-rows: 1
