@@ -58,11 +58,11 @@ clock-request bench too.
      - 98.56% and 98.30%
      - 98.56% and 98.30%
    * - mutants, all
-     - 29 of 30
+     - 29 of 30 (28 by the main bench)
      - 28 of 30 (main bench)
    * - mutants, control
-     - 18 of 20
-     - 16 of 20 (main bench)
+     - 18 of 20 (15 by the main bench)
+     - 16 of 20 (main bench), mutant 106 replaced by 110
    * - faults of the review findings
      - 8 of 8
      - 8 of 8
@@ -74,6 +74,19 @@ The survivors of the release run are the monitor and BIST clock requests
 (mutants 0 and 104) and the first stage of the core reset synchronizer
 (93), which only the clock-request bench catches, and mutants 24, 96 and 102,
 whose reasons are in *Mondego-ACS testbench*, section Mutants.
+
+The two runs do not count the same control mutants.
+Mutant 106 (``rtl/acs_regs.sv`` line 219, the pending flag of a coefficient
+access never clears) changes only the enable of ``u_cg_regs``.
+In ``make signoff`` the clock-request bench catches it in ``mbist``, and it
+counts against the main bench, which catches 15 of 20 (75.0%).
+The release run passes it through all nine runs of the main bench, proves that
+no output changes, and draws mutant 110 (``rtl/acs_fir_engine.sv`` line 403)
+in its place, which ``mbist`` catches: 16 of 20 (80.0%).
+Two repeats of each configuration's mutant check gave the same verdicts, so
+neither figure depends on load, seed or thread count.
+The README's earlier mutant row gave 80.0% as the main bench's figure of the
+whole run, which it is not.
 
 Own checks and hand-off
 =======================
