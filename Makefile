@@ -70,7 +70,7 @@ signoff-quick:
 ci: signoff-quick place equiv early check-floorplan
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/equiv build/signoff-early build/signoff-ci
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/equiv build/signoff-early build/signoff-ci $(ECO1_DIR) build/signoff-eco1-ci
 
 # Back end
 BACK_END_CORES := 8
@@ -78,7 +78,7 @@ RUN_BACK_END = NUM_CORES=$(BACK_END_CORES) $(RUN_LAYOUT)
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := slow typ fast
 
-.PHONY: cts route finish eco gds final-picture handoff signoff
+.PHONY: cts route finish eco gds final-picture release-1.0-handoff signoff
 
 cts: $(FLOW_DIR)/4_cts.odb
 
@@ -121,9 +121,9 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,acs.v acs.lef acs.spef acs_max.spef
 HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/acs_$(mode).sdc)
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/acs_$(corner).lib)
 
-.PHONY: handoff-check
+.PHONY: release-1.0-handoff-check
 
-handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF_VIEWS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_MODELS) $(HANDOFF_DIR)/acs_antennas.rst
+release-1.0-handoff: $(FLOW_DIR)/6_final.gds $(HANDOFF_VIEWS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_MODELS) $(HANDOFF_DIR)/acs_antennas.rst
 
 $(HANDOFF_VIEWS) &: $(FLOW_DIR)/6_final.odb flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)
@@ -140,18 +140,24 @@ $(HANDOFF_DIR)/acs_antennas.rst: $(HANDOFF_DIR)/acs.lef scripts/pin_antennas
 	    --csv $(HANDOFF_DIR)/acs_antennas.csv --rst $@ 2>&1 | tee $(HANDOFF_DIR)/antennas.log
 
 # Timing models against the netlist and its parasitics at every corner
-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/acs_func.sdc $(HANDOFF_MODELS) scripts/timing_model_check scripts/port_timing.tcl
+release-1.0-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/acs_func.sdc $(HANDOFF_MODELS) scripts/timing_model_check scripts/port_timing.tcl
 	scripts/timing_model_check --timer "$(RUN_LAYOUT)" --threads $(BACK_END_CORES) --handoff $(HANDOFF_DIR) \
 	    2>&1 | tee $(HANDOFF_DIR)/model_check.log
 
-# Whole sign-off of the final layout, with the project's own checks
-# Both run to the end, so that one failure does not hide the other's.
-signoff: gds handoff final-picture check-floorplan
+# Whole sign-off of both releases, with the project's own checks
+# Every step runs to the end, so that one failure does not hide another.
+# Release 1.0's own checks take the netlist of its hand-off views.
+signoff: gds release-1.0-handoff final-picture check-floorplan eco1 eco1-picture
 	status=0; \
 	signoff run signoff/acs.toml -j $(BACK_END_CORES) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory timing-record || status=1; \
-	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory release-1.0-handoff-check || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/acs_eco1.toml -j $(BACK_END_CORES) --out $(ECO1_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory eco1-timing-record || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	exit $$status
 
 # Figures of a run record from the final layout and the sign-off's parasitics
@@ -230,13 +236,14 @@ ECO1_SIGNOFF_DIR := build/signoff-eco1
 
 eco1-sources: $(ECO1_DIR)/patched
 
-$(ECO1_DIR)/patched: $(ECO1_PATCH) $(ECO1_SOURCES)
+$(ECO1_DIR)/patched: $(ECO1_PATCH) $(ECO1_DESIGN) $(ECO1_SOURCES)
 	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO1_DIR)/model
 	mkdir -p $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO1_DIR)/model
 	cp $(RELEASE_RTL_FILES) $(ECO1_DIR)/rtl/
 	cp tb/*.sv tb/*.svh $(ECO1_DIR)/tb/
 	cp model/*.py $(ECO1_DIR)/model/
 	patch -p1 -d $(ECO1_DIR) --no-backup-if-mismatch < $(ECO1_PATCH)
+	cp $(ECO1_DESIGN) $(ECO1_DIR)/design.json
 	touch $@
 
 eco1-synth: $(ECO1_DIR)/synth/$(TOP).v
@@ -276,7 +283,19 @@ ECO1_HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(ECO1_HANDOFF_DIR)/
 ECO1_HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO1_HANDOFF_DIR)/acs_$(corner).lib)
 ECO1_HANDOFF_ENV = RESULTS_DIR=$(ECO1_FLOW_DIR) HANDOFF_DIR=$(ECO1_HANDOFF_DIR)
 
-.PHONY: eco1-handoff eco1-handoff-check
+.PHONY: handoff handoff-check eco1-handoff eco1-handoff-check eco1-timing-record
+
+handoff: eco1-handoff
+
+handoff-check: eco1-handoff-check
+
+eco1-timing-record: $(ECO1_FLOW_DIR)/6_final.odb
+	mkdir -p $(ECO1_DIR)/record
+	set -e; for pair in $(RECORD_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    RESULTS_DIR=$(ECO1_FLOW_DIR) RECORD_CORNER=$$corner RECORD_SPEF=$(ECO1_SIGNOFF_DIR)/parasitics/$${pair#*:}.spef \
+	        $(RUN_LAYOUT) scripts/timing_record.tcl 2>&1 | tee $(ECO1_DIR)/record/$$corner.log; \
+	done
 
 $(ECO1_PARASITICS)/slow_1p08V_125C.spef: $(ECO1_FLOW_DIR)/6_final.gds $(ECO1_DIR)/synth/$(TOP).v
 	signoff run signoff/acs_eco1.toml -j $(BACK_END_CORES) --only parasitics --out $(ECO1_DIR)/signoff-parasitics
@@ -300,3 +319,44 @@ $(ECO1_HANDOFF_DIR)/acs_antennas.rst: $(ECO1_HANDOFF_DIR)/acs.lef scripts/pin_an
 eco1-handoff-check: $(ECO1_HANDOFF_VIEWS) $(ECO1_HANDOFF_DIR)/acs_func.sdc $(ECO1_HANDOFF_MODELS) scripts/timing_model_check scripts/port_timing.tcl
 	scripts/timing_model_check --timer "$(RUN_LAYOUT)" --threads $(BACK_END_CORES) --handoff $(ECO1_HANDOFF_DIR) \
 	    2>&1 | tee $(ECO1_HANDOFF_DIR)/model_check.log
+
+# Own checks on the changed layout
+# The change adds no register, so the release's stitching log gives the chains.
+# The standby figure of release 1.0 is measured with the change's testbench
+# and reported, not judged.
+ECO1_CHECKS_DIR := build/own_checks_eco1
+ECO1_WORKLOADS := full_load,partial_load,idle,standby
+
+.PHONY: eco1-scan-shift eco1-xprop eco1-clock-gating eco1-power eco1-power-before eco1-own-checks
+
+eco1-scan-shift:
+	mkdir -p $(ECO1_CHECKS_DIR)
+	scripts/scan_shift --flow $(ECO1_FLOW_DIR) --place-log $(FLOW_DIR)/3_place.log \
+	    --work $(ECO1_CHECKS_DIR)/scan_shift 2>&1 | tee $(ECO1_CHECKS_DIR)/scan_shift.log
+
+eco1-xprop: $(ECO1_DIR)/patched
+	mkdir -p $(ECO1_CHECKS_DIR)
+	scripts/xprop --design $(ECO1_DESIGN) --work $(ECO1_CHECKS_DIR)/xprop 2>&1 | tee $(ECO1_CHECKS_DIR)/xprop.log
+
+eco1-clock-gating:
+	mkdir -p $(ECO1_CHECKS_DIR)
+	scripts/clock_gating --flow $(ECO1_FLOW_DIR) 2>&1 | tee $(ECO1_CHECKS_DIR)/clock_gating.log
+
+eco1-power: $(ECO1_DIR)/patched
+	mkdir -p $(ECO1_CHECKS_DIR)
+	scripts/power --flow $(ECO1_FLOW_DIR) --design $(ECO1_DESIGN) --parasitics $(ECO1_SIGNOFF_DIR)/parasitics \
+	    --workloads $(ECO1_WORKLOADS) --work $(ECO1_CHECKS_DIR)/power 2>&1 | tee $(ECO1_CHECKS_DIR)/power.log
+
+eco1-power-before: $(ECO1_DIR)/patched $(HANDOFF_DIR)/acs.v
+	mkdir -p $(ECO1_CHECKS_DIR)
+	scripts/power --netlist $(HANDOFF_DIR)/acs.v --design $(ECO1_DESIGN) --parasitics $(RECORD_SPEF_DIR) \
+	    --workloads $(ECO1_WORKLOADS) --report-only --work $(ECO1_CHECKS_DIR)/power_before \
+	    2>&1 | tee $(ECO1_CHECKS_DIR)/power_before.log
+
+# Run the four checks on the changed layout, and the release's standby figure
+eco1-own-checks:
+	status=0; \
+	for check in eco1-scan-shift eco1-xprop eco1-clock-gating eco1-power eco1-power-before; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

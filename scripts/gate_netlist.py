@@ -1,5 +1,6 @@
 # Gate-level netlist reader for the own checks
 
+import json
 import os
 import re
 import sys
@@ -59,8 +60,7 @@ def kit_models():
 # Pick the netlist to check
 # Without a 6_final.v the final netlist is the hand-off copy written from
 # 6_final.odb, unless that copy is older than the database.
-def default_netlist():
-    flow = os.path.join("build", "flow")
+def default_netlist(flow=os.path.join("build", "flow")):
     final = os.path.join(flow, "6_final.v")
     handoff = os.path.join(flow, "handoff", "acs.v")
     database = os.path.join(flow, "6_final.odb")
@@ -76,6 +76,24 @@ def parasitics_for(netlist):
     folder, name = os.path.split(netlist)
     spef = os.path.join(folder, os.path.splitext(name)[0] + ".spef")
     return spef if os.path.isfile(spef) else None
+
+
+# Find one corner's parasitics in a folder of the sign-off's extraction
+def corner_parasitics(folder, corner):
+    name = CORNERS[corner][0].replace("sg13g2_stdcell_", "") + ".spef"
+    return need_file(os.path.join(folder, name), f"{corner} parasitics")
+
+
+# List the RTL or the testbench files that a design description names
+# Its file paths are relative to the project root, also for a changed copy of
+# the design.
+def design_files(description, part):
+    with open(need_file(description, "design description")) as handle:
+        design = json.load(handle)
+    names = design.get("files") if part == "rtl" else design.get("bench", {}).get("files")
+    if not names:
+        raise CheckError(f"{description} lists no {part} files")
+    return [need_file(name, f"{part} file") for name in names]
 
 
 class LibertyCell:
