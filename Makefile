@@ -67,7 +67,7 @@ early: $(FLOW_DIR)/3_place.odb
 signoff-quick:
 	signoff run signoff/acs.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-ci: signoff-quick place equiv early check-floorplan
+ci: signoff-quick eco1-signoff-quick place equiv early check-floorplan
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/equiv build/signoff-early build/signoff-ci $(ECO1_DIR) build/signoff-eco1-ci

@@ -283,3 +283,73 @@ them is now stated in *Mondego-ACS specification* or *Mondego-ACS interface*.
      - Specification: the built outline, bands and engine column are entered
        from the layout.
      - run 19, floorplan check
+
+Engineering change 1
+--------------------
+
+The plan of engineering change 1 (*Mondego-ACS specification*, section
+Engineering change 1) was reviewed in the same way, by reading the plan, the
+specification and the released monitor RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-E1
+     - The plan named the enable of ``PATH_CTRL[p]``, whose bit 0 is the
+       automatic mode, so a standby that clears it leaves the path running
+       and ``u_cg_mon`` open. A standby write of ``CTRL`` = 0x800 also clears
+       the monitor enable, which already clears ``capturing`` and would hide
+       DR-E2.
+     - serious
+     - The plan and the specification name ``CTRL[p]``.
+     - ``standby`` and ``standby_cases`` runs with ``CTRL`` = 0x810, and
+       ``standby_cases`` again with 0x800
+   * - DR-E2
+     - The overload drop resets the frame state and stops loads and jobs,
+       but never clears ``capturing[p]``. A disabled path sends no sample, so
+       ``capturing[p]`` stays set and holds ``u_cg_mon`` open. At full load
+       it is set in 63 of 64 sample slots.
+     - serious
+     - While ``CTRL[p]`` is clear, ``capturing[p]`` and
+       ``capture_pending[p]`` are cleared, as the monitor enable already
+       does.
+     - disable at sample 64F + 10 (``standby``), clock-request bench
+       (``u_cg_mon`` closed from cycle A + 12)
+   * - DR-E3
+     - A sample at the port in cycle A reaches the monitor in A + 1, when the
+       enable already reads 0. At n = 64(F+1) + 16 it publishes after the
+       disable, at n = 64F + 63 the pending capture write completes after a
+       one-cycle drop and the frame waits for a publish that never comes, and
+       at sample 0 ``capturing`` is set and sticks.
+     - serious
+     - The drop is a level held while ``CTRL[p]`` is clear, and it masks the
+       sample capture and the publish trigger.
+     - ``standby_cases``: disables on samples 64F, 64F + 63 and
+       64(F+1) + 16, and in the FFT and power passes
+   * - DR-E4
+     - The monitor sees no path enable. A disable event built like the
+       restart needs four flops for the edge detectors, which are new clock
+       sinks and scan cells that the frozen layout has no step for.
+     - minor
+     - The level form needs only the four enable nets and a few gates, so the
+       clock tree, the chains and the gated-flop count stay as released, and
+       ``[frozen]`` keeps the clock tree. Left open: the new nets may cross
+       the region with global-route overflow near the north band.
+     - the change's frozen check, its routing report and DRC
+   * - DR-E5
+     - The idle target was not measurable as written. "Idle from reset plus
+       the run-on" adds cycles to a power, and after a mid-frame disable the
+       engine runs to cycle 71 and the tracker to its strobe at cycle 104,
+       which opens the path gate again.
+     - minor
+     - The closing of ``u_cg_mon`` is a cycle count in the clock-request
+       bench. Standby power is counted from a cycle after the last root gate
+       has closed and compared with idle from reset, within a stated
+       tolerance, and with 15% of full load.
+     - own power check, workload ``standby``

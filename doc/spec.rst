@@ -525,6 +525,11 @@ its FFT or power pass, or waiting for its publish is dropped in the first cycle
 in which the bit reads 0, and it stays dropped for as long as the bit is clear.
 No sample of the path is captured and nothing is published for it, so a sample
 in the cycle of the disabling write is neither captured nor published.
+A publish that a sample accepted before that cycle has already triggered still
+takes effect: when the path's publish sample is at the port in cycle A - 1 of
+the disabling write, the side registers take the new values, the publish
+strobe comes in cycle A + 2, and ``u_cg_path<p>`` opens in that cycle for the
+controller.
 ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` keep their last published values until
 the restart sets them to 0, and the other paths' frames are not affected.
 Release 1.0 keeps such a frame until the path restarts.
@@ -950,7 +955,7 @@ and the tracker see the restart in cycle A + 2.
    * - ``u_cg_path<p>``
      - every cycle with the enable bit set, cycle A + 1 of a write to
        ``PATH_STATUS[p]``, the peak strobe of an output of path p (cycle 104),
-       the restart at BIST exit
+       the monitor's publish strobe of path p, the restart at BIST exit
      - 1 cycle after the enable bit falls, so open in cycle A + 1 of the write
        that clears it and closed from A + 2
    * - ``u_cg_engine``

@@ -55,6 +55,15 @@ patch = "tests/faults/dr18_ack_dropped_in_core_reset.patch"
 build = "make eco1-sources"
 fails = "bench"
 
+# Findings of the change's review with their fixes taken out of the patched copy
+[[fault]]
+patch = "tests/faults/dre2_capture_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dre3_disable_cycle_sample_taken.patch"
+fails = "bench"
+
 # Clock requests of every gate against the run-on of the specification, on the
 # power workloads, the memory BIST and the path disables
 [[extra_bench]]
