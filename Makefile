@@ -327,7 +327,7 @@ eco1-handoff-check: $(ECO1_HANDOFF_VIEWS) $(ECO1_HANDOFF_DIR)/acs_func.sdc $(ECO
 ECO1_CHECKS_DIR := build/own_checks_eco1
 ECO1_WORKLOADS := full_load,partial_load,idle,standby
 
-.PHONY: eco1-scan-shift eco1-xprop eco1-clock-gating eco1-power eco1-power-before eco1-own-checks
+.PHONY: eco1-scan-shift eco1-xprop eco1-clock-gating eco1-power eco1-power-before eco1-clock-bench release-1.0-standby eco1-own-checks
 
 eco1-scan-shift:
 	mkdir -p $(ECO1_CHECKS_DIR)
@@ -353,10 +353,22 @@ eco1-power-before: $(ECO1_DIR)/patched $(HANDOFF_DIR)/acs.v
 	    --workloads $(ECO1_WORKLOADS) --report-only --work $(ECO1_CHECKS_DIR)/power_before \
 	    2>&1 | tee $(ECO1_CHECKS_DIR)/power_before.log
 
-# Run the four checks on the changed layout, and the release's standby figure
+# Clock requests after the disables, on the changed netlist and on release 1.0's
+# Release 1.0 is expected to keep u_cg_mon open, which the check requires.
+eco1-clock-bench: $(ECO1_DIR)/patched
+	mkdir -p $(ECO1_CHECKS_DIR)
+	scripts/clock_bench_netlist --flow $(ECO1_FLOW_DIR) --design $(ECO1_DESIGN) --expect pass \
+	    --work $(ECO1_CHECKS_DIR)/clock_bench 2>&1 | tee $(ECO1_CHECKS_DIR)/clock_bench.log
+
+release-1.0-standby: $(ECO1_DIR)/patched $(HANDOFF_DIR)/acs.v
+	mkdir -p $(ECO1_CHECKS_DIR)
+	scripts/clock_bench_netlist --netlist $(HANDOFF_DIR)/acs.v --design $(ECO1_DESIGN) --expect fail \
+	    --work $(ECO1_CHECKS_DIR)/clock_bench_release_1.0 2>&1 | tee $(ECO1_CHECKS_DIR)/clock_bench_release_1.0.log
+
+# Run the checks on the changed layout, and the release's standby figures
 eco1-own-checks:
 	status=0; \
-	for check in eco1-scan-shift eco1-xprop eco1-clock-gating eco1-power eco1-power-before; do \
+	for check in eco1-scan-shift eco1-xprop eco1-clock-gating eco1-power eco1-clock-bench eco1-power-before release-1.0-standby; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
