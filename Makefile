@@ -263,10 +263,13 @@ $(ECO1_FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.odb flow/eco1.tcl flow/timing.
 $(ECO1_FLOW_DIR)/6_final.gds: $(ECO1_FLOW_DIR)/6_final.odb flow/gds.py
 	$(MERGE_GDS) $(ECO1_FLOW_DIR)/6_final.def $@ $(TOP) 2>&1 | tee $(ECO1_FLOW_DIR)/6_final_gds.log
 
-eco1-picture: $(ECO1_FLOW_DIR)/6_final_routed.png
+eco1-picture: $(ECO1_FLOW_DIR)/6_final_routed.png $(ECO1_FLOW_DIR)/6_final_cells.png
 
 $(ECO1_FLOW_DIR)/6_final_routed.png: $(ECO1_FLOW_DIR)/6_final.gds flow/picture_gds.py
 	$(PYTHON_EXE) flow/picture_gds.py $< $@
+
+$(ECO1_FLOW_DIR)/6_final_cells.png: $(ECO1_FLOW_DIR)/6_final.gds flow/picture_eco1.py
+	$(PYTHON_EXE) flow/picture_eco1.py $< $(ECO1_FLOW_DIR)/6_final.def $@
 
 # Quick sign-off of the change's sources, as CI runs it
 .PHONY: eco1-signoff-quick
