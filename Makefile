@@ -256,9 +256,10 @@ $(ECO1_DIR)/synth/$(TOP).v: $(ECO1_DIR)/patched $(SDC_FILES) tools/synth.tcl too
 
 eco1: $(ECO1_FLOW_DIR)/6_final.gds $(ECO1_DIR)/synth/$(TOP).v
 
-$(ECO1_FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.odb flow/eco1.tcl flow/timing.tcl $(FLOW_SCRIPTS)
+$(ECO1_FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.odb flow/eco1.tcl flow/eco1_report.tcl flow/timing.tcl $(FLOW_SCRIPTS)
 	mkdir -p $(ECO1_FLOW_DIR)
 	RESULTS_DIR=$(ECO1_FLOW_DIR) ECO_START=$(FLOW_DIR)/6_final.odb $(RUN_BACK_END) flow/eco1.tcl 2>&1 | tee $(ECO1_FLOW_DIR)/6_final.log
+	RESULTS_DIR=$(ECO1_FLOW_DIR) $(RUN_BACK_END) flow/eco1_report.tcl 2>&1 | tee $(ECO1_FLOW_DIR)/6_final_report.log
 
 $(ECO1_FLOW_DIR)/6_final.gds: $(ECO1_FLOW_DIR)/6_final.odb flow/gds.py
 	$(MERGE_GDS) $(ECO1_FLOW_DIR)/6_final.def $@ $(TOP) 2>&1 | tee $(ECO1_FLOW_DIR)/6_final_gds.log

@@ -1519,19 +1519,24 @@ A NAND2B with an inverted input forms the frame restart from the restart and
 the enable bit, and an AND2 with the enable bit is put before the D input of
 ``capturing[p]`` and ``capture_pending[p]``.
 Scan inputs keep their chain.
+A driver that gains loads beyond the library's fanout limit of 8 gets a
+buffer for its new loads and, where needed, its nearest old ones.
 Each new cell is placed in the nearest run of fill cells beside the gate that
 it copies or the register that it feeds, after those fill cells are taken
 out.
 No other cell moves.
 The touched nets are routed again by incremental global routing and detailed
 routing, the rules and antennas are checked, and the gaps are filled again.
+The changed database is then timed in a session of its own
+(``flow/eco1_report.tcl``), which stops at a negative slack or a broken slew,
+capacitance or fanout limit.
 
 The change is not metal-only, because the block has no spare cells.
-A metal-only version would have needed 24 spare cells placed before the
+A metal-only version would have needed 26 spare cells placed before the
 release in the monitor's frame logic and beside the restart flops: for each
-path a NAND2B and two AND2 gates, and the copies of the shared gates (one
-NOR2, one OR2 and ten inverters or buffers of the restart nets), all with tied
-inputs.
+path a NAND2B and two AND2 gates, the copies of the shared gates (one NOR2,
+one OR2 and ten inverters or buffers of the restart nets), and two buffers for
+the fanout of ``CTRL[0]`` and the BIST hold, all with tied inputs.
 
 The configuration ``signoff/acs_eco1.toml`` signs the change off with the same
 limits as release 1.0.

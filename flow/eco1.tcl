@@ -262,6 +262,92 @@ for {set path 0} {$path < 4} {incr path} {
 }
 puts "eco1: [llength $added] cells added, $rewired register and gate inputs moved"
 
+# Keep every driver that gained loads within the library's fanout limit of 8
+# A buffer takes the new loads, and also the old loads nearest to them while
+# the driver still has too many.
+proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc place_of {inst} {
+    global anchors before
+    set block [ord::get_db_block]
+    if {[dict exists $anchors [$inst getName]] && [dict get $anchors [$inst getName]] ne ""} {
+        set inst [$block findInst [dict get $anchors [$inst getName]]]
+    }
+    if {![dict exists $before [$inst getName]]} {
+        return ""
+    }
+    return [$inst getLocation]
+}
+
+set max_fanout 8
+set checked {}
+set buffers 0
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [dict exists $checked [$net getName]]} {
+            continue
+        }
+        dict set checked [$net getName] 1
+        set count [expr {[llength [loads $net]] + [llength [$net getBTerms]]}]
+        if {$count <= $max_fanout} {
+            continue
+        }
+        set buffer [new_cell sg13g2_buf_2 eco1_fanout$buffers]
+        dict set anchors [$buffer getName] ""
+        incr buffers
+        set new_loads {}
+        set old_loads {}
+        foreach load [loads $net] {
+            if {[string match eco1_* [[$load getInst] getName]]} {
+                lappend new_loads $load
+            } else {
+                lappend old_loads $load
+            }
+        }
+        set sum_x 0
+        set sum_y 0
+        set places 0
+        foreach load $new_loads {
+            set place [place_of [$load getInst]]
+            if {$place ne ""} {
+                incr sum_x [lindex $place 0]
+                incr sum_y [lindex $place 1]
+                incr places
+            }
+        }
+        set centre_x [expr {$places ? $sum_x / $places : 0}]
+        set centre_y [expr {$places ? $sum_y / $places : 0}]
+        set ranked {}
+        foreach load $old_loads {
+            lassign [[$load getInst] getLocation] x y
+            lappend ranked [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $load]
+        }
+        set moved $new_loads
+        foreach entry [lsort -integer -index 0 $ranked] {
+            if {$count - [llength $moved] + 1 <= $max_fanout} {
+                break
+            }
+            lappend moved [lindex $entry 1]
+        }
+        foreach load $moved {
+            $load disconnect
+            $load connect [output_net $buffer]
+        }
+        [$buffer findITerm A] connect $net
+        dict set touched [$net getName] 1
+        puts "eco1: [$buffer getName] takes [llength $moved] of the [$net getName] net's $count loads"
+    }
+}
+
 # Place each new cell in the nearest run of fill cells beside its anchor
 # The anchor is the copied gate or the register fed; the frame restart gate
 # goes to the middle of its loads.
@@ -286,10 +372,10 @@ foreach inst $added {
         set count 0
         foreach iterm [[output_net $inst] getITerms] {
             set sink [$iterm getInst]
-            if {[dict exists $anchors [$sink getName]]} {
+            if {![$sink isPlaced] && [dict exists $anchors [$sink getName]] && [dict get $anchors [$sink getName]] ne ""} {
                 set sink [$block findInst [dict get $anchors [$sink getName]]]
             }
-            if {[$iterm isInputSignal] && [dict exists $before [$sink getName]]} {
+            if {[$iterm isInputSignal] && [$sink isPlaced]} {
                 lassign [$sink getLocation] x y
                 incr sum_x $x
                 incr sum_y $y
@@ -433,11 +519,3 @@ if {[llength $moved] || [llength $resized]} {
 
 save_stage 6_final
 write_verilog $RESULTS_DIR/6_final.v
-
-# Time the changed design on fresh parasitics
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $RESULTS_DIR/6_final.spef
-read_spef -corner slow $RESULTS_DIR/6_final.spef
-read_spef -corner fast $RESULTS_DIR/6_final.spef
-report_corners eco1
-write_stage_reports 6_final
