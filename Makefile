@@ -361,12 +361,12 @@ eco1-power-before: $(ECO1_DIR)/patched $(HANDOFF_DIR)/acs.v
 # Release 1.0 is expected to keep u_cg_mon open, which the check requires.
 eco1-clock-bench: $(ECO1_DIR)/patched
 	mkdir -p $(ECO1_CHECKS_DIR)
-	scripts/clock_bench_netlist --flow $(ECO1_FLOW_DIR) --design $(ECO1_DESIGN) --expect pass \
+	scripts/clock_bench --flow $(ECO1_FLOW_DIR) --design $(ECO1_DESIGN) --expect pass \
 	    --work $(ECO1_CHECKS_DIR)/clock_bench 2>&1 | tee $(ECO1_CHECKS_DIR)/clock_bench.log
 
 release-1.0-standby: $(ECO1_DIR)/patched $(HANDOFF_DIR)/acs.v
 	mkdir -p $(ECO1_CHECKS_DIR)
-	scripts/clock_bench_netlist --netlist $(HANDOFF_DIR)/acs.v --design $(ECO1_DESIGN) --expect fail \
+	scripts/clock_bench --netlist $(HANDOFF_DIR)/acs.v --design $(ECO1_DESIGN) --expect fail \
 	    --work $(ECO1_CHECKS_DIR)/clock_bench_release_1.0 2>&1 | tee $(ECO1_CHECKS_DIR)/clock_bench_release_1.0.log
 
 # Run the checks on the changed layout, and the release's standby figures

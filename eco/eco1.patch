@@ -17,13 +17,13 @@ diff -ruN base/model/acs_model.py work/model/acs_model.py
          self.restart()
  
      def restart(self):
-@@ -358,7 +360,22 @@
+@@ -358,7 +360,21 @@
          self.side_upper = 0
          self.side_lower = 0
  
--    def step(self, sample):
 +    def disable(self):
-+        """Clear the path enable: the monitor state is held dropped and the side energies are kept."""
++        """Clear the path enable after the last sample accepted before the write. That sample's publish has
++        already landed, the monitor state is held dropped and the side energies are kept."""
 +        self.enabled = False
 +        self.frame = []
 +        self.frame_valid = False
@@ -33,24 +33,13 @@ diff -ruN base/model/acs_model.py work/model/acs_model.py
 +        self.enabled = True
 +        self.restart()
 +
-+    def step(self, sample, monitored=True):
-+        """Filter one sample; monitored is False for the sample in the input register in the cycle of the
-+        write that disables the path, which is filtered but neither captured nor published on."""
+     def step(self, sample):
 +        if not self.enabled:
 +            return None
          settings = self.settings
          n = self.count
          fill = min(n + 1, FILL_LIMIT)
-@@ -373,7 +390,7 @@
-         self.first_job = False
-         self.current_filter, self.current_mute = filter_index, mute
- 
--        published = self.monitor_capture(n, sample)
-+        published = self.monitor_capture(n, sample) if monitored else False
- 
-         # filter the sample
-         output = (0, 0) if mute else fir_output(self.filters[filter_index], self.history, fill)
-@@ -428,7 +445,11 @@
+@@ -428,7 +444,11 @@
  # Whole block
  
  def run_block(filters, inputs, enabled, settings, changes=None, filter_length=TAPS):
@@ -63,7 +52,7 @@ diff -ruN base/model/acs_model.py work/model/acs_model.py
      models = [PathModel(path, filters, settings, filter_length) for path in range(NUM_PATHS)]
      records = [[] for _ in range(NUM_PATHS)]
      length = max(len(samples) for samples in inputs)
-@@ -436,6 +457,11 @@
+@@ -436,6 +456,11 @@
          for name, value in (changes or {}).get(n, {}).items():
              setattr(settings, name, value)
          for path in range(NUM_PATHS):
@@ -79,7 +68,7 @@ diff -ruN base/model/acs_model.py work/model/acs_model.py
 diff -ruN base/model/test_model.py work/model/test_model.py
 --- base/model/test_model.py
 +++ work/model/test_model.py
-@@ -331,6 +331,64 @@
+@@ -331,6 +331,62 @@
      assert [n for n, flag in enumerate(published) if flag] == [208, 272]
  
  
@@ -100,14 +89,15 @@ diff -ruN base/model/test_model.py work/model/test_model.py
 +    assert all(path.step(sample) is None for sample in samples[138:200])
 +    assert path.registers()[1:3] == kept
 +
-+    # the publish sample in the input register in the cycle of the disable is filtered but not published on
++    # the publish sample accepted before the disabling write still publishes, and the new values are kept
 +    path = acs.PathModel(0, filters, acs.Settings())
-+    for sample in samples[:144]:
-+        path.step(sample)
-+    record = path.step(samples[144], monitored=False)
++    records = [path.step(sample) for sample in samples[:145]]
 +    path.disable()
-+    assert record.output == expected[144].output and not record.published
-+    assert path.registers()[1:3] == kept
++    published = path.registers()[1:3]
++    assert records[144] == expected[144] and records[144].published
++    assert published == reference.registers()[1:3] and published != kept
++    assert all(path.step(sample) is None for sample in samples[145:200])
++    assert path.registers()[1:3] == published
 +    path.enable()
 +    assert path.registers()[1:3] == [0, 0]
 +    records = [path.step(sample) for sample in samples[:81]]
@@ -116,10 +106,7 @@ diff -ruN base/model/test_model.py work/model/test_model.py
 +    for sample in samples[:81]:
 +        fresh.step(sample)
 +    assert path.registers() == fresh.registers()
-+
-+    # the rule rejects the publish that a monitored sample would make
-+    assert expected[144].published and reference.registers()[1:3] != kept
-+    print("    negative test: the same sample monitored publishes %08x, kept %08x" % (reference.registers()[1], kept[0]))
++    print("    publish sample before the disable: %08x published, %08x without it" % (published[0], kept[0]))
 +
 +
 +def test_disable_leaves_other_paths_unchanged():
@@ -239,7 +226,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
  endmodule
  
  bind sg13g2_slgcp_1 acs_clock_gate_watch clock_watch (.enable(GATE));
-@@ -95,6 +100,7 @@
+@@ -95,11 +100,13 @@
    localparam int TRACK_RUN_ON = 1;
    localparam int ACCESS_RUN_ON = 1;
    localparam int RESTART_RUN_ON = 1;
@@ -247,15 +234,23 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
  
    // Offsets of the specification's schedules in clk cycles. The BIST offsets count from the clock
    // edges that first and last sample mbist_en high.
-@@ -158,6 +164,7 @@
+   localparam int OUTPUT_CYCLE = 71;
+   localparam int STROBE_AFTER_OUTPUT = 33;
++  localparam int PUBLISH_STROBE = 2;
+   localparam int RESTART_AFTER_ACCESS = 2;
+   localparam int BIST_FIRST = 2;
+   localparam int BIST_LAST = 6;
+@@ -157,7 +164,9 @@
+   int error_clear_at = -1;
    int path_clear_at [4] = '{-1, -1, -1, -1};
    int path_strobe_at [4][$];
++  int path_publish_at [4][$];
    int path_enabled_until [4] = '{-1, -1, -1, -1};
 +  int monitor_disable_until = -1;
  
    // Sample count and monitored frames of each path
    int sample_count [4] = '{-1, -1, -1, -1};
-@@ -169,6 +176,23 @@
+@@ -169,6 +178,23 @@
    int monitor_frames = 0;
    int monitor_publishes = 0;
  
@@ -279,7 +274,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
    // Figures of the run
    int longest_path_run_on = -1;
    int path_fall_at [4] = '{-1, -1, -1, -1};
-@@ -211,7 +235,12 @@
+@@ -211,7 +237,12 @@
      end
      foreach (unit_gate[unit])
        if (unit_gate[unit] < 0) fail($sformatf("root gate %s not found", UNIT_NAME[unit]));
@@ -293,7 +288,21 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
      if (acs_clock_pkg::macro_name.size() != 13)
        fail($sformatf("%0d SRAM macros found, 13 expected", acs_clock_pkg::macro_name.size()));
      note($sformatf("watching %0d clock gates and %0d SRAM macros", acs_clock_pkg::gate_name.size(),
-@@ -243,7 +272,7 @@
+@@ -231,6 +262,13 @@
+     return 1'b0;
+   endfunction
+ 
++  // Tracker strobe or monitor publish of a path in this cycle
++  function automatic bit strobe_due(int path);
++    foreach (path_strobe_at[path][k]) if (cycle == path_strobe_at[path][k]) return 1'b1;
++    foreach (path_publish_at[path][k]) if (cycle == path_publish_at[path][k]) return 1'b1;
++    return 1'b0;
++  endfunction
++
+   // Whether a core root request may be high in this cycle
+   function automatic bit allowed(int unit, output string reason);
+     reason = "";
+@@ -243,7 +281,7 @@
          reason = "the engine has no job, coefficient access, error clear or restart";
        end
        MONITOR: begin
@@ -302,7 +311,19 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
          if (cycle >= restart_at && cycle <= restart_at + RESTART_RUN_ON) return 1'b1;
          for (int p = 0; p < 4; p++)
            if (cycle <= monitor_frame_until[p] || count_unsure[p]) return 1'b1;
-@@ -296,8 +325,71 @@
+@@ -266,9 +304,9 @@
+       end
+       default: begin
+         if (cycle <= path_enabled_until[unit] || cycle == path_clear_at[unit]) return 1'b1;
+-        foreach (path_strobe_at[unit][k]) if (cycle == path_strobe_at[unit][k]) return 1'b1;
++        if (strobe_due(unit)) return 1'b1;
+         if (bist_fall_within(BIST_RESTART_FIRST, BIST_RESTART_LAST + PATH_RUN_ON)) return 1'b1;
+-        reason = $sformatf("path %0d is disabled and has no status clear, strobe or restart", unit);
++        reason = $sformatf("path %0d is disabled and has no status clear, strobe, publish or restart", unit);
+       end
+     endcase
+     return 1'b0;
+@@ -296,8 +334,71 @@
        if (!value[p] && control_now[p]) begin
          path_enabled_until[p] = access_cycle + PATH_RUN_ON;
          path_fall_at[p] = access_cycle + 1;
@@ -374,7 +395,34 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
    endfunction
  
    // Effects of the access performed in this cycle
-@@ -395,6 +487,14 @@
+@@ -334,6 +435,7 @@
+     int start;
+     int number;
+     int decimation_mask;
++    bit monitored;
+ 
+     // Jobs start in arrival order, one every 64 cycles, and output in cycle 70 of the job
+     start = (cycle + 1 > engine_last_start + 64) ? cycle + 1 : engine_last_start + 64;
+@@ -346,10 +448,16 @@
+     sample_count[path]++;
+     number = sample_count[path];
+ 
+-    // Publish at sample 64(F+1) + 16, and drop a frame whose capture the monitor left
++    // Skip the publish of a sample at the port in the cycle of the write that disables its path,
++    // because the monitor sees the enable bit clear with it
++    monitored = !(cycle == control_from && !control_next[path]);
++
++    // Publish at sample 64(F+1) + 16 with a strobe to the path, and drop a frame whose capture the
++    // monitor left
+     for (int k = frame_publish[path].size() - 1; k >= 0; k--) begin
+-      if (number == frame_publish[path][k]) begin
++      if (number == frame_publish[path][k] && monitored) begin
+         monitor_frame_until[path] = cycle + PUBLISH_RUN_ON;
++        path_publish_at[path].push_back(cycle + PUBLISH_STROBE);
+         monitor_publishes++;
+         frame_closed(path, k);
+       end else if (frame_capturing[path][k] && !control_now[4]) begin
+@@ -395,6 +503,14 @@
      // Apply a performed control write from its next cycle on
      if (cycle == control_from) begin
        for (int p = 0; p < 4; p++) if (control_next[p] && !control_now[p]) path_restart(p);
@@ -389,7 +437,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
        if (control_now[4] && !control_next[4]) frames_dropped(1'b1);
        control_now = control_next;
        control_from = FOREVER;
-@@ -404,7 +504,9 @@
+@@ -404,7 +520,9 @@
      if (bench.rst_n !== 1'b1) begin
        core_reset_until = cycle + 1;
        core_reset();
@@ -399,7 +447,28 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
  
      // Drop every frame when the BIST hold rises and restart every path after its exit
      if (bist_samples[BIST_FIRST] && !bist_samples[BIST_FIRST + 1]) frames_dropped(1'b0);
-@@ -527,6 +629,28 @@
+@@ -486,6 +604,7 @@
+           if (cycle > engine_until) fail($sformatf("path %0d output outside the engine windows", p));
+         end
+         while (path_strobe_at[p].size() > 0 && path_strobe_at[p][0] < cycle) void'(path_strobe_at[p].pop_front());
++        while (path_publish_at[p].size() > 0 && path_publish_at[p][0] < cycle) void'(path_publish_at[p].pop_front());
+       end
+ 
+       any_high = 1'b0;
+@@ -508,9 +627,10 @@
+         gate_before[k] = (level === 1'b1);
+       end
+ 
+-      // Measure the path run-on after the enable bit falls
++      // Measure the path run-on after the enable bit falls, up to a strobe that opens the gate anew
+       for (int p = 0; p < 4; p++) begin
+-        if (path_fall_at[p] >= 0 && acs_clock_pkg::gate_enable[unit_gate[PATH0 + p]] !== 1'b1) begin
++        if (path_fall_at[p] >= 0 && (acs_clock_pkg::gate_enable[unit_gate[PATH0 + p]] !== 1'b1 ||
++                                     (cycle > path_fall_at[p] && strobe_due(p)))) begin
+           if (cycle - path_fall_at[p] > longest_path_run_on) longest_path_run_on = cycle - path_fall_at[p];
+           path_fall_at[p] = -1;
+         end
+@@ -527,6 +647,28 @@
          end
        end
  
@@ -428,7 +497,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
        // Longest stretch with every core gate closed
        if (any_high) quiet_from = -1;
        else if (quiet_from < 0) quiet_from = cycle;
-@@ -569,13 +693,15 @@
+@@ -569,13 +711,15 @@
  
    initial begin
      void'($value$plusargs("test=%s", run_name));
@@ -445,7 +514,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
      if (accesses_seen == 0) fail("no host access was followed");
      if (reset_cycles_checked == 0) fail("no core reset was checked");
      if (longest_path_run_on > PATH_RUN_ON) fail($sformatf("path run-on of %0d cycles", longest_path_run_on));
-@@ -584,6 +710,19 @@
+@@ -584,6 +728,19 @@
      if (longest_path_run_on >= 0)
        $display("acs_clock_tb: longest path run-on %0d cycle after the enable bit fell", longest_path_run_on);
      $display("acs_clock_tb: %0d monitored frames, %0d published", monitor_frames, monitor_publishes);
@@ -576,7 +645,7 @@ diff -ruN base/tb/acs_tb_model.svh work/tb/acs_tb_model.svh
  
    // First cycle that the driver can still fill
    function automatic int next_free_cycle();
-@@ -724,3 +777,151 @@
+@@ -724,3 +777,154 @@
      for (int p = 0; p < 4; p++) count += expected[p].size();
      return count;
    endfunction
@@ -670,7 +739,10 @@ diff -ruN base/tb/acs_tb_model.svh work/tb/acs_tb_model.svh
 +    int index;
 +    if (!monitor_image_on) return;
 +    if (unsure) monitor_sure[path] = 1'b0;
-+    if (path_off_at[path] >= 0 && at >= path_off_at[path]) begin
++
++    // A sample in the input register in cycle A of the disable was accepted before the write, so its
++    // publish still lands. Its frame is dropped from cycle A + 1 with the others.
++    if (path_off_at[path] >= 0 && at > path_off_at[path]) begin
 +      monitor_drop(path);
 +      return;
 +    end
@@ -731,7 +803,7 @@ diff -ruN base/tb/acs_tb_model.svh work/tb/acs_tb_model.svh
 diff -ruN base/tb/acs_tb_tests.svh work/tb/acs_tb_tests.svh
 --- base/tb/acs_tb_tests.svh
 +++ work/tb/acs_tb_tests.svh
-@@ -1208,3 +1208,261 @@
+@@ -1208,3 +1208,285 @@
      monitor_drop_phase();
      check_registers();
    endtask
@@ -914,6 +986,9 @@ diff -ruN base/tb/acs_tb_tests.svh work/tb/acs_tb_tests.svh
 +    int first;
 +    int performed;
 +    int last_port;
++    logic [31:0] kept_upper;
++    logic [31:0] kept_lower;
++    logic [31:0] frame0_upper;
 +
 +    reg_write(ADDR_CTRL, 32'h0000_081f);
 +    side_image_expect_all();
@@ -921,6 +996,7 @@ diff -ruN base/tb/acs_tb_tests.svh work/tb/acs_tb_tests.svh
 +    start_streams(4'hf, first, 0, STREAM_RANDOM);
 +    wait_cycles(first + 256 * 84 - cycle);
 +    side_image_expect(path);
++    frame0_upper = side_upper_image[path];
 +
 +    if (LANDING_SAMPLE[kind] >= 0) begin
 +      landing = $sformatf("CTRL %08h on sample %0d = %s of path %0d", value, LANDING_SAMPLE[kind], LANDING_NAME[kind], path);
@@ -942,12 +1018,28 @@ diff -ruN base/tb/acs_tb_tests.svh work/tb/acs_tb_tests.svh
 +                     performed - last_port - 1));
 +    end
 +
++    // Read the landing path at once, so that a publish after the disable shows against this value
++    if (LANDING_SAMPLE[kind] == 144) side_image_expect(path);
++    kept_upper = side_upper_image[path];
++    kept_lower = side_lower_image[path];
++    if (kind == BOUNDARY && kept_upper === frame0_upper)
++      fail($sformatf("bench: frames 0 and 1 of path %0d give the same upper side energy, so case %0d cannot show the publish",
++                     path, number));
++
 +    // Samples keep coming to the disabled paths for eight more slots
 +    wait_cycles(8 * 256);
 +    stop_streams();
 +    drain();
 +    reg_expect(ADDR_CTRL, value);
 +    side_image_expect_all();
++
++    // Frame 1 is published only on a sample accepted before cycle A, and nothing is published later
++    if (LANDING_SAMPLE[kind] == 144) begin
++      if (publish_count[path] != ((LANDING_OFFSET[kind] < 0) ? 2 : 1))
++        fail($sformatf("bench: path %0d has %0d publishes in the image after case %0d", path, publish_count[path], number));
++      if (side_upper_image[path] !== kept_upper || side_lower_image[path] !== kept_lower)
++        fail($sformatf("bench: side energies of path %0d changed in the image after the disable", path));
++    end
 +  endtask
 +
 +  // Disables on chosen samples and passes of a monitored frame, with the monitor left on and off
@@ -986,10 +1078,14 @@ diff -ruN base/tb/acs_tb_tests.svh work/tb/acs_tb_tests.svh
 +    reg_write(ADDR_CTRL, 32'h0000_0800);
 +    side_image_expect_all();
 +
-+    // The publish sample filtered in the cycle of the disable, last because it is the only case that
-+    // separates that sample from one at the port in cycle A
++    // Publish sample at the port in cycle A - 1, whose publish lands after the disable and is then kept
 +    standby_case(13, BOUNDARY, 2, 32'h0000_0810);
 +    standby_case(14, BOUNDARY, 3, 32'h0000_0800);
++
++    // Restart after the last case, which must clear the kept side energies
++    note("restart after case 14, side energies cleared");
++    reg_write(ADDR_CTRL, 32'h0000_081f);
++    side_image_expect_all();
 +    for (int p = 0; p < 4; p++) path_status_expect(p);
 +    check_registers();
 +  endtask

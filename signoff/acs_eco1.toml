@@ -56,9 +56,12 @@ build = "make eco1-sources"
 fails = "bench"
 
 # Findings of the change's review with their fixes taken out of the patched copy
+# DR-E2 changes only the monitor clock, which the bench check does not watch, so
+# the clock request bench's standby run on the RTL is the test that fails
 [[fault]]
 patch = "tests/faults/dre2_capture_not_cleared.patch"
-fails = "bench"
+command = "scripts/clock_bench --rtl --design eco/acs_eco1.json --runs standby --work build/fault_dre2"
+says = "FAIL standby does not pass"
 
 [[fault]]
 patch = "tests/faults/dre3_disable_cycle_sample_taken.patch"
