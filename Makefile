@@ -366,8 +366,12 @@ eco1-clock-bench: $(ECO1_DIR)/patched
 
 release-1.0-standby: $(ECO1_DIR)/patched $(HANDOFF_DIR)/acs.v
 	mkdir -p $(ECO1_CHECKS_DIR)
+	status=0; \
+	scripts/clock_bench --rtl --design design.json --bench-design $(ECO1_DESIGN) --expect fail \
+	    --work $(ECO1_CHECKS_DIR)/clock_bench_release_1.0_rtl 2>&1 | tee $(ECO1_CHECKS_DIR)/clock_bench_release_1.0_rtl.log || status=1; \
 	scripts/clock_bench --netlist $(HANDOFF_DIR)/acs.v --design $(ECO1_DESIGN) --expect fail \
-	    --work $(ECO1_CHECKS_DIR)/clock_bench_release_1.0 2>&1 | tee $(ECO1_CHECKS_DIR)/clock_bench_release_1.0.log
+	    --work $(ECO1_CHECKS_DIR)/clock_bench_release_1.0 2>&1 | tee $(ECO1_CHECKS_DIR)/clock_bench_release_1.0.log || status=1; \
+	exit $$status
 
 # Run the checks on the changed layout, and the release's standby figures
 eco1-own-checks:
