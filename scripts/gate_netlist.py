@@ -188,8 +188,10 @@ class GateNetlist:
         self._connect()
 
     def _parse(self):
+        # Drop comments, such as the header line that the layout tool writes
         with open(self.path) as handle:
-            tokens = TOKEN.findall(handle.read())
+            text = re.sub(r"/\*.*?\*/", " ", handle.read(), flags=re.S)
+            tokens = TOKEN.findall(re.sub(r"//[^\n]*", " ", text))
         position = 0
         count = len(tokens)
         statement = []
