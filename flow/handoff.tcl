@@ -37,6 +37,7 @@ if {$mode eq "" && $corner eq ""} {
                 error "handoff: sign-off wrote no $signoff_parasitics/$source"
             }
             file copy -force $signoff_parasitics/$source $handoff_dir/$name
+            file mtime $handoff_dir/$name [clock seconds]
             puts "handoff: copied $signoff_parasitics/$source to $handoff_dir/$name"
         }
     } else {
