@@ -14,13 +14,18 @@ Its function and registers are described in *Mondego-ACS specification* and
 Views
 =====
 
-``make handoff`` builds every view from the final routed database,
-``build/flow/6_final.odb``, and writes them to ``build/flow/handoff/``.
-The layout stays beside the database in ``build/flow/6_final.gds``.
+The views of release 1.1 come from the database of engineering change 1,
+``build/eco1/flow/6_final.odb``.
+``make handoff`` builds them and writes them to ``build/eco1/flow/handoff/``,
+and the layout stays beside the database in ``build/eco1/flow/6_final.gds``.
 ``make handoff-check`` then compares the timing models with the netlist and
 its parasitics, as described in section Timing models.
-``make signoff`` builds the views from a clean checkout and the installed
-tools before it runs the sign-off.
+``make signoff`` builds both releases from a clean checkout and the installed
+tools, signs both off and then builds these views.
+Release 1.0's views come from ``build/flow/6_final.odb`` into
+``build/flow/handoff/`` (``make release-1.0-handoff`` and
+``make release-1.0-handoff-check``), with parasitics of the hand-off's own
+extraction as described below.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +35,7 @@ tools before it runs the sign-off.
      - file
      - how it is made
    * - layout
-     - ``build/flow/6_final.gds``
+     - ``build/eco1/flow/6_final.gds``
      - The routed DEF streamed out by KLayout, with the standard cells' and
        SRAM macros' layouts merged in.
    * - netlist
@@ -45,8 +50,8 @@ tools before it runs the sign-off.
        block on Metal1 to TopMetal1.
    * - parasitics
      - ``acs.spef``, ``acs_max.spef``, ``acs_min.spef``
-     - Extracted from the routed wires with the kit's nominal rules, and
-       scaled for the max and min RC corners.
+     - The files that sign-off extracts from the routed layout at the
+       typical, slow (max RC) and fast (min RC) corners, unchanged.
    * - constraints
      - ``acs_func.sdc``, ``acs_shift.sdc``, ``acs_mbist.sdc``
      - Each mode's constraints, read on the routed clock tree with the slow
@@ -59,7 +64,13 @@ tools before it runs the sign-off.
      - ``acs_antennas.csv``
      - The antenna figures and first cell of every signal pin.
 
-The kit's extraction rules hold nominal values only.
+The parasitics of release 1.1 are sign-off's own, taken from a run of its
+extraction alone on the changed layout (``signoff run signoff/acs_eco1.toml
+--only parasitics``), so that the models' hold at the pins is the hold that
+sign-off times.
+Release 1.0's hand-off extracted the wires itself, which gave about 2% more
+capacitance than sign-off's extraction.
+There the kit's extraction rules hold nominal values only.
 Sign-off takes the max and min RC corners as the nominal capacitance times
 1.12 and 0.88, so the hand-off scales the capacitance unit of the nominal
 file by the same factors and leaves the resistance as it is.
