@@ -22,3 +22,28 @@ acs,setup_slack_ns,0.859311
 acs,synth_cells,29997
 acs,timed_endpoints,36389
 acs,wire_length_um,3.02946e+06
+acs_eco1,bench_crowded_latency_cycles,323
+acs_eco1,bench_cycles_per_output,64
+acs_eco1,bench_idle_end_ns,270357
+acs_eco1,bench_idle_start_ns,120117
+acs_eco1,bench_latency_cycles,72
+acs_eco1,bench_load_end_ns,1.36913e+06
+acs_eco1,bench_load_start_ns,984996
+acs_eco1,bench_lock_wait_cycles,38
+acs_eco1,bench_mbist_cycles,5159
+acs_eco1,bench_peak_deviation_max,7477
+acs_eco1,bench_standby_end_ns,1.40052e+06
+acs_eco1,bench_standby_start_ns,1.25028e+06
+acs_eco1,cell_area_um2,591315
+acs_eco1,core_area_um2,2.83012e+06
+acs_eco1,die_area_um2,2.87102e+06
+acs_eco1,excepted_endpoints,3872
+acs_eco1,exceptions,13
+acs_eco1,hold_slack_ns,0.049143
+acs_eco1,max_delays_ns,7.5
+acs_eco1,period_ns,7.512
+acs_eco1,power_mw,20.2758
+acs_eco1,setup_slack_ns,0.859357
+acs_eco1,synth_cells,29882
+acs_eco1,timed_endpoints,36389
+acs_eco1,wire_length_um,3.03099e+06
