@@ -320,7 +320,8 @@ specification and the released monitor RTL.
        ``capture_pending[p]`` are cleared, as the monitor enable already
        does.
      - disable at sample 64F + 10 (``standby``), clock-request bench
-       (``u_cg_mon`` closed from cycle A + 12)
+       (``u_cg_mon`` closed from cycle A + 12), fault
+       ``dre2_capture_not_cleared`` (clock-request bench on the RTL)
    * - DR-E3
      - A sample at the port in cycle A reaches the monitor in A + 1, when the
        enable already reads 0. At n = 64(F+1) + 16 it publishes after the
@@ -331,7 +332,8 @@ specification and the released monitor RTL.
      - The drop is a level held while ``CTRL[p]`` is clear, and it masks the
        sample capture and the publish trigger.
      - ``standby_cases``: disables on samples 64F, 64F + 63 and
-       64(F+1) + 16, and in the FFT and power passes
+       64(F+1) + 16, and in the FFT and power passes, fault
+       ``dre3_disable_cycle_sample_taken`` (bench)
    * - DR-E4
      - The monitor sees no path enable. A disable event built like the
        restart needs four flops for the edge detectors, which are new clock
