@@ -396,12 +396,12 @@ own drop to the block.
 Power
 =====
 
-The power of the three workloads comes from the testbench's activity on the
-final netlist with its extracted parasitics (``make power``, one of the own
-checks that ``make signoff`` runs).
+The power of the workloads comes from the testbench's activity on the final
+netlist with its extracted parasitics (``make eco1-power`` for release 1.1,
+one of the own checks that ``make signoff`` runs).
 Each workload runs on the netlist in the simulator, its activity is dumped
 over a window of the run, and the timer computes the power of that window with
-each corner's Liberty models.
+each corner's Liberty models and the sign-off's parasitics of that corner.
 
 .. list-table:: Windows counted
    :header-rows: 1
@@ -422,8 +422,13 @@ each corner's Liberty models.
      - 20,000
      - the quiet stretch of the ``idle`` run, paths off and the host port
        alive
+   * - standby
+     - 20,000
+     - the quiet stretch of the ``standby`` run after every path was disabled
+       in the middle of a monitored frame, from 16 cycles after the last root
+       gate has closed
 
-.. list-table:: Power of the workloads, run 23 (mW)
+.. list-table:: Power of the workloads, release 1.1, run 25 (mW)
    :header-rows: 1
    :widths: 18 16 16 16 16
 
@@ -434,36 +439,46 @@ each corner's Liberty models.
      - total
    * - full load
      - slow
-     - 20.398
+     - 20.706
      - 2.094
-     - 22.492
+     - 22.801
    * - partial load
      - slow
-     - 6.301
+     - 6.399
      - 0.192
-     - 6.493
+     - 6.591
    * - idle
      - slow
-     - 1.018
+     - 1.035
      - 0.015
-     - 1.032
+     - 1.049
+   * - standby
+     - slow
+     - 1.036
+     - 0.015
+     - 1.050
    * - full load
      - typical
-     - 25.361
+     - 25.202
      - 2.452
-     - 27.814
+     - 27.655
    * - partial load
      - typical
-     - 7.816
+     - 7.771
      - 0.208
-     - 8.024
+     - 7.979
    * - idle
      - typical
-     - 1.252
+     - 1.248
      - 0.002
-     - 1.255
+     - 1.250
+   * - standby
+     - typical
+     - 1.247
+     - 0.002
+     - 1.249
 
-.. list-table:: Ratios against the specification's limits, run 23
+.. list-table:: Ratios against the specification's limits, release 1.1, run 25
    :header-rows: 1
    :widths: 44 16 20 20
 
@@ -473,12 +488,67 @@ each corner's Liberty models.
      - typical
    * - standard-cell idle power to standard-cell full-load power
      - at most 15%
-     - 4.99%
-     - 4.94%
+     - 5.00%
+     - 4.95%
    * - partial-load block power, SRAMs included, to full-load block power
      - at most 40%
-     - 28.87%
+     - 28.91%
      - 28.85%
+   * - standard-cell standby power to standard-cell full-load power
+     - at most 15%
+     - 5.00%
+     - 4.95%
+   * - standard-cell standby power to standard-cell idle power
+     - 100% within 3%
+     - 100.08%
+     - 99.92%
+
+Release 1.0's figures of run 23 were computed on the hand-off's own nominal
+extraction at both corners: idle 4.99% and partial load 28.87% at the slow
+corner, with 20.398 mW of standard-cell power at full load.
+
+Standby
+-------
+
+In muted standby your head unit clears every path enable (``CTRL`` bits 3:0)
+and leaves the monitor enable set, and the block stays in that state for
+hours.
+From release 1.1 the monitor drops the frame of a disabled path, so
+``u_cg_mon`` closes within 12 cycles of the write, and every root clock gate
+of the core (paths, engine, monitor and tracker) is closed in standby.
+Release 1.0 keeps ``u_cg_mon`` open until a path is enabled again.
+
+The idle run measures the block from reset and the standby run after full
+load, with every clock gate closed in both windows and no sample or host
+access in either.
+Their clock and switching power is therefore the same, and only the leakage
+of the states that the registers and nets hold can differ.
+Over all input states of its cells the slow Liberty puts the netlist's
+standard-cell leakage between 22.5 and 52.0 µW, so the held states can move
+the standard-cell power by at most 29.6 µW, 2.9% of idle's 1.02 mW, which is
+where the tolerance of 3% comes from.
+Host accesses are not covered: register reads at the testbench's rate with
+every path off raise the standard-cell power from 1.02 to 1.59 mW.
+
+.. list-table:: Standard-cell standby power at the slow corner, runs 24 and 25
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - netlist
+     - full load (mW)
+     - standby (mW)
+     - standby to full load
+     - standby to idle
+   * - release 1.0, ``u_cg_mon`` open
+     - 20.705
+     - 2.955
+     - 14.27%
+     - 285.66%
+   * - release 1.1
+     - 20.706
+     - 1.036
+     - 5.00%
+     - 100.08%
 
 The typical corner runs at 1.20 V against 1.08 V at the slow corner, so its
 switching power is the higher of the two.
@@ -680,8 +750,9 @@ insertion delay below from your bound.
 Clock insertion
 ---------------
 
-The figures below are from run 22, repeated exactly by run 23, without derates and with an ideal edge at
-the clock pin.
+The figures below are those of release 1.1's views in run 25, timed on the
+sign-off's parasitics, without derates and with an ideal edge at the clock
+pin.
 The insertion delay runs from the earliest to the latest clock pin,
 registers and SRAM macros alike.
 The mean and the skew are taken over the registers, at the midpoint of the
@@ -698,34 +769,39 @@ early and late arrival of each, as the port budgets count them.
      - skew at the registers (ps)
    * - slow
      - ``clk``
-     - 1.742 to 2.001
-     - 1.932
-     - 138
+     - 1.736 to 1.986
+     - 1.924
+     - 129
    * - slow
      - ``hclk``
-     - 0.850 to 0.875
-     - 0.857
-     - 24
+     - 0.847 to 0.868
+     - 0.853
+     - 21
    * - typical
      - ``clk``
-     - 1.116 to 1.284
-     - 1.229
+     - 1.113 to 1.280
+     - 1.225
      - 100
    * - typical
      - ``hclk``
-     - 0.549 to 0.560
-     - 0.557
-     - 12
+     - 0.545 to 0.558
+     - 0.554
+     - 13
    * - fast
      - ``clk``
-     - 0.746 to 0.872
-     - 0.825
+     - 0.744 to 0.870
+     - 0.823
      - 90
    * - fast
      - ``hclk``
-     - 0.372 to 0.389
-     - 0.385
-     - 17
+     - 0.369 to 0.387
+     - 0.384
+     - 18
+
+Release 1.0's views, timed on the hand-off's own extraction (runs 22 and 23),
+gave 1.742 to 2.001 ns for ``clk`` at the slow corner, with a mean of 1.932 ns
+and 138 ps of skew.
+The change adds no clock cell, so the difference is that of the extraction.
 
 Balance your clock tree to the mean at the registers, because the port
 budgets count from it.
@@ -750,16 +826,19 @@ A difference passes within 10 ps or 1% of the netlist's figure, whichever is
 larger, and the check fails on any other difference, on a port that only one
 side times and on a session that writes no whole table.
 
-In runs 22 and 23 every port group and clock was within 1.5 ps of the
-netlist at every corner.
+In run 25 every port group and clock of release 1.1's models was within
+1.5 ps of the netlist at every corner, as in runs 22 and 23 for release 1.0.
 A model of the fast corner checked against the slow netlist failed at every
 port group, as it must.
-The hand-off's extraction gives about 2% more capacitance than the sign-off's,
-so against the sign-off's own parasitics the models read up to 41 ps slower at
-the slow corner and up to 12 ps at the fast one.
-At the fast corner that leaves an early clock-to-output up to 9 ps late and a
-hold time up to 5 ps short, so keep 10 ps of hold margin at the block's pins.
-The record of run 22 gives the tables.
+Release 1.1's models are written on the sign-off's own parasitics, so their
+hold at the pins is the hold that sign-off times.
+Release 1.0's hand-off extracted the wires itself, with about 2% more
+capacitance than the sign-off's, so against the sign-off's parasitics its
+models read up to 41 ps slower at the slow corner and up to 12 ps at the fast
+one, which left an early clock-to-output up to 9 ps late and a hold time up to
+5 ps short.
+If you integrate release 1.0, keep 10 ps of hold margin at its pins.
+The record of run 22 gives release 1.0's tables.
 
 
 Test modes

@@ -260,6 +260,29 @@ or routed design, macros included.
      - 0
      - 2.830
      - 29,997 / 37,367
+   * - 24
+     - b7f575d (release 1.0 part of run 25)
+     - muted standby on release 1.0: ``u_cg_mon`` open until the restart,
+       standby power 285.66% of idle
+     - +0.86 (sign-off, slow corner, extracted)
+     - 0
+     - +0.049 (fast corner)
+     - 132 before detailed routing, 0 after
+     - 0
+     - 2.830
+     - 29,997 / 37,367
+   * - 25
+     - b7f575d (clean clone)
+     - ``make signoff`` (``acs`` and ``acs_eco1``) and ``--release``: SIGNOFF
+       PASS, engineering change 1, release 1.1
+     - +0.86 (sign-off, slow corner, extracted)
+     - 0
+     - +0.049 (fast corner)
+     - 132 before the release's detailed routing, 0 after; the change's
+       nets routed with 0 violations
+     - 0
+     - 2.830
+     - 29,882 (patched RTL) / 37,393
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
