@@ -70,6 +70,13 @@ The picture marks them in red over the Metal4 and Metal5 wires
    * - ports, pins, pin order, outline, clock tree, placement
      - unchanged
 
+The change is not metal-only, because release 1.0 has no spare cells: every
+cell serves the function.
+A metal-only version would have needed these 26 cells placed as spares before
+the release, with tied inputs, in the monitor's logic and beside the restart
+flops and the ``CTRL[0]`` and BIST-hold drivers, and then only the metal of the
+touched nets changed.
+
 DR-E4 left open whether the new nets would cross the congested region of the
 north band.
 They stay in the monitor's logic, and the detailed router finished with no
