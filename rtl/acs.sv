@@ -270,8 +270,13 @@ module acs #(
   );
 
   // Sample paths
+  // The fill count stops one sample past the filter length, so that a job's changed flag clears.
+  // One MAC keeps the released limit of 128.
+  localparam logic [7:0] FILL_LIMIT = NUM_MACS == 2 ? 8'd129 : 8'd128;
 
-  acs_path u_path0 (
+  acs_path #(
+    .FILL_LIMIT (FILL_LIMIT)
+  ) u_path0 (
     .clk           (path_clk[0]),
     .rst_n         (rst_core_n),
     .enable        (path_enable[0]),
@@ -293,7 +298,9 @@ module acs #(
     .clock_request (path_clock_request[0])
   );
 
-  acs_path u_path1 (
+  acs_path #(
+    .FILL_LIMIT (FILL_LIMIT)
+  ) u_path1 (
     .clk           (path_clk[1]),
     .rst_n         (rst_core_n),
     .enable        (path_enable[1]),
@@ -315,7 +322,9 @@ module acs #(
     .clock_request (path_clock_request[1])
   );
 
-  acs_path u_path2 (
+  acs_path #(
+    .FILL_LIMIT (FILL_LIMIT)
+  ) u_path2 (
     .clk           (path_clk[2]),
     .rst_n         (rst_core_n),
     .enable        (path_enable[2]),
@@ -337,7 +346,9 @@ module acs #(
     .clock_request (path_clock_request[2])
   );
 
-  acs_path u_path3 (
+  acs_path #(
+    .FILL_LIMIT (FILL_LIMIT)
+  ) u_path3 (
     .clk           (path_clk[3]),
     .rst_n         (rst_core_n),
     .enable        (path_enable[3]),
@@ -571,7 +582,9 @@ module acs #(
 
   // Registers
 
-  acs_regs u_regs (
+  acs_regs #(
+    .NUM_MACS (NUM_MACS)
+  ) u_regs (
     .clk              (regs_clk),
     .rst_n            (rst_core_n),
     .access_req       (access_req),

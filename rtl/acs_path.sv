@@ -1,6 +1,8 @@
 // Tuner path input
 
-module acs_path (
+module acs_path #(
+  parameter logic [7:0] FILL_LIMIT = 8'd128
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        enable,
@@ -63,7 +65,7 @@ module acs_path (
       fill_q <= 8'd0;
     end else if (capture && !replace) begin
       sample_n_q <= sample_n_base + 9'd1;
-      fill_q <= (fill_base == 8'd128) ? 8'd128 : fill_base + 8'd1;
+      fill_q <= (fill_base == FILL_LIMIT) ? FILL_LIMIT : fill_base + 8'd1;
     end else if (restart_now) begin
       sample_n_q <= 9'h1ff;
       fill_q <= 8'd0;

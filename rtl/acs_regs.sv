@@ -1,6 +1,8 @@
 // Configuration and status registers
 
-module acs_regs (
+module acs_regs #(
+  parameter int NUM_MACS = 1
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             access_req,
@@ -43,7 +45,8 @@ module acs_regs (
   output logic             clock_request
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4143_5301;
+  // "ACS" and the product, which is the number of MACs
+  localparam logic [31:0] ID_VALUE = {24'h41_4353, 8'(NUM_MACS)};
   localparam logic [3:0]  DECAY_MIN = 4'd4;
   localparam logic [3:0]  DECAY_RESET = 4'd8;
   localparam logic [15:0] HYST_RESET = 16'd630;
