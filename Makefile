@@ -380,3 +380,84 @@ eco1-own-checks:
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Two-MAC derivative
+# Its sources are release 1.1's, that is the frozen sources with engineering
+# change 1's patch, and its top is acs renamed to acs_two_macs with
+# NUM_MACS = 2. It is laid out from its own synthesis on an outline of its own.
+TWO_MACS := acs_two_macs
+TWO_MACS_DIR := build/two_macs
+TWO_MACS_DESIGN := designs/acs_two_macs.json
+TWO_MACS_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TWO_MACS_DESIGN)"))["files"]))')
+TWO_MACS_SYNTH_DIR := $(TWO_MACS_DIR)/synth
+TWO_MACS_FLOW_DIR := $(TWO_MACS_DIR)/flow
+TWO_MACS_CORES ?= $(BACK_END_CORES)
+TWO_MACS_ENV = DESIGN_NAME=$(TWO_MACS) RESULTS_DIR=$(TWO_MACS_FLOW_DIR) SYNTH_NETLIST=$(TWO_MACS_SYNTH_DIR)/$(TWO_MACS).v
+
+.PHONY: two-macs-sources two-macs-synth two-macs-place two-macs-congestion two-macs-picture two-macs-gds
+
+two-macs-sources: $(TWO_MACS_DIR)/derived
+
+# Copy and patch the sources, then rename the top and set two MACs
+$(TWO_MACS_DIR)/derived: $(ECO1_PATCH) $(TWO_MACS_DESIGN) $(ECO1_SOURCES)
+	rm -rf $(TWO_MACS_DIR)/rtl $(TWO_MACS_DIR)/tb $(TWO_MACS_DIR)/model
+	mkdir -p $(TWO_MACS_DIR)/rtl $(TWO_MACS_DIR)/tb $(TWO_MACS_DIR)/model
+	cp $(RELEASE_RTL_FILES) $(TWO_MACS_DIR)/rtl/
+	cp tb/*.sv tb/*.svh $(TWO_MACS_DIR)/tb/
+	cp model/*.py $(TWO_MACS_DIR)/model/
+	patch -p1 -d $(TWO_MACS_DIR) --no-backup-if-mismatch < $(ECO1_PATCH)
+	sed -e 's/^module acs #($$/module $(TWO_MACS) #(/' -e 's/^  parameter int NUM_MACS = 1$$/  parameter int NUM_MACS = 2/' \
+	    $(TWO_MACS_DIR)/rtl/acs.sv > $(TWO_MACS_DIR)/rtl/$(TWO_MACS).sv
+	rm $(TWO_MACS_DIR)/rtl/acs.sv
+	grep -q '^module $(TWO_MACS) #($$' $(TWO_MACS_DIR)/rtl/$(TWO_MACS).sv
+	grep -q '^  parameter int NUM_MACS = 2$$' $(TWO_MACS_DIR)/rtl/$(TWO_MACS).sv
+	touch $@
+
+# Synthesis
+two-macs-synth: $(TWO_MACS_SYNTH_DIR)/$(TWO_MACS).v
+
+$(TWO_MACS_SYNTH_DIR)/$(TWO_MACS).v: SYNTH_DIR := $(TWO_MACS_SYNTH_DIR)
+$(TWO_MACS_SYNTH_DIR)/$(TWO_MACS).v: RTL_FILES := $(TWO_MACS_RTL_FILES)
+$(TWO_MACS_SYNTH_DIR)/$(TWO_MACS).v: TOP := $(TWO_MACS)
+$(TWO_MACS_SYNTH_DIR)/$(TWO_MACS).v: $(TWO_MACS_DIR)/derived $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Floorplan, scan swap, grid and placement
+$(TWO_MACS_FLOW_DIR)/1_2_scan.odb: $(TWO_MACS_SYNTH_DIR)/$(TWO_MACS).v flow/floorplan.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	mkdir -p $(TWO_MACS_FLOW_DIR)
+	$(TWO_MACS_ENV) $(RUN_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(TWO_MACS_FLOW_DIR)/1_floorplan.log
+
+$(TWO_MACS_FLOW_DIR)/2_pdn.odb: $(TWO_MACS_FLOW_DIR)/1_2_scan.odb flow/pdn.tcl
+	$(TWO_MACS_ENV) $(RUN_LAYOUT) flow/pdn.tcl 2>&1 | tee $(TWO_MACS_FLOW_DIR)/2_pdn.log
+
+two-macs-place: $(TWO_MACS_FLOW_DIR)/3_place.odb
+
+$(TWO_MACS_FLOW_DIR)/3_place.odb: $(TWO_MACS_FLOW_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl
+	$(TWO_MACS_ENV) $(RUN_LAYOUT) flow/place.tcl 2>&1 | tee $(TWO_MACS_FLOW_DIR)/3_place.log
+
+two-macs-congestion: $(TWO_MACS_FLOW_DIR)/3_place.odb flow/congestion.tcl
+	$(TWO_MACS_ENV) $(RUN_LAYOUT) flow/congestion.tcl 2>&1 | tee $(TWO_MACS_FLOW_DIR)/3_place_congestion.log
+
+two-macs-picture: $(TWO_MACS_FLOW_DIR)/3_place.png
+
+$(TWO_MACS_FLOW_DIR)/3_place.png: $(TWO_MACS_FLOW_DIR)/3_place.odb flow/picture.tcl
+	PICTURE_DEF=$(TWO_MACS_FLOW_DIR)/3_place.def PICTURE_PNG=$@ $(DRAW_LAYOUT) flow/picture.tcl
+
+# Clock tree, routing, fill, timing ECO and GDS
+$(TWO_MACS_FLOW_DIR)/4_cts.odb: $(TWO_MACS_FLOW_DIR)/3_place.odb flow/cts.tcl flow/timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	$(TWO_MACS_ENV) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" NUM_CORES=$(TWO_MACS_CORES) $(RUN_LAYOUT) flow/cts.tcl 2>&1 | tee $(TWO_MACS_FLOW_DIR)/4_cts.log
+
+$(TWO_MACS_FLOW_DIR)/5_route.odb: $(TWO_MACS_FLOW_DIR)/4_cts.odb flow/route.tcl
+	$(TWO_MACS_ENV) NUM_CORES=$(TWO_MACS_CORES) $(RUN_LAYOUT) flow/route.tcl 2>&1 | tee $(TWO_MACS_FLOW_DIR)/5_route.log
+
+$(TWO_MACS_FLOW_DIR)/6_1_fill.odb: $(TWO_MACS_FLOW_DIR)/5_route.odb flow/finish.tcl
+	$(TWO_MACS_ENV) NUM_CORES=$(TWO_MACS_CORES) $(RUN_LAYOUT) flow/finish.tcl 2>&1 | tee $(TWO_MACS_FLOW_DIR)/6_1_fill.log
+
+$(TWO_MACS_FLOW_DIR)/6_final.odb: $(TWO_MACS_FLOW_DIR)/6_1_fill.odb flow/eco.tcl
+	$(TWO_MACS_ENV) NUM_CORES=$(TWO_MACS_CORES) $(RUN_LAYOUT) flow/eco.tcl 2>&1 | tee $(TWO_MACS_FLOW_DIR)/6_final.log
+
+two-macs-gds: $(TWO_MACS_FLOW_DIR)/6_final.gds
+
+$(TWO_MACS_FLOW_DIR)/6_final.gds: $(TWO_MACS_FLOW_DIR)/6_final.odb flow/gds.py
+	$(MERGE_GDS) $(TWO_MACS_FLOW_DIR)/6_final.def $@ $(TWO_MACS) 2>&1 | tee $(TWO_MACS_FLOW_DIR)/6_final_gds.log

@@ -57,7 +57,7 @@ foreach net {VDD VSS} {
 
 # Write the feed points for the sign-off configuration
 set file [open $RESULTS_DIR/power_sources.toml w]
-puts $file "# Feed points of the grid in $RESULTS_DIR/2_pdn.odb, for \[power\] in signoff/acs.toml"
+puts $file "# Feed points of the grid in $RESULTS_DIR/2_pdn.odb, for \[power\] in signoff/$DESIGN_NAME.toml"
 dict for {name points} [feed_points] {
     puts $file "sources.$name = \["
     foreach point $points {

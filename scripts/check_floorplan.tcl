@@ -201,7 +201,7 @@ verdict [expr {"TopMetal2" ni [dict keys $pin_layers] && "TopMetal2" ni [dict ke
 verdict [expr {[lsort [dict keys $supply_layers]] eq {Metal1 Metal5 TopMetal1}}] "grid on Metal1, Metal5 and TopMetal1"
 
 # Check the feed points of the sign-off configuration against the built grid
-set config_file [expr {[info exists ::env(SIGNOFF_CONFIG)] ? $::env(SIGNOFF_CONFIG) : "signoff/acs_common.toml"}]
+set config_file [expr {[info exists ::env(SIGNOFF_CONFIG)] ? $::env(SIGNOFF_CONFIG) : "signoff/acs_feed_points.toml"}]
 set file [open $config_file]
 set configured {}
 set name ""

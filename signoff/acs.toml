@@ -1,4 +1,4 @@
-include = ["signoff/acs.limits.toml", "signoff/acs_common.toml"]
+include = ["signoff/acs.limits.toml", "signoff/acs_common.toml", "signoff/acs_feed_points.toml"]
 design = "design.json"
 
 [vars]

@@ -1,4 +1,4 @@
-# Mondego-ACS: sign-off settings shared by release 1.0 and engineering change 1
+# Mondego-ACS: sign-off settings shared by release 1.0, engineering change 1 and the two-MAC derivative
 
 # The kit's views of the 256x64 macro, which the flow uses: the flow platform's
 # copy of its Liberty gives the read data pins a load limit of 6.4e-14 pF
@@ -94,10 +94,6 @@ from = ["rst_n", "hrst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers so that the tester drives every flop's reset"
 
-# Feed points of the chip grid: five TopMetal1 taps per rail, at the core
-# centre and a quarter of the core width and height in from each corner. The
-# grid stage writes them to build/flow/power_sources.toml, and the floorplan
-# check fails when they differ from these.
 # Full-load power over the sustained window of the full-load run, at the slow
 # corner where the specification sets its targets
 [power]
@@ -105,17 +101,3 @@ workload = "test=full_load"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 corner = "slow_1p08V_125C"
-sources.VDD = [
-    ["TopMetal1", 520.40, 350.60],
-    ["TopMetal1", 1551.60, 350.60],
-    ["TopMetal1", 1036.00, 693.63],
-    ["TopMetal1", 520.40, 1036.66],
-    ["TopMetal1", 1551.60, 1036.66],
-]
-sources.VSS = [
-    ["TopMetal1", 535.40, 350.60],
-    ["TopMetal1", 1566.60, 350.60],
-    ["TopMetal1", 1051.00, 693.63],
-    ["TopMetal1", 535.40, 1036.66],
-    ["TopMetal1", 1566.60, 1036.66],
-]

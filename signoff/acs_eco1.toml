@@ -1,4 +1,4 @@
-include = ["signoff/acs_eco1.limits.toml", "signoff/acs_common.toml"]
+include = ["signoff/acs_eco1.limits.toml", "signoff/acs_common.toml", "signoff/acs_feed_points.toml"]
 design = "eco/acs_eco1.json"
 
 [files]
