@@ -36,6 +36,6 @@ LAYOUT_DB=$(EQUIV_LAYOUT) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v laypnr -exit tools
 cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 cp $(CELL_LIB_SLOW) $(EQUIV_DIR)/in/cells.lib
 $(foreach master,$(MACRO_MASTERS),cp $(KIT_LIBS)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib $(EQUIV_DIR)/in/$(master).lib;)
-cp tools/equiv_job.yaml $(EQUIV_DIR)/job.yaml
+sed -e "s/_top: 'acs'$$/_top: '$(TOP)'/" tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
 cd $(EQUIV_DIR) && eqcheck --config job.yaml
 endef
