@@ -355,3 +355,86 @@ specification and the released monitor RTL.
        has closed and compared with idle from reset, within a stated
        tolerance, and with 15% of full load.
      - own power check, workload ``standby``
+
+
+Derivative: two MACs
+====================
+
+The plan of the two-MAC derivative (*Mondego-ACS specification*, section
+Derivative: two MACs) was reviewed in the same way, by reading the
+requirements, the plan, the specification and the released RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-D1
+     - ``ID`` returned 0x41435301 whatever ``NUM_MACS`` was, and the
+       interface said that taps 64 to 127 never affect an output. A driver
+       written for release 1.x loads taps 0 to 63 of a filter, and the
+       derivative then reads words 64o + 32 to 64o + 63 as they came up from
+       power-on, or as 0 after a memory BIST, which hides the fault from a
+       bench that runs the BIST first.
+     - serious
+     - ``ID`` reads 0x41435302 with two MACs and 0x41435301 with one, and
+       the interface gives each product's value and coefficient layout.
+     - the two-MAC bench's ``ID`` check, a bench case that loads every tap
+       of a filter over non-zero power-on contents and checks the output
+       against the 128-tap model, fault ``drd1_one_mac_identification``
+   * - DR-D2
+     - Both release configurations apply the fault patch
+       ``dr3_no_changed_flag``, whose hunk is the ``start_changed``
+       assignment in ``acs_fir_engine``, the line that a changed-flag fix
+       would naturally rewrite. The patch then no longer applies and the
+       check fails, although both releases' netlists stay equal.
+     - serious
+     - The fix is a saturation value of the fill count in ``acs_path``, set
+       from ``NUM_MACS`` in ``acs``, and leaves ``acs_fir_engine`` as it
+       was. The one-MAC elaboration is shown unchanged by the byte-for-byte
+       rebuild of releases 1.0 and 1.1, the patch of engineering change 1
+       applying and every fault patch of both configurations applying and
+       failing its test. A fault patch whose context moves is refreshed with
+       the same fault and says so. Every change to ``rtl/`` after the freeze
+       is listed in the specification, section RTL freeze.
+     - the byte-for-byte rebuild of releases 1.0 and 1.1 and every fault
+       patch of ``acs`` and ``acs_eco1`` applying and failing, in the
+       derivative's first full pass (run 27)
+   * - DR-D3
+     - The two-MAC bench was built from release 1.0's sources, without
+       engineering change 1 and its ``standby`` runs, and the plan gave the
+       derivative only the targets of ``acs``. Such a derivative keeps
+       ``u_cg_mon`` open through standby after a mid-frame disable (release
+       1.0 measured 285.66% of idle from reset) and still passes full load,
+       partial load and idle.
+     - serious
+     - The derivative is built from release 1.1's sources with ``NUM_MACS``
+       = 2. Its bench runs ``standby`` and ``standby_cases``, and its targets
+       include ``u_cg_mon`` closed from cycle A + 12 and standby power within
+       the tolerance of idle, on the RTL and on the routed netlist.
+     - the derivative built from release 1.1's sources, with the
+       ``standby`` and ``standby_cases`` runs and the clock-request bench,
+       fault ``drd3_no_change1_drop``
+   * - DR-D4
+     - Eight chains balanced over the 4,764 flops give about 596 each, but
+       the ``hclk`` domain has 91 flops and no chain may cross a domain.
+     - serious
+     - Seven ``clk`` chains stitched by location, uneven at the channels'
+       stops, and the eighth chain holding the ``hclk`` flops.
+     - scan shift check, floorplan and scan check
+   * - DR-D5
+     - The two-MAC figures (36,093 cells, 41,665 placed, core
+       2,111.52 x 1,406.16 µm) came before later engine changes. At that
+       width the column between the stacks is about 503 µm placeable and
+       holds about 0.22 mm² of cells at the release's placement density,
+       against about 0.25 mm² for the two-MAC engine.
+     - minor
+     - The derivative's first synthesis replaces the figures, the engine
+       continues into the south band, and the column budget is redone from
+       that synthesis before the floorplan is drawn.
+     - the derivative's first synthesis and placement (run 26), with its
+       congestion map and placed timing

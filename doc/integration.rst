@@ -27,6 +27,13 @@ Release 1.0's views come from ``build/flow/6_final.odb`` into
 ``make release-1.0-handoff-check``), with parasitics of the hand-off's own
 extraction as described below.
 
+The two-MAC derivative (*Mondego-ACS specification*, section Derivative: two
+MACs) is a product of its own.
+Its views name its cell ``acs_two_macs`` in the netlist, the GDS top cell, the
+abstract and the timing models, so that both products can stand in one chip
+library without a clash.
+They come with its release, 2.0.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 26 58

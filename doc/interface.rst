@@ -2,8 +2,14 @@
 Mondego-ACS interface
 =====================
 
-This is what you see at the ports and registers of ``acs``, built with one
-complex MAC and 64-tap filters.
+This is what you see at the ports and registers of Mondego-ACS.
+Releases 1.0 (``acs``) and 1.1 (``acs_eco1``) have one complex MAC and 64-tap
+filters.
+The derivative ``acs_two_macs``, whose first release will be 2.0, has two
+MACs and 128-tap filters and carries engineering change 1, so whatever this
+document states from release 1.1 on holds for it as well.
+Its ports, port timing and register map are those of release 1.1 except the
+value of ``ID`` and the coefficient layout (section Register map).
 Internal structure, number formats and internal timing are in
 *Mondego-ACS specification*, and the port timing budgets in *Mondego-ACS
 integration notes*.
@@ -254,8 +260,9 @@ Every value below is its reset value, taken at a core reset.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x41435301
-     - "ACS" and version 1
+     - 0x41435301 (``acs``, ``acs_eco1``), 0x41435302 (``acs_two_macs``)
+     - [31:8] "ACS" in ASCII (0x414353).
+       [7:0] number of complex MACs, which tells the products apart.
    * - 0x0001
      - ``CTRL``
      - RW
@@ -336,8 +343,8 @@ Every value below is its reset value, taken at a core reset.
      - ``COEF``
      - RW
      - none
-     - one tap, {hi[15:0], hr[15:0]} (taps 64 to 127 are not used by the
-       engine)
+     - one tap, {hi[15:0], hr[15:0]} (taps 64 to 127 are used by
+       ``acs_two_macs`` only)
 
 The reset values of ``THRESH[0]`` to ``THRESH[7]`` are 0x0762, 0x0C4F,
 0x113B, 0x1627, 0x1B14, 0x2000, 0x24EC and 0x2C4F (1890, 3151, 4411, 5671,
@@ -362,11 +369,35 @@ so tap t of filter f = 4b + o is at 0x1000 + 128f + t.
 The tap is the t[0] half of word 64o + t[6:1] of ``u_coef<b>`` (t even in bits
 [31:0], t odd in bits [63:32]).
 A write changes only that half.
-The engine uses taps 0 to 63 of each filter.
-Taps 64 to 127 are plain memory that you can write and read back, and they
-never affect an output.
+The address map is the same in both products, and the taps that the engine
+uses differ.
+
+.. list-table:: Coefficient layout
+   :header-rows: 1
+   :widths: 24 14 16 46
+
+   * - product
+     - ``ID``
+     - taps used
+     - taps 64 to 127 (words 64o + 32 to 64o + 63)
+   * - ``acs``, ``acs_eco1``
+     - 0x41435301
+     - 0 to 63
+     - plain memory that you can write and read back, which never affects an
+       output
+   * - ``acs_two_macs``
+     - 0x41435302
+     - 0 to 127
+     - take part in every output once the filter has filled
+
 The SRAM contents are not reset, and the memory BIST leaves every coefficient
 at 0.
+A driver written for release 1.x loads only taps 0 to 63.
+On ``acs_two_macs`` the other half of each filter then keeps the macro's
+power-on contents, or 0 after a memory BIST, and the outputs are wrong with no
+error bit set.
+Your driver must therefore read ``ID`` before it loads coefficients, and load
+all 128 taps of every filter that a path can use when ``ID[7:0]`` is 2.
 
 
 Resets

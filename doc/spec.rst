@@ -11,6 +11,8 @@ to the demodulator in the same format.
 The block is one flat level, ``acs``, in IHP SG13G2, with 13 SRAM macros on a
 133.12 MHz core clock.
 The specification's size is about 31,000 placed cells.
+A second product, ``acs_two_macs``, has two MACs and 128-tap filters and is
+described in section Derivative: two MACs.
 
 One filter engine with one complex MAC serves the four paths in turn and runs
 64-tap filters.
@@ -109,9 +111,13 @@ Number of MACs
 
 The parameter ``NUM_MACS`` of ``acs`` and ``acs_fir_engine`` sets the number of
 complex MACs, and the filter length follows at 64 taps per MAC.
-The built configuration is ``NUM_MACS`` = 1 (the default), with 64-tap filters.
+Releases 1.0 and 1.1 are built with ``NUM_MACS`` = 1 (the default), with
+64-tap filters.
+The derivative ``acs_two_macs`` is built with ``NUM_MACS`` = 2, with 128-tap
+filters (section Derivative: two MACs).
 
-The first synthesis (run 01, slow corner, registers kept) decided it.
+The first synthesis (run 01, slow corner, registers kept) decided the
+configuration of the releases.
 With two MACs it gave 36,093 cells and 4,764 registers, and with one MAC
 29,846 cells and 4,354 registers.
 The specification's size of about 31,000 is a count of placed cells, so the
@@ -122,10 +128,9 @@ The built design has 30,010 synthesized cells, 35,081 cells after placement
 (run 19) and 37,367 after the clock tree and repair (the sign-off of the
 routed design), macros included.
 
-``NUM_MACS`` = 2 is the parameter's other value.
-It runs 128-tap filters in the same 64 issue cycles: issue k reads coefficient
-word 64o + k for taps 2k and 2k+1, MAC0 takes x[n-2k] from bank n[0], MAC1
-takes x[n-2k-1] from the other bank, and the output is
+``NUM_MACS`` = 2 runs 128-tap filters in the same 64 issue cycles: issue k
+reads coefficient word 64o + k for taps 2k and 2k+1, MAC0 takes x[n-2k] from
+bank n[0], MAC1 takes x[n-2k-1] from the other bank, and the output is
 sat16((acc0 + acc1 + 2^14) >>> 15) with the same latency.
 The instance ``u_mac1`` stays in the source with its enables tied off when
 ``NUM_MACS`` = 1, so that instance names do not move with the parameter, and
@@ -133,7 +138,8 @@ synthesis removes it.
 
 The cycle schedule with two MACs below was derived from the RTL of
 ``acs_fir_engine``, because section Sample schedule covers one MAC only.
-It is checked only by the two-MAC build of the testbench.
+It is checked by the testbench built with two MACs, which is the derivative's
+testbench.
 Cycles are counted as in the one-MAC job pipeline, and every stage falls in
 the same cycle as there, so the job start, the spacing of one job per 64
 cycles, the latency of 72 cycles and the queueing bound do not change.
@@ -169,19 +175,17 @@ Host coefficient accesses are given a bank as with one MAC, because that rule
 keeps the bank of the running job from the host for the whole job and not
 only in its read cycles.
 
-The changed flag does not carry over.
-The engine sets it when the fill count is at most the filter length, and the
-fill count saturates at 128, so with 128 taps every job carries the flag.
-The tracker then skips every output, ``PEAK[p]`` stays 0, and in automatic
-mode the controller never leaves bandwidth 7.
-The reference model and the testbench set the flag for the first 128 outputs
-after a restart, the outputs of a filter that is still filling, so the
-two-MAC build fails at the first job that the model starts on a narrower
-filter.
-A fill count that reaches 129 would mend it, but the RTL is frozen and keeps
-the flag as it is.
-The runs and their results are listed in *Mondego-ACS testbench*, section
-Two MACs.
+The engine sets the changed flag when the fill count is at most the filter
+length.
+The fill count saturates at the parameter ``FILL_LIMIT`` of ``acs_path``, which
+``acs`` sets to 128, the released limit, with one MAC and to 129 with two.
+With two MACs a limit of 128 would keep the flag set on every job, so the
+tracker would skip every output, ``PEAK[p]`` would stay 0 and in automatic mode
+the controller would never leave bandwidth 7.
+At 129 the flag is set on the first 128 outputs after a restart, the outputs
+of a filter that is still filling, and clears from the 129th, as in the
+reference model and the testbench.
+A filter change sets it as with one MAC.
 
 
 Clocks and modes
@@ -340,18 +344,18 @@ one job of each other path (3 x 64 cycles), and its latency is at most
 Sample x[m] of path p is stored in history bank m[0] (``u_hist_even`` or
 ``u_hist_odd``) at address 64p + m[6:1].
 Each path's region holds its last 128 samples, of which the engine reads the
-last 64.
+last 64 (all 128 with two MACs).
 The history is written only at job start, so a replaced sample never reaches
 it.
-The fill count (0 to 128, saturating) is the number of samples captured since
-the path's restart, x[n] included.
+The fill count (0 to 128, saturating, or 0 to 129 with two MACs) is the number
+of samples captured since the path's restart, x[n] included.
 Taps k >= fill contribute 0: their memory reads are skipped (``MEN`` low) and
 their operands are forced to 0, so the history needs no clearing after a
 restart.
 
-The job carries a changed flag, which is 1 when the fill count is at most 64
-(the first 64 samples after a restart) or when the job's filter or mute
-differs from the path's previous job.
+The job carries a changed flag, which is 1 when the fill count is at most the
+filter length (the first 64 samples after a restart, or 128 with two MACs) or
+when the job's filter or mute differs from the path's previous job.
 The tracker skips an output with the flag set, because the partial sums of a
 filling filter and the phase step between two filters would otherwise read as
 large deviations (*Mondego-ACS design review*, DR-3 and R-1).
@@ -416,9 +420,11 @@ Filter f = 4b + o sits in coefficient bank b (macro ``u_coef<b>``) at words
 64o to 64o + 63, so one bank holds the four offsets of one bandwidth and a
 bank lock removes exactly one bandwidth.
 Word 64o + w holds taps 2w and 2w+1.
-The engine reads words 64o to 64o + 31 (taps 0 to 63).
-Taps 64 to 127 of each filter (words 64o + 32 to 64o + 63) are host memory that
-the engine never reads.
+With one MAC the engine reads words 64o to 64o + 31 (taps 0 to 63), and taps
+64 to 127 of each filter (words 64o + 32 to 64o + 63) are host memory that the
+engine never reads.
+With two MACs it reads all 64 words of the filter (section Derivative: two
+MACs).
 
 .. list-table:: Coefficient word
    :header-rows: 1
@@ -819,8 +825,8 @@ Memories
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
      - coefficients of bandwidth b, word 64o + w. One engine read every
-       second issue cycle, host access by the rules of section Coefficient
-       access.
+       second issue cycle (every issue cycle with two MACs), host access by
+       the rules of section Coefficient access.
    * - ``u_hist_even``, ``u_hist_odd``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - 702.83 x 136.97
@@ -1451,14 +1457,53 @@ Their power comes from the testbench's activity.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 4d080be, the last commit that changed ``rtl/``.
+The RTL of releases 1.0 and 1.1 is frozen at commit 4d080be.
 The die and the built core of section Core outline are the frozen outline.
 From the freeze on, an RTL change needs a reason that is a line of a report,
 a review finding or a failing test, and every such change is listed here with
-its commit and its reason.
-No change has been made to ``rtl/`` since the freeze.
+its reason.
 Engineering change 1 changes the monitor on a patched copy, so that ``rtl/``
 still builds release 1.0.
+
+The changes below were made for the two-MAC derivative.
+Each of them is made so that the elaboration with ``NUM_MACS`` = 1 stays as
+it was.
+
+.. list-table:: Changes to ``rtl/`` after the freeze
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - file
+     - change
+     - reason
+   * - ``acs_path.sv``
+     - New parameter ``FILL_LIMIT`` (default 128), the value at which the
+       fill count saturates, in place of the constant 128.
+     - With 128 taps the fill count saturated at 128, and the job's changed
+       flag is set while the fill count is at most the filter length, so the
+       flag never cleared and the deviation tracker never ran. The testbench
+       built with two MACs failed 4 of its 8 runs.
+   * - ``acs_regs.sv``
+     - New parameter ``NUM_MACS`` (default 1). ``ID`` reads
+       {24'h414353, 8'(NUM_MACS)}, which is 0x41435301 for ``acs`` and
+       ``acs_eco1`` as released and 0x41435302 for ``acs_two_macs``.
+     - A driver must tell the products apart (*Mondego-ACS design review*,
+       DR-D1).
+   * - ``acs.sv``
+     - Sets ``FILL_LIMIT`` to 129 with ``NUM_MACS`` = 2 and to 128 with one,
+       and passes ``NUM_MACS`` to ``acs_regs``.
+     - Carries the two changes above.
+
+The synthesized netlist of release 1.0 from the changed ``rtl/``
+(``build/synth/acs.v``) is byte for byte the one of run 25, the sign-off of
+release 1.1, compared with ``cmp``.
+The final DEFs of releases 1.0 and 1.1 are compared, and every fault patch of
+``acs`` and ``acs_eco1`` is applied again, by the derivative's first full pass
+of ``make signoff`` (run 27), which has not yet been run.
+Until then only the synthesized netlist of release 1.0 is shown unchanged.
+
+The derivative's own RTL freeze will be declared by a later commit, together
+with its outline.
 
 
 Engineering change 1
@@ -1501,8 +1546,9 @@ review*, DR-E3).
 Implementation
 --------------
 
-``rtl/``, the testbench and the flow scripts stay as released, so that
-``make`` still rebuilds release 1.0.
+``rtl/`` elaborated with one MAC, the testbench and the flow scripts build
+release 1.0 as released, so that ``make`` still rebuilds it (section RTL
+freeze).
 The RTL, testbench and model changes are the patch ``eco/eco1.patch``, which
 ``make eco1-sources`` applies to a copy in ``build/eco1``.
 The patched RTL is synthesized for the equivalence check (``make eco1-synth``).
@@ -1543,3 +1589,266 @@ limits as release 1.0.
 Its ``[frozen]`` table starts from release 1.0's final DEF and keeps ports,
 pins, pin order, outline, clock tree and placement.
 The runs and figures are in the README and in the run records.
+
+
+Derivative: two MACs
+====================
+
+``acs_two_macs`` is a second product beside release 1.1: the same block with
+two complex MACs and 128-tap filters, for tuners that need steeper skirts.
+It is laid out from RTL on an outline of its own, and its first release will
+be 2.0.
+Releases 1.0 (``acs``) and 1.1 (``acs_eco1``) stay as released, and
+``make signoff`` rebuilds them byte for byte.
+
+Sources
+-------
+
+The derivative's RTL, testbench and reference model are those of release 1.1.
+``make two-macs-sources`` copies ``rtl/``, ``tb/`` and the model to
+``build/two_macs``, applies engineering change 1's patch ``eco/eco1.patch`` to
+the copy, and renames the top module from ``acs`` to ``acs_two_macs`` with
+``NUM_MACS`` = 2.
+The netlist, the GDS top cell and the hand-off views are therefore named
+``acs_two_macs`` and cannot be mixed up with those of ``acs``.
+The derivative carries engineering change 1, so whatever this specification
+states from release 1.1 on holds for it as well.
+
+Function
+--------
+
+.. list-table:: ``acs_two_macs`` against release 1.1
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - ``acs_two_macs``
+   * - ports, pin sides, clocks, resets and modes
+     - as release 1.1
+   * - macros
+     - the same 13 macros, instances and memory BIST
+   * - filter length
+     - 128 taps, two per issue cycle on two MACs (section Number of MACs)
+   * - job schedule
+     - one job every 64 cycles with 64 issue cycles, each reading one
+       coefficient word (taps 2k and 2k+1) and one sample from each history
+       bank, and the sum of both accumulators rounded in cycle 70
+   * - latency
+     - 72 cycles from ``in_valid[p]`` to ``out_valid[p]``, as release 1.1
+   * - throughput
+     - one output every 64 cycles at full load, as release 1.1
+   * - fill count
+     - saturates at 129 in place of 128
+   * - changed flag
+     - set on the first 128 outputs after a restart in place of 64, and on a
+       change of filter or mute as before
+   * - ``ID``
+     - 0x41435302 in place of 0x41435301
+   * - coefficient words read
+     - all 64 words of each filter in place of 32
+
+The fill count limit of 129 lets the changed flag clear with 128 taps, as
+section Number of MACs explains.
+
+The identification register reads "ACS" followed by the number of MACs, so
+a driver can tell the products apart.
+It must read ``ID`` before it loads coefficients (*Mondego-ACS interface*,
+section Register map).
+
+The coefficient macros are full.
+Filter f takes words 64(f mod 4) to 64(f mod 4) + 63 of ``u_coef<f/4>``, and
+once the filter has filled, every tap from 0 to 127 takes part in every
+output.
+A driver that loads taps 0 to 63 only, as for release 1.x, leaves words
+64o + 32 to 64o + 63 at the macro's power-on contents, or at 0 after a memory
+BIST, and the outputs are then wrong without any error bit.
+
+Size
+----
+
+The derivative's first synthesis (``make two-macs-synth``, run 26, slow
+corner) replaces the two-MAC figures of runs 01 and 02, which came before
+later changes to the engine (36,093 cells, 41,665 after placement, core
+2,111.52 x 1,406.16 µm).
+It gave 36,131 cells, 4,764 registers, 531,628 µm² of standard cells and
+1,133,221 µm² of macros.
+The specification's ceiling stays at 62,000 cells.
+
+.. list-table:: Cells by unit, synthesis
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - instance
+     - one MAC, run 01
+     - two MACs, run 26
+   * - ``u_engine``, both banks included
+     - 10,368
+     - 16,551
+   * - ``u_mon``
+     - 7,321
+     - 7,344
+   * - ``u_track``
+     - 5,407
+     - 5,408
+   * - ``u_regs``
+     - 1,667
+     - 1,679
+   * - ``u_host``
+     - 588
+     - 585
+
+Against the one-MAC units of run 01 only the engine differs by more than a
+few tens of cells.
+
+Outline
+-------
+
+The outline follows the rule of section Core outline, applied to the
+derivative's own synthesis: standard-cell area plus 1.133 mm² of macros at
+56% utilization, aspect ratio 3:2, and a margin of 4.8 µm around the core.
+It is frozen at the derivative's own RTL freeze, when it joins the
+derivative's limits as a die-area goal.
+Until then the limits have no die-area goal.
+
+.. list-table:: Core size (run 26)
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - value
+   * - standard-cell area S
+     - 0.5316 mm², the 36,131 synthesized cells
+   * - core area A
+     - (S + 1.1332 mm²) / 0.56 = 2.973 mm²
+   * - core width W
+     - sqrt(1.5 A) = 2,111.7 µm, 2,111.52 µm on the 0.48 µm site grid
+   * - core height H
+     - A / W = 1,407.8 µm, 1,406.16 µm on the 3.78 µm rows
+   * - die
+     - 2,121.12 x 1,415.76 µm, against 2,072.16 x 1,385.52 µm for release 1.0
+   * - core as built
+     - 2,111.52 x 1,402.38 µm, 371 rows from (4.80, 7.56) µm
+
+As with release 1.0, the rows cover one row fewer than asked for.
+On the built core the floorplan has a utilization of
+(0.5316 + 1.1332) / 2.9612 = 56.2%.
+
+Macros and engine column
+------------------------
+
+The macros are placed as in release 1.0 (section Macro placement), at the
+new outline: two coefficient stacks on the west and east edges with facing
+pairs around their channels, the history macros on the south edge and the
+monitor macros at the north centre.
+The power grid, its taps, the pin sides and the keep-outs follow the rules of
+sections Power grid and Macro placement at the new width and height.
+
+In every issue cycle each channel's read registers send bits [31:0] (tap 2k)
+toward ``u_mac0`` and bits [63:32] (tap 2k+1) toward ``u_mac1``.
+Each MAC has its own 8-to-1 select of these halves beside its operand
+registers, and both MACs sit in the engine column between the stacks, each
+close to its select.
+Each select takes 8 x 32 = 256 bits from the four channel mouths, and the
+column must carry them without crossing a macro.
+The sum of the two accumulators, the rounding and the output registers lie
+between the MACs and the east edge.
+
+The column is budgeted against the engine at the placer's target density of
+62%, which is release 1.0's setting and is kept.
+The engine's area is the sum of its modules in the synthesis report of
+``make two-macs-synth``.
+
+.. list-table:: Engine column (run 26)
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - value
+   * - west stack
+     - x = 4.80 to 789.28 µm
+   * - east stack
+     - x = 1,331.52 to 2,116.00 µm, its corner at 2,116.32 - 784.48 =
+       1,331.84 µm snapped down to the site grid
+   * - column between the macro edges
+     - 1,331.52 - 789.28 = 542.24 µm
+   * - placeable width
+     - 542.24 - 2 x 20 = 502.24 µm outside the halos
+   * - placeable height
+     - 715.12 µm, the height of the stacks
+   * - placeable area
+     - 502.24 x 715.12 µm = 0.3592 mm²
+   * - cells it holds at 62%
+     - 0.223 mm²
+   * - two-MAC engine
+     - 0.2358 mm², which needs 0.380 mm² at 62%, 106% of the column
+   * - engine without its coefficient and history banks
+     - 0.1863 mm², which needs 0.300 mm² at 62%, 84% of the column
+
+The engine does not fit in the column.
+Its coefficient bank (0.0379 mm², mostly the read registers and the BIST
+compare) lies in the channels and its history bank (0.0116 mm²) beside the
+history macros, as in release 1.0.
+The rest would still fill 84% of the column and leave it little room for the
+512 select inputs and the routes that cross it.
+The engine therefore continues into the south band, as in release 1.0.
+The stacks and the taller monitor macro leave 1,402.38 - 715.12 - 136.97 =
+550.29 µm of the built core's height, and 60% of it, 330.17 µm, goes to the
+south band, of which 193.20 µm lie above the history macros (172.99 µm in
+release 1.0).
+
+Placement
+---------
+
+.. list-table:: First placement (``make two-macs-place``, run 26)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - utilization after placement
+     - 60%
+   * - worst setup slack at the slow corner, placement estimates, ideal
+       clocks, OCV and uncertainty
+     - +0.92 ns
+   * - scan chains 0 to 6, ``clk``
+     - 593 to 741 flops each
+   * - scan chain 7, ``hclk``
+     - 91 flops
+   * - global-route overflow
+     - 269 tracks, against 77 for release 1.0 at its placement
+       judgement
+
+The chains keep release 1.0's plan (section Scan): seven ``clk`` chains
+stitched by location and the eighth holding the ``hclk`` flops, with no chain
+across a clock domain.
+An even cut of the 4,673 ``clk`` flops would give 667 or 668 a chain, and the
+channels' stops make the chains uneven.
+The overflow is higher than release 1.0's at the same stage, and the router
+decides whether it clears.
+The figures of routing, sign-off and power come with the derivative's first
+full pass.
+
+Targets
+-------
+
+The derivative has the targets of ``acs``: timing, port budgets, static IR
+drop, the power ratios and at least 92% of flops behind a clock gate.
+Both MACs toggle at full load, so full-load power and the load on the grid
+rise, and the idle, partial-load and standby ratios are taken against the
+derivative's own full load.
+Engineering change 1's targets hold as well, both on the RTL and on the routed
+netlist: ``u_cg_mon`` closed from cycle A + 12 after a write that clears
+every path's enable bit, and standby power within the tolerance of idle from
+reset that *Mondego-ACS integration notes*, section Standby, derives.
+The memory BIST is unchanged.
+
+The configuration ``signoff/acs_two_macs.toml`` includes the locked
+``signoff/acs_two_macs.limits.toml``, which holds the limits of ``acs``.
+Its bench runs are those of the main testbench, ``standby`` and
+``standby_cases`` included, and those of the clock-request bench, all built
+with two MACs.
+The testbench prints ``FIGURE cycles_per_output`` and ``FIGURE
+latency_cycles`` as for release 1.1 and checks ``ID``.
+The fault patches are applied to the derivative's copy of the sources, and
+the project's own scripts run on its layout as on the releases', standby
+power included.
