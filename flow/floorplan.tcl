@@ -153,6 +153,27 @@ put_macro $mon_capture $monitor_left [expr {$core_top - $small_height}] R0
 put_macro $mon_work [expr {$monitor_left + $small_width + 2 * $MACRO_PLACE_HALO}] [expr {$core_top - $two_port_height}] R0
 put_macro $mon_power [expr {$monitor_left + $small_width + $two_port_width + 4 * $MACRO_PLACE_HALO}] [expr {$core_top - $small_height}] R0
 
+# Weigh the engine against the column between the stacks
+# The column runs between the stacks' halos from the lowest to the highest
+# coefficient macro. What the engine needs beyond it at the placement density
+# goes into the south band above the history macros.
+set column_left [expr {[[$coef(0) getBBox] xMax] / double($dbu) + $MACRO_PLACE_HALO}]
+set column_right [expr {[[$coef(4) getBBox] xMin] / double($dbu) - $MACRO_PLACE_HALO}]
+set column_bottom [expr {[[$coef(3) getBBox] yMin] / double($dbu)}]
+set column_top [expr {[[$coef(0) getBBox] yMax] / double($dbu)}]
+set column_area [expr {($column_right - $column_left) * ($column_top - $column_bottom)}]
+set engine_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [string match u_engine.* [$inst getName]]} {
+        set engine_area [expr {$engine_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+}
+puts [format "floorplan: engine column %.2f x %.2f um holds %.0f um2 of cells at density %.2f" \
+    [expr {$column_right - $column_left}] [expr {$column_top - $column_bottom}] [expr {$column_area * $PLACE_DENSITY}] $PLACE_DENSITY]
+puts [format "floorplan: engine cells %.0f um2, %.0f%% of what the column holds" \
+    $engine_area [expr {100.0 * $engine_area / ($column_area * $PLACE_DENSITY)}]]
+
 # Keep rows out of the halos
 cut_rows -halo_width_x $MACRO_PLACE_HALO -halo_width_y $MACRO_PLACE_HALO
 
