@@ -1757,6 +1757,9 @@ The column is budgeted against the engine at the placer's target density of
 62%, which is release 1.0's setting and is kept.
 The engine's area is the sum of its modules in the synthesis report of
 ``make two-macs-synth``.
+The floorplan stage prints the same budget from the placed macros and the
+netlist (``floorplan: engine column 502.24 x 716.02 um holds 222961 um2 of
+cells at density 0.62`` and ``engine cells 235896 um2, 106%``).
 
 .. list-table:: Engine column (run 26)
    :header-rows: 1
@@ -1774,9 +1777,10 @@ The engine's area is the sum of its modules in the synthesis report of
    * - placeable width
      - 542.24 - 2 x 20 = 502.24 µm outside the halos
    * - placeable height
-     - 715.12 µm, the height of the stacks
+     - 716.02 µm from the lowest to the highest coefficient macro as placed
+       (715.12 µm planned, plus the rows' grid)
    * - placeable area
-     - 502.24 x 715.12 µm = 0.3592 mm²
+     - 502.24 x 716.02 µm = 0.3596 mm²
    * - cells it holds at 62%
      - 0.223 mm²
    * - two-MAC engine

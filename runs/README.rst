@@ -10,7 +10,8 @@ and then ``make place`` and ``make congestion`` (runs 01 to 19) or
 ``make signoff`` (from run 20 on).
 Where the tree had uncommitted changes the record says which.
 
-Runs 01 to 19 stop at placement or global routing.
+Runs 01 to 19, and run 26 of the two-MAC derivative, stop at placement or
+global routing.
 Their slack is at the slow corner (1.08 V, 125 C) with ideal clocks, 5% OCV,
 scan flops, clock gates and the specification's setup uncertainty, by
 placement estimates and then by global routes, and they judge neither hold
@@ -283,6 +284,17 @@ or routed design, macros included.
      - 0
      - 2.830
      - 29,882 (patched RTL) / 37,393
+   * - 26
+     - e128ac3, 141d821
+     - global route, two-MAC derivative ``acs_two_macs``; four trials on the
+       tracker's split (record)
+     - +0.92 / +0.04
+     - 0 / 0
+     - -
+     - 269
+     - -
+     - 2.961
+     - 36,131 / 41,363
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
@@ -317,3 +329,6 @@ Records
 * Run 21: closure from a clean checkout
 * Run 22: hand-off views and the timing-model check
 * Run 23: release 1.0
+* Run 24: muted standby on release 1.0
+* Run 25: engineering change 1 and release 1.1
+* Run 26: first synthesis and placement with two MACs
