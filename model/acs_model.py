@@ -132,6 +132,12 @@ def write_coef_file(path, filters, filter_length=TAPS):
 
 # FIR engine
 
+def fill_limit(filter_length):
+    """Return the saturation value of the fill count. With 128 taps it stops one sample past the filter
+    length, so that the changed flag, set while the fill is at most the filter length, clears."""
+    return filter_length + 1 if filter_length == TAP_SLOTS else FILL_LIMIT
+
+
 def fir_output(taps, history, fill):
     """Return y[n] for history[t] = x[n-t]; taps at or beyond fill read as zero."""
     real = imag = 0
@@ -361,15 +367,14 @@ class PathModel:
     def step(self, sample):
         settings = self.settings
         n = self.count
-        fill = min(n + 1, FILL_LIMIT)
+        fill = min(n + 1, fill_limit(self.filter_length))
         self.history.insert(0, sample)
         del self.history[self.filter_length:]
 
         # latch the job, before any publish at this capture
         filter_index, mute = self.controller.decision(settings, self.path)
-        # A filter still filling gives partial sums, which the tracker must not read. Count the samples,
-        # not the fill, because the fill saturates at 128 and would never clear the flag at 128 taps.
-        changed = self.first_job or n < self.filter_length or (filter_index, mute) != (self.current_filter, self.current_mute)
+        # A filter still filling gives partial sums, which the tracker must not read
+        changed = self.first_job or fill <= self.filter_length or (filter_index, mute) != (self.current_filter, self.current_mute)
         self.first_job = False
         self.current_filter, self.current_mute = filter_index, mute
 

@@ -154,13 +154,40 @@ SCENARIOS = {
 
 NOISE = 120.0
 
-# The switching scenario steps the deviation at sample 96, before a 128-tap filter has filled and the
-# tracker starts, so the two-MAC set leaves it out.
-TWO_MACS_SCENARIOS = ("full_load", "partial_load")
+
+def delayed(scenario, samples):
+    """Return a copy of scenario with every deviation step and neighbour start moved later."""
+    signals = []
+    for carriers in scenario["signals"]:
+        moved = []
+        for carrier in carriers:
+            carrier = dict(carrier)
+            carrier["deviation_steps"] = [(first + samples if first else 0, value)
+                                          for first, value in carrier["deviation_steps"]]
+            if carrier.get("start"):
+                carrier["start"] += samples
+            moved.append(carrier)
+        signals.append(moved)
+    return dict(scenario, signals=signals)
+
+
+# A 128-tap filter fills 64 samples later than a 64-tap one, and the tracker starts only then, so the
+# two-MAC switching scenario moves every event of the one-MAC scenario 64 samples later.
+SWITCHING_DELAY = {64: 0, 128: 64}
+
+TWO_MACS_SCENARIOS = {
+    "full_load": SCENARIOS["full_load"],
+    "partial_load": SCENARIOS["partial_load"],
+    "switching": delayed(SCENARIOS["switching"], SWITCHING_DELAY[128]),
+}
+
+
+def scenario_set(filter_length):
+    return TWO_MACS_SCENARIOS if filter_length == 128 else SCENARIOS
 
 
 def scenario_names(filter_length):
-    return TWO_MACS_SCENARIOS if filter_length == 128 else tuple(SCENARIOS)
+    return tuple(scenario_set(filter_length))
 
 
 def scenario_settings(scenario):
@@ -249,19 +276,21 @@ def check_headroom(name, records):
                 raise AssertionError("%s: path %d output %r at sample %d saturates" % (name, path, record.output, n))
 
 
-def check_switching(records):
-    """Raise unless the switching scenario moves every path as intended."""
+def check_switching(records, delay=0):
+    """Raise unless the switching scenario, with its events delay samples later, moves every path as intended."""
     failures = []
+    step_up = 96 + delay
+    step_down = 176 + delay
 
     # path 0 widens at the step up and narrows after the step down
     bandwidths = [record.filter_index >> 2 for record in records[0]]
     # allow a quarter period of the 6.5 kHz tone for the deviation to reach its new peak
-    if max(bandwidths[96:116]) <= bandwidths[95]:
-        failures.append("path 0 did not widen within 20 samples of the deviation step at sample 96")
-    widest = max(bandwidths[96:176])
-    if min(bandwidths[176:]) >= widest:
-        failures.append("path 0 never narrowed after the deviation step at sample 176")
-    for n in range(97, 176):
+    if max(bandwidths[step_up:step_up + 20]) <= bandwidths[step_up - 1]:
+        failures.append("path 0 did not widen within 20 samples of the deviation step at sample %d" % step_up)
+    widest = max(bandwidths[step_up:step_down])
+    if min(bandwidths[step_down:]) >= widest:
+        failures.append("path 0 never narrowed after the deviation step at sample %d" % step_down)
+    for n in range(step_up + 1, step_down):
         if bandwidths[n] < bandwidths[n - 1]:
             failures.append("path 0 narrowed at sample %d during the wide section" % n)
             break
@@ -273,7 +302,7 @@ def check_switching(records):
     # paths 1 to 3 take the offset of their neighbours
     for path, offset in ((1, 1), (2, 2), (3, 3)):
         offsets = [record.filter_index & 3 for record in records[path]]
-        if offsets[80] != 0:
+        if offsets[80 + delay] != 0:
             failures.append("path %d has offset %d before its neighbours appear" % (path, offsets[80]))
         if offsets[-1] != offset:
             failures.append("path %d ends with offset %d, expected %d" % (path, offsets[-1], offset))
@@ -295,7 +324,7 @@ def generate(directory, filter_length=acs.TAPS):
     filters = acs.read_coef_file(os.path.join(directory, "coef.hex"), filter_length)
 
     for name in scenario_names(filter_length):
-        scenario = SCENARIOS[name]
+        scenario = scenario_set(filter_length)[name]
         print("generating %s" % name)
         inputs = scenario_inputs(scenario)
         out_words, flt_words, regs_words, records = expected_words(scenario, filters, inputs, filter_length)
@@ -306,7 +335,7 @@ def generate(directory, filter_length=acs.TAPS):
         report(name, scenario, inputs, records, regs_words)
         check_headroom(name, records)
         if name == "switching":
-            check_switching(records)
+            check_switching(records, SWITCHING_DELAY[filter_length])
 
     print("generated in %.1f s" % (time.time() - started))
 
@@ -329,7 +358,7 @@ def check(directory, filter_length=acs.TAPS):
     mismatches = unused_slot_errors(directory, filter_length)
     print("  checked coef.hex: %d nonzero taps beyond the filter length" % len(mismatches))
     for name in scenario_names(filter_length):
-        scenario = SCENARIOS[name]
+        scenario = scenario_set(filter_length)[name]
         stored_in = acs.read_hex(os.path.join(directory, name + "_in.hex"))
         inputs = [[] for _ in range(acs.NUM_PATHS)]
         for path in scenario["paths"]:

@@ -169,9 +169,9 @@ def test_two_mac_length_response_and_changed_flag():
         assert records[t].output == (acs.saturate16(-hr), acs.saturate16(-hi)), t
     assert all(record.output == (0, 0) for record in records[128:])
 
-    # flag the 128 outputs of the filling filter only, although the fill count stops at 128
+    # flag the 128 outputs of the filling filter only, as the fill count stops at 129
     assert [record.changed for record in records] == [True] * 128 + [False] * 132
-    assert records[127].fill == records[200].fill == 128
+    assert records[127].fill == 128 and records[128].fill == records[200].fill == 129
 
 
 def test_two_mac_coefficient_file():
@@ -183,6 +183,19 @@ def test_two_mac_coefficient_file():
         assert words[acs.coef_line(29, 100)] == acs.pack_pair(filters[29][100][1], filters[29][100][0])
         assert acs.read_coef_file(path, 128) == filters
         assert acs.read_coef_file(path) == [taps[:acs.TAPS] for taps in filters]
+
+
+def test_two_mac_switching_is_the_one_mac_scenario_delayed():
+    one_mac = gen_cases.SCENARIOS["switching"]
+    two_macs = gen_cases.TWO_MACS_SCENARIOS["switching"]
+    delay = gen_cases.SWITCHING_DELAY[128]
+    assert delay == 128 - acs.TAPS and two_macs["samples"] == one_mac["samples"]
+    for carriers, moved in zip(one_mac["signals"], two_macs["signals"]):
+        for carrier, later in zip(carriers, moved):
+            assert [first + delay if first else 0 for first, _ in carrier["deviation_steps"]] == \
+                [first for first, _ in later["deviation_steps"]]
+            assert later.get("start", 0) == (carrier["start"] + delay if carrier.get("start") else 0)
+    assert gen_cases.scenario_names(128) == gen_cases.scenario_names(64)
 
 
 # Deviation tracker
