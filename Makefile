@@ -208,16 +208,18 @@ own-checks:
 	done; \
 	exit $$status
 
-# Testbench with two MACs and 128-tap filters, outside CI
-TWO_MACS_DIR := build/two_macs
-TWO_MACS_CASES ?= tests/cases/two_macs
+# Testbench runs of the two-MAC derivative on its derived sources, outside CI
+# Every run of its main bench and of its clock-request bench, one at a time.
+TWO_MACS_BENCH_DIR := build/two_macs/bench
+TWO_MACS_CASES ?=
 TWO_MACS_RUNS ?=
 
 .PHONY: bench-two-macs
 
-bench-two-macs:
-	mkdir -p $(TWO_MACS_DIR)
-	scripts/bench_two_macs --work $(TWO_MACS_DIR) --cases $(TWO_MACS_CASES) $(if $(TWO_MACS_RUNS),--runs $(TWO_MACS_RUNS)) 2>&1 | tee $(TWO_MACS_DIR)/summary.log
+bench-two-macs: two-macs-sources
+	mkdir -p $(TWO_MACS_BENCH_DIR)
+	scripts/bench_two_macs --work $(TWO_MACS_BENCH_DIR) $(if $(TWO_MACS_CASES),--cases $(TWO_MACS_CASES)) \
+	    $(if $(TWO_MACS_RUNS),--runs $(TWO_MACS_RUNS)) 2>&1 | tee $(TWO_MACS_BENCH_DIR)/summary.log
 
 # Engineering change 1
 # The frozen sources are copied and patched, the patched RTL is synthesized

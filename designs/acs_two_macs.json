@@ -66,7 +66,8 @@
       "+test=mbist",
       "+test=limits",
       "+test=standby",
-      "+test=standby_cases"
+      "+test=standby_cases",
+      "+test=full_filter"
     ],
     "defines": {
       "ACS_TB_TWO_MACS": "1"

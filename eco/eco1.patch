@@ -1,7 +1,7 @@
 diff -ruN base/model/acs_model.py work/model/acs_model.py
 --- base/model/acs_model.py
 +++ work/model/acs_model.py
-@@ -315,6 +315,7 @@
+@@ -321,6 +321,7 @@
      auto_mode: tuple = (True,) * NUM_PATHS
      manual_bandwidth: tuple = (7,) * NUM_PATHS
      manual_offset: tuple = (0,) * NUM_PATHS
@@ -9,7 +9,7 @@ diff -ruN base/model/acs_model.py work/model/acs_model.py
  
  
  @dataclass
-@@ -342,6 +343,7 @@
+@@ -348,6 +349,7 @@
      controller: BandwidthController = field(default_factory=BandwidthController)
  
      def __post_init__(self):
@@ -17,7 +17,7 @@ diff -ruN base/model/acs_model.py work/model/acs_model.py
          self.restart()
  
      def restart(self):
-@@ -358,7 +360,21 @@
+@@ -364,7 +366,21 @@
          self.side_upper = 0
          self.side_lower = 0
  
@@ -38,8 +38,8 @@ diff -ruN base/model/acs_model.py work/model/acs_model.py
 +            return None
          settings = self.settings
          n = self.count
-         fill = min(n + 1, FILL_LIMIT)
-@@ -428,7 +444,11 @@
+         fill = min(n + 1, fill_limit(self.filter_length))
+@@ -433,7 +449,11 @@
  # Whole block
  
  def run_block(filters, inputs, enabled, settings, changes=None, filter_length=TAPS):
@@ -52,7 +52,7 @@ diff -ruN base/model/acs_model.py work/model/acs_model.py
      models = [PathModel(path, filters, settings, filter_length) for path in range(NUM_PATHS)]
      records = [[] for _ in range(NUM_PATHS)]
      length = max(len(samples) for samples in inputs)
-@@ -436,6 +456,11 @@
+@@ -441,6 +461,11 @@
          for name, value in (changes or {}).get(n, {}).items():
              setattr(settings, name, value)
          for path in range(NUM_PATHS):
@@ -68,7 +68,7 @@ diff -ruN base/model/acs_model.py work/model/acs_model.py
 diff -ruN base/model/test_model.py work/model/test_model.py
 --- base/model/test_model.py
 +++ work/model/test_model.py
-@@ -331,6 +331,62 @@
+@@ -344,6 +344,62 @@
      assert [n for n, flag in enumerate(published) if flag] == [208, 272]
  
  
@@ -537,7 +537,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
 diff -ruN base/tb/acs_tb.sv work/tb/acs_tb.sv
 --- base/tb/acs_tb.sv
 +++ work/tb/acs_tb.sv
-@@ -165,6 +165,8 @@
+@@ -176,6 +176,8 @@
        "host_reset":   test_host_reset();
        "mbist":        test_mbist();
        "limits":       test_limits();
@@ -803,7 +803,7 @@ diff -ruN base/tb/acs_tb_model.svh work/tb/acs_tb_model.svh
 diff -ruN base/tb/acs_tb_tests.svh work/tb/acs_tb_tests.svh
 --- base/tb/acs_tb_tests.svh
 +++ work/tb/acs_tb_tests.svh
-@@ -1208,3 +1208,285 @@
+@@ -1238,3 +1238,285 @@
      monitor_drop_phase();
      check_registers();
    endtask

@@ -48,6 +48,20 @@ patch = "tests/faults/dr18_ack_dropped_in_core_reset.patch"
 build = "make two-macs-sources"
 fails = "bench"
 
+# Findings of the derivative's review with their fixes taken out
+# DR-D1 takes the product out of the identification value in rtl/, from which the
+# derivative's copy is made again.
+[[fault]]
+patch = "tests/faults/drd1_one_mac_identification.patch"
+build = "make two-macs-sources"
+fails = "bench"
+
+# DR-D3 takes engineering change 1's drop level out of the derivative's copy itself,
+# so no build follows it.
+[[fault]]
+patch = "tests/faults/drd3_no_change1_drop.patch"
+fails = "bench"
+
 # Clock requests of every gate against the run-on of the specification, on the
 # power workloads, the memory BIST and the path disables
 [[extra_bench]]

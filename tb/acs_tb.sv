@@ -7,7 +7,11 @@ module acs_tb;
   localparam real HCLK_PERIOD_NS = 20.0;
 
   string test_name = "full_load";
+`ifdef ACS_TB_TWO_MACS
+  string cases_dir = "tests/cases/two_macs";
+`else
   string cases_dir = "tests/cases";
+`endif
   real   period_ns = 7.512;
 
   logic        clk = 1'b0;
@@ -38,10 +42,11 @@ module acs_tb;
   wire         mbist_fail;
 
   // Two-MAC build, with 128-tap filters
+  // The derivative is its own top, acs_two_macs, which sets NUM_MACS = 2 itself.
 `ifdef ACS_TB_TWO_MACS
   localparam int NUM_MACS = 2;
 
-  acs #(.NUM_MACS(NUM_MACS)) dut (
+  acs_two_macs dut (
 `else
   localparam int NUM_MACS = 1;
 
@@ -75,6 +80,9 @@ module acs_tb;
   `include "acs_tb_model.svh"
   `include "acs_tb_host.svh"
   `include "acs_tb_tests.svh"
+`ifdef ACS_TB_TWO_MACS
+  `include "acs_tb_two_macs.svh"
+`endif
 
   // Core clock from the period plusarg
   initial begin
@@ -160,6 +168,9 @@ module acs_tb;
     case (test_name)
       "full_load", "partial_load", "switching": run_scenario(test_name);
       "idle":         test_idle();
+`ifdef ACS_TB_TWO_MACS
+      "full_filter":  test_full_filter();
+`endif
       "host_traffic": test_host_traffic();
       "core_reset":   test_core_reset();
       "host_reset":   test_host_reset();

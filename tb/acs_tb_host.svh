@@ -8,7 +8,12 @@
   localparam logic [15:0] ADDR_MBIST_FAIL = 16'h0005;
   localparam logic [15:0] ADDR_HYST = 16'h0008;
   localparam logic [15:0] ADDR_EMIN = 16'h0009;
+  // "ACS" and the product, 1 for one MAC and 2 for the two-MAC derivative
+`ifdef ACS_TB_TWO_MACS
+  localparam logic [31:0] ID_VALUE = 32'h4143_5302;
+`else
   localparam logic [31:0] ID_VALUE = 32'h4143_5301;
+`endif
   localparam int PERFORM = 0;
   localparam int REFUSE = 1;
   localparam int BOUND_NONE = 0;

@@ -666,6 +666,36 @@
       reg_write(ADDR_LOCK, 32'h00);
       wait_cycles(700);
     end
+`ifdef ACS_TB_TWO_MACS
+
+    // Lock the bank just after a job on it has started, so that the write waits for most of that job
+    // and the host's next request reaches the core while the write still waits
+    note("host reset while a coefficient write waits for the running job on a locked bank");
+    begin
+      int started;
+      int tap;
+      logic [31:0] value;
+      tap = 111;
+      value = random_tap(4096);
+      started = last_start;
+      while (last_start == started || current_filter[0] / 4 != 2) @(negedge clk);
+      host_quick = 1'b1;
+      reg_write(ADDR_LOCK, 32'h04);
+      host_quick = 1'b0;
+      host_raise(1'b1, coef_address(8, tap), value);
+      wait_hclk(3);
+      host_reset_pulse(3);
+      reg_expect(ADDR_HYST, {16'h0, hyst_reg});
+      reg_expect(ADDR_STATUS, status_value());
+      reg_read(coef_address(8, tap), data);
+      if (data === value) note("coefficient write performed after the host reset");
+      else if (data === coef_image[8][tap]) note("coefficient write dropped by the host reset");
+      else fail($sformatf("filter 8 tap %0d reads %08h, neither the old %08h nor the new %08h", tap, data, coef_image[8][tap], value));
+      coef_image[8][tap] = data;
+      reg_write(ADDR_LOCK, 32'h00);
+      wait_cycles(700);
+    end
+`endif
 
     note("register state after the host resets");
     stop_streams();
