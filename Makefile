@@ -19,7 +19,7 @@ EQUIV_LAYOUT := $(FLOW_DIR)/3_place.odb
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place congestion picture early check-floorplan equiv signoff-quick ci clean
+.PHONY: synth floorplan place congestion picture early eco1-early check-floorplan equiv signoff-quick ci ci-releases clean
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -67,10 +67,18 @@ early: $(FLOW_DIR)/3_place.odb
 signoff-quick:
 	signoff run signoff/acs.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-ci: signoff-quick eco1-signoff-quick place equiv early check-floorplan
+# The change is not placed in CI, so its constraints are read on its synthesized netlist
+eco1-early: $(ECO1_DIR)/synth/$(TOP).v
+	signoff run signoff/acs_eco1.toml -j 4 --early $(ECO1_DIR)/synth/$(TOP).v --out build/signoff-early-eco1
+
+# Each level's checks run side by side under the jobs that .ci/run gives make
+ci: ci-releases ci-two-macs
+
+ci-releases: signoff-quick eco1-signoff-quick place equiv early eco1-early check-floorplan
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/equiv build/signoff-early build/signoff-ci $(ECO1_DIR) build/signoff-eco1-ci
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/equiv build/signoff-early build/signoff-ci $(ECO1_DIR) build/signoff-eco1-ci \
+	    build/signoff-early-eco1 $(TWO_MACS_DIR) build/equiv_two_macs build/signoff-two-macs-ci build/signoff-early-two-macs
 
 # Back end
 BACK_END_CORES := 8
@@ -144,11 +152,20 @@ release-1.0-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/acs_func.sdc $(HANDOF
 	scripts/timing_model_check --timer "$(RUN_LAYOUT)" --threads $(BACK_END_CORES) --handoff $(HANDOFF_DIR) \
 	    2>&1 | tee $(HANDOFF_DIR)/model_check.log
 
-# Whole sign-off of both releases, with the project's own checks
+# Whole sign-off of every level, with the project's own checks
+# The releases and the derivative run side by side, two jobs at a time
+# whatever -j the caller gives.
+signoff:
+	$(MAKE) --no-print-directory -j2 -Oline signoff-releases signoff-two-macs
+
+# Both releases, rebuilt byte for byte
 # Every step runs to the end, so that one failure does not hide another.
 # Release 1.0's own checks take the netlist of its hand-off views.
-signoff: gds release-1.0-handoff final-picture check-floorplan eco1 eco1-picture
+.PHONY: signoff-releases release-rebuild-check
+
+signoff-releases: gds release-1.0-handoff final-picture check-floorplan eco1 eco1-picture
 	status=0; \
+	$(MAKE) --no-print-directory release-rebuild-check || status=1; \
 	signoff run signoff/acs.toml -j $(BACK_END_CORES) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory timing-record || status=1; \
 	$(MAKE) --no-print-directory release-1.0-handoff-check || status=1; \
@@ -159,6 +176,10 @@ signoff: gds release-1.0-handoff final-picture check-floorplan eco1 eco1-picture
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	exit $$status
+
+# Compare the rebuilt netlists and final DEFs with those of run 25
+release-rebuild-check: $(FLOW_DIR)/6_final.odb $(ECO1_FLOW_DIR)/6_final.odb $(ECO1_DIR)/synth/$(TOP).v
+	sha256sum --strict -c runs/releases.sha256
 
 # Figures of a run record from the final layout and the sign-off's parasitics
 RECORD_DIR := build/record
@@ -438,8 +459,10 @@ two-macs-place: $(TWO_MACS_FLOW_DIR)/3_place.odb
 $(TWO_MACS_FLOW_DIR)/3_place.odb: $(TWO_MACS_FLOW_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl
 	$(TWO_MACS_ENV) $(RUN_LAYOUT) flow/place.tcl 2>&1 | tee $(TWO_MACS_FLOW_DIR)/3_place.log
 
-two-macs-congestion: $(TWO_MACS_FLOW_DIR)/3_place.odb flow/congestion.tcl
+two-macs-congestion: $(TWO_MACS_FLOW_DIR)/3_place.odb flow/congestion.tcl scripts/congestion_map
 	$(TWO_MACS_ENV) $(RUN_LAYOUT) flow/congestion.tcl 2>&1 | tee $(TWO_MACS_FLOW_DIR)/3_place_congestion.log
+	scripts/congestion_map $(TWO_MACS_FLOW_DIR)/3_place.congestion.rpt $(TWO_MACS_FLOW_DIR)/3_place.def \
+	    | tee $(TWO_MACS_FLOW_DIR)/3_place.congestion_map.txt
 
 two-macs-picture: $(TWO_MACS_FLOW_DIR)/3_place.png
 
@@ -463,3 +486,103 @@ two-macs-gds: $(TWO_MACS_FLOW_DIR)/6_final.gds
 
 $(TWO_MACS_FLOW_DIR)/6_final.gds: $(TWO_MACS_FLOW_DIR)/6_final.odb flow/gds.py
 	$(MERGE_GDS) $(TWO_MACS_FLOW_DIR)/6_final.def $@ $(TWO_MACS) 2>&1 | tee $(TWO_MACS_FLOW_DIR)/6_final_gds.log
+
+# Equivalence of the derivative's placed netlist with its RTL
+.PHONY: two-macs-equiv
+
+two-macs-equiv: TOP := $(TWO_MACS)
+two-macs-equiv: RTL_FILES := $(TWO_MACS_RTL_FILES)
+two-macs-equiv: SYNTH_DIR := $(TWO_MACS_SYNTH_DIR)
+two-macs-equiv: EQUIV_LAYOUT := $(TWO_MACS_FLOW_DIR)/3_place.odb
+two-macs-equiv: EQUIV_DIR = $(shell readlink -f build)/equiv_two_macs
+two-macs-equiv: $(TWO_MACS_FLOW_DIR)/3_place.odb
+	$(PROVE_EQUIVALENCE)
+
+# Own checks on the two-MAC derivative's layout
+# The derivative's flow writes no netlist after its ECO stage, so the netlist
+# checks take one written from the final database. Every power ratio is taken
+# to the derivative's own full load, on the sign-off's parasitics.
+TWO_MACS_CHECKS_DIR := build/own_checks_two_macs
+TWO_MACS_SIGNOFF_DIR ?= build/signoff-two-macs
+TWO_MACS_NETLIST := $(TWO_MACS_CHECKS_DIR)/netlist/$(TWO_MACS).v
+TWO_MACS_WORKLOADS := full_load,partial_load,idle,standby
+TWO_MACS_CHECK_ARGS = --flow $(TWO_MACS_FLOW_DIR) --design $(TWO_MACS_DESIGN) --netlist $(TWO_MACS_NETLIST)
+
+.PHONY: two-macs-netlist two-macs-scan-shift two-macs-xprop two-macs-clock-gating two-macs-power \
+    two-macs-clock-bench two-macs-check-floorplan two-macs-own-checks
+
+two-macs-netlist:
+	mkdir -p $(dir $(TWO_MACS_NETLIST))
+	LAYOUT_DB=$(TWO_MACS_FLOW_DIR)/6_final.odb NETLIST=$(TWO_MACS_NETLIST) $(RUN_LAYOUT) scripts/final_netlist.tcl \
+	    2>&1 | tee $(TWO_MACS_CHECKS_DIR)/netlist.log
+
+two-macs-scan-shift: two-macs-netlist
+	scripts/scan_shift $(TWO_MACS_CHECK_ARGS) --work $(TWO_MACS_CHECKS_DIR)/scan_shift \
+	    2>&1 | tee $(TWO_MACS_CHECKS_DIR)/scan_shift.log
+
+two-macs-xprop: $(TWO_MACS_DIR)/derived
+	mkdir -p $(TWO_MACS_CHECKS_DIR)
+	scripts/xprop --design $(TWO_MACS_DESIGN) --work $(TWO_MACS_CHECKS_DIR)/xprop 2>&1 | tee $(TWO_MACS_CHECKS_DIR)/xprop.log
+
+two-macs-clock-gating: two-macs-netlist
+	scripts/clock_gating $(TWO_MACS_CHECK_ARGS) 2>&1 | tee $(TWO_MACS_CHECKS_DIR)/clock_gating.log
+
+two-macs-power: $(TWO_MACS_DIR)/derived two-macs-netlist
+	scripts/power $(TWO_MACS_CHECK_ARGS) --parasitics $(TWO_MACS_SIGNOFF_DIR)/parasitics \
+	    --workloads $(TWO_MACS_WORKLOADS) --work $(TWO_MACS_CHECKS_DIR)/power 2>&1 | tee $(TWO_MACS_CHECKS_DIR)/power.log
+
+two-macs-clock-bench: $(TWO_MACS_DIR)/derived two-macs-netlist
+	scripts/clock_bench $(TWO_MACS_CHECK_ARGS) --expect pass --work $(TWO_MACS_CHECKS_DIR)/clock_bench \
+	    2>&1 | tee $(TWO_MACS_CHECKS_DIR)/clock_bench.log
+
+two-macs-check-floorplan:
+	mkdir -p $(TWO_MACS_CHECKS_DIR)
+	$(TWO_MACS_ENV) LAYOUT_DEF=$(TWO_MACS_FLOW_DIR)/3_place.def SIGNOFF_CONFIG=signoff/acs_two_macs.toml \
+	    $(RUN_LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(TWO_MACS_CHECKS_DIR)/check_floorplan.log
+
+# Run them all and fail if any fails
+two-macs-own-checks:
+	status=0; \
+	for check in two-macs-scan-shift two-macs-xprop two-macs-clock-gating two-macs-power two-macs-clock-bench \
+	    two-macs-check-floorplan; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Quick sign-off and early sign-off of the derivative, as CI runs them
+.PHONY: ci-two-macs two-macs-signoff-quick two-macs-early
+
+ci-two-macs: two-macs-signoff-quick two-macs-place two-macs-equiv two-macs-early two-macs-check-floorplan
+
+two-macs-signoff-quick: $(TWO_MACS_DIR)/derived
+	signoff run signoff/acs_two_macs.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-two-macs-ci
+
+two-macs-early: $(TWO_MACS_FLOW_DIR)/3_place.odb
+	signoff run signoff/acs_two_macs.toml -j 4 --early $(TWO_MACS_FLOW_DIR)/3_place.def --out build/signoff-early-two-macs
+
+# Whole sign-off of the derivative, with its timing record, bench and own checks
+TWO_MACS_SIGNOFF_JOBS ?= 6
+TWO_MACS_RECORD_DIR := $(TWO_MACS_DIR)/record
+
+.PHONY: signoff-two-macs two-macs-timing-record two-macs-final-picture
+
+signoff-two-macs: two-macs-gds two-macs-final-picture
+	status=0; \
+	signoff run signoff/acs_two_macs.toml -j $(TWO_MACS_SIGNOFF_JOBS) --out $(TWO_MACS_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory two-macs-timing-record || status=1; \
+	$(MAKE) --no-print-directory bench-two-macs || status=1; \
+	$(MAKE) --no-print-directory two-macs-own-checks || status=1; \
+	exit $$status
+
+two-macs-timing-record: $(TWO_MACS_FLOW_DIR)/6_final.odb
+	mkdir -p $(TWO_MACS_RECORD_DIR)
+	set -e; for pair in $(RECORD_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    $(TWO_MACS_ENV) RECORD_CORNER=$$corner RECORD_SPEF=$(TWO_MACS_SIGNOFF_DIR)/parasitics/$${pair#*:}.spef \
+	        $(RUN_LAYOUT) scripts/timing_record.tcl 2>&1 | tee $(TWO_MACS_RECORD_DIR)/$$corner.log; \
+	done
+
+two-macs-final-picture: $(TWO_MACS_FLOW_DIR)/6_final_routed.png
+
+$(TWO_MACS_FLOW_DIR)/6_final_routed.png: $(TWO_MACS_FLOW_DIR)/6_final.gds flow/picture_gds.py
+	$(PYTHON_EXE) flow/picture_gds.py $< $@

@@ -60,9 +60,9 @@ def kit_models():
 # Pick the netlist to check
 # Without a 6_final.v the final netlist is the hand-off copy written from
 # 6_final.odb, unless that copy is older than the database.
-def default_netlist(flow=os.path.join("build", "flow")):
+def default_netlist(flow=os.path.join("build", "flow"), top="acs"):
     final = os.path.join(flow, "6_final.v")
-    handoff = os.path.join(flow, "handoff", "acs.v")
+    handoff = os.path.join(flow, "handoff", top + ".v")
     database = os.path.join(flow, "6_final.odb")
     if os.path.isfile(final):
         return final, "final"
@@ -84,12 +84,48 @@ def corner_parasitics(folder, corner):
     return need_file(os.path.join(folder, name), f"{corner} parasitics")
 
 
+def read_design(description):
+    with open(need_file(description, "design description")) as handle:
+        return json.load(handle)
+
+
+# Name the top module of a design description
+def design_top(description):
+    top = read_design(description).get("top")
+    if not top:
+        raise CheckError(f"{description} names no top module")
+    return top
+
+
+# List the testbench's defines as simulator options
+# The two-MAC derivative's bench sets ACS_TB_TWO_MACS, which also makes the
+# own checks' harnesses instantiate acs_two_macs.
+def bench_defines(description):
+    defines = read_design(description).get("bench", {}).get("defines", {})
+    return [f"+define+{name}={value}" for name, value in sorted(defines.items())]
+
+
+# Fail when a netlist holds another module than the design's top
+def check_top(module, top, path):
+    if module != top:
+        raise CheckError(f"{path} holds module {module}, but the design's top is {top}")
+
+
+# Read a netlist's module name from its first lines
+def netlist_module(path):
+    with open(need_file(path, "netlist")) as handle:
+        for line in handle:
+            found = re.match(r"\s*module\s+\\?(\S+?)\s*[(;#]", line)
+            if found:
+                return found.group(1)
+    raise CheckError(f"{path} holds no module")
+
+
 # List the RTL or the testbench files that a design description names
 # Its file paths are relative to the project root, also for a changed copy of
 # the design.
 def design_files(description, part):
-    with open(need_file(description, "design description")) as handle:
-        design = json.load(handle)
+    design = read_design(description)
     names = design.get("files") if part == "rtl" else design.get("bench", {}).get("files")
     if not names:
         raise CheckError(f"{description} lists no {part} files")

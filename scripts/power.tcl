@@ -5,7 +5,7 @@ foreach library $::env(POWER_LIBERTY) {
     read_liberty $library
 }
 read_verilog $::env(POWER_NETLIST)
-link_design acs
+link_design $::env(POWER_TOP)
 if {$::env(POWER_CLOCK_TREE)} {
     set ::clock_tree_built 1
 }

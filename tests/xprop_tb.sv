@@ -17,6 +17,11 @@ module acs_xprop_tb;
   localparam logic [15:0] SIDE_UPPER1 = 16'h0032;
   localparam logic [15:0] COEF = 16'h1000;
   localparam int FILTER = 28;
+`ifdef ACS_TB_TWO_MACS
+  localparam int TAPS = 128;
+`else
+  localparam int TAPS = 64;
+`endif
 
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
@@ -42,7 +47,12 @@ module acs_xprop_tb;
   logic        mbist_done;
   logic        mbist_fail;
 
+  // Two-MAC derivative under the testbench's define
+`ifdef ACS_TB_TWO_MACS
+  acs_two_macs dut (.*);
+`else
   acs dut (.*);
+`endif
 
   initial forever #(CLK_NS / 2) clk = ~clk;
 
@@ -159,7 +169,7 @@ module acs_xprop_tb;
     // Load one filter for path 0 in manual mode and leave path 1 automatic
     $display("xprop: loading filter %0d", FILTER);
     host_read(16'h0000);
-    for (int t = 0; t < 64; t++) host_write(COEF + 128 * FILTER + t, t == 0 ? 32'h0000_4000 : $urandom & 32'h0fff_0fff);
+    for (int t = 0; t < TAPS; t++) host_write(COEF + 128 * FILTER + t, t == 0 ? 32'h0000_4000 : $urandom & 32'h0fff_0fff);
     host_write(PATH_CTRL0, 32'h0000_000e);
     host_write(CTRL, 32'h0000_0813);
 
