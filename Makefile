@@ -560,7 +560,7 @@ two-macs-signoff-quick: $(TWO_MACS_DIR)/derived
 two-macs-early: $(TWO_MACS_FLOW_DIR)/3_place.odb
 	signoff run signoff/acs_two_macs.toml -j 4 --early $(TWO_MACS_FLOW_DIR)/3_place.def --out build/signoff-early-two-macs
 
-# Whole sign-off of the derivative, with its timing record, bench and own checks
+# Whole sign-off of the derivative, with its timing record, bench, own checks and views
 TWO_MACS_SIGNOFF_JOBS ?= 6
 TWO_MACS_RECORD_DIR := $(TWO_MACS_DIR)/record
 
@@ -572,6 +572,8 @@ signoff-two-macs: two-macs-gds two-macs-final-picture
 	$(MAKE) --no-print-directory two-macs-timing-record || status=1; \
 	$(MAKE) --no-print-directory bench-two-macs || status=1; \
 	$(MAKE) --no-print-directory two-macs-own-checks || status=1; \
+	$(MAKE) --no-print-directory two-macs-handoff || status=1; \
+	$(MAKE) --no-print-directory two-macs-handoff-check || status=1; \
 	exit $$status
 
 two-macs-timing-record: $(TWO_MACS_FLOW_DIR)/6_final.odb
@@ -586,3 +588,41 @@ two-macs-final-picture: $(TWO_MACS_FLOW_DIR)/6_final_routed.png
 
 $(TWO_MACS_FLOW_DIR)/6_final_routed.png: $(TWO_MACS_FLOW_DIR)/6_final.gds flow/picture_gds.py
 	$(PYTHON_EXE) flow/picture_gds.py $< $@
+
+# Views for chip integration of the two-MAC derivative
+# Every view file and the Liberty cell are named after the derivative's top,
+# so that both products can stand in one chip library. The parasitics are
+# copied from the derivative's sign-off. No rule here makes them, because a run
+# of the extraction alone would empty the sign-off folder.
+TWO_MACS_HANDOFF_DIR := $(TWO_MACS_FLOW_DIR)/handoff
+TWO_MACS_PARASITICS = $(TWO_MACS_SIGNOFF_DIR)/parasitics
+TWO_MACS_HANDOFF_VIEWS := $(addprefix $(TWO_MACS_HANDOFF_DIR)/$(TWO_MACS),.v .lef .spef _max.spef _min.spef)
+TWO_MACS_HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(TWO_MACS_HANDOFF_DIR)/$(TWO_MACS)_$(mode).sdc)
+TWO_MACS_HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(TWO_MACS_HANDOFF_DIR)/$(TWO_MACS)_$(corner).lib)
+TWO_MACS_HANDOFF_ENV = $(TWO_MACS_ENV) HANDOFF_DIR=$(TWO_MACS_HANDOFF_DIR) NUM_CORES=$(TWO_MACS_CORES)
+
+.PHONY: two-macs-handoff two-macs-handoff-check
+
+two-macs-handoff: $(TWO_MACS_FLOW_DIR)/6_final.gds $(TWO_MACS_HANDOFF_VIEWS) $(TWO_MACS_HANDOFF_CONSTRAINTS) \
+    $(TWO_MACS_HANDOFF_MODELS) $(TWO_MACS_HANDOFF_DIR)/$(TWO_MACS)_antennas.rst
+
+$(TWO_MACS_HANDOFF_VIEWS) &: $(TWO_MACS_FLOW_DIR)/6_final.odb $(TWO_MACS_PARASITICS)/slow_1p08V_125C.spef flow/handoff.tcl
+	mkdir -p $(TWO_MACS_HANDOFF_DIR)
+	$(TWO_MACS_HANDOFF_ENV) HANDOFF_SPEF_DIR=$(TWO_MACS_PARASITICS) $(RUN_LAYOUT) flow/handoff.tcl \
+	    2>&1 | tee $(TWO_MACS_HANDOFF_DIR)/views.log
+
+$(TWO_MACS_HANDOFF_DIR)/$(TWO_MACS)_%.sdc: $(TWO_MACS_HANDOFF_DIR)/$(TWO_MACS)_max.spef $(SDC_FILES) flow/handoff.tcl
+	$(TWO_MACS_HANDOFF_ENV) HANDOFF_MODE=$* $(RUN_LAYOUT) flow/handoff.tcl 2>&1 | tee $(TWO_MACS_HANDOFF_DIR)/constraints_$*.log
+
+$(TWO_MACS_HANDOFF_DIR)/$(TWO_MACS)_%.lib: $(TWO_MACS_HANDOFF_DIR)/$(TWO_MACS)_func.sdc $(TWO_MACS_HANDOFF_VIEWS) flow/handoff.tcl
+	$(TWO_MACS_HANDOFF_ENV) HANDOFF_CORNER=$* $(RUN_LAYOUT) flow/handoff.tcl 2>&1 | tee $(TWO_MACS_HANDOFF_DIR)/model_$*.log
+
+$(TWO_MACS_HANDOFF_DIR)/$(TWO_MACS)_antennas.rst: $(TWO_MACS_HANDOFF_DIR)/$(TWO_MACS).lef scripts/pin_antennas
+	scripts/pin_antennas --cell $(TWO_MACS) --def $(TWO_MACS_FLOW_DIR)/6_final.def --abstract $(TWO_MACS_HANDOFF_DIR)/$(TWO_MACS).lef \
+	    --csv $(TWO_MACS_HANDOFF_DIR)/$(TWO_MACS)_antennas.csv --rst $@ 2>&1 | tee $(TWO_MACS_HANDOFF_DIR)/antennas.log
+
+# Timing models against the netlist and its parasitics at every corner
+two-macs-handoff-check: $(TWO_MACS_HANDOFF_VIEWS) $(TWO_MACS_HANDOFF_DIR)/$(TWO_MACS)_func.sdc $(TWO_MACS_HANDOFF_MODELS) \
+    scripts/timing_model_check scripts/port_timing.tcl
+	scripts/timing_model_check --cell $(TWO_MACS) --timer "$(RUN_LAYOUT)" --threads $(TWO_MACS_CORES) \
+	    --handoff $(TWO_MACS_HANDOFF_DIR) 2>&1 | tee $(TWO_MACS_HANDOFF_DIR)/model_check.log

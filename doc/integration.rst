@@ -32,7 +32,12 @@ MACs) is a product of its own.
 Its views name its cell ``acs_two_macs`` in the netlist, the GDS top cell, the
 abstract and the timing models, so that both products can stand in one chip
 library without a clash.
-They come with its release, 2.0.
+``make two-macs-handoff`` writes them from ``build/two_macs/flow/6_final.odb``
+into ``build/two_macs/flow/handoff/`` on the parasitics of the derivative's
+whole sign-off, and ``make two-macs-handoff-check`` compares its models with
+the netlist as below.
+``make signoff`` builds and checks them after the derivative's sign-off.
+They are released with release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -832,6 +837,9 @@ insertion delay.
 A difference passes within 10 ps or 1% of the netlist's figure, whichever is
 larger, and the check fails on any other difference, on a port that only one
 side times and on a session that writes no whole table.
+Before it times anything, the check fails when the netlist's module, the
+abstract's macro, an SDC's design, a SPEF's design or a model's library and
+cell do not all name the level's cell (``acs`` or ``acs_two_macs``).
 
 In run 25 every port group and clock of release 1.1's models was within
 1.5 ps of the netlist at every corner, as in runs 22 and 23 for release 1.0.

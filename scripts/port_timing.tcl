@@ -18,9 +18,14 @@ foreach lib $::env(PORT_TIMING_LIBS) {
     read_liberty $lib
 }
 read_verilog $::env(PORT_TIMING_VERILOG)
-link_design $::env(PORT_TIMING_TOP)
 if {$side eq "netlist"} {
+    link_design $DESIGN_NAME
     read_spef $::env(PORT_TIMING_SPEF)
+} else {
+    if {![llength [get_lib_cells -quiet */$DESIGN_NAME]]} {
+        error "ports: the model $::env(PORT_TIMING_LIBS) holds no cell $DESIGN_NAME"
+    }
+    link_design ${DESIGN_NAME}_model_top
 }
 read_sdc $::env(PORT_TIMING_SDC)
 set out [open $::env(PORT_TIMING_OUT) w]
