@@ -47,3 +47,28 @@ acs_eco1,setup_slack_ns,0.859357
 acs_eco1,synth_cells,29882
 acs_eco1,timed_endpoints,36389
 acs_eco1,wire_length_um,3.03099e+06
+acs_two_macs,bench_crowded_latency_cycles,323
+acs_two_macs,bench_cycles_per_output,64
+acs_two_macs,bench_idle_end_ns,270357
+acs_two_macs,bench_idle_start_ns,120117
+acs_two_macs,bench_latency_cycles,72
+acs_two_macs,bench_load_end_ns,1.36913e+06
+acs_two_macs,bench_load_start_ns,984996
+acs_two_macs,bench_lock_wait_cycles,32
+acs_two_macs,bench_mbist_cycles,5194
+acs_two_macs,bench_peak_deviation_max,7691
+acs_two_macs,bench_standby_end_ns,1.40052e+06
+acs_two_macs,bench_standby_start_ns,1.25028e+06
+acs_two_macs,cell_area_um2,674010
+acs_two_macs,core_area_um2,2.96115e+06
+acs_two_macs,die_area_um2,3.003e+06
+acs_two_macs,excepted_endpoints,3868
+acs_two_macs,exceptions,13
+acs_two_macs,hold_slack_ns,0.043871
+acs_two_macs,max_delays_ns,7.5
+acs_two_macs,period_ns,7.512
+acs_two_macs,power_mw,27.3459
+acs_two_macs,setup_slack_ns,0.757194
+acs_two_macs,synth_cells,36118
+acs_two_macs,timed_endpoints,38859
+acs_two_macs,wire_length_um,3.45449e+06
