@@ -67,10 +67,6 @@ early: $(FLOW_DIR)/3_place.odb
 signoff-quick:
 	signoff run signoff/acs.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-# The change is not placed in CI, so its constraints are read on its synthesized netlist
-eco1-early: $(ECO1_DIR)/synth/$(TOP).v
-	signoff run signoff/acs_eco1.toml -j 4 --early $(ECO1_DIR)/synth/$(TOP).v --out build/signoff-early-eco1
-
 # Each level's checks run side by side under the jobs that .ci/run gives make
 ci: ci-releases ci-two-macs
 
@@ -176,10 +172,6 @@ signoff-releases: gds release-1.0-handoff final-picture check-floorplan eco1 eco
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	exit $$status
-
-# Compare the rebuilt netlists and final DEFs with those of run 25
-release-rebuild-check: $(FLOW_DIR)/6_final.odb $(ECO1_FLOW_DIR)/6_final.odb $(ECO1_DIR)/synth/$(TOP).v
-	sha256sum --strict -c runs/releases.sha256
 
 # Figures of a run record from the final layout and the sign-off's parasitics
 RECORD_DIR := build/record
@@ -300,6 +292,14 @@ $(ECO1_FLOW_DIR)/6_final_cells.png: $(ECO1_FLOW_DIR)/6_final.gds flow/picture_ec
 
 eco1-signoff-quick: $(ECO1_DIR)/patched
 	signoff run signoff/acs_eco1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-eco1-ci
+
+# The change is not placed in CI, so its constraints are read on its synthesized netlist
+eco1-early: $(ECO1_DIR)/synth/$(TOP).v
+	signoff run signoff/acs_eco1.toml -j 4 --early $(ECO1_DIR)/synth/$(TOP).v --out build/signoff-early-eco1
+
+# Compare the rebuilt netlists and final DEFs with those of run 25
+release-rebuild-check: $(FLOW_DIR)/6_final.odb $(ECO1_FLOW_DIR)/6_final.odb $(ECO1_DIR)/synth/$(TOP).v
+	sha256sum --strict -c runs/releases.sha256
 
 # Views for chip integration of release 1.1
 # The parasitics are those that sign-off extracts from the changed layout.
