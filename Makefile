@@ -511,7 +511,7 @@ TWO_MACS_CHECK_ARGS = --flow $(TWO_MACS_FLOW_DIR) --design $(TWO_MACS_DESIGN) --
 .PHONY: two-macs-netlist two-macs-scan-shift two-macs-xprop two-macs-clock-gating two-macs-power \
     two-macs-clock-bench two-macs-check-floorplan two-macs-own-checks
 
-two-macs-netlist:
+two-macs-netlist: $(TWO_MACS_FLOW_DIR)/6_final.odb
 	mkdir -p $(dir $(TWO_MACS_NETLIST))
 	LAYOUT_DB=$(TWO_MACS_FLOW_DIR)/6_final.odb NETLIST=$(TWO_MACS_NETLIST) $(RUN_LAYOUT) scripts/final_netlist.tcl \
 	    2>&1 | tee $(TWO_MACS_CHECKS_DIR)/netlist.log
@@ -535,7 +535,7 @@ two-macs-clock-bench: $(TWO_MACS_DIR)/derived two-macs-netlist
 	scripts/clock_bench $(TWO_MACS_CHECK_ARGS) --expect pass --work $(TWO_MACS_CHECKS_DIR)/clock_bench \
 	    2>&1 | tee $(TWO_MACS_CHECKS_DIR)/clock_bench.log
 
-two-macs-check-floorplan:
+two-macs-check-floorplan: $(TWO_MACS_FLOW_DIR)/3_place.odb
 	mkdir -p $(TWO_MACS_CHECKS_DIR)
 	$(TWO_MACS_ENV) LAYOUT_DEF=$(TWO_MACS_FLOW_DIR)/3_place.def SIGNOFF_CONFIG=signoff/acs_two_macs.toml \
 	    $(RUN_LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(TWO_MACS_CHECKS_DIR)/check_floorplan.log
