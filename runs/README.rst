@@ -295,6 +295,18 @@ or routed design, macros included.
      - -
      - 2.961
      - 36,131 / 41,363
+   * - 27
+     - 89db17b (clean clone)
+     - ``make signoff`` of all three levels: SIGNOFF PASS for ``acs``,
+       ``acs_eco1`` and ``acs_two_macs``, releases rebuilt byte for byte;
+       figures of ``acs_two_macs``
+     - +0.757 (sign-off, slow corner, extracted)
+     - 0
+     - +0.044 (fast corner)
+     - 76 before detailed routing, 0 after
+     - 0
+     - 2.961
+     - 36,118 / 43,651
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
@@ -332,3 +344,4 @@ Records
 * Run 24: muted standby on release 1.0
 * Run 25: engineering change 1 and release 1.1
 * Run 26: first synthesis and placement with two MACs
+* Run 27: the derivative's first full pass, with both releases
