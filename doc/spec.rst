@@ -1494,16 +1494,42 @@ it was.
        and passes ``NUM_MACS`` to ``acs_regs``.
      - Carries the two changes above.
 
-The synthesized netlist of release 1.0 from the changed ``rtl/``
-(``build/synth/acs.v``) is byte for byte the one of run 25, the sign-off of
-release 1.1, compared with ``cmp``.
-The final DEFs of releases 1.0 and 1.1 are compared, and every fault patch of
-``acs`` and ``acs_eco1`` is applied again, by the derivative's first full pass
-of ``make signoff`` (run 27), which has not yet been run.
-Until then only the synthesized netlist of release 1.0 is shown unchanged.
+The changes were made in commit 2bff777.
+Three things show that the one-MAC elaboration is unchanged, all in run 27
+(``make signoff`` on a clean clone of commit 89db17b):
+the synthesized netlists and final DEFs of releases 1.0 and 1.1 are byte for
+byte those of run 25 (``make release-rebuild-check``), the patch of
+engineering change 1 applies with its ``rtl/`` hunks unchanged, and every
+fault patch of ``acs`` and ``acs_eco1`` applies and fails its test.
+No fault patch needed a refresh.
 
-The derivative's own RTL freeze will be declared by a later commit, together
-with its outline.
+Two-MAC derivative
+------------------
+
+The derivative's RTL is frozen at commit 89db17b, the commit of its first
+full pass (run 27).
+It is ``rtl/`` with the patch of engineering change 1, elaborated by
+``make two-macs-sources`` with the top ``acs_two_macs`` and ``NUM_MACS`` = 2.
+The frozen outline is the one that 56% utilization gives its first
+synthesis (section Derivative: two MACs, Outline).
+
+.. list-table:: Frozen outline of ``acs_two_macs``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die
+     - 2,121.12 x 1,415.76 µm (3,002,997 µm²)
+   * - core, as the rows built it
+     - 2,111.52 x 1,402.38 µm (2,961,153 µm²), 4.80 µm in from the die
+       edge at the south and west
+
+From this freeze on, a change to ``rtl/`` or to the patch of engineering
+change 1 needs a reason from a report, a review finding or a failing test,
+and is listed here with it, as for the releases.
+A change that reaches the one-MAC elaboration is also held to the
+byte-for-byte rebuild of both releases.
 
 
 Engineering change 1
@@ -1827,10 +1853,10 @@ stitched by location and the eighth holding the ``hclk`` flops, with no chain
 across a clock domain.
 An even cut of the 4,673 ``clk`` flops would give 667 or 668 a chain, and the
 channels' stops make the chains uneven.
-The overflow is higher than release 1.0's at the same stage, and the router
-decides whether it clears.
-The figures of routing, sign-off and power come with the derivative's first
-full pass.
+The overflow is higher than release 1.0's at the same stage.
+In the first full pass (run 27) the route stage's global route, after the
+clock tree and repair, left 76 tracks, and the detailed router cleared them
+with no violation.
 
 Targets
 -------
