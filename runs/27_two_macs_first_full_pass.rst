@@ -177,8 +177,13 @@ placement judgement (run 26) read 269.
 The standby tolerance of 3% was derived from release 1.0's leakage spread;
 the derivative's own spread over all cell states is 3.2% of its idle power,
 so the bound is not proven for it, although the measured 100.10% passes.
-The gap between the full-load power of the sign-off's window and of the own
-check's window is wider than release 1.1's and was not explained.
+The gap between the full-load power of the sign-off's window (27.35 mW) and
+of the own check's last 16,384 cycles (36.27 mW) is wider than release 1.1's
+(20.28 and 22.80 mW).
+The sign-off's window starts at the first output, while the 128-tap filters
+still fill for 128 samples a path (246 µs of the window's 384 µs, against
+123 µs with 64 taps), and the taps beyond the fill are fed as zeros; this would
+explain the gap, but no run has measured it.
 Commit 18132d4, after this run, added the layout as a prerequisite of the
 derivative's netlist and floorplan checks, which ``make signoff`` runs after
 the layout anyway.
