@@ -85,3 +85,9 @@ max = 64
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 74
+
+# outline at the derivative's RTL freeze: the die that 56% utilization gives its
+# frozen netlist, 2,121.12 x 1,415.76 um (3,002,997 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 3003100
