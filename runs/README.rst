@@ -307,6 +307,17 @@ or routed design, macros included.
      - 0
      - 2.961
      - 36,118 / 43,651
+   * - 28
+     - 2b3ebbc+
+     - global route, two trials of the derivative's tracker held with the
+       engine's result registers, neither adopted (record)
+     - +0.13 / -0.28 (south band), +0.45 / +0.42 (north band)
+     - 0 / -0.44, 0 / 0
+     - -
+     - 590, 746
+     - -
+     - 2.961
+     - 36,131 / 41,669 and 41,600
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
@@ -345,3 +356,4 @@ Records
 * Run 25: engineering change 1 and release 1.1
 * Run 26: first synthesis and placement with two MACs
 * Run 27: the derivative's first full pass, with both releases
+* Run 28: the tracker held with what it reads
