@@ -417,7 +417,8 @@ TWO_MACS_FLOW_DIR := $(TWO_MACS_DIR)/flow
 TWO_MACS_CORES ?= $(BACK_END_CORES)
 TWO_MACS_ENV = DESIGN_NAME=$(TWO_MACS) RESULTS_DIR=$(TWO_MACS_FLOW_DIR) SYNTH_NETLIST=$(TWO_MACS_SYNTH_DIR)/$(TWO_MACS).v
 
-.PHONY: two-macs-sources two-macs-synth two-macs-place two-macs-congestion two-macs-picture two-macs-gds
+.PHONY: two-macs-sources two-macs-synth two-macs-place two-macs-congestion two-macs-picture two-macs-units-picture \
+    two-macs-gds
 
 two-macs-sources: $(TWO_MACS_DIR)/derived
 
@@ -468,6 +469,12 @@ two-macs-picture: $(TWO_MACS_FLOW_DIR)/3_place.png
 
 $(TWO_MACS_FLOW_DIR)/3_place.png: $(TWO_MACS_FLOW_DIR)/3_place.odb flow/picture.tcl
 	PICTURE_DEF=$(TWO_MACS_FLOW_DIR)/3_place.def PICTURE_PNG=$@ $(DRAW_LAYOUT) flow/picture.tcl
+
+# Placed cells coloured by unit, with each MAC's select traced from its operand registers
+two-macs-units-picture: $(TWO_MACS_FLOW_DIR)/3_place_units.png
+
+$(TWO_MACS_FLOW_DIR)/3_place_units.png: $(TWO_MACS_FLOW_DIR)/3_place.odb flow/picture_units.py
+	$(PYTHON_EXE) flow/picture_units.py $(TWO_MACS_FLOW_DIR)/3_place.def $@ 2>&1 | tee $(TWO_MACS_FLOW_DIR)/3_place_units.log
 
 # Clock tree, routing, fill, timing ECO and GDS
 $(TWO_MACS_FLOW_DIR)/4_cts.odb: $(TWO_MACS_FLOW_DIR)/3_place.odb flow/cts.tcl flow/timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
