@@ -404,6 +404,13 @@ eco1-own-checks:
 	done; \
 	exit $$status
 
+# Release 1.1's full-load power and IR drop over the sustained window, as an
+# analysis beside its sign-off, which keeps the whole run
+.PHONY: eco1-sustained-analysis
+
+eco1-sustained-analysis: $(ECO1_DIR)/patched
+	signoff run signoff/analysis/acs_eco1_sustained.toml -j 4 --only power,ir --out build/eco1_sustained
+
 # Two-MAC derivative
 # Its sources are release 1.1's, that is the frozen sources with engineering
 # change 1's patch, and its top is acs renamed to acs_two_macs with

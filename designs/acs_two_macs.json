@@ -70,7 +70,8 @@
       "+test=full_filter"
     ],
     "defines": {
-      "ACS_TB_TWO_MACS": "1"
+      "ACS_TB_TWO_MACS": "1",
+      "ACS_TB_SUSTAINED_WINDOW": "1"
     }
   },
   "spec": "doc/spec.rst",

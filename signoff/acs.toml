@@ -48,3 +48,8 @@ fails = "bench"
 top = "acs_clock_tb"
 files = ["tb/acs_tb.sv", "tb/acs_clock_tb.sv"]
 plusargs = ["+test=idle", "+test=partial_load", "+test=mbist"]
+
+# Full-load window of the release, from the first output to the last
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

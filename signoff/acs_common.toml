@@ -94,10 +94,8 @@ from = ["rst_n", "hrst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers so that the tester drives every flop's reset"
 
-# Full-load power over the sustained window of the full-load run, at the slow
-# corner where the specification sets its targets
+# Full-load power at the slow corner, where the specification sets its targets
+# Each level gives its own window of the full-load run.
 [power]
 workload = "test=full_load"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
 corner = "slow_1p08V_125C"

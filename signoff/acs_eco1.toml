@@ -73,3 +73,8 @@ fails = "bench"
 top = "acs_clock_tb"
 files = ["build/eco1/tb/acs_tb.sv", "build/eco1/tb/acs_clock_tb.sv"]
 plusargs = ["+test=idle", "+test=partial_load", "+test=mbist", "+test=standby", "+test=standby_cases"]
+
+# Full-load window of the release, from the first output to the last
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -89,3 +89,9 @@ sources.VSS = [
     ["TopMetal1", 547.70, 1059.35],
     ["TopMetal1", 1603.50, 1059.35],
 ]
+
+# Sustained full load only. With 128 taps the filters fill for two thirds of the
+# run after its first output, so the window starts once every path has filled
+# and has had its first monitored frame published.
+from_ns = "sustained_start_ns"
+to_ns = "load_end_ns"

@@ -94,6 +94,7 @@
     bit          first;
     bit          changed;
     int          index;
+    int          fill;
   } expect_t;
 
   expect_t expected [4][$];
@@ -161,6 +162,7 @@
   int          last_output_cycle = -1;
   real         first_output_ns = 0.0;
   real         last_output_ns = 0.0;
+  int          full_output_cycle [4] = '{-1, -1, -1, -1};
   int          latency_max = -1;
   int          crowded_latency_max = -1;
   int          may_dropped = 0;
@@ -423,6 +425,7 @@
     entry.crowded = job.crowded;
     entry.first = path_first[job.path] || (job.fill <= FILTER_TAPS);
     entry.index = job.index;
+    entry.fill = job.fill;
     path_first[job.path] = 1'b0;
 
     if (scenario_mode) begin
@@ -561,6 +564,7 @@
           end
           last_output_cycle = cycle;
           last_output_ns = $realtime;
+          if (entry.fill >= FILTER_TAPS && full_output_cycle[p] < 0) full_output_cycle[p] = cycle;
           outputs_total++;
         end
         seen_output[p] = 1'b1;

@@ -217,7 +217,34 @@
       $display("FIGURE load_start_ns %0d", longint'(first_output_ns));
       $display("FIGURE load_end_ns %0d", longint'(last_output_ns));
     end
+`ifdef ACS_TB_SUSTAINED_WINDOW
+    if (name == "full_load") sustained_window(paths, first);
+`endif
   endtask
+
+`ifdef ACS_TB_SUSTAINED_WINDOW
+  // Start of sustained full load
+  // Every enabled path must have put out a job that read all its taps, and the monitor must have
+  // published the path's first frame, which happens 2 cycles after the capture of its sample 80.
+  function automatic void sustained_window(logic [3:0] paths, int first);
+    int start;
+    int length;
+    start = first_output_cycle;
+    for (int p = 0; p < 4; p++) begin
+      if (!paths[p]) continue;
+      if (full_output_cycle[p] < 0) fail($sformatf("path %0d: no output from a job of all %0d taps", p, FILTER_TAPS));
+      start = max_int(start, full_output_cycle[p]);
+      start = max_int(start, first + 256 * 80 + 64 * p + 3);
+    end
+
+    // Check that the window holds a monitor frame of every path
+    length = last_output_cycle - start;
+    note($sformatf("full_load: sustained from cycle %0d, %0d cycles before the last output", start, length));
+    if (length < 256 * 64)
+      fail($sformatf("sustained window of %0d cycles is shorter than one monitor frame of every path (%0d)", length, 256 * 64));
+    $display("FIGURE sustained_start_ns %0d", longint'(last_output_ns - length * period_ns));
+  endfunction
+`endif
 
   // Side energies read during a scenario: 0 before the first publish, final after the last
   task automatic side_expect(input int path, input int first, input int samples, input int decimation);
