@@ -515,7 +515,9 @@ two-macs-equiv: $(TWO_MACS_FLOW_DIR)/3_place.odb
 # Own checks on the two-MAC derivative's layout
 # The derivative's flow writes no netlist after its ECO stage, so the netlist
 # checks take one written from the final database. Every power ratio is taken
-# to the derivative's own full load, on the sign-off's parasitics.
+# to the derivative's own full load, on the sign-off's parasitics. Its standby
+# tolerance is derived from its own netlist's leakage spread, because the
+# releases' 3% came from release 1.0's netlist.
 TWO_MACS_CHECKS_DIR := build/own_checks_two_macs
 TWO_MACS_SIGNOFF_DIR ?= build/signoff-two-macs
 TWO_MACS_NETLIST := $(TWO_MACS_CHECKS_DIR)/netlist/$(TWO_MACS).v
@@ -543,7 +545,8 @@ two-macs-clock-gating: two-macs-netlist
 
 two-macs-power: $(TWO_MACS_DIR)/derived two-macs-netlist
 	scripts/power $(TWO_MACS_CHECK_ARGS) --parasitics $(TWO_MACS_SIGNOFF_DIR)/parasitics \
-	    --workloads $(TWO_MACS_WORKLOADS) --work $(TWO_MACS_CHECKS_DIR)/power 2>&1 | tee $(TWO_MACS_CHECKS_DIR)/power.log
+	    --workloads $(TWO_MACS_WORKLOADS) --standby-tolerance derive --work $(TWO_MACS_CHECKS_DIR)/power \
+	    2>&1 | tee $(TWO_MACS_CHECKS_DIR)/power.log
 
 two-macs-clock-bench: $(TWO_MACS_DIR)/derived two-macs-netlist
 	scripts/clock_bench $(TWO_MACS_CHECK_ARGS) --expect pass --work $(TWO_MACS_CHECKS_DIR)/clock_bench \

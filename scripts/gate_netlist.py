@@ -140,6 +140,10 @@ class LibertyCell:
         self.sequential = None
         self.clock_pin = None
         self.clock_gate = False
+        self.leakage_unit = None
+        self.cell_leakage = None
+        self.state_leakage = []
+        self.leakage_supplies = set()
 
     def outputs(self):
         return [pin for pin, direction in self.pins.items() if direction == "output"]
@@ -148,7 +152,8 @@ class LibertyCell:
         return [pin for pin, direction in self.pins.items() if direction == "input"]
 
 
-# Read cells, pin directions, functions and state elements from Liberty
+# Read cells, pin directions, functions, state elements and leakage from Liberty
+# Leakage values stay text in the file's own unit, for the power check to read.
 LIBERTY_ITEM = re.compile(
     r'(\w+)\s*\(([^)]*)\)\s*\{'
     r'|(\w+)\s*:\s*("[^"]*"|[^;{}]*?)\s*;'
@@ -163,12 +168,14 @@ def read_liberty(paths):
             text = re.sub(r"/\*.*?\*/", " ", handle.read(), flags=re.S)
         stack = []
         cell = None
+        leakage_unit = None
         for item in LIBERTY_ITEM.finditer(text):
             if item.group(1):
                 kind, name = item.group(1), item.group(2).strip().strip('"').strip()
                 stack.append((kind, name))
                 if kind == "cell" and len(stack) == 2:
                     cell = cells.setdefault(name, LibertyCell(name))
+                    cell.leakage_unit = leakage_unit
                 elif cell is not None and len(stack) == 3 and kind in ("ff", "latch"):
                     cell.sequential = kind
             elif item.group(5):
@@ -177,12 +184,20 @@ def read_liberty(paths):
                 stack.pop()
                 if len(stack) < 2:
                     cell = None
+            elif item.group(3) == "leakage_power_unit" and len(stack) == 1:
+                leakage_unit = item.group(4).strip().strip('"').strip()
             elif item.group(3) and cell is not None:
                 key, value = item.group(3), item.group(4).strip().strip('"').strip()
                 depth = len(stack)
                 kind, name = stack[-1]
                 if depth == 2 and key == "clock_gating_integrated_cell":
                     cell.clock_gate = True
+                elif depth == 2 and key == "cell_leakage_power":
+                    cell.cell_leakage = value
+                elif depth == 3 and kind == "leakage_power" and key == "value":
+                    cell.state_leakage.append(value)
+                elif depth == 3 and kind == "leakage_power" and key == "related_pg_pin":
+                    cell.leakage_supplies.add(value)
                 elif depth == 3 and kind in ("pin", "bus") and key == "direction":
                     cell.pins[name] = value
                 elif depth == 3 and kind == "pin" and key == "function":
