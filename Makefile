@@ -406,10 +406,12 @@ eco1-own-checks:
 
 # Release 1.1's full-load power and IR drop over the sustained window, as an
 # analysis beside its sign-off, which keeps the whole run
+ECO1_SUSTAINED_DIR := build/eco1_sustained
+
 .PHONY: eco1-sustained-analysis
 
 eco1-sustained-analysis: $(ECO1_DIR)/patched
-	signoff run signoff/analysis/acs_eco1_sustained.toml -j 4 --only power,ir --out build/eco1_sustained
+	signoff run signoff/analysis/acs_eco1_sustained.toml -j 4 --only power,ir --out $(ECO1_SUSTAINED_DIR)
 
 # Two-MAC derivative
 # Its sources are release 1.1's, that is the frozen sources with engineering
@@ -561,10 +563,62 @@ two-macs-check-floorplan: $(TWO_MACS_FLOW_DIR)/3_place.odb
 two-macs-own-checks:
 	status=0; \
 	for check in two-macs-scan-shift two-macs-xprop two-macs-clock-gating two-macs-power two-macs-clock-bench \
-	    two-macs-check-floorplan; do \
+	    two-macs-check-floorplan two-macs-current-density two-macs-current-density-bad-input; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Current density of the grid of release 1.1 and the derivative
+# The currents of an IR run are scaled from its power to 1.25 times the full
+# load given here, or the run's own power where none is. Both runs read take
+# the sustained window: the derivative's sign-off, and for release 1.1 the
+# analysis above, since its sign-off takes the whole full-load run. The bad-input
+# targets must see the check fail, once with every limit at 1% and once with
+# the first VDD rail segment longer than 2 um raised to 2 mA.
+ECO1_FULL_LOAD_MW ?=
+TWO_MACS_FULL_LOAD_MW ?=
+ECO1_CURRENT_DEF ?= $(ECO1_FLOW_DIR)/6_final.def
+TWO_MACS_CURRENT_DEF ?= $(TWO_MACS_FLOW_DIR)/6_final.def
+ECO1_CURRENT_DIR := $(ECO1_CHECKS_DIR)/current_density
+TWO_MACS_CURRENT_DIR := $(TWO_MACS_CHECKS_DIR)/current_density
+ECO1_CURRENT_ARGS = --def $(ECO1_CURRENT_DEF) --sources signoff/acs_feed_points.toml \
+    $(if $(ECO1_FULL_LOAD_MW),--full-load-mw $(ECO1_FULL_LOAD_MW))
+TWO_MACS_CURRENT_ARGS = --def $(TWO_MACS_CURRENT_DEF) --sources signoff/acs_two_macs.toml \
+    $(if $(TWO_MACS_FULL_LOAD_MW),--full-load-mw $(TWO_MACS_FULL_LOAD_MW))
+
+# $(1) is the check's folder, $(2) the sign-off run and $(3) the level's arguments
+define CURRENT_DENSITY_BAD_INPUTS
+rm -rf $(1)/bad_limit $(1)/bad_segment
+mkdir -p $(1)/bad_limit $(1)/bad_segment/ir
+scripts/current_density $(3) --run $(2) --limit-scale 0.01 --expect fail --report $(1)/bad_limit/report.txt \
+    2>&1 | tee $(1)/bad_limit/current_density.log
+cp $(2)/report.json $(1)/bad_segment/
+cp $(2)/ir/VSS.current.csv $(1)/bad_segment/ir/
+awk -F, -v OFS=, 'NR > 1 && !raised && $$1 == "Metal1" && $$4 == "Metal1" && $$3 == $$6 && $$5 - $$2 > 2 \
+    { $$7 = "2.0e-03"; raised = 1 } 1' \
+    $(2)/ir/VDD.current.csv > $(1)/bad_segment/ir/VDD.current.csv
+scripts/current_density $(3) --run $(1)/bad_segment --expect fail --report $(1)/bad_segment/report.txt \
+    2>&1 | tee $(1)/bad_segment/current_density.log
+endef
+
+.PHONY: eco1-current-density eco1-current-density-bad-input two-macs-current-density \
+    two-macs-current-density-bad-input
+
+eco1-current-density:
+	mkdir -p $(ECO1_CURRENT_DIR)
+	scripts/current_density $(ECO1_CURRENT_ARGS) --run $(ECO1_SUSTAINED_DIR) --report $(ECO1_CURRENT_DIR)/report.txt \
+	    2>&1 | tee $(ECO1_CURRENT_DIR)/current_density.log
+
+eco1-current-density-bad-input:
+	$(call CURRENT_DENSITY_BAD_INPUTS,$(ECO1_CURRENT_DIR),$(ECO1_SUSTAINED_DIR),$(ECO1_CURRENT_ARGS))
+
+two-macs-current-density:
+	mkdir -p $(TWO_MACS_CURRENT_DIR)
+	scripts/current_density $(TWO_MACS_CURRENT_ARGS) --run $(TWO_MACS_SIGNOFF_DIR) \
+	    --report $(TWO_MACS_CURRENT_DIR)/report.txt 2>&1 | tee $(TWO_MACS_CURRENT_DIR)/current_density.log
+
+two-macs-current-density-bad-input:
+	$(call CURRENT_DENSITY_BAD_INPUTS,$(TWO_MACS_CURRENT_DIR),$(TWO_MACS_SIGNOFF_DIR),$(TWO_MACS_CURRENT_ARGS))
 
 # Quick sign-off and early sign-off of the derivative, as CI runs them
 .PHONY: ci-two-macs two-macs-signoff-quick two-macs-early
@@ -578,12 +632,14 @@ two-macs-early: $(TWO_MACS_FLOW_DIR)/3_place.odb
 	signoff run signoff/acs_two_macs.toml -j 4 --early $(TWO_MACS_FLOW_DIR)/3_place.def --out build/signoff-early-two-macs
 
 # Whole sign-off of the derivative, with its timing record, bench, own checks and views
+# Release 1.1's layout is then taken over the derivative's sustained window, for
+# its power, IR drop and current density beside the derivative's.
 TWO_MACS_SIGNOFF_JOBS ?= 6
 TWO_MACS_RECORD_DIR := $(TWO_MACS_DIR)/record
 
 .PHONY: signoff-two-macs two-macs-timing-record two-macs-final-picture
 
-signoff-two-macs: two-macs-gds two-macs-final-picture
+signoff-two-macs: two-macs-gds two-macs-final-picture eco1
 	status=0; \
 	signoff run signoff/acs_two_macs.toml -j $(TWO_MACS_SIGNOFF_JOBS) --out $(TWO_MACS_SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory two-macs-timing-record || status=1; \
@@ -591,6 +647,9 @@ signoff-two-macs: two-macs-gds two-macs-final-picture
 	$(MAKE) --no-print-directory two-macs-own-checks || status=1; \
 	$(MAKE) --no-print-directory two-macs-handoff || status=1; \
 	$(MAKE) --no-print-directory two-macs-handoff-check || status=1; \
+	$(MAKE) --no-print-directory eco1-sustained-analysis || status=1; \
+	$(MAKE) --no-print-directory eco1-current-density || status=1; \
+	$(MAKE) --no-print-directory eco1-current-density-bad-input || status=1; \
 	exit $$status
 
 two-macs-timing-record: $(TWO_MACS_FLOW_DIR)/6_final.odb
