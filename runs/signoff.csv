@@ -59,6 +59,7 @@ acs_two_macs,bench_mbist_cycles,5194
 acs_two_macs,bench_peak_deviation_max,7691
 acs_two_macs,bench_standby_end_ns,1.40052e+06
 acs_two_macs,bench_standby_start_ns,1.25028e+06
+acs_two_macs,bench_sustained_start_ns,1.23067e+06
 acs_two_macs,cell_area_um2,674010
 acs_two_macs,core_area_um2,2.96115e+06
 acs_two_macs,die_area_um2,3.003e+06
@@ -67,7 +68,7 @@ acs_two_macs,exceptions,13
 acs_two_macs,hold_slack_ns,0.043871
 acs_two_macs,max_delays_ns,7.5
 acs_two_macs,period_ns,7.512
-acs_two_macs,power_mw,27.3459
+acs_two_macs,power_mw,37.104
 acs_two_macs,setup_slack_ns,0.757194
 acs_two_macs,synth_cells,36118
 acs_two_macs,timed_endpoints,38859
