@@ -438,3 +438,82 @@ requirements, the plan, the specification and the released RTL.
        that synthesis before the floorplan is drawn.
      - the derivative's first synthesis and placement (run 26), with its
        congestion map and placed timing
+
+
+Derivative: closure and release 2.0
+===================================
+
+The derivative's first full pass (run 27) left the findings below, which its
+closure took up before release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-D6
+     - The sign-off took full-load power and IR drop from the first output to
+       the last. With 128 taps the filters fill for 246 µs of those 384 µs and
+       read zeros beyond the fill, so the derivative was judged at 27.35 mW
+       against a sustained load of 36.27 mW in the own check, and the grid's
+       drop below the load that the specification's third known risk names.
+     - serious
+     - The testbench prints ``sustained_start_ns``, the cycle by which every
+       path has put out a job of all its taps and has had its first monitored
+       frame published, and fails when less than one monitored frame of every
+       path follows it. The derivative's sign-off takes power and IR drop from
+       there to the last output. The window is 1.125 frame periods long, and
+       its first 2,048 cycles hold a second round of monitor work, so it
+       reads 2.3% above the own check's last 16,384 cycles.
+     - the derivative's sign-off (run 29), the bench's window check, seen
+       failing with 120 and 180 samples per path; release 1.1 over the same
+       window by ``make eco1-sustained-analysis``
+   * - DR-D7
+     - The standby tolerance of 3% is release 1.0's leakage spread over all
+       cell states. The derivative's own spread is 3.18% of its idle power, so
+       a standby figure within 3% did not prove that only held states differ.
+     - minor
+     - The own power check derives the tolerance from the netlist it
+       measures, rounded up to a whole percent, and judges the derivative
+       against it (4%). The releases keep 3%, which their own spread of
+       2.86% supports.
+     - own power check on the derivative (run 29), seen failing on a Liberty
+       cell without leakage and on a tolerance below the measured figure
+   * - DR-D8
+     - The sign-off judges static IR drop but not current density, so a strap
+       or via stack could carry more than the technology allows while the
+       drop passes.
+     - minor
+     - ``scripts/current_density`` checks every segment and via of both rails
+       at 1.25 times the sustained full load against the technology LEF's
+       ``DCCURRENTDENSITY`` and lists the worst item per layer, cut and tap.
+     - own current-density check on the derivative and on release 1.1 (run
+       29), seen failing with every limit at 1% and with one rail segment
+       raised to 2 mA
+   * - DR-D9
+     - At placement the tracker lies in the north-east corner and the
+       south-east band and joins its halves through the die-edge margin
+       beside the east stack, where 225 of the 269 tracks of overflow lie.
+     - minor
+     - Holding the tracker with the result registers that it reads, in
+       either band, raised the overflow (590 and 746 tracks), so the
+       placement stands and the detailed router clears the overflow. The
+       split follows the data flow through the tracker, from the engine's
+       results in the south-east to the controllers in the north centre.
+     - run 28, the detailed router's clean result (runs 27 and 29); listed
+       open in the README
+   * - DR-D10
+     - The clock tree reaches the SRAMs' clock pins about 0.5 ns ahead of the
+       registers, so the timing models' insertion range spans both, and a
+       chip clock balanced to its midpoint arrives 44 ps early at the
+       registers.
+     - minor
+     - The integration notes give the SRAM pins' and the registers'
+       insertion apart and tell the integrator to balance the chip clock to
+       the registers' mean.
+     - *Mondego-ACS integration notes*, section Clock insertion, from the
+       model check's per-pin tables (run 27)

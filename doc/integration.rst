@@ -2,13 +2,54 @@
 Mondego-ACS integration notes
 =============================
 
-Mondego-ACS comes to the chip as one hard block, ``acs``, placed and routed
-flat in IHP SG13G2 with its 13 SRAM macros inside.
+Mondego-ACS comes to the chip as one hard block, placed and routed flat in IHP
+SG13G2 with its 13 SRAM macros inside.
 It takes the four tuner paths' IF samples on its west edge, sends the filtered
 samples to the demodulator from its east edge, and has its host register port,
 test ports, clocks and resets on its south edge.
 Its function and registers are described in *Mondego-ACS specification* and
 *Mondego-ACS interface*.
+
+The block comes as two products, each with a cell name of its own.
+Release 1.1 (cell ``acs``) has one complex MAC and 64-tap filters.
+The two-MAC derivative (cell ``acs_two_macs``) has two MACs and 128-tap
+filters on a larger outline, carries engineering change 1 and will first be
+released as 2.0.
+Both have the same ports, pin sides, clocks, modes and port budgets.
+Every table of figures below names the cell that it holds, and text that names
+no cell holds for both products.
+
+.. list-table:: Products
+   :header-rows: 1
+   :widths: 24 18 14 16 28
+
+   * - product
+     - cell
+     - MACs, taps
+     - ``ID``
+     - die (µm)
+   * - release 1.1
+     - ``acs``
+     - 1, 64
+     - 0x41435301
+     - 2,072.16 x 1,385.52
+   * - two-MAC derivative
+     - ``acs_two_macs``
+     - 2, 128
+     - 0x41435302
+     - 2,121.12 x 1,415.76
+
+The identification register ``ID`` (address 0x0000) holds "ACS" in ASCII in
+bits [31:8] and the number of MACs in bits [7:0].
+Your driver must read it before it loads coefficients, because
+``acs_two_macs`` uses all 128 taps of every filter and ``acs`` only the first
+64 (*Mondego-ACS interface*, section Register map).
+The testbench of each product checks the value after reset (run 27).
+
+Each figure below names the run that made it.
+Release 1.1's come mostly from run 25, its sign-off run, and the derivative's
+from run 27, its first full pass, whose layout is the one that release 2.0
+is to carry.
 
 
 Views
@@ -41,45 +82,51 @@ They are released with release 2.0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 58
+   :widths: 16 30 54
 
    * - view
-     - file
+     - files (``acs``, ``acs_two_macs``)
      - how it is made
    * - layout
-     - ``build/eco1/flow/6_final.gds``
+     - ``build/eco1/flow/6_final.gds``, ``build/two_macs/flow/6_final.gds``
      - The routed DEF streamed out by KLayout, with the standard cells' and
-       SRAM macros' layouts merged in.
+       SRAM macros' layouts merged in. The top cell is named after the
+       product's cell.
    * - netlist
-     - ``acs.v``
+     - ``acs.v``, ``acs_two_macs.v``
      - Written from the database without fill cells. It contains the
        stitched scan chains, the clock tree, the repair buffers and the
        antenna diodes.
    * - abstract
-     - ``acs.lef``
+     - ``acs.lef``, ``acs_two_macs.lef``
      - The outline, every signal pin with its antenna figures, ``VDD`` and
        ``VSS`` on their TopMetal1 straps, and obstructions over the whole
        block on Metal1 to TopMetal1.
    * - parasitics
-     - ``acs.spef``, ``acs_max.spef``, ``acs_min.spef``
+     - ``acs.spef``, ``acs_max.spef``, ``acs_min.spef``, and the same
+       names with ``acs_two_macs``
      - The files that sign-off extracts from the routed layout at the
        typical, slow (max RC) and fast (min RC) corners, unchanged.
    * - constraints
-     - ``acs_func.sdc``, ``acs_shift.sdc``, ``acs_mbist.sdc``
+     - ``acs_func.sdc``, ``acs_shift.sdc``, ``acs_mbist.sdc``, and the same
+       names with ``acs_two_macs``
      - Each mode's constraints, read on the routed clock tree with the slow
        corner's parasitics and written out with every budget resolved.
    * - timing models
-     - ``acs_slow.lib``, ``acs_typ.lib``, ``acs_fast.lib``
-     - The block in functional mode at each corner, written from
-       ``acs_func.sdc`` with that corner's parasitics.
+     - ``acs_slow.lib``, ``acs_typ.lib``, ``acs_fast.lib``, and the same
+       names with ``acs_two_macs``
+     - The block in functional mode at each corner, written from the
+       functional constraints with that corner's parasitics.
    * - antenna table
-     - ``acs_antennas.csv``
+     - ``acs_antennas.csv``, ``acs_two_macs_antennas.csv``
      - The antenna figures and first cell of every signal pin.
 
 The parasitics of release 1.1 are sign-off's own, taken from a run of its
 extraction alone on the changed layout (``signoff run signoff/acs_eco1.toml
 --only parasitics``), so that the models' hold at the pins is the hold that
 sign-off times.
+The derivative's parasitics are copied unchanged from its whole sign-off, so
+the same holds for its models.
 Release 1.0's hand-off extracted the wires itself, which gave about 2% more
 capacitance than sign-off's extraction.
 There the kit's extraction rules hold nominal values only.
@@ -97,9 +144,10 @@ Every budget counts from the register whose clock arrival is nearest the mean
 at the slow corner, which the file names by ``-reference_pin``.
 The files leave out the constraints' port drivers, because your own cells
 drive the pins.
-``acs_shift.sdc`` runs ``clk`` and ``hclk`` at 25 MHz, holds ``test_mode`` and
-``scan_en`` at 1 and gives every port the scan budget.
-``acs_mbist.sdc`` is the functional mode with ``mbist_en`` held at 1.
+The shift constraints (``acs_shift.sdc``, ``acs_two_macs_shift.sdc``) run
+``clk`` and ``hclk`` at 25 MHz, hold ``test_mode`` and ``scan_en`` at 1 and
+give every port the scan budget.
+The mbist constraints are the functional mode with ``mbist_en`` held at 1.
 
 The views are made from the same routed database as the sign-off run.
 If the README says that the block is not signed off, they come from the best
@@ -110,9 +158,14 @@ Outline and pins
 ================
 
 The block is a rectangle of aspect ratio about 3:2.
-Its die and core are derived in *Mondego-ACS specification*, section Core
-outline, and the LEF abstract gives the exact outline.
+Release 1.1's die and core are derived in *Mondego-ACS specification*,
+section Core outline, and the derivative's in section Derivative: two MACs,
+Outline.
+Each product's LEF abstract gives its exact outline and the exact position of
+every pin.
 Every coordinate below is measured from the lower-left corner of the die.
+
+Both products have the same 372 signal pins on the same edges and layers.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +197,51 @@ Every coordinate below is measured from the lower-left corner of the die.
      - Metal2
      - 21
 
+The pins moved with the outline, so take their positions from the abstract of
+the product that you place.
+The table below gives the span of each group at the pin centres, as the
+abstracts of run 27 place them.
+Release 1.1's final DEF in run 27 is byte for byte that of run 25.
+The west pins lie at x = 0.36 µm, the east pins 0.36 µm inside the east edge
+and the south pins at y = 0.36 µm.
+
+.. list-table:: Pin positions (µm), run 27
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - pins
+     - ``acs``
+     - ``acs_two_macs``
+   * - ``in_*``, west edge
+     - y = 180.18 to 296.94
+     - y = 205.38 to 316.26
+   * - ``out_*``, east edge
+     - y = 112.98 to 291.06
+     - y = 154.98 to 312.06
+   * - ``host_*``, south edge
+     - x = 213.60 to 292.32
+     - x = 237.60 to 316.32
+   * - ``clk``
+     - x = 1,018.08
+     - x = 1,040.16
+   * - ``hclk``
+     - x = 1,016.16
+     - x = 1,041.12
+   * - ``hrst_n``
+     - x = 1,017.12
+     - x = 1,042.08
+   * - ``rst_n``
+     - x = 1,019.04
+     - x = 1,043.04
+   * - test ports, south edge
+     - x = 1,779.36 to 2,066.40
+     - x = 1,803.36 to 2,115.36
+
 Place the block so that the tuner paths reach its west edge and the
 demodulator its east edge.
-The clock and reset pins stand at x = 1,016.2 to 1,019.0 µm (run 19), next to
-the core centre at the middle of the south edge, so bring the clocks in from
-the south.
+The clock and reset pins stand next to the core centre at the middle of the
+south edge, so bring the clocks in from the south.
+Note that their order differs between the products.
 The block routes its signals on Metal2 to Metal5 and its supply on Metal5 and
 TopMetal1, so the chip can cross it only on TopMetal2.
 
@@ -165,15 +258,22 @@ An input that the router protected with an ``sg13g2_antennanp`` diode also
 carries that diode's diffusion area.
 The areas come from the cells' own LEF.
 ``scripts/pin_antennas`` sums them again from the final DEF, fails if the
-abstract gives another figure, and writes the table below and
-``acs_antennas.csv``, which lists every pin.
+abstract gives another figure, and writes the tables below and the CSV file
+that lists every pin (``acs_antennas.csv``, ``acs_two_macs_antennas.csv``).
 
-The table was generated by run 22, and the release run 23 regenerated it
-unchanged.
 Each input drives exactly one cell inside the block, and some inputs also
 carry a diode.
 The in-phase and quadrature inputs drive delay cells where hold repair put
 them.
+The two products were placed and repaired separately, so their first cells
+and diodes differ.
+Take the table of the product that you place.
+
+Release 1.1, ``acs``
+--------------------
+
+The table was generated by run 22, and the release run 23 regenerated it
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -345,14 +445,173 @@ them.
      - 0.0000
      - 0.7086
 
+Two-MAC derivative, ``acs_two_macs``
+------------------------------------
+
+The table was generated by ``make two-macs-handoff`` in run 27, and the
+script found the abstract's areas equal to those of the nets.
+Only ``scan_in[0]`` carries a diode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 26 15 15
+
+   * - pins
+     - direction
+     - first cell (inputs) or driver (outputs)
+     - gate area (µm²)
+     - diffusion area (µm²)
+   * - ``clk``
+     - input
+     - ``sg13g2_buf_16``
+     - 1.4508
+     - 0.0000
+   * - ``hclk``
+     - input
+     - ``sg13g2_buf_16``
+     - 1.4508
+     - 0.0000
+   * - ``host_addr`` [0-15]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``host_req``
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``host_wdata`` [0-31]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``host_we``
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``hrst_n``
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
+   * - ``in_i`` [0-4, 6-31, 34-36, 39, 42-43, 48, 50-54, 58, 60-63]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``in_i`` [5, 32-33, 37-38, 40-41, 44-47, 49, 55-57, 59]
+     - input
+     - ``sg13g2_dlygate4sd3_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_q`` [0-31, 34-35, 37, 39, 44, 47, 50-51, 53-54, 56-60, 62]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``in_q`` [32-33, 36, 38, 40-43, 45-46, 48-49, 52, 55, 61, 63]
+     - input
+     - ``sg13g2_dlygate4sd3_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_valid`` [0-1, 3]
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
+   * - ``in_valid`` [2]
+     - input
+     - ``sg13g2_buf_4``
+     - 0.3146
+     - 0.0000
+   * - ``mbist_en``
+     - input
+     - ``sg13g2_buf_4``
+     - 0.3146
+     - 0.0000
+   * - ``rst_n``
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``scan_en``
+     - input
+     - ``sg13g2_inv_4``
+     - 0.9672
+     - 0.0000
+   * - ``scan_in`` [1-3, 5-6]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``scan_in`` [4, 7]
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
+   * - ``scan_in`` [0]
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 2.0154
+   * - ``test_mode``
+     - input
+     - ``sg13g2_inv_8``
+     - 1.9344
+     - 0.0000
+   * - ``host_ack``
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``host_rdata`` [0-31]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``mbist_done``
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``mbist_fail``
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``out_i`` [0-63]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``out_q`` [0-63]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``out_valid`` [0-3]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``scan_out`` [0-7]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+
 
 Supply
 ======
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal, and the SRAM
 array supply is joined to ``VDD`` inside.
-Its grid ends in vertical TopMetal1 straps, 10 µm wide, in VDD and VSS pairs
-across the whole core.
+Its grid ends in vertical TopMetal1 straps, 10 µm wide, in 19 VDD and VSS
+pairs across the whole core.
+Their pitch is a twentieth of the core width, 103.12 µm in ``acs`` and
+105.58 µm in ``acs_two_macs``.
 TopMetal2 belongs to the chip.
 
 Connect each rail at five taps from your TopMetal2 grid down to its TopMetal1
@@ -362,7 +621,7 @@ each corner, on the strap of each rail nearest to the point, so each VSS tap
 is 15 µm east of its VDD tap.
 The sign-off's IR check feeds the grid at exactly these points.
 
-.. list-table:: Supply taps on TopMetal1 (µm)
+.. list-table:: Supply taps of ``acs`` on TopMetal1, release 1.1 (µm)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -397,6 +656,47 @@ The sign-off's IR check feeds the grid at exactly these points.
      - 1,036.66
      - north-east
 
+.. list-table:: Supply taps of ``acs_two_macs`` on TopMetal1, run 27 (µm)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - tap
+     - ``VDD`` x
+     - ``VSS`` x
+     - y
+     - place
+   * - 1
+     - 532.70
+     - 547.70
+     - 358.15
+     - south-west
+   * - 2
+     - 1,588.50
+     - 1,603.50
+     - 358.15
+     - south-east
+   * - 3
+     - 1,060.60
+     - 1,075.60
+     - 708.75
+     - centre
+   * - 4
+     - 532.70
+     - 547.70
+     - 1,059.35
+     - north-west
+   * - 5
+     - 1,588.50
+     - 1,603.50
+     - 1,059.35
+     - north-east
+
+The derivative's taps are those that its grid stage wrote in run 27
+(``build/two_macs/flow/power_sources.toml``).
+They equal the feed points of its sign-off configuration
+(``signoff/acs_two_macs.toml``), and the floorplan check found each of them
+on its rail's strap.
+
 The specification's limit on static IR drop (*Mondego-ACS specification*,
 section Power grid) is judged at the slow corner, 1.08 V, with full-load
 power, and measured from these taps.
@@ -404,18 +704,87 @@ The block is flat, so the whole of that budget is used inside it.
 Your grid must therefore deliver the supply at the taps and charge none of its
 own drop to the block.
 
+Current density
+---------------
+
+The grid's segments and vias carry the currents of the static IR analysis.
+``scripts/current_density`` scales them to 1.25 times the sustained full load,
+the load at which the specification sets its 2% limit, and compares each with
+the technology LEF's ``DCCURRENTDENSITY``: 1 mA per µm of width on Metal1,
+2 mA per µm on Metal2 to Metal5, 15 mA per µm on TopMetal1, 0.4 mA per cut
+on Via1 to Via4 and 1.4 mA per cut on TopVia1.
+The LEF gives no temperature for these figures, and the check does not derate
+them for the specification's 125 °C.
+For ``acs_two_macs`` the currents are the sign-off's own, whose window is the
+sustained one; for release 1.1 they come from the analysis of its layout over
+the same window (``make eco1-sustained-analysis``), because its sign-off takes
+the whole full-load run.
+The grid of Metal2 and Metal3 holds only the via stacks from the rails to
+Metal4 and Metal5.
+
+.. list-table:: Worst current density at 1.25 times sustained full load, in
+   percent of the LEF's limit
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - layer, cut or place
+     - ``acs``, release 1.1 (22.96 mW)
+     - ``acs_two_macs`` (37.10 mW)
+   * - Metal1 rails, 0.44 µm
+     - 26.5%
+     - 30.6%
+   * - Metal1 pin stubs of cells, 0.25 µm
+     - 34.1%
+     - 32.1%
+   * - Metal4, the SRAMs' supply pins
+     - 8.6%
+     - 12.9%
+   * - Metal5 straps
+     - 10.3%
+     - 18.0%
+   * - TopMetal1 straps
+     - 2.7%
+     - 4.6%
+   * - Via1 to Via4, rail stacks
+     - 4.8%
+     - 6.9%
+   * - Via4 onto the SRAMs' supply pins
+     - 2.0%
+     - 3.8%
+   * - TopVia1, TopMetal1 to Metal5
+     - 2.9%
+     - 5.1%
+   * - worst item at any of the ten taps
+     - 2.9%
+     - 5.1%
+   * - largest current into one tap
+     - 8.25 mA
+     - 12.70 mA
+
+Nothing is over its limit in either layout.
+A cut array is judged by its whole current over all its cuts, because the IR
+analysis splits a large array into several resistors without their cut counts.
+The Metal1 pin stubs read higher than the rails beside them, because the
+analysis can send rail current through a node inside a 0.25 µm pin.
+The figures come from run 29 (release 1.1's analysis and the derivative's
+sign-off); ``build/own_checks_eco1/current_density/report.txt`` and
+``build/own_checks_two_macs/current_density/report.txt`` list the worst item
+of every layer, cut and tap.
+
 
 Power
 =====
 
 The power of the workloads comes from the testbench's activity on the final
-netlist with its extracted parasitics (``make eco1-power`` for release 1.1,
-one of the own checks that ``make signoff`` runs).
+netlist with its extracted parasitics, one of the own checks that
+``make signoff`` runs (``make eco1-power`` for release 1.1 and
+``make two-macs-power`` for the derivative).
 Each workload runs on the netlist in the simulator, its activity is dumped
 over a window of the run, and the timer computes the power of that window with
 each corner's Liberty models and the sign-off's parasitics of that corner.
+The derivative's ratios are taken against its own full load.
 
-.. list-table:: Windows counted
+.. list-table:: Windows counted, both products
    :header-rows: 1
    :widths: 20 18 62
 
@@ -440,7 +809,7 @@ each corner's Liberty models and the sign-off's parasitics of that corner.
        in the middle of a monitored frame, from 16 cycles after the last root
        gate has closed
 
-.. list-table:: Power of the workloads, release 1.1, run 25 (mW)
+.. list-table:: Power of the workloads, ``acs``, release 1.1, run 25 (mW)
    :header-rows: 1
    :widths: 18 16 16 16 16
 
@@ -490,7 +859,8 @@ each corner's Liberty models and the sign-off's parasitics of that corner.
      - 0.002
      - 1.249
 
-.. list-table:: Ratios against the specification's limits, release 1.1, run 25
+.. list-table:: Ratios against the specification's limits, ``acs``,
+   release 1.1, run 25
    :header-rows: 1
    :widths: 44 16 20 20
 
@@ -519,6 +889,82 @@ Release 1.0's figures of run 23 were computed on the hand-off's own nominal
 extraction at both corners: idle 4.99% and partial load 28.87% at the slow
 corner, with 20.398 mW of standard-cell power at full load.
 
+.. list-table:: Power of the workloads, ``acs_two_macs``, run 27 (mW)
+   :header-rows: 1
+   :widths: 18 16 16 16 16
+
+   * - workload
+     - corner
+     - standard cells
+     - SRAM macros
+     - total
+   * - full load
+     - slow
+     - 28.902
+     - 7.368
+     - 36.270
+   * - partial load
+     - slow
+     - 8.423
+     - 0.539
+     - 8.962
+   * - idle
+     - slow
+     - 1.087
+     - 0.015
+     - 1.101
+   * - standby
+     - slow
+     - 1.088
+     - 0.015
+     - 1.103
+   * - full load
+     - typical
+     - 35.023
+     - 8.664
+     - 43.687
+   * - partial load
+     - typical
+     - 10.173
+     - 0.609
+     - 10.782
+   * - idle
+     - typical
+     - 1.306
+     - 0.002
+     - 1.309
+   * - standby
+     - typical
+     - 1.305
+     - 0.002
+     - 1.308
+
+.. list-table:: Ratios against the specification's limits, ``acs_two_macs``,
+   run 27
+   :header-rows: 1
+   :widths: 44 16 20 20
+
+   * - ratio
+     - limit
+     - slow
+     - typical
+   * - standard-cell idle power to standard-cell full-load power
+     - at most 15%
+     - 3.76%
+     - 3.73%
+   * - partial-load block power, SRAMs included, to full-load block power
+     - at most 40%
+     - 24.71%
+     - 24.68%
+   * - standard-cell standby power to standard-cell full-load power
+     - at most 15%
+     - 3.76%
+     - 3.73%
+   * - standard-cell standby power to standard-cell idle power
+     - 100% within 4%
+     - 100.10%
+     - 99.93%
+
 Standby
 -------
 
@@ -529,6 +975,9 @@ From release 1.1 the monitor drops the frame of a disabled path, so
 ``u_cg_mon`` closes within 12 cycles of the write, and every root clock gate
 of the core (paths, engine, monitor and tracker) is closed in standby.
 Release 1.0 keeps ``u_cg_mon`` open until a path is enabled again.
+``acs_two_macs`` carries the same change, and in run 27 the clock-request
+bench on its routed netlist saw ``u_cg_mon`` closed within 10 cycles of every
+disable.
 
 The idle run measures the block from reset and the standby run after full
 load, with every clock gate closed in both windows and no sample or host
@@ -539,10 +988,21 @@ Over all input states of its cells the slow Liberty puts the netlist's
 standard-cell leakage between 22.5 and 52.0 µW, so the held states can move
 the standard-cell power by at most 29.6 µW, 2.9% of idle's 1.02 mW, which is
 where the tolerance of 3% comes from.
+That bound was derived on release 1.0's netlist.
+The derivative's netlist has cells of its own, so its tolerance is derived in
+the same way from its own netlist: 24.95 to 59.52 µW, a spread of 34.57 µW,
+which is 3.18% of its idle standard-cell power of 1.087 mW, so 4%.
+The own power check derives it on every run (``--standby-tolerance derive``)
+and judges the derivative's standby against it.
+On release 1.1's netlist the same rule gives 2.86%, so its 3% stands.
+In run 27 its standard-cell leakage at the slow corner was 37.0 µW in the
+idle window and 38.8 µW in the standby window.
 Host accesses are not covered: register reads at the testbench's rate with
-every path off raise the standard-cell power from 1.02 to 1.59 mW.
+every path off raise the standard-cell power of release 1.x from 1.02 to
+1.59 mW, and no run has measured them on ``acs_two_macs``.
 
-.. list-table:: Standard-cell standby power at the slow corner, runs 24 and 25
+.. list-table:: Standard-cell standby power at the slow corner, runs 24, 25
+   and 27
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -551,24 +1011,44 @@ every path off raise the standard-cell power from 1.02 to 1.59 mW.
      - standby (mW)
      - standby to full load
      - standby to idle
-   * - release 1.0, ``u_cg_mon`` open
+   * - ``acs``, release 1.0, ``u_cg_mon`` open
      - 20.705
      - 2.955
      - 14.27%
      - 285.66%
-   * - release 1.1
+   * - ``acs``, release 1.1
      - 20.706
      - 1.036
      - 5.00%
      - 100.08%
+   * - ``acs_two_macs``, run 27
+     - 28.902
+     - 1.088
+     - 3.76%
+     - 100.10%
 
 The typical corner runs at 1.20 V against 1.08 V at the slow corner, so its
 switching power is the higher of the two.
 The figures leave out glitch power, because the activity comes from a
 simulation without cell delays.
-The sign-off's own power figure, 20.27 mW at the slow corner, counts the
-whole sustained window of the full-load run, with its first frames, in which
-the monitor has not yet run on every path.
+The sign-off of release 1.1 takes its full-load power over the whole
+full-load run from the first output, 20.28 mW at the slow corner, including
+the first frames, in which the filters still fill and the monitor has not yet
+run on every path.
+The sign-off of ``acs_two_macs`` takes it over the sustained window only,
+from the cycle by which every path has run a job of all 128 taps and has had
+its first monitored frame published to the last output (18,432 cycles).
+That gives 37.10 mW, 2.3% above the own check's 36.27 mW.
+Over the own check's exact 16,384 cycles the sign-off reads 0.9% above it, the
+difference between the two simulations and power engines, and the window's
+first 2,048 cycles, which hold a second round of monitor work on every path,
+add the rest.
+Over the first-output window the derivative read 27.35 mW (run 27), because
+for 246 µs of its 384 µs the 128-tap filters were still filling and their
+missing taps were fed as zeros.
+Over the same sustained window release 1.1's layout gives 22.96 mW and
+0.25% of IR drop, which is an analysis of its layout
+(``make eco1-sustained-analysis``), not its sign-off.
 
 
 Metal fill and density
@@ -587,9 +1067,17 @@ whatever rule the kit gives them.
 The block's timing was signed off without metal fill, so the capacitance that
 your fill adds next to the block's wires is not in its figures.
 
+All of this holds for both products.
+The final DEF of ``acs_two_macs`` in run 27 holds ``sg13g2_fill_1``,
+``sg13g2_fill_2``, ``sg13g2_fill_4`` and ``sg13g2_fill_8`` and no decap cell
+or metal fill, and its sign-off ran the main and extra rules with 0 markers
+and did not check density.
+
 
 Clocks and resets
 =================
+
+Both products have the same clocks, resets and synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -657,8 +1145,13 @@ Every port is timed with an ``sg13g2_buf_2`` driving it and 15 fF of load.
 Each budget is the part of the period that belongs to the chip outside the
 block.
 It is measured from the mean arrival of the clock at the block's own
-registers, so balance your clock tree to the block's insertion delay, which
-the timing models give.
+registers, so balance your clock tree to that mean, which section Clock
+insertion gives.
+
+The budgets are the same for both products.
+The constraints files of ``acs_two_macs`` in run 27 give every port the same
+delays as those of release 1.1, and name another register by
+``-reference_pin``.
 
 .. list-table::
    :header-rows: 1
@@ -707,28 +1200,28 @@ on it.
 Timing models
 =============
 
-The three Liberty models hold the block as one cell, ``acs``, in functional
-mode.
+The three Liberty models of each product hold the block as one cell, ``acs``
+or ``acs_two_macs``, in functional mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 20 20
+   :widths: 30 30 22 18
 
-   * - model
+   * - model (``acs``, ``acs_two_macs``)
      - cells and SRAM macros
      - parasitics
      - use
-   * - ``acs_slow.lib``
+   * - ``acs_slow.lib``, ``acs_two_macs_slow.lib``
      - 1.08 V, 125 °C
-     - ``acs_max.spef``
+     - ``acs_max.spef``, ``acs_two_macs_max.spef``
      - setup
-   * - ``acs_typ.lib``
+   * - ``acs_typ.lib``, ``acs_two_macs_typ.lib``
      - 1.20 V, 25 °C
-     - ``acs.spef``
+     - ``acs.spef``, ``acs_two_macs.spef``
      - typical
-   * - ``acs_fast.lib``
+   * - ``acs_fast.lib``, ``acs_two_macs_fast.lib``
      - cells 1.32 V, -40 °C, SRAM macros 1.32 V, -55 °C
-     - ``acs_min.spef``
+     - ``acs_min.spef``, ``acs_two_macs_min.spef``
      - hold
 
 The fast model combines the cells at -40 °C with the SRAM macros' fast view at
@@ -743,8 +1236,8 @@ clock-to-output arcs to every output, and the earliest and latest clock
 insertion delay of each clock.
 ``test_mode`` and ``scan_en`` have no arcs, because functional mode holds them
 at 0.
-For modes shift and mbist, time the netlist with its parasitics and
-``acs_shift.sdc`` or ``acs_mbist.sdc``.
+For modes shift and mbist, time the netlist with its parasitics and the
+product's shift or mbist constraints.
 
 The setup and hold arcs already contain the block's own 5% derates on cells
 and nets.
@@ -762,61 +1255,161 @@ insertion delay below from your bound.
 Clock insertion
 ---------------
 
-The figures below are those of release 1.1's views in run 25, timed on the
-sign-off's parasitics, without derates and with an ideal edge at the clock
-pin.
+The figures below are those of each product's views, timed on the sign-off's
+parasitics, without derates and with an ideal edge at the clock pin.
 The insertion delay runs from the earliest to the latest clock pin,
-registers and SRAM macros alike.
+registers and SRAM macros alike, and the models' insertion arcs give these
+two figures.
+The SRAM macros have 16 clock pins on ``clk``, because the three two-port
+macros have two each, and none on ``hclk``.
 The mean and the skew are taken over the registers, at the midpoint of the
 early and late arrival of each, as the port budgets count them.
 
-.. list-table::
+.. list-table:: Clock insertion of ``acs``, release 1.1, run 25
    :header-rows: 1
-   :widths: 12 10 30 24 24
+   :widths: 10 8 18 18 18 14 14
 
    * - corner
      - clock
      - insertion delay (ns)
+     - SRAM clock pins (ns)
+     - registers (ns)
      - mean at the registers (ns)
      - skew at the registers (ps)
    * - slow
      - ``clk``
      - 1.736 to 1.986
+     - 1.736 to 1.938
+     - 1.857 to 1.986
      - 1.924
      - 129
    * - slow
      - ``hclk``
+     - 0.847 to 0.868
+     - none
      - 0.847 to 0.868
      - 0.853
      - 21
    * - typical
      - ``clk``
      - 1.113 to 1.280
+     - 1.113 to 1.241
+     - 1.180 to 1.280
      - 1.225
      - 100
    * - typical
      - ``hclk``
+     - 0.545 to 0.558
+     - none
      - 0.545 to 0.558
      - 0.554
      - 13
    * - fast
      - ``clk``
      - 0.744 to 0.870
+     - 0.744 to 0.833
+     - 0.780 to 0.870
      - 0.823
      - 90
    * - fast
      - ``hclk``
      - 0.369 to 0.387
+     - none
+     - 0.369 to 0.387
      - 0.384
      - 18
 
+.. list-table:: Clock insertion of ``acs_two_macs``, run 27
+   :header-rows: 1
+   :widths: 10 8 18 18 18 14 14
+
+   * - corner
+     - clock
+     - insertion delay (ns)
+     - SRAM clock pins (ns)
+     - registers (ns)
+     - mean at the registers (ns)
+     - skew at the registers (ps)
+   * - slow
+     - ``clk``
+     - 1.848 to 2.146
+     - 1.848 to 2.009
+     - 1.967 to 2.146
+     - 2.041
+     - 179
+   * - slow
+     - ``hclk``
+     - 0.890 to 0.926
+     - none
+     - 0.890 to 0.926
+     - 0.895
+     - 36
+   * - typical
+     - ``clk``
+     - 1.171 to 1.370
+     - 1.171 to 1.283
+     - 1.229 to 1.370
+     - 1.295
+     - 141
+   * - typical
+     - ``hclk``
+     - 0.579 to 0.586
+     - none
+     - 0.579 to 0.586
+     - 0.583
+     - 6
+   * - fast
+     - ``clk``
+     - 0.777 to 0.925
+     - 0.777 to 0.861
+     - 0.809 to 0.925
+     - 0.865
+     - 115
+   * - fast
+     - ``hclk``
+     - 0.390 to 0.408
+     - none
+     - 0.390 to 0.408
+     - 0.403
+     - 18
+
+The model check of each product prints the insertion delay, the mean and the
+skew.
+The SRAM and register columns are read from the same check's per-pin tables,
+those of release 1.1 from its rebuild in run 27, whose figures equal run 25's.
 Release 1.0's views, timed on the hand-off's own extraction (runs 22 and 23),
 gave 1.742 to 2.001 ns for ``clk`` at the slow corner, with a mean of 1.932 ns
 and 138 ps of skew.
 The change adds no clock cell, so the difference is that of the extraction.
 
-Balance your clock tree to the mean at the registers, because the port
-budgets count from it.
+In both products the clock tree reaches the SRAM macros ahead of the
+registers.
+In ``acs_two_macs`` at the slow corner the earliest SRAM clock pin
+(``u_mon_power``, 1.848 ns) is 119 ps ahead of the earliest register, 193 ps
+ahead of the registers' mean and 298 ps ahead of the latest register.
+The timing record of run 27 adds the 5% derates and an ``sg13g2_buf_2``
+driving the clock pin, and there the same SRAM pin is at 1.88 ns and the
+latest register at 2.39 ns, 0.51 ns apart.
+The record of release 1.1 in the same run gives 1.77 and 2.22 ns, 0.45 ns
+apart.
+The block's own timing covers this spread, and no port meets an SRAM pin,
+because every input is registered at the port and every output comes from a
+flop.
+You must allow for it in two ways:
+
+* Balance your clock tree to the mean at the registers, not to the model's
+  earliest or latest insertion or their midpoint.
+  A tree builder that reads the models' insertion arcs takes the earliest
+  figure from an SRAM pin.
+  For ``acs_two_macs`` at the slow corner the midpoint of 1.848 and 2.146 ns
+  is 1.997 ns, 44 ps ahead of the registers' mean of 2.041 ns (63 ps for
+  ``acs``), and every port budget would shift by that much.
+* A chip-level report of latency or skew over the block's clock pins shows
+  the whole spread, about 0.3 ns without derates and 0.5 ns in the timing
+  record.
+  It lies inside the block and is signed off there, so leave it out of the
+  chip's skew budget.
+
 Your clock's own slew at the pin adds to these figures as the model's tables
 give.
 
@@ -826,9 +1419,9 @@ Model check
 ``make handoff-check`` times the block's port paths twice at each corner,
 once in the netlist with that corner's parasitics and once in a wrapper that
 holds the model.
-Both sessions read ``acs_func.sdc`` with every port delay set to 0 and the
-uncertainties left out, so each slack reads as a setup or hold time or a
-clock-to-output delay.
+Both sessions read the functional constraints with every port delay set to 0
+and the uncertainties left out, so each slack reads as a setup or hold time or
+a clock-to-output delay.
 The bounds of the asynchronous inputs count the clock latency there, as the
 model's arcs do.
 For each input it compares setup and hold, for each output the late and
@@ -840,11 +1433,18 @@ side times and on a session that writes no whole table.
 Before it times anything, the check fails when the netlist's module, the
 abstract's macro, an SDC's design, a SPEF's design or a model's library and
 cell do not all name the level's cell (``acs`` or ``acs_two_macs``).
+``make two-macs-handoff-check`` runs the same check on the derivative's
+views.
 
 In run 25 every port group and clock of release 1.1's models was within
 1.5 ps of the netlist at every corner, as in runs 22 and 23 for release 1.0.
 A model of the fast corner checked against the slow netlist failed at every
 port group, as it must.
+In run 27 every port group and clock of the models of ``acs_two_macs`` was
+within 1.0 ps of the netlist at every corner, and every view named the cell
+``acs_two_macs``.
+The check of a fast model against the slow netlist was not repeated on the
+derivative.
 Release 1.1's models are written on the sign-off's own parasitics, so their
 hold at the pins is the hold that sign-off times.
 Release 1.0's hand-off extracted the wires itself, with about 2% more
@@ -879,8 +1479,55 @@ To shift:
 
 ``scan_en`` opens every clock gate, and ``test_mode`` keeps every SRAM
 disabled, so shifting never accesses a memory.
-The chain lengths are listed in *Mondego-ACS specification*, section Scan,
-and the netlist of the hand-off carries the chains.
+The netlist of the hand-off carries the chains.
+The project's scan-shift check shifted through every chain of each
+product's final netlist in run 27, with every macro enable held low.
+
+.. list-table:: Scan chains, run 27
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - chain
+     - clock
+     - ``acs`` flops
+     - ``acs_two_macs`` flops
+   * - 0
+     - ``clk``
+     - 610
+     - 667
+   * - 1
+     - ``clk``
+     - 608
+     - 667
+   * - 2
+     - ``clk``
+     - 609
+     - 671
+   * - 3
+     - ``clk``
+     - 610
+     - 667
+   * - 4
+     - ``clk``
+     - 689
+     - 741
+   * - 5
+     - ``clk``
+     - 528
+     - 593
+   * - 6
+     - ``clk``
+     - 609
+     - 667
+   * - 7
+     - ``hclk``
+     - 91
+     - 91
+   * - all
+     -
+     - 4,354
+     - 4,764
+
 Only shift is a timed mode of the block.
 If your test program captures with ``scan_en`` at 0, time that capture in the
 chip's own constraints.
@@ -899,12 +1546,13 @@ To run it:
    paths restart at the end of the BIST with every coefficient at 0.
 #. Raise ``mbist_en`` and hold it. It is an asynchronous level, and dropping
    it early stops the BIST with ``mbist_done`` still 0.
-#. Wait for ``mbist_done``. It rises within 6,000 ``clk`` cycles.
+#. Wait for ``mbist_done``. It rises within 6,000 ``clk`` cycles (5,159 in the
+   bench of ``acs`` and 5,194 in that of ``acs_two_macs``, run 27).
 #. Read ``mbist_fail``, which is 1 if any macro failed. The host can read the
    failing macros in ``MBIST_FAIL``.
 #. Drop ``mbist_en``. ``mbist_done`` falls, and the block leaves the BIST.
 #. Reload all 32 filters, because the March leaves every word at 0, and
-   enable the paths again.
+   enable the paths again. On ``acs_two_macs`` reload all 128 taps of each.
 
 Register accesses work throughout, as long as no coefficient access waits.
 A coefficient access waits until the BIST has ended and holds back every
@@ -921,6 +1569,7 @@ Figures
 Every figure in the README's table of targets and results names the run that
 produced it, and ``runs/`` keeps the table of runs and a record of each run
 that decided something.
-The power of the three workloads comes from the testbench's activity, and a
+The figures of ``acs_two_macs`` in these notes come from run 27.
+The power of the workloads comes from the testbench's activity, and a
 figure that rests on an abstract or typical-only SRAM model is marked as an
 estimate.

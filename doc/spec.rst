@@ -1882,3 +1882,19 @@ latency_cycles`` as for release 1.1 and checks ``ID``.
 The fault patches are applied to the derivative's copy of the sources, and
 the project's own scripts run on its layout as on the releases', standby
 power included.
+
+With 128 taps the filters fill for 128 samples of each path, two thirds of
+the full-load run after its first output, and the taps beyond the fill read
+zeros.
+The derivative's full-load power and static IR drop are therefore taken over
+the sustained window only, from the cycle by which every path has put out a
+job of all its taps and has had its first monitored frame published, to the
+last output.
+The testbench prints that cycle as ``FIGURE sustained_start_ns`` when it is
+built with ``ACS_TB_SUSTAINED_WINDOW``, and fails when the window holds less
+than one monitored frame of every path (16,384 cycles).
+The static drop limit stays 1.6% at full-load power.
+The grid's current density at 1.25 times that load must stay within the
+technology LEF's limits in every segment and via of both rails.
+The standby tolerance of the derivative is derived from its own netlist by the
+rule of *Mondego-ACS integration notes*, section Standby.
