@@ -48,8 +48,10 @@ The testbench of each product checks the value after reset (run 27).
 
 Each figure below names the run that made it.
 Release 1.1's come mostly from run 25, its sign-off run, and the derivative's
-from run 27, its first full pass, whose layout is the one that release 2.0
-is to carry.
+from run 27, its first full pass, whose layout release 2.0 carries.
+Run 29, the sign-off run of release 2.0, rebuilt that layout byte for byte and
+repeated every one of those figures; the power and IR drop over the sustained
+window, the standby tolerance and the current density come from run 29.
 
 
 Views

@@ -318,6 +318,17 @@ or routed design, macros included.
      - -
      - 2.961
      - 36,131 / 41,669 and 41,600
+   * - 29
+     - 2e4ab5f (clean clone)
+     - ``make signoff`` of all three levels and the release run of
+       ``acs_two_macs``: SIGNOFF PASS for each, release 2.0 on run 27's layout
+     - +0.757 (sign-off, slow corner, extracted)
+     - 0
+     - +0.044 (fast corner)
+     - 76 before detailed routing, 0 after
+     - 0
+     - 2.961
+     - 36,118 / 43,651
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
@@ -357,3 +368,4 @@ Records
 * Run 26: first synthesis and placement with two MACs
 * Run 27: the derivative's first full pass, with both releases
 * Run 28: the tracker held with what it reads
+* Run 29: release 2.0 of the derivative, with both releases
