@@ -763,6 +763,66 @@ Metal4 and Metal5.
      - 8.25 mA
      - 12.70 mA
 
+.. list-table:: Taps at 1.25 times sustained full load: current fed (mA) and worst segment or via at the tap (% of the limit)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - rail and tap
+     - ``acs_two_macs`` (mA)
+     - ``acs_two_macs`` (%)
+     - release 1.1 (mA)
+     - release 1.1 (%)
+   * - VDD 1, south-west
+     - 12.49
+     - 5.1
+     - 7.97
+     - 2.7
+   * - VSS 1, south-west
+     - 12.70
+     - 4.6
+     - 8.25
+     - 2.9
+   * - VDD 2, south-east
+     - 10.63
+     - 4.3
+     - 5.85
+     - 2.0
+   * - VSS 2, south-east
+     - 10.44
+     - 3.7
+     - 5.84
+     - 2.1
+   * - VDD 3, centre
+     - 7.54
+     - 3.0
+     - 5.19
+     - 1.9
+   * - VSS 3, centre
+     - 7.87
+     - 3.1
+     - 5.30
+     - 1.9
+   * - VDD 4, north-west
+     - 6.53
+     - 3.2
+     - 4.37
+     - 2.2
+   * - VSS 4, north-west
+     - 6.45
+     - 3.0
+     - 4.21
+     - 2.0
+   * - VDD 5, north-east
+     - 5.75
+     - 3.0
+     - 3.21
+     - 1.6
+   * - VSS 5, north-east
+     - 5.48
+     - 2.6
+     - 2.98
+     - 1.5
+
 Nothing is over its limit in either layout.
 A cut array is judged by its whole current over all its cuts, because the IR
 analysis splits a large array into several resistors without their cut counts.
