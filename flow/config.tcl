@@ -49,6 +49,7 @@ set MACRO_INSTANCES {
 set CORE_UTILIZATION 56
 set CORE_ASPECT_RATIO [expr {2.0 / 3.0}]
 set CORE_MARGIN 4.8
+set MACRO_PLACEMENT flow/macros.tcl
 set MACRO_PLACE_HALO 20.0
 set COEF_CHANNEL 100.0
 set HISTORY_GAP 80.0
@@ -79,8 +80,17 @@ set CHANNEL_FEED_BUFFER sg13g2_buf_4
 set CHANNEL_FEED_REACH 100.0
 set PLACE_DENSITY 0.62
 set PLACE_SEED 1
+set UNIT_REGIONS {}
 
 # Global routing
 # Detailed routing on this kit needs these cuts in global capacity, so the
 # placer's view of congestion and the judgement of a placement both use them.
 set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+
+# Spare cells, which only the compact outline carries
+set SPARE_CLUSTERS 0
+
+# Settings of a level laid out on an outline of its own
+if {[info exists ::env(FLOW_LEVEL_CONFIG)]} {
+    source $::env(FLOW_LEVEL_CONFIG)
+}

@@ -128,6 +128,26 @@ foreach macro [$block getInsts] {
     puts "place: [llength $registers] read registers of [$macro getName] held beside its pins"
 }
 
+# Hold the units of the floorplan's arrangement in their regions
+foreach region [$block getRegions] {
+    set name [$region getName]
+    if {![dict exists $UNIT_REGIONS $name]} {
+        continue
+    }
+    set members 0
+    foreach inst [$block getInsts] {
+        set inst_name [string map {\\ {}} [$inst getName]]
+        foreach pattern [dict get $UNIT_REGIONS $name] {
+            if {[string match $pattern $inst_name]} {
+                $region addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts "place: $members cells held in $name"
+}
+
 # Spread the cells for wire length alone
 global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
@@ -137,8 +157,10 @@ global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED
 # because the placer treats a soft blockage as closed to its own cells.
 detailed_placement
 foreach region [$block getRegions] {
-    foreach register [$region getRegionInsts] {
-        $register setPlacementStatus FIRM
+    if {![dict exists $UNIT_REGIONS [$region getName]]} {
+        foreach register [$region getRegionInsts] {
+            $register setPlacementStatus FIRM
+        }
     }
     odb::dbRegion_destroy $region
 }
@@ -214,6 +236,11 @@ save_stage 3_3_scan
 # Legalize
 detailed_placement
 check_placement -verbose
+
+# Add the spare cells last, so that the stitch and the repairs never see them
+if {$SPARE_CLUSTERS} {
+    source flow/spares.tcl
+}
 estimate_parasitics -placement
 save_stage 3_place
 write_verilog $RESULTS_DIR/3_place.v
