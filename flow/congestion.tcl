@@ -37,3 +37,67 @@ foreach mac {u_mac0 u_mac1} {
 }
 close $file
 puts "report: wrote $RESULTS_DIR/3_place.coef_paths.txt"
+
+# Report the enables of the root clock gates, which the path schedule drives
+set block [ord::get_db_block]
+set file [open $RESULTS_DIR/3_place.root_enables.txt w]
+foreach port {clk hclk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set gate [$iterm getInst]
+        if {[$gate findITerm GCLK] eq "NULL"} {
+            continue
+        }
+        set enable [get_pins -quiet "[get_full_name [sta::db_to_sta_inst $gate]]/GATE"]
+        foreach path [find_timing_paths -to $enable -path_delay max -group_path_count 1] {
+            puts $file [format "%-16s %6.3f ns  from %s" [$gate getName] [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]]]
+        }
+    }
+}
+close $file
+puts "report: wrote $RESULTS_DIR/3_place.root_enables.txt"
+
+# Report the cell density of the bands, the column and the channels
+# The stacks of coefficient macros bound them: the column lies between the
+# stacks, the bands above and below them, and each channel between a facing pair.
+set dbu [$block getDbUnitsPerMicron]
+set coef_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+        lappend coef_boxes [$inst getBBox]
+    }
+}
+set stack_low [tcl::mathfunc::min {*}[lmap box $coef_boxes { $box yMin }]]
+set stack_high [tcl::mathfunc::max {*}[lmap box $coef_boxes { $box yMax }]]
+set column_left [tcl::mathfunc::max {*}[lmap box $coef_boxes { expr {[$box xMin] == [[$block getCoreArea] xMin] ? [$box xMax] : 0} }]]
+set column_right [tcl::mathfunc::min {*}[lmap box $coef_boxes { expr {[$box xMin] == [[$block getCoreArea] xMin] ? 1e12 : [$box xMin]} }]]
+proc band_of {x y} {
+    upvar stack_low low stack_high high column_left left column_right right
+    if {$y >= $high} {
+        return north
+    } elseif {$y < $low} {
+        return south
+    } elseif {$x >= $left && $x < $right} {
+        return column
+    }
+    return channels
+}
+set row_area {}
+set cell_area {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict incr row_area [band_of [$box xMin] [$box yMin]] [expr {[$box dx] * [$box dy]}]
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    dict incr cell_area [band_of $x $y] [expr {[$master getWidth] * [$master getHeight]}]
+}
+foreach band {north column south channels} {
+    set rows [expr {[dict get $row_area $band] / double($dbu * $dbu)}]
+    set cells [expr {([dict exists $cell_area $band] ? [dict get $cell_area $band] : 0) / double($dbu * $dbu)}]
+    puts [format "density: %-8s cells %7.0f um2 on rows of %7.0f um2, %5.1f%%" $band $cells $rows [expr {100.0 * $cells / $rows}]]
+}
