@@ -60,6 +60,8 @@ puts "report: wrote $RESULTS_DIR/3_place.root_enables.txt"
 # Report the cell density of the bands, the column and the channels
 # The stacks of coefficient macros bound them: the column lies between the
 # stacks, the bands above and below them, and each channel between a facing pair.
+# A row that runs through a channel's mouth counts in the column for the part
+# between the stacks.
 set dbu [$block getDbUnitsPerMicron]
 set coef_boxes {}
 foreach inst [$block getInsts] {
@@ -86,7 +88,9 @@ set row_area {}
 set cell_area {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    dict incr row_area [band_of [$box xMin] [$box yMin]] [expr {[$box dx] * [$box dy]}]
+    set inside [expr {max(0, min([$box xMax], $column_right) - max([$box xMin], $column_left))}]
+    dict incr row_area [band_of $column_left [$box yMin]] [expr {$inside * [$box dy]}]
+    dict incr row_area [band_of [$box xMin] [$box yMin]] [expr {([$box dx] - $inside) * [$box dy]}]
 }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
