@@ -278,11 +278,25 @@ proc next_in_chain {net} {
 }
 
 # Check the scan chains: count, domains, every flop once, the last flop
+# Spare flops are held in reset and belong to no chain, so they are
+# counted apart and must not turn up on one.
 set scan_flops {}
+set spare_flops {}
+set spare_cells 0
 foreach inst [$block getInsts] {
+    set spare [string match spare_* [$inst getName]]
+    incr spare_cells $spare
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        dict set scan_flops $inst 0
+        if {$spare} {
+            dict set spare_flops $inst 0
+        } else {
+            dict set scan_flops $inst 0
+        }
     }
+}
+if {$spare_cells} {
+    puts "check: $spare_cells spare cells, [dict size $spare_flops] of them scan flops that belong on no chain\
+        (spare cells for metal-only changes: inputs tied, flops held in reset, on no chain)"
 }
 set domains {}
 set chained 0
@@ -302,7 +316,11 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
             break
         }
         set flop [lindex $step 1]
-        dict incr scan_flops $flop
+        if {[dict exists $spare_flops $flop]} {
+            dict incr spare_flops $flop
+        } else {
+            dict incr scan_flops $flop
+        }
         dict set clocks [clock_port [[$flop findITerm CLK] getNet]] 1
         set last $flop
         incr length
@@ -322,6 +340,11 @@ verdict [expr {[chains_on $domains clk] == $SCAN_CHAINS_CORE}] "[chains_on $doma
 verdict [expr {[chains_on $domains hclk] == $SCAN_CHAINS_HOST}] "[chains_on $domains hclk] chains on hclk"
 set once [llength [lsearch -all -exact [dict values $scan_flops] 1]]
 verdict [expr {$once == [dict size $scan_flops] && $chained == $once}] "$once of [dict size $scan_flops] scan flops on exactly one chain"
+if {$spare_cells} {
+    set chained_spares [lsearch -all -inline -not -exact [dict values $spare_flops] 0]
+    verdict [expr {[llength $chained_spares] == 0}] \
+        "[llength $chained_spares] of [dict size $spare_flops] spare flops on a chain"
+}
 
 if {$misses} {
     puts "check: $misses misses"

@@ -98,11 +98,16 @@ def design_top(description):
 
 
 # List the testbench's defines as simulator options
-# The two-MAC derivative's bench sets ACS_TB_TWO_MACS, which also makes the
-# own checks' harnesses instantiate acs_two_macs.
 def bench_defines(description):
     defines = read_design(description).get("bench", {}).get("defines", {})
     return [f"+define+{name}={value}" for name, value in sorted(defines.items())]
+
+
+# List the defines of the own checks' harnesses
+# The harnesses instantiate ACS_DUT, which names the design's top module, and
+# take the bench's defines for the rest (ACS_TB_TWO_MACS gives 128 taps).
+def harness_defines(description):
+    return bench_defines(description) + [f"+define+ACS_DUT={design_top(description)}"]
 
 
 # Fail when a netlist holds another module than the design's top
@@ -452,6 +457,122 @@ def trace_clock(netlist, net, cache):
     for step_net, before in path:
         cache[step_net] = (port, total[len(before):])
     return port, total
+
+
+# Spare cells
+# Spares are placed for later metal-only changes. Their inputs are tied, but
+# a flop's clock comes from the clock tree beside it, their outputs are open,
+# and they are no part of the design's chains, gating or power ratios. Any
+# cell named spare_* that breaks these rules is a fault.
+SPARE_PREFIX = "spare_"
+SPARE_REASON = "spare cells for metal-only changes: inputs tied, flops held in reset, on no chain"
+SPARE_KINDS = (
+    ("inverters", r"sg13g2_inv_\d+"),
+    ("buffers", r"sg13g2_buf_\d+"),
+    ("NAND2", r"sg13g2_nand2_\d+"),
+    ("NOR2", r"sg13g2_nor2_\d+"),
+    ("AND-OR", r"sg13g2_a2\d*oi?_\d+"),
+    ("OR-AND", r"sg13g2_o2\d*ai?_\d+"),
+    ("MUX2", r"sg13g2_mux2_\d+"),
+    ("XOR2", r"sg13g2_xor2_\d+"),
+    ("scan flops", r"sg13g2_sdfrbp_1"),
+    ("clock gates", r"sg13g2_lgcp_1"),
+    ("tie cells", r"sg13g2_tie(hi|lo)"),
+)
+
+
+def is_tie(cell):
+    outputs = cell.outputs()
+    return not cell.inputs() and len(outputs) == 1 and cell.functions.get(outputs[0], "").strip() in ("0", "1")
+
+
+def spare_kind(cell):
+    for kind, pattern in SPARE_KINDS:
+        if re.fullmatch(pattern, cell.name):
+            return kind
+    return None
+
+
+def describe_load(load, pin):
+    return f"port {pin}" if load == "port" else f"{load.name} pin {pin}"
+
+
+class Spares:
+    def __init__(self):
+        self.names = set()
+        self.kinds = {}
+        self.flops = []
+        self.gates = []
+        self.faults = []
+
+    def __len__(self):
+        return len(self.names)
+
+    def summary(self):
+        return ", ".join(f"{self.kinds[kind]} {kind}" for kind, _ in SPARE_KINDS if kind in self.kinds)
+
+
+# Find the spare cells and check that each is tied and drives nothing
+def find_spares(netlist):
+    spares = Spares()
+    clocks = {}
+    for name, instance in netlist.instances.items():
+        if name.startswith(SPARE_PREFIX):
+            spares.names.add(name)
+    for name in sorted(spares.names):
+        instance = netlist.instances[name]
+        cell = instance.cell
+        kind = spare_kind(cell)
+        if kind is None:
+            spares.faults.append(f"{name} is a {cell.name}, which is none of the spare kinds")
+            continue
+        spares.kinds[kind] = spares.kinds.get(kind, 0) + 1
+        if cell.sequential:
+            spares.flops.append(instance)
+        if cell.clock_gate:
+            spares.gates.append(instance)
+
+        # Check the outputs: a tie feeds spare inputs only, any other drives nothing
+        for pin in cell.outputs():
+            net = netlist.net_of(instance, pin)
+            for load, load_pin, _ in netlist.loads.get(net, []) if net else []:
+                if kind == "tie cells" and load != "port" and load.name in spares.names:
+                    continue
+                spares.faults.append(f"{name} output {pin} drives {describe_load(load, load_pin)}")
+        if kind == "tie cells":
+            continue
+
+        # Check that every input comes from a tie cell, but a flop's clock from a clock port
+        for pin in cell.inputs():
+            net = netlist.net_of(instance, pin)
+            if cell.sequential and pin == cell.clock_pin and net is not None:
+                port, _ = trace_clock(netlist, net, clocks)
+                if port not in ("clk", "hclk"):
+                    spares.faults.append(f"{name} clock {pin} traces to {port}, not to a clock port")
+                continue
+            source, source_pin = netlist.drivers.get(net, (None, None)) if net else (None, None)
+            if net is None:
+                spares.faults.append(f"{name} input {pin} is open")
+            elif source is None:
+                spares.faults.append(f"{name} input {pin} is on {net}, which no tie cell drives")
+            elif source == "port" or not is_tie(source.cell):
+                driver = f"port {source_pin}" if source == "port" else f"{source.name} ({source.cell.name})"
+                spares.faults.append(f"{name} input {pin} is driven by {driver}, not by a tie cell")
+    return spares
+
+
+# Report the spares apart from the design's cells
+# A netlist without spares prints nothing, so the released levels' logs stay
+# as they were. The caller lists the faults with its misses.
+def report_spares(tag, check, spares):
+    if not spares:
+        return
+    tag(f"{len(spares)} spare cells counted apart from the design ({SPARE_REASON}): {spares.summary()}")
+    print(f"FIGURE {check}_spare_cells {len(spares)}")
+    print(f"FIGURE {check}_spare_flops {len(spares.flops)}")
+    print(f"FIGURE {check}_spare_clock_gates {len(spares.gates)}")
+    if spares.faults:
+        tag(f"{len(spares.faults)} spare faults, listed with the misses")
 
 
 # Name a cell's unit by the first part of its path

@@ -26,4 +26,9 @@ foreach {workload activity report} $::env(POWER_RUNS) {
     report_activity_annotation
     report_power -format json -digits 6 > $report
     puts "power: wrote $report"
+    if {[info exists ::env(POWER_SPARES)] && $::env(POWER_SPARES) ne ""} {
+        set spare_report "[file rootname $report]_spares.json"
+        report_power -instances [get_cells $::env(POWER_SPARES)] -format json -digits 6 > $spare_report
+        puts "power: wrote $spare_report"
+    }
 }

@@ -35,12 +35,8 @@ module acs_scan_tb;
   // Chains, their clocks and the macro pins of this netlist
   `include "scan_shift_netlist.svh"
 
-  // Two-MAC derivative under the testbench's define
-`ifdef ACS_TB_TWO_MACS
-  acs_two_macs dut (
-`else
-  acs dut (
-`endif
+  // Design's top module, named by the check
+  `ACS_DUT dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .hclk       (hclk),

@@ -47,12 +47,8 @@ module acs_xprop_tb;
   logic        mbist_done;
   logic        mbist_fail;
 
-  // Two-MAC derivative under the testbench's define
-`ifdef ACS_TB_TWO_MACS
-  acs_two_macs dut (.*);
-`else
-  acs dut (.*);
-`endif
+  // Design's top module, named by the check
+  `ACS_DUT dut (.*);
 
   initial forever #(CLK_NS / 2) clk = ~clk;
 
