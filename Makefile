@@ -68,13 +68,14 @@ signoff-quick:
 	signoff run signoff/acs.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Each level's checks run side by side under the jobs that .ci/run gives make
-ci: ci-releases ci-two-macs
+ci: ci-releases ci-two-macs ci-compact
 
 ci-releases: signoff-quick eco1-signoff-quick place equiv early eco1-early check-floorplan
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/equiv build/signoff-early build/signoff-ci $(ECO1_DIR) build/signoff-eco1-ci \
-	    build/signoff-early-eco1 $(TWO_MACS_DIR) build/equiv_two_macs build/signoff-two-macs-ci build/signoff-early-two-macs
+	    build/signoff-early-eco1 $(TWO_MACS_DIR) build/equiv_two_macs build/signoff-two-macs-ci build/signoff-early-two-macs \
+	    $(COMPACT_DIR) build/equiv_compact build/signoff-compact-ci build/signoff-early-compact
 
 # Back end
 BACK_END_CORES := 8
@@ -149,10 +150,14 @@ release-1.0-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/acs_func.sdc $(HANDOF
 	    2>&1 | tee $(HANDOFF_DIR)/model_check.log
 
 # Whole sign-off of every level, with the project's own checks
-# The releases and the derivative run side by side, two jobs at a time
-# whatever -j the caller gives.
+# The releases, the two-MAC derivative and the compact run side by side, three
+# jobs at a time whatever -j the caller gives, and the three releases are then
+# compared with their signed-off netlists and layouts.
 signoff:
-	$(MAKE) --no-print-directory -j2 -Oline signoff-releases signoff-two-macs
+	status=0; \
+	$(MAKE) --no-print-directory -j3 -Oline signoff-releases signoff-two-macs signoff-compact || status=1; \
+	$(MAKE) --no-print-directory release-rebuild-check || status=1; \
+	exit $$status
 
 # Both releases, rebuilt byte for byte
 # Every step runs to the end, so that one failure does not hide another.
@@ -161,7 +166,6 @@ signoff:
 
 signoff-releases: gds release-1.0-handoff final-picture check-floorplan eco1 eco1-picture
 	status=0; \
-	$(MAKE) --no-print-directory release-rebuild-check || status=1; \
 	signoff run signoff/acs.toml -j $(BACK_END_CORES) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory timing-record || status=1; \
 	$(MAKE) --no-print-directory release-1.0-handoff-check || status=1; \
@@ -297,8 +301,9 @@ eco1-signoff-quick: $(ECO1_DIR)/patched
 eco1-early: $(ECO1_DIR)/synth/$(TOP).v
 	signoff run signoff/acs_eco1.toml -j 4 --early $(ECO1_DIR)/synth/$(TOP).v --out build/signoff-early-eco1
 
-# Compare the rebuilt netlists and final DEFs with those of run 25
-release-rebuild-check: $(FLOW_DIR)/6_final.odb $(ECO1_FLOW_DIR)/6_final.odb $(ECO1_DIR)/synth/$(TOP).v
+# Compare the rebuilt netlists and final DEFs with those of runs 25 and 29
+release-rebuild-check: $(FLOW_DIR)/6_final.odb $(ECO1_FLOW_DIR)/6_final.odb $(ECO1_DIR)/synth/$(TOP).v \
+    $(TWO_MACS_FLOW_DIR)/6_final.odb $(TWO_MACS_SYNTH_DIR)/$(TWO_MACS).v
 	sha256sum --strict -c runs/releases.sha256
 
 # Views for chip integration of release 1.1
@@ -702,3 +707,316 @@ two-macs-handoff-check: $(TWO_MACS_HANDOFF_VIEWS) $(TWO_MACS_HANDOFF_DIR)/$(TWO_
     scripts/timing_model_check scripts/port_timing.tcl
 	scripts/timing_model_check --cell $(TWO_MACS) --timer "$(RUN_LAYOUT)" --threads $(TWO_MACS_CORES) \
 	    --handoff $(TWO_MACS_HANDOFF_DIR) 2>&1 | tee $(TWO_MACS_HANDOFF_DIR)/model_check.log
+
+# Compact derivative
+# Release 2.0's design, RTL, testbench and model unchanged, with the top
+# renamed acs_compact so that its netlist and views name their own product. It
+# is laid out again on a smaller outline, with a floorplan drawn for two MACs
+# and spare cells.
+COMPACT := acs_compact
+COMPACT_DIR := build/compact
+COMPACT_DESIGN := designs/acs_compact.json
+COMPACT_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPACT_DESIGN)"))["files"]))')
+COMPACT_SYNTH_DIR := $(COMPACT_DIR)/synth
+
+.PHONY: compact-sources compact-synth
+
+compact-sources: $(COMPACT_DIR)/derived
+
+# Copy the derivative's sources and rename the top in the RTL and the benches
+# The derivative's copy is listed as well, so that a fault planted in it is
+# carried over.
+$(COMPACT_DIR)/derived: $(TWO_MACS_DIR)/derived $(wildcard $(TWO_MACS_DIR)/rtl/*.sv) $(COMPACT_DESIGN)
+	rm -rf $(COMPACT_DIR)/rtl $(COMPACT_DIR)/tb $(COMPACT_DIR)/model
+	mkdir -p $(COMPACT_DIR)/rtl $(COMPACT_DIR)/tb $(COMPACT_DIR)/model
+	cp $(TWO_MACS_DIR)/rtl/*.sv $(COMPACT_DIR)/rtl/
+	cp $(TWO_MACS_DIR)/tb/*.sv $(TWO_MACS_DIR)/tb/*.svh $(COMPACT_DIR)/tb/
+	cp $(TWO_MACS_DIR)/model/*.py $(COMPACT_DIR)/model/
+	sed -e 's/^module $(TWO_MACS) #($$/module $(COMPACT) #(/' $(TWO_MACS_DIR)/rtl/$(TWO_MACS).sv > $(COMPACT_DIR)/rtl/$(COMPACT).sv
+	rm $(COMPACT_DIR)/rtl/$(TWO_MACS).sv
+	sed -i -e 's/^  $(TWO_MACS) dut ($$/  $(COMPACT) dut (/' $(COMPACT_DIR)/tb/acs_tb.sv
+	grep -q '^module $(COMPACT) #($$' $(COMPACT_DIR)/rtl/$(COMPACT).sv
+	grep -q '^  parameter int NUM_MACS = 2$$' $(COMPACT_DIR)/rtl/$(COMPACT).sv
+	grep -q '^  $(COMPACT) dut ($$' $(COMPACT_DIR)/tb/acs_tb.sv
+	! grep -rqE '^ *(module +)?$(TWO_MACS)\b' $(COMPACT_DIR)/rtl $(COMPACT_DIR)/tb
+	touch $@
+
+# Synthesis
+compact-synth: $(COMPACT_SYNTH_DIR)/$(COMPACT).v
+
+$(COMPACT_SYNTH_DIR)/$(COMPACT).v: SYNTH_DIR := $(COMPACT_SYNTH_DIR)
+$(COMPACT_SYNTH_DIR)/$(COMPACT).v: RTL_FILES := $(COMPACT_RTL_FILES)
+$(COMPACT_SYNTH_DIR)/$(COMPACT).v: TOP := $(COMPACT)
+$(COMPACT_SYNTH_DIR)/$(COMPACT).v: $(COMPACT_DIR)/derived $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Floorplan, scan swap, grid and placement
+# ARRANGEMENT=column_macs in the environment draws the other arrangement of
+# the floorplan; give it a folder of its own with COMPACT_FLOW_DIR.
+COMPACT_FLOW_DIR ?= $(COMPACT_DIR)/flow
+COMPACT_CORES ?= $(BACK_END_CORES)
+COMPACT_CONFIG := flow/config_compact.tcl
+COMPACT_ENV = DESIGN_NAME=$(COMPACT) RESULTS_DIR=$(COMPACT_FLOW_DIR) SYNTH_NETLIST=$(COMPACT_SYNTH_DIR)/$(COMPACT).v \
+    FLOW_LEVEL_CONFIG=$(COMPACT_CONFIG)
+COMPACT_FLOOR_SCRIPTS := flow/floorplan.tcl flow/macros_compact.tcl flow/scan.tcl $(COMPACT_CONFIG) $(FLOW_SCRIPTS)
+
+.PHONY: compact-floorplan compact-place compact-congestion
+
+compact-floorplan: $(COMPACT_FLOW_DIR)/2_pdn.odb
+
+$(COMPACT_FLOW_DIR)/1_2_scan.odb: $(COMPACT_SYNTH_DIR)/$(COMPACT).v $(COMPACT_FLOOR_SCRIPTS) $(SDC_FILES)
+	mkdir -p $(COMPACT_FLOW_DIR)
+	$(COMPACT_ENV) $(RUN_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(COMPACT_FLOW_DIR)/1_floorplan.log
+
+$(COMPACT_FLOW_DIR)/2_pdn.odb: $(COMPACT_FLOW_DIR)/1_2_scan.odb flow/pdn.tcl
+	$(COMPACT_ENV) $(RUN_LAYOUT) flow/pdn.tcl 2>&1 | tee $(COMPACT_FLOW_DIR)/2_pdn.log
+
+compact-place: $(COMPACT_FLOW_DIR)/3_place.odb
+
+$(COMPACT_FLOW_DIR)/3_place.odb: $(COMPACT_FLOW_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl flow/spares.tcl
+	$(COMPACT_ENV) $(RUN_LAYOUT) flow/place.tcl 2>&1 | tee $(COMPACT_FLOW_DIR)/3_place.log
+
+# Placement judgement over global routes: congestion map, coefficient reads and root-gate enables
+compact-congestion: $(COMPACT_FLOW_DIR)/3_place.odb flow/congestion.tcl scripts/congestion_map
+	$(COMPACT_ENV) $(RUN_LAYOUT) flow/congestion.tcl 2>&1 | tee $(COMPACT_FLOW_DIR)/3_place_congestion.log
+	scripts/congestion_map $(COMPACT_FLOW_DIR)/3_place.congestion.rpt $(COMPACT_FLOW_DIR)/3_place.def \
+	    | tee $(COMPACT_FLOW_DIR)/3_place.congestion_map.txt
+
+# Clock tree, routing, fill, timing ECO and GDS
+$(COMPACT_FLOW_DIR)/4_cts.odb: $(COMPACT_FLOW_DIR)/3_place.odb flow/cts.tcl flow/timing.tcl $(FLOW_SCRIPTS) $(COMPACT_CONFIG) $(SDC_FILES)
+	$(COMPACT_ENV) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" NUM_CORES=$(COMPACT_CORES) $(RUN_LAYOUT) flow/cts.tcl 2>&1 | tee $(COMPACT_FLOW_DIR)/4_cts.log
+
+$(COMPACT_FLOW_DIR)/5_route.odb: $(COMPACT_FLOW_DIR)/4_cts.odb flow/route.tcl
+	$(COMPACT_ENV) NUM_CORES=$(COMPACT_CORES) $(RUN_LAYOUT) flow/route.tcl 2>&1 | tee $(COMPACT_FLOW_DIR)/5_route.log
+
+$(COMPACT_FLOW_DIR)/6_1_fill.odb: $(COMPACT_FLOW_DIR)/5_route.odb flow/finish.tcl
+	$(COMPACT_ENV) NUM_CORES=$(COMPACT_CORES) $(RUN_LAYOUT) flow/finish.tcl 2>&1 | tee $(COMPACT_FLOW_DIR)/6_1_fill.log
+
+$(COMPACT_FLOW_DIR)/6_final.odb: $(COMPACT_FLOW_DIR)/6_1_fill.odb flow/eco.tcl
+	$(COMPACT_ENV) NUM_CORES=$(COMPACT_CORES) $(RUN_LAYOUT) flow/eco.tcl 2>&1 | tee $(COMPACT_FLOW_DIR)/6_final.log
+
+.PHONY: compact-gds compact-picture compact-units-picture compact-final-picture
+
+compact-gds: $(COMPACT_FLOW_DIR)/6_final.gds
+
+$(COMPACT_FLOW_DIR)/6_final.gds: $(COMPACT_FLOW_DIR)/6_final.odb flow/gds.py
+	$(MERGE_GDS) $(COMPACT_FLOW_DIR)/6_final.def $@ $(COMPACT) 2>&1 | tee $(COMPACT_FLOW_DIR)/6_final_gds.log
+
+# Pictures: placed cells by unit, and the routed layout from the GDS
+compact-units-picture: $(COMPACT_FLOW_DIR)/3_place_units.png
+
+$(COMPACT_FLOW_DIR)/3_place_units.png: $(COMPACT_FLOW_DIR)/3_place.odb flow/picture_units.py
+	$(PYTHON_EXE) flow/picture_units.py $(COMPACT_FLOW_DIR)/3_place.def $@ 2>&1 | tee $(COMPACT_FLOW_DIR)/3_place_units.log
+
+compact-final-picture: $(COMPACT_FLOW_DIR)/6_final_routed.png
+
+$(COMPACT_FLOW_DIR)/6_final_routed.png: $(COMPACT_FLOW_DIR)/6_final.gds flow/picture_gds.py
+	$(PYTHON_EXE) flow/picture_gds.py $< $@
+
+# Equivalence of the compact's placed netlist with its RTL
+.PHONY: compact-equiv
+
+compact-equiv: TOP := $(COMPACT)
+compact-equiv: RTL_FILES := $(COMPACT_RTL_FILES)
+compact-equiv: SYNTH_DIR := $(COMPACT_SYNTH_DIR)
+compact-equiv: EQUIV_LAYOUT := $(COMPACT_FLOW_DIR)/3_place.odb
+compact-equiv: EQUIV_DIR = $(shell readlink -f build)/equiv_compact
+compact-equiv: $(COMPACT_FLOW_DIR)/3_place.odb
+	$(PROVE_EQUIVALENCE)
+
+# Quick and early sign-off of the compact, as CI runs them
+.PHONY: ci-compact compact-signoff-quick compact-early
+
+ci-compact: compact-signoff-quick compact-place compact-equiv compact-early compact-check-floorplan
+
+compact-signoff-quick: $(COMPACT_DIR)/derived
+	signoff run signoff/acs_compact.toml -j 4 --only lock,design,bench --out build/signoff-compact-ci
+
+compact-early: $(COMPACT_FLOW_DIR)/3_place.odb
+	signoff run signoff/acs_compact.toml -j 4 --early $(COMPACT_FLOW_DIR)/3_place.def --out build/signoff-early-compact
+
+# Own checks on the compact derivative's layout
+# The same checks as the two-MAC derivative's, on a netlist written from the
+# final database. The spare cells are counted apart by the scan, gating and
+# power checks and by the floorplan check, and a spare that is of an unknown
+# kind, has an input that no tie cell drives, or drives anything fails them.
+COMPACT_CHECKS_DIR := build/own_checks_compact
+COMPACT_NETLIST := $(COMPACT_CHECKS_DIR)/netlist/$(COMPACT).v
+COMPACT_WORKLOADS := full_load,partial_load,idle,standby
+COMPACT_CHECK_ARGS = --flow $(COMPACT_FLOW_DIR) --design $(COMPACT_DESIGN) --netlist $(COMPACT_NETLIST)
+
+.PHONY: compact-netlist compact-scan-shift compact-xprop compact-clock-gating compact-power compact-clock-bench \
+    compact-check-floorplan compact-spares-bad-input compact-own-checks
+
+compact-netlist: $(COMPACT_FLOW_DIR)/6_final.odb
+	mkdir -p $(dir $(COMPACT_NETLIST))
+	LAYOUT_DB=$(COMPACT_FLOW_DIR)/6_final.odb NETLIST=$(COMPACT_NETLIST) $(RUN_LAYOUT) scripts/final_netlist.tcl \
+	    2>&1 | tee $(COMPACT_CHECKS_DIR)/netlist.log
+
+compact-scan-shift: compact-netlist
+	scripts/scan_shift $(COMPACT_CHECK_ARGS) --work $(COMPACT_CHECKS_DIR)/scan_shift \
+	    2>&1 | tee $(COMPACT_CHECKS_DIR)/scan_shift.log
+
+compact-xprop: $(COMPACT_DIR)/derived
+	mkdir -p $(COMPACT_CHECKS_DIR)
+	scripts/xprop --design $(COMPACT_DESIGN) --work $(COMPACT_CHECKS_DIR)/xprop 2>&1 | tee $(COMPACT_CHECKS_DIR)/xprop.log
+
+compact-clock-gating: compact-netlist
+	scripts/clock_gating $(COMPACT_CHECK_ARGS) 2>&1 | tee $(COMPACT_CHECKS_DIR)/clock_gating.log
+
+compact-power: $(COMPACT_DIR)/derived compact-netlist
+	scripts/power $(COMPACT_CHECK_ARGS) --parasitics $(COMPACT_SIGNOFF_DIR)/parasitics \
+	    --workloads $(COMPACT_WORKLOADS) --standby-tolerance derive --work $(COMPACT_CHECKS_DIR)/power \
+	    2>&1 | tee $(COMPACT_CHECKS_DIR)/power.log
+
+# The clock-request bench watches every sg13g2_slgcp_1 of the netlist, the
+# spare clock gates included, and asks each to belong to a unit.
+compact-clock-bench: $(COMPACT_DIR)/derived compact-netlist
+	scripts/clock_bench $(COMPACT_CHECK_ARGS) --expect pass --work $(COMPACT_CHECKS_DIR)/clock_bench \
+	    2>&1 | tee $(COMPACT_CHECKS_DIR)/clock_bench.log
+
+compact-check-floorplan: $(COMPACT_FLOW_DIR)/3_place.odb
+	mkdir -p $(COMPACT_CHECKS_DIR)
+	$(COMPACT_ENV) LAYOUT_DEF=$(COMPACT_FLOW_DIR)/3_place.def SIGNOFF_CONFIG=signoff/acs_compact.toml \
+	    $(RUN_LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(COMPACT_CHECKS_DIR)/check_floorplan.log
+
+# Spare rules on bad copies of the netlist
+# Each copy breaks one rule: a spare of a kind that no cluster holds, a spare
+# gate input driven by clk, and a design-named buffer on a spare tie's output.
+# Every check that counts spares must fail on each copy with that rule's miss.
+COMPACT_SPARE_BAD_DIR := $(COMPACT_CHECKS_DIR)/spares_bad_input
+
+compact-spares-bad-input: compact-netlist
+	rm -rf $(COMPACT_SPARE_BAD_DIR)
+	mkdir -p $(COMPACT_SPARE_BAD_DIR)
+	tie_net=$$(sed -n 's/^ *sg13g2_tielo \\\?spare_[^ ]* *(\.L_LO(\([^)]*\)));$$/\1/p' $(COMPACT_NETLIST) | head -n 1); \
+	test -n "$$tie_net" || { echo "spares: no spare tie cell in $(COMPACT_NETLIST)"; exit 1; }; \
+	sed -e '$$d' $(COMPACT_NETLIST) > $(COMPACT_SPARE_BAD_DIR)/kind.v; \
+	echo " sg13g2_nand3_1 spare_bad_kind (.A($$tie_net), .B($$tie_net), .C($$tie_net));" >> $(COMPACT_SPARE_BAD_DIR)/kind.v; \
+	echo "endmodule" >> $(COMPACT_SPARE_BAD_DIR)/kind.v; \
+	sed -e '$$d' $(COMPACT_NETLIST) > $(COMPACT_SPARE_BAD_DIR)/drives.v; \
+	echo " sg13g2_buf_1 bad_spare_load (.A($$tie_net));" >> $(COMPACT_SPARE_BAD_DIR)/drives.v; \
+	echo "endmodule" >> $(COMPACT_SPARE_BAD_DIR)/drives.v
+	awk '/^ *sg13g2_nand2_1 \\?spare_/ && !done { inside = 1 } \
+	    inside && sub(/\.A\([^)]*\)/, ".A(clk)") { done = 1 } \
+	    inside && /\);$$/ { inside = 0 } 1; END { exit !done }' \
+	    $(COMPACT_NETLIST) > $(COMPACT_SPARE_BAD_DIR)/untied.v
+	status=0; \
+	for case in kind:none.of.the.spare.kinds untied:driven.by.port.clk drives:drives.bad_spare_load; do \
+	    name=$${case%%:*}; pattern=$${case#*:}; \
+	    for check in scan_shift clock_gating power; do \
+	        log=$(COMPACT_SPARE_BAD_DIR)/$${name}_$$check.log; \
+	        work="--work $(COMPACT_SPARE_BAD_DIR)/$${name}_$$check"; \
+	        if [ $$check = clock_gating ]; then work=""; fi; \
+	        scripts/$$check --flow $(COMPACT_FLOW_DIR) --design $(COMPACT_DESIGN) \
+	            --netlist $(COMPACT_SPARE_BAD_DIR)/$$name.v $$work > $$log 2>&1; \
+	        code=$$?; \
+	        if [ $$code -eq 1 ] && grep -q "MISS spare .*$$pattern" $$log; then \
+	            echo "spares: $$check fails on $$name as it must: $$(grep -m 1 "MISS spare" $$log)"; \
+	        else \
+	            echo "spares: $$check does not fail on $$name with its miss (exit $$code, log $$log)"; status=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$status
+
+# Run them all and fail if any fails
+compact-own-checks:
+	status=0; \
+	for check in compact-scan-shift compact-xprop compact-clock-gating compact-power compact-clock-bench \
+	    compact-check-floorplan compact-spares-bad-input compact-current-density compact-current-density-bad-input; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Current density of the compact grid
+# The currents of the compact sign-off's IR run are scaled to 1.25 times the
+# full load given here, or the run's own power where none is. The feed points
+# are the compact grid's taps in its sign-off configuration.
+COMPACT_FULL_LOAD_MW ?=
+COMPACT_CURRENT_DEF ?= $(COMPACT_FLOW_DIR)/6_final.def
+COMPACT_CURRENT_DIR := $(COMPACT_CHECKS_DIR)/current_density
+COMPACT_CURRENT_ARGS = --def $(COMPACT_CURRENT_DEF) --sources signoff/acs_compact.toml \
+    $(if $(COMPACT_FULL_LOAD_MW),--full-load-mw $(COMPACT_FULL_LOAD_MW))
+
+.PHONY: compact-current-density compact-current-density-bad-input
+
+compact-current-density:
+	mkdir -p $(COMPACT_CURRENT_DIR)
+	scripts/current_density $(COMPACT_CURRENT_ARGS) --run $(COMPACT_SIGNOFF_DIR) \
+	    --report $(COMPACT_CURRENT_DIR)/report.txt 2>&1 | tee $(COMPACT_CURRENT_DIR)/current_density.log
+
+compact-current-density-bad-input:
+	$(call CURRENT_DENSITY_BAD_INPUTS,$(COMPACT_CURRENT_DIR),$(COMPACT_SIGNOFF_DIR),$(COMPACT_CURRENT_ARGS))
+
+# Testbench runs of the compact on its own sources, outside CI
+COMPACT_BENCH_DIR := $(COMPACT_DIR)/bench
+
+.PHONY: bench-compact
+
+bench-compact: compact-sources
+	mkdir -p $(COMPACT_BENCH_DIR)
+	scripts/bench_two_macs --design $(COMPACT_DESIGN) --configuration signoff/acs_compact.toml \
+	    --work $(COMPACT_BENCH_DIR) 2>&1 | tee $(COMPACT_BENCH_DIR)/summary.log
+
+# Whole sign-off of the compact, with its timing record, bench, own checks and views
+COMPACT_SIGNOFF_JOBS ?= 6
+COMPACT_SIGNOFF_DIR ?= build/signoff-compact
+COMPACT_RECORD_DIR := $(COMPACT_DIR)/record
+
+.PHONY: signoff-compact compact-timing-record
+
+signoff-compact: compact-gds compact-final-picture compact-units-picture
+	status=0; \
+	signoff run signoff/acs_compact.toml -j $(COMPACT_SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory compact-timing-record || status=1; \
+	$(MAKE) --no-print-directory bench-compact || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory compact-handoff || status=1; \
+	$(MAKE) --no-print-directory compact-handoff-check || status=1; \
+	exit $$status
+
+compact-timing-record: $(COMPACT_FLOW_DIR)/6_final.odb
+	mkdir -p $(COMPACT_RECORD_DIR)
+	set -e; for pair in $(RECORD_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    $(COMPACT_ENV) RECORD_CORNER=$$corner RECORD_SPEF=$(COMPACT_SIGNOFF_DIR)/parasitics/$${pair#*:}.spef \
+	        $(RUN_LAYOUT) scripts/timing_record.tcl 2>&1 | tee $(COMPACT_RECORD_DIR)/$$corner.log; \
+	done
+
+# Views for chip integration of the compact
+# Every view and the Liberty cell are named acs_compact, and the parasitics are
+# copied from the compact's sign-off, as for the two-MAC derivative.
+COMPACT_HANDOFF_DIR := $(COMPACT_FLOW_DIR)/handoff
+COMPACT_PARASITICS = $(COMPACT_SIGNOFF_DIR)/parasitics
+COMPACT_HANDOFF_VIEWS := $(addprefix $(COMPACT_HANDOFF_DIR)/$(COMPACT),.v .lef .spef _max.spef _min.spef)
+COMPACT_HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(COMPACT_HANDOFF_DIR)/$(COMPACT)_$(mode).sdc)
+COMPACT_HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(COMPACT_HANDOFF_DIR)/$(COMPACT)_$(corner).lib)
+COMPACT_HANDOFF_ENV = $(COMPACT_ENV) HANDOFF_DIR=$(COMPACT_HANDOFF_DIR) NUM_CORES=$(COMPACT_CORES)
+
+.PHONY: compact-handoff compact-handoff-check
+
+compact-handoff: $(COMPACT_FLOW_DIR)/6_final.gds $(COMPACT_HANDOFF_VIEWS) $(COMPACT_HANDOFF_CONSTRAINTS) \
+    $(COMPACT_HANDOFF_MODELS) $(COMPACT_HANDOFF_DIR)/$(COMPACT)_antennas.rst
+
+$(COMPACT_HANDOFF_VIEWS) &: $(COMPACT_FLOW_DIR)/6_final.odb $(COMPACT_PARASITICS)/slow_1p08V_125C.spef flow/handoff.tcl
+	mkdir -p $(COMPACT_HANDOFF_DIR)
+	$(COMPACT_HANDOFF_ENV) HANDOFF_SPEF_DIR=$(COMPACT_PARASITICS) $(RUN_LAYOUT) flow/handoff.tcl \
+	    2>&1 | tee $(COMPACT_HANDOFF_DIR)/views.log
+
+$(COMPACT_HANDOFF_DIR)/$(COMPACT)_%.sdc: $(COMPACT_HANDOFF_DIR)/$(COMPACT)_max.spef $(SDC_FILES) flow/handoff.tcl
+	$(COMPACT_HANDOFF_ENV) HANDOFF_MODE=$* $(RUN_LAYOUT) flow/handoff.tcl 2>&1 | tee $(COMPACT_HANDOFF_DIR)/constraints_$*.log
+
+$(COMPACT_HANDOFF_DIR)/$(COMPACT)_%.lib: $(COMPACT_HANDOFF_DIR)/$(COMPACT)_func.sdc $(COMPACT_HANDOFF_VIEWS) flow/handoff.tcl
+	$(COMPACT_HANDOFF_ENV) HANDOFF_CORNER=$* $(RUN_LAYOUT) flow/handoff.tcl 2>&1 | tee $(COMPACT_HANDOFF_DIR)/model_$*.log
+
+$(COMPACT_HANDOFF_DIR)/$(COMPACT)_antennas.rst: $(COMPACT_HANDOFF_DIR)/$(COMPACT).lef scripts/pin_antennas
+	scripts/pin_antennas --cell $(COMPACT) --def $(COMPACT_FLOW_DIR)/6_final.def --abstract $(COMPACT_HANDOFF_DIR)/$(COMPACT).lef \
+	    --csv $(COMPACT_HANDOFF_DIR)/$(COMPACT)_antennas.csv --rst $@ 2>&1 | tee $(COMPACT_HANDOFF_DIR)/antennas.log
+
+# Timing models against the netlist and its parasitics at every corner
+compact-handoff-check: $(COMPACT_HANDOFF_VIEWS) $(COMPACT_HANDOFF_DIR)/$(COMPACT)_func.sdc $(COMPACT_HANDOFF_MODELS) \
+    scripts/timing_model_check scripts/port_timing.tcl
+	scripts/timing_model_check --cell $(COMPACT) --timer "$(RUN_LAYOUT)" --threads $(COMPACT_CORES) \
+	    --handoff $(COMPACT_HANDOFF_DIR) 2>&1 | tee $(COMPACT_HANDOFF_DIR)/model_check.log

@@ -1,0 +1,99 @@
+{
+  "top": "acs_compact",
+  "files": [
+    "build/compact/rtl/acs_sync.sv",
+    "build/compact/rtl/acs_reset_sync.sv",
+    "build/compact/rtl/acs_clock_gate.sv",
+    "build/compact/rtl/acs_sram_1p_256x32.sv",
+    "build/compact/rtl/acs_sram_1p_256x64.sv",
+    "build/compact/rtl/acs_sram_2p_256x32.sv",
+    "build/compact/rtl/acs_cmac.sv",
+    "build/compact/rtl/acs_coef_bank.sv",
+    "build/compact/rtl/acs_hist_bank.sv",
+    "build/compact/rtl/acs_fir_engine.sv",
+    "build/compact/rtl/acs_path.sv",
+    "build/compact/rtl/acs_spec_mon.sv",
+    "build/compact/rtl/acs_dev_track.sv",
+    "build/compact/rtl/acs_bw_ctrl.sv",
+    "build/compact/rtl/acs_host_if.sv",
+    "build/compact/rtl/acs_regs.sv",
+    "build/compact/rtl/acs_mbist.sv",
+    "build/compact/rtl/acs_compact.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.512,
+      "target_ns": 7.512
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "acs_tb",
+    "files": [
+      "build/compact/tb/acs_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=full_load",
+      "+test=partial_load",
+      "+test=idle",
+      "+test=host_traffic",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=switching",
+      "+test=mbist",
+      "+test=limits",
+      "+test=standby",
+      "+test=standby_cases",
+      "+test=full_filter"
+    ],
+    "defines": {
+      "ACS_TB_TWO_MACS": "1",
+      "ACS_TB_SUSTAINED_WINDOW": "1"
+    }
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/compact/model/acs_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/acs_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
