@@ -260,7 +260,8 @@ Every value below is its reset value, taken at a core reset.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x41435301 (``acs``, ``acs_eco1``), 0x41435302 (``acs_two_macs``)
+     - 0x41435301 (``acs``, ``acs_eco1``), 0x41435302 (``acs_two_macs``,
+       ``acs_compact``)
      - [31:8] "ACS" in ASCII (0x414353).
        [7:0] number of complex MACs, which tells the products apart.
    * - 0x0001
@@ -369,8 +370,11 @@ so tap t of filter f = 4b + o is at 0x1000 + 128f + t.
 The tap is the t[0] half of word 64o + t[6:1] of ``u_coef<b>`` (t even in bits
 [31:0], t odd in bits [63:32]).
 A write changes only that half.
-The address map is the same in both products, and the taps that the engine
+The address map is the same in every product, and the taps that the engine
 uses differ.
+The compact derivative ``acs_compact`` is release 2.0's design on a smaller
+die, with the same function and register map, so it reads the same ``ID`` as
+``acs_two_macs`` and a driver treats both alike.
 
 .. list-table:: Coefficient layout
    :header-rows: 1
@@ -385,7 +389,7 @@ uses differ.
      - 0 to 63
      - plain memory that you can write and read back, which never affects an
        output
-   * - ``acs_two_macs``
+   * - ``acs_two_macs``, ``acs_compact``
      - 0x41435302
      - 0 to 127
      - take part in every output once the filter has filled

@@ -1898,3 +1898,318 @@ The grid's current density at 1.25 times that load must stay within the
 technology LEF's limits in every segment and via of both rails.
 The standby tolerance of the derivative is derived from its own netlist by the
 rule of *Mondego-ACS integration notes*, section Standby.
+
+Compact derivative
+==================
+
+``acs_compact`` is release 2.0 laid out again on a die about 13% smaller, for
+tuners where die cost rules.
+Its function, register map, ports, clocks, resets, modes, macros and targets
+are those of release 2.0, and its first release is 3.0.
+Releases 1.0, 1.1 and 2.0 stay as released: ``make signoff`` rebuilds all
+three byte for byte (``runs/releases.sha256`` holds their synthesized netlists
+and final DEFs) and signs them off with their own configurations.
+
+Sources
+-------
+
+``make compact-sources`` copies release 2.0's sources from ``build/two_macs``
+(the RTL with engineering change 1 and ``NUM_MACS`` = 2, the testbench and the
+model) to ``build/compact``, and renames the top module to ``acs_compact`` in
+the RTL and in the testbench's instance of it.
+Nothing else changes, so the synthesized netlist equals release 2.0's but for
+the module name, and ``ID`` reads 0x41435302 as in release 2.0
+(*Mondego-ACS interface*, section Register map).
+The netlist, the GDS top cell and every hand-off view are named
+``acs_compact``.
+
+Outline
+-------
+
+The core starts at 65% utilization by the rule of section Core outline,
+applied to release 2.0's synthesized netlist, near 3:2 and with the margin of
+4.8 µm.
+The specification's limits hold the die as a goal of at most 2,620,000 µm²,
+about 1% above the snapped outline, and area that the floorplan needs beyond
+that comes from inside the outline.
+
+.. list-table:: Core size (run 30)
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - value
+   * - standard-cell area S
+     - 0.5316 mm², the 36,131 synthesized cells
+   * - core area A
+     - (S + 1.1332 mm²) / 0.65 = 2.561 mm²
+   * - core width W
+     - sqrt(1.5 A) = 1,960.1 µm, 1,960.32 µm on the 0.48 µm site grid
+   * - core height H
+     - A / W = 1,306.5 µm, 1,307.88 µm on the 3.78 µm rows
+   * - die
+     - 1,969.92 x 1,317.48 µm = 2,595,330 µm², against 3,002,997 µm² for
+       release 2.0 (13.6% smaller)
+   * - core as built
+     - 1,960.32 x 1,304.10 µm, 345 rows from (4.80, 7.56) µm
+   * - utilization of the built core
+     - (0.5316 + 1.1332) / 2.5565 = 65.1%
+
+Budget
+------
+
+The macros and their halos keep their size while the core shrinks, so the
+rows shrink about twice as fast.
+The budget is therefore made from release 2.0's placed area by unit (run 27's
+placement, 0.641 mm² before the clock tree, 27% above synthesis with the scan
+flops and repair buffers), against the rows of each region of the new
+floorplan.
+The floorplan stage prints the rows of each region
+(``floorplan: north``, ``column``, ``south``, ``channels``).
+
+.. list-table:: Regions against release 2.0's placed units (run 30)
+   :header-rows: 1
+   :widths: 18 18 44 20
+
+   * - region
+     - rows (µm²)
+     - units of release 2.0, placed area (µm²)
+     - density planned
+   * - south band
+     - 350,009
+     - both MACs 158,173, rest of the engine 43,976, sample paths 22,874,
+       history bank 17,467, memory BIST 4,179: 246,669
+     - 70.5%
+   * - column
+     - 240,645
+     - tracker 82,337, host side 49,061, top level and mixed loads 10,415,
+       both selects 6,901, root gates 499: 149,213
+     - 62.0%
+   * - north band
+     - 303,757
+     - monitor 154,908, controllers 33,162: 188,070
+     - 61.9%
+   * - channels
+     - 177,920
+     - coefficient bank 57,389
+     - 32.3%
+   * - total
+     - 1,072,331
+     - 641,340, and 7,811 of spare cells spread with the logic
+     - 60.5%
+
+The density of each band is held by the regions of the first placement below,
+which are sized from this table, and the placer's target density is 74% so
+that the densest band still fits.
+The clock tree and the repairs after placement add about 5% more.
+
+The budget also counts vertical tracks.
+Only Metal2 and Metal4 run north and south, and the macros close both, so
+every net between the north and south bands crosses in the column between the
+stacks, 391.04 µm wide between the macro edges.
+That gives 814 tracks on each layer, of which 284 on Metal2 and 691 on Metal4
+are usable after the global route's adjustments: 975 in all, against 1,355 in
+release 2.0.
+The column therefore carries the two selects and the crossing buses, and the
+MAC arrays stay out of it.
+The die-edge margin beside the stacks holds a few tracks only, and release
+2.0 overflowed there: the compact floorplan closes it to Metal2 and Metal4, so
+that a net between the bands takes the column.
+
+Floorplan
+---------
+
+.. list-table:: Macro placement (run 30)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - macros
+     - place
+   * - ``u_coef0`` to ``u_coef3``
+     - west stack at x = 4.80 µm: ``u_coef3`` MX at y = 325.08, ``u_coef2``
+       R0 at 544.32, ``u_coef1`` MX at 672.84, ``u_coef0`` R0 at 892.08 µm
+   * - ``u_coef4`` to ``u_coef7``
+     - east stack at x = 1,180.32 µm, at the same heights
+   * - ``u_hist_even``, ``u_hist_odd``
+     - south edge, MX, at x = 241.92 and 1,024.80 µm, 80 µm apart for the
+       clock and reset pins
+   * - ``u_mon_capture``, ``u_mon_work``, ``u_mon_power``
+     - north edge, R0, at x = 176.64, 633.12 and 1,376.16 µm, two halos apart
+
+Each coefficient pair faces its pins across a channel of 100.46 µm, as in
+release 2.0, because the channel carries every read and write bit of both
+macros to its mouth on Metal3 and Metal5.
+The two pairs of a stack sit back to back 9.74 µm apart (7.56 µm asked, on the
+row grid), since their backs carry no pins and the 40 µm of halos between them
+in release 2.0 held rows that no net could reach.
+That gives the bands about 30 µm of height across the die.
+The other halos stay at 20 µm.
+The stacks share the height that the monitor row leaves with the south band,
+66% of it below them, so that both MAC arrays fit above the history macros.
+
+The first placement holds five units in regions that follow the data flow.
+Each region is closed to other cells, so it takes about what its unit needs.
+
+.. list-table:: Unit regions of the first placement (run 30)
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - unit
+     - region
+     - rows (µm²)
+   * - ``u_engine.u_mac0``
+     - south band over ``u_hist_even``, x = 241.92 to 984.96 µm
+     - 108,298
+   * - ``u_engine.u_mac1``
+     - south band over ``u_hist_odd``, x = 984.96 to 1,727.63 µm
+     - 108,160
+   * - ``u_track``
+     - east half of the column, from the result registers up to the
+       controllers
+     - 120,277
+   * - ``u_path0`` to ``u_path3``
+     - south-west corner, beside the sample pins
+     - 66,712
+   * - ``u_ctrl0`` to ``u_ctrl3``
+     - north band above the column, 100 µm to each side of it
+     - 71,967
+   * - ``u_mon``
+     - north band on both sides of the controllers
+     - 231,790
+
+The rest follows the data flow without a region: the selects at the channel
+mouths, the sum of the accumulators, the rounding and the output registers in
+the south-east corner, and the host side in the west half of the column.
+The root clock gates and the schedule flops that drive their enables stay
+where the placement and the clock tree stage put them, near the middle of
+their clock's registers (section Clock gating), because the enables meet the
+gates with 2.69 ns to spare over global routes (run 30).
+The regions hold only through the first placement.
+
+Run 30 compares this arrangement with one that puts both MACs in the column,
+each beside its select, and the tracker in the south-east band.
+With the MACs in the column the global route overflowed by 11,392 tracks and
+missed the clock by 3.46 ns, against 1,406 tracks and no miss, because the
+multipliers' own wiring took the column's vertical tracks.
+
+Spare cells
+-----------
+
+The layout carries spare cells, so that a later functional change can be made
+in the metal layers alone.
+``flow/spares.tcl`` inserts them as the last step of placement, after the scan
+stitch and the repairs, because the stitch takes every scan flop and the scan
+swap's cleanup deletes unloaded drivers.
+About 1.5% of the synthesized cell area is spread over the core in 35 clusters:
+the core is cut into tiles, each tile is weighed by the logic placed in it
+outside the channels, and the clusters are given out by largest remainder and
+placed at the weighted centre of their share of the logic.
+No spare lies in a channel or a halo, and no other cell moves.
+
+.. list-table:: One spare cluster (``spare_cNN_*``)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - cell
+     - kind
+     - inputs
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+     - inverters
+     - low
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_2``
+     - buffers
+     - low
+   * - ``sg13g2_nand2_1``
+     - NAND2
+     - high
+   * - ``sg13g2_nor2_1``
+     - NOR2
+     - low
+   * - ``sg13g2_a21o_1``
+     - AND-OR
+     - A1 and A2 high, B1 low
+   * - ``sg13g2_o21ai_1``
+     - OR-AND
+     - B1 high, A1 and A2 low
+   * - ``sg13g2_mux2_1``
+     - MUX2
+     - low
+   * - ``sg13g2_xor2_1``
+     - XOR2
+     - low
+   * - ``sg13g2_sdfrbp_1``
+     - scan flop with reset
+     - held in reset, D, SCD and SCE low, clock from the nearest design flop
+   * - ``sg13g2_lgcp_1``
+     - clock gate
+     - clock and enable low
+   * - ``sg13g2_tielo`` (3), ``sg13g2_tiehi`` (1)
+     - tie cells
+     - at most 8 loads each
+
+Each unused input sits at the value that lets the gate's other inputs through,
+so a change rewires only the pins it uses.
+The flop takes the clock of the nearest design flop, because the timing
+checks report a flop with a tied clock as unclocked.
+It sits in reset, so its output never switches.
+The clock gate is the latch gate without a test enable, because the
+clock-request testbench files every ``sg13g2_slgcp_1`` of the netlist under a
+unit of the design, and the testbench is locked for this job.
+A change that uses it must bring ``scan_en`` into its enable through the
+cluster's gates.
+The spares carry dont_touch, the flops aside, so no later repair changes
+them.
+They are counted in the placed cells and the utilization, but not as design
+flops: the scan, clock-gating and power checks count the design's flops and
+list the spares apart, with their number and this reason.
+
+Grid and taps
+-------------
+
+The grid keeps the rules of section Power grid on the new outline.
+The TopMetal1 pitch is the core width over 20, 98.02 µm, and the chip feeds
+each rail on the TopMetal1 strap nearest to the core centre and to the points
+a quarter of the core width and height in from each corner.
+
+.. list-table:: Feed points of the compact grid (µm)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - point
+     - ``VDD``
+     - ``VSS``
+   * - south-west
+     - 494.90, 333.58
+     - 509.90, 333.58
+   * - south-east
+     - 1,475.10, 333.58
+     - 1,490.10, 333.58
+   * - centre
+     - 985.00, 659.61
+     - 1,000.00, 659.61
+   * - north-west
+     - 494.90, 985.63
+     - 509.90, 985.63
+   * - north-east
+     - 1,475.10, 985.63
+     - 1,490.10, 985.63
+
+Targets
+-------
+
+Every target of release 2.0 holds on the compact layout: setup at the slow
+corner and hold at the fast corner in every mode, the port budgets, one output
+every 64 cycles and a latency of at most 74, static IR drop within 1.6% over
+the sustained full-load window, the grid's current density within the
+technology LEF's limits at 1.25 times that load, idle at most 15% and partial
+load at most 40% of its own full load, standby within the tolerance derived
+from its own netlist, ``u_cg_mon`` closed from cycle A + 12 on the routed
+netlist, at least 92% of the design's flops behind clock gates, scan chains by
+domain with shift passing, the memory BIST on the final netlist, DRC, LVS and
+antennas clean, and coverage and mutants as the locked testbench gives them.
+
+``signoff/acs_compact.toml`` includes the locked
+``signoff/acs_compact.limits.toml``, which holds release 2.0's limits and the
+die-area goal.
+Its bench runs, faults and sustained full-load window are release 2.0's, on
+the compact's copy of the sources.
