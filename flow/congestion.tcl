@@ -105,3 +105,45 @@ foreach band {north column south channels} {
     set cells [expr {([dict exists $cell_area $band] ? [dict get $cell_area $band] : 0) / double($dbu * $dbu)}]
     puts [format "density: %-8s cells %7.0f um2 on rows of %7.0f um2, %5.1f%%" $band $cells $rows [expr {100.0 * $cells / $rows}]]
 }
+
+# Report the hold need in the channels
+# Endpoints on channel cells and on the coefficient macros' pins, at the loaded
+# corner with ideal clocks and before any hold repair: how many miss hold and
+# by how much at worst. Run 20's layouts showed the data inputs of the macros
+# as the first hold misses, and the channels hold the buffers that mend them.
+set channel_endpoints 0
+set channel_misses 0
+set channel_worst {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.1] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell]} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        if {[$master getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+            continue
+        }
+    } else {
+        lassign [$inst getLocation] x y
+        if {[band_of $x $y] ne "channels"} {
+            continue
+        }
+    }
+    set slack [get_property $path slack]
+    incr channel_endpoints
+    if {$slack < 0} {
+        incr channel_misses
+    }
+    if {$channel_worst eq "" || $slack < $channel_worst} {
+        set channel_worst $slack
+    }
+}
+if {$channel_worst eq ""} {
+    puts "hold: channels no endpoint within 0.1 ns of a hold miss"
+} else {
+    puts [format "hold: channels %d endpoints within 0.1 ns, %d missing, worst %.3f ns (slow corner, ideal clocks)" \
+        $channel_endpoints $channel_misses $channel_worst]
+}
