@@ -22,6 +22,32 @@ acs,setup_slack_ns,0.859311
 acs,synth_cells,29997
 acs,timed_endpoints,36389
 acs,wire_length_um,3.02946e+06
+acs_compact,bench_crowded_latency_cycles,323
+acs_compact,bench_cycles_per_output,64
+acs_compact,bench_idle_end_ns,270357
+acs_compact,bench_idle_start_ns,120117
+acs_compact,bench_latency_cycles,72
+acs_compact,bench_load_end_ns,1.36913e+06
+acs_compact,bench_load_start_ns,984996
+acs_compact,bench_lock_wait_cycles,32
+acs_compact,bench_mbist_cycles,5194
+acs_compact,bench_peak_deviation_max,7691
+acs_compact,bench_standby_end_ns,1.40052e+06
+acs_compact,bench_standby_start_ns,1.25028e+06
+acs_compact,bench_sustained_start_ns,1.23067e+06
+acs_compact,cell_area_um2,687463
+acs_compact,core_area_um2,2.55645e+06
+acs_compact,die_area_um2,2.59533e+06
+acs_compact,excepted_endpoints,3868
+acs_compact,exceptions,13
+acs_compact,hold_slack_ns,0.070951
+acs_compact,max_delays_ns,7.5
+acs_compact,period_ns,7.512
+acs_compact,power_mw,37.5126
+acs_compact,setup_slack_ns,0.044061
+acs_compact,synth_cells,36118
+acs_compact,timed_endpoints,38859
+acs_compact,wire_length_um,3.66937e+06
 acs_eco1,bench_crowded_latency_cycles,323
 acs_eco1,bench_cycles_per_output,64
 acs_eco1,bench_idle_end_ns,270357
