@@ -517,3 +517,83 @@ closure took up before release 2.0.
        the registers' mean.
      - *Mondego-ACS integration notes*, section Clock insertion, from the
        model check's per-pin tables (run 27)
+
+
+Compact derivative
+==================
+
+The plan of the compact derivative (*Mondego-ACS specification*, section
+Compact derivative) was reviewed in the same way, by reading the
+requirements, the plan and release 2.0's layout and reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-C1
+     - The macros and their halos keep their area while the core shrinks, so
+       with release 2.0's halos about 0.86 mm² of rows remain outside the
+       channels, against 0.674 mm² that release 2.0 placed (27% above its
+       synthesized 0.532 mm²). A budget on synthesized area hides that the
+       rows would run at about 73%.
+     - serious
+     - The budget takes release 2.0's placed area by unit and the spares,
+       against the rows of each region of the new outline. The coefficient
+       pairs of each stack sit back to back, 9.74 µm apart in place of 40 µm
+       of halos, which gives the bands about 30 µm of height, and unit
+       regions hold each band to its share in the first placement.
+     - the budget in the specification; the density of each band at the
+       first placement (run 30: north 67.1%, column 66.8%, south 68.9%,
+       channels 26.1%); the routed layout's sign-off (run 32)
+   * - DR-C2
+     - Only Metal2 and Metal4 run north and south, and the macros close both,
+       so every net between the bands crosses in the column between the
+       stacks, with about 976 usable vertical tracks against 1,355 in
+       release 2.0; the die-edge margin beside the stacks, which the plan
+       counted as a route, held most of release 2.0's overflow.
+     - serious
+     - The budget counts the column's vertical tracks (975 usable), the MAC
+       arrays stay out of the column, and the die-edge margins beside the
+       stacks are closed to Metal2 and Metal4.
+     - global route of both arrangements with overflow by region and layer
+       (run 30: 1,566 tracks with the MACs in the south band, 11,392 and
+       11,826 with them in the column); detailed routing with no violation
+       (run 32)
+   * - DR-C3
+     - The scan stitch takes every scan flop after the timed placement, so a
+       spare flop with a tied clock stops it, and the cleanup of unloaded
+       drivers deletes every spare buffer and inverter. Constant outputs and
+       registers that neither the RTL nor the synthesized netlist has may
+       also meet the structure and equivalence checks.
+     - serious
+     - The spares are inserted as the last placement step, after the stitch
+       and the repairs, with dont_touch on all but the flop; a cluster's
+       contents were settled on a trial database; the spare flop takes the
+       nearest design flop's clock and sits in reset. The own scan, gating
+       and power checks count the design's flops and list the spares apart.
+     - the spare trial (run 31) with the early sign-off, structure, equiv,
+       rtl and formal equivalence; the compact's sign-off (run 32); the own
+       checks' spare counts, seen failing on three bad copies of the netlist
+       (``make compact-spares-bad-input``)
+   * - DR-C4
+     - The 256x64 macro's ``A_DOUT`` pins spread over 763 µm of its edge, so
+       a read register at the channel mouth would load the farthest pin with
+       about 134 fF against the Liberty's 64 fF.
+     - serious
+     - Each macro's read registers stay in its channel beside its own pins,
+       as in release 2.0, and the mouths carry the select buses and feed
+       buffers.
+     - the electrical check of the compact's sign-off (run 32); the
+       coefficient reads' slack at placement (run 30: +3.536 ns at worst)
+   * - DR-C5
+     - The snapped 65% outline is 2,595,330 µm², 0.18% under the die goal
+       first planned, so any snapping or channel adjustment would miss it.
+     - minor
+     - The specification's goal is at most 2,620,000 µm², and area that the
+       floorplan needs comes from inside the outline.
+     - the goals check of every compact sign-off (runs 32 and 33)

@@ -329,6 +329,39 @@ or routed design, macros included.
      - 0
      - 2.961
      - 36,118 / 43,651
+   * - 30
+     - 61ee5ca
+     - global route, compact derivative ``acs_compact``: two arrangements,
+       the MACs in the south band (chosen) or in the column (record)
+     - 0.00 / 0.00 (south), -3.58 / -3.24 (column)
+     - 0 / 0, -339.6 / -306.3
+     - -
+     - 1,828 and 10,041 (congestion map 1,566 and 11,826)
+     - -
+     - 2.556
+     - 36,131 / 42,629 and 42,982
+   * - 31
+     - before b3f3d90, with ``flow/spares.tcl`` uncommitted
+     - placement of release 2.0 with spare clusters: what a cluster holds,
+       with the early sign-off, structure and equivalence (record)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2.961
+     - -
+   * - 32
+     - 61ee5ca
+     - GDS and whole sign-off of ``acs_compact``: SIGNOFF PASS, with its
+       timing record, bench, own checks, views and model check
+     - +0.044 (sign-off, every mode; functional setup +0.346)
+     - 0
+     - +0.071 (fast corner)
+     - 2,129 before detailed routing, 0 after
+     - 0
+     - 2.556
+     - 36,118 / 44,901
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
@@ -369,3 +402,6 @@ Records
 * Run 27: the derivative's first full pass, with both releases
 * Run 28: the tracker held with what it reads
 * Run 29: release 2.0 of the derivative, with both releases
+* Run 30: two arrangements of the compact floorplan
+* Run 31: what a spare cluster holds
+* Run 32: the compact's first full pass and sign-off
