@@ -2083,13 +2083,13 @@ the south-east corner, and the host side in the west half of the column.
 The root clock gates and the schedule flops that drive their enables stay
 where the placement and the clock tree stage put them, near the middle of
 their clock's registers (section Clock gating), because the enables meet the
-gates with 2.69 ns to spare over global routes (run 30).
+gates with 2.54 ns to spare over global routes (run 30).
 The regions hold only through the first placement.
 
 Run 30 compares this arrangement with one that puts both MACs in the column,
-each beside its select, and the tracker in the south-east band.
-With the MACs in the column the global route overflowed by 11,392 tracks and
-missed the clock by 3.46 ns, against 1,406 tracks and no miss, because the
+each beside its select, and the tracker in the south band.
+With the MACs in the column the global route overflowed by 11,826 tracks and
+missed the clock by 3.24 ns, against 1,566 tracks and no miss, because the
 multipliers' own wiring took the column's vertical tracks.
 
 Spare cells
