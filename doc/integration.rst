@@ -10,14 +10,18 @@ test ports, clocks and resets on its south edge.
 Its function and registers are described in *Mondego-ACS specification* and
 *Mondego-ACS interface*.
 
-The block comes as two products, each with a cell name of its own.
+The block comes as three products, each with a cell name of its own.
 Release 1.1 (cell ``acs``) has one complex MAC and 64-tap filters.
 The two-MAC derivative (cell ``acs_two_macs``) has two MACs and 128-tap
 filters on a larger outline, carries engineering change 1 and will first be
 released as 2.0.
-Both have the same ports, pin sides, clocks, modes and port budgets.
+The compact derivative (cell ``acs_compact``) is the design of release 2.0
+laid out again on a die about 13% smaller, with 35 clusters of spare cells,
+and will first be released as 3.0 (*Mondego-ACS specification*, section
+Compact derivative).
+All three have the same ports, pin sides, clocks, modes and port budgets.
 Every table of figures below names the cell that it holds, and text that names
-no cell holds for both products.
+no cell holds for every product.
 
 .. list-table:: Products
    :header-rows: 1
@@ -38,20 +42,34 @@ no cell holds for both products.
      - 2, 128
      - 0x41435302
      - 2,121.12 x 1,415.76
+   * - compact derivative
+     - ``acs_compact``
+     - 2, 128
+     - 0x41435302
+     - 1,969.92 x 1,317.48
 
 The identification register ``ID`` (address 0x0000) holds "ACS" in ASCII in
 bits [31:8] and the number of MACs in bits [7:0].
 Your driver must read it before it loads coefficients, because
-``acs_two_macs`` uses all 128 taps of every filter and ``acs`` only the first
-64 (*Mondego-ACS interface*, section Register map).
+``acs_two_macs`` and ``acs_compact`` use all 128 taps of every filter and
+``acs`` only the first 64 (*Mondego-ACS interface*, section Register map).
+``acs_compact`` reads the same value as ``acs_two_macs`` because its function
+is the same, so a driver treats the two alike and cannot tell them apart by
+``ID``.
 The testbench of each product checks the value after reset (run 27).
+In run 32 the testbench of ``acs_compact`` read 0x41435302 from its RTL and
+from its final netlist.
 
 Each figure below names the run that made it.
-Release 1.1's come mostly from run 25, its sign-off run, and the derivative's
-from run 27, its first full pass, whose layout release 2.0 carries.
+Release 1.1's come mostly from run 25, its sign-off run, and the two-MAC
+derivative's from run 27, its first full pass, whose layout release 2.0
+carries.
 Run 29, the sign-off run of release 2.0, rebuilt that layout byte for byte and
 repeated every one of those figures; the power and IR drop over the sustained
 window, the standby tolerance and the current density come from run 29.
+The compact derivative's figures come from run 32, its first full pass and
+whole sign-off, made on the development build of commit 61ee5ca, which gave
+SIGNOFF PASS.
 
 
 Views
@@ -73,7 +91,7 @@ extraction as described below.
 The two-MAC derivative (*Mondego-ACS specification*, section Derivative: two
 MACs) is a product of its own.
 Its views name its cell ``acs_two_macs`` in the netlist, the GDS top cell, the
-abstract and the timing models, so that both products can stand in one chip
+abstract and the timing models, so that the products can stand in one chip
 library without a clash.
 ``make two-macs-handoff`` writes them from ``build/two_macs/flow/6_final.odb``
 into ``build/two_macs/flow/handoff/`` on the parasitics of the derivative's
@@ -82,53 +100,67 @@ the netlist as below.
 ``make signoff`` builds and checks them after the derivative's sign-off.
 They are released with release 2.0.
 
+The compact derivative (*Mondego-ACS specification*, section Compact
+derivative) is a product of its own in the same way, and its views name its
+cell ``acs_compact``.
+``make compact-handoff`` writes them from ``build/compact/flow/6_final.odb``
+into ``build/compact/flow/handoff/`` on the parasitics of the compact's whole
+sign-off, and ``make compact-handoff-check`` compares its models with the
+netlist.
+``make signoff`` builds and checks them after the compact's sign-off, and they
+will be released with release 3.0.
+In run 32 both targets passed, and the netlist, the GDS top cell, the
+abstract, the constraints and the models all named ``acs_compact``.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 30 54
 
    * - view
-     - files (``acs``, ``acs_two_macs``)
+     - files (``acs``, ``acs_two_macs``, ``acs_compact``)
      - how it is made
    * - layout
-     - ``build/eco1/flow/6_final.gds``, ``build/two_macs/flow/6_final.gds``
+     - ``build/eco1/flow/6_final.gds``, ``build/two_macs/flow/6_final.gds``,
+       ``build/compact/flow/6_final.gds``
      - The routed DEF streamed out by KLayout, with the standard cells' and
        SRAM macros' layouts merged in. The top cell is named after the
        product's cell.
    * - netlist
-     - ``acs.v``, ``acs_two_macs.v``
+     - ``acs.v``, ``acs_two_macs.v``, ``acs_compact.v``
      - Written from the database without fill cells. It contains the
        stitched scan chains, the clock tree, the repair buffers and the
        antenna diodes.
    * - abstract
-     - ``acs.lef``, ``acs_two_macs.lef``
+     - ``acs.lef``, ``acs_two_macs.lef``, ``acs_compact.lef``
      - The outline, every signal pin with its antenna figures, ``VDD`` and
        ``VSS`` on their TopMetal1 straps, and obstructions over the whole
        block on Metal1 to TopMetal1.
    * - parasitics
      - ``acs.spef``, ``acs_max.spef``, ``acs_min.spef``, and the same
-       names with ``acs_two_macs``
+       names with ``acs_two_macs`` and ``acs_compact``
      - The files that sign-off extracts from the routed layout at the
        typical, slow (max RC) and fast (min RC) corners, unchanged.
    * - constraints
      - ``acs_func.sdc``, ``acs_shift.sdc``, ``acs_mbist.sdc``, and the same
-       names with ``acs_two_macs``
+       names with ``acs_two_macs`` and ``acs_compact``
      - Each mode's constraints, read on the routed clock tree with the slow
        corner's parasitics and written out with every budget resolved.
    * - timing models
      - ``acs_slow.lib``, ``acs_typ.lib``, ``acs_fast.lib``, and the same
-       names with ``acs_two_macs``
+       names with ``acs_two_macs`` and ``acs_compact``
      - The block in functional mode at each corner, written from the
        functional constraints with that corner's parasitics.
    * - antenna table
-     - ``acs_antennas.csv``, ``acs_two_macs_antennas.csv``
+     - ``acs_antennas.csv``, ``acs_two_macs_antennas.csv``,
+       ``acs_compact_antennas.csv``
      - The antenna figures and first cell of every signal pin.
 
 The parasitics of release 1.1 are sign-off's own, taken from a run of its
 extraction alone on the changed layout (``signoff run signoff/acs_eco1.toml
 --only parasitics``), so that the models' hold at the pins is the hold that
 sign-off times.
-The derivative's parasitics are copied unchanged from its whole sign-off, so
-the same holds for its models.
+The parasitics of both derivatives are copied unchanged from their whole
+sign-off runs, so the same holds for their models.
 Release 1.0's hand-off extracted the wires itself, which gave about 2% more
 capacitance than sign-off's extraction.
 There the kit's extraction rules hold nominal values only.
@@ -146,9 +178,9 @@ Every budget counts from the register whose clock arrival is nearest the mean
 at the slow corner, which the file names by ``-reference_pin``.
 The files leave out the constraints' port drivers, because your own cells
 drive the pins.
-The shift constraints (``acs_shift.sdc``, ``acs_two_macs_shift.sdc``) run
-``clk`` and ``hclk`` at 25 MHz, hold ``test_mode`` and ``scan_en`` at 1 and
-give every port the scan budget.
+The shift constraints (``acs_shift.sdc``, ``acs_two_macs_shift.sdc``,
+``acs_compact_shift.sdc``) run ``clk`` and ``hclk`` at 25 MHz, hold
+``test_mode`` and ``scan_en`` at 1 and give every port the scan budget.
 The mbist constraints are the functional mode with ``mbist_en`` held at 1.
 
 The views are made from the same routed database as the sign-off run.
@@ -161,13 +193,15 @@ Outline and pins
 
 The block is a rectangle of aspect ratio about 3:2.
 Release 1.1's die and core are derived in *Mondego-ACS specification*,
-section Core outline, and the derivative's in section Derivative: two MACs,
+section Core outline, the two-MAC derivative's in section Derivative: two
+MACs, Outline, and the compact derivative's in section Compact derivative,
 Outline.
 Each product's LEF abstract gives its exact outline and the exact position of
 every pin.
 Every coordinate below is measured from the lower-left corner of the die.
 
-Both products have the same 372 signal pins on the same edges and layers.
+All three products have the same 372 signal pins on the same edges and
+layers.
 
 .. list-table::
    :header-rows: 1
@@ -202,50 +236,234 @@ Both products have the same 372 signal pins on the same edges and layers.
 The pins moved with the outline, so take their positions from the abstract of
 the product that you place.
 The table below gives the span of each group at the pin centres, as the
-abstracts of run 27 place them.
+abstracts of run 27 (``acs``, ``acs_two_macs``) and run 32 (``acs_compact``)
+place them.
 Release 1.1's final DEF in run 27 is byte for byte that of run 25.
 The west pins lie at x = 0.36 µm, the east pins 0.36 µm inside the east edge
 and the south pins at y = 0.36 µm.
 
-.. list-table:: Pin positions (µm), run 27
+.. list-table:: Pin positions (µm), runs 27 and 32
    :header-rows: 1
-   :widths: 36 32 32
+   :widths: 28 24 24 24
 
    * - pins
      - ``acs``
      - ``acs_two_macs``
+     - ``acs_compact``
    * - ``in_*``, west edge
      - y = 180.18 to 296.94
      - y = 205.38 to 316.26
+     - y = 187.74 to 304.50
    * - ``out_*``, east edge
      - y = 112.98 to 291.06
      - y = 154.98 to 312.06
+     - y = 130.62 to 299.46
    * - ``host_*``, south edge
      - x = 213.60 to 292.32
      - x = 237.60 to 316.32
+     - x = 162.72 to 241.44
    * - ``clk``
      - x = 1,018.08
      - x = 1,040.16
+     - x = 965.28
    * - ``hclk``
      - x = 1,016.16
      - x = 1,041.12
+     - x = 966.24
    * - ``hrst_n``
      - x = 1,017.12
      - x = 1,042.08
+     - x = 967.20
    * - ``rst_n``
      - x = 1,019.04
      - x = 1,043.04
+     - x = 968.16
    * - test ports, south edge
      - x = 1,779.36 to 2,066.40
      - x = 1,803.36 to 2,115.36
+     - x = 1,728.48 to 1,964.64
 
 Place the block so that the tuner paths reach its west edge and the
 demodulator its east edge.
 The clock and reset pins stand next to the core centre at the middle of the
 south edge, so bring the clocks in from the south.
-Note that their order differs between the products.
+Note that their order in ``acs`` differs from that in the two derivatives.
 The block routes its signals on Metal2 to Metal5 and its supply on Metal5 and
 TopMetal1, so the chip can cross it only on TopMetal2.
+
+Spare cells
+-----------
+
+``acs_compact`` carries 560 spare cells in 35 clusters, so that a later
+functional change can be made in the metal layers alone (*Mondego-ACS
+specification*, section Compact derivative, Spare cells).
+Release 1.1 and ``acs_two_macs`` have none.
+Every cluster holds the same 16 cells, 223.2 µm² in all, and the 35 clusters
+take 7,811 µm², 1.47% of the synthesized cell area.
+Each unused input is tied to the value that lets the gate's other inputs
+through, each flop is held in reset and each clock gate has its clock and
+enable low.
+No spare drives a design cell.
+The spare flops are clocked from the nearest design flop's clock, so they
+count among the registers of section Clock insertion, but they lie on no scan
+chain.
+Their power is part of the standard-cell figures of section Power: 51.8 µW at
+full load and 2.8 µW in idle and standby at the slow corner (run 32).
+The flop of ``spare_c21`` draws 2.4 µW of the idle figure, because its clock
+comes from an ungated part of the ``clk`` tree.
+
+The clusters are given out by the logic placed in each tile of the core, so
+half of them lie in the south band with the MACs and the engine.
+The table counts them by their centres in the placement log of run 32, with
+the regions of the compact floorplan: the column between the coefficient
+stacks (x = 789.28 to 1,180.32 µm, y = 325.08 to 1,010.86 µm), the north band
+above the stacks and the south band below them.
+The final DEF has every spare cell at the place where placement put it.
+
+.. list-table:: Spare clusters of ``acs_compact`` by region, run 32
+   :header-rows: 1
+   :widths: 18 44 12 26
+
+   * - region
+     - clusters (``spare_cNN``)
+     - clusters
+     - cells
+   * - north band
+     - 26, 28 to 34
+     - 8
+     - 128
+   * - column
+     - 12, 14, 19 to 25, 27
+     - 10
+     - 160
+   * - south band
+     - 0 to 11, 13, 15 to 18
+     - 17
+     - 272
+   * - all
+     -
+     - 35
+     - 560
+
+Clusters 26 and 28 sit in the north band just above the column, at y = 1,047.5
+and 1,036.0 µm.
+
+.. list-table:: Spare cells of ``acs_compact`` by kind and region, run 32
+   :header-rows: 1
+   :widths: 20 24 10 10 12 12 12
+
+   * - kind
+     - cell
+     - per cluster
+     - north band
+     - column
+     - south band
+     - all
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 1
+     - 8
+     - 10
+     - 17
+     - 35
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 1
+     - 8
+     - 10
+     - 17
+     - 35
+   * - buffer
+     - ``sg13g2_buf_1``
+     - 1
+     - 8
+     - 10
+     - 17
+     - 35
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 1
+     - 8
+     - 10
+     - 17
+     - 35
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 1
+     - 8
+     - 10
+     - 17
+     - 35
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 1
+     - 8
+     - 10
+     - 17
+     - 35
+   * - AND-OR
+     - ``sg13g2_a21o_1``
+     - 1
+     - 8
+     - 10
+     - 17
+     - 35
+   * - OR-AND
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 8
+     - 10
+     - 17
+     - 35
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+     - 8
+     - 10
+     - 17
+     - 35
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 1
+     - 8
+     - 10
+     - 17
+     - 35
+   * - scan flop with reset
+     - ``sg13g2_sdfrbp_1``
+     - 1
+     - 8
+     - 10
+     - 17
+     - 35
+   * - clock gate
+     - ``sg13g2_lgcp_1``
+     - 1
+     - 8
+     - 10
+     - 17
+     - 35
+   * - tie low
+     - ``sg13g2_tielo``
+     - 3
+     - 24
+     - 30
+     - 51
+     - 105
+   * - tie high
+     - ``sg13g2_tiehi``
+     - 1
+     - 8
+     - 10
+     - 17
+     - 35
+   * - all
+     -
+     - 16
+     - 128
+     - 160
+     - 272
+     - 560
 
 
 Antennas
@@ -261,14 +479,15 @@ carries that diode's diffusion area.
 The areas come from the cells' own LEF.
 ``scripts/pin_antennas`` sums them again from the final DEF, fails if the
 abstract gives another figure, and writes the tables below and the CSV file
-that lists every pin (``acs_antennas.csv``, ``acs_two_macs_antennas.csv``).
+that lists every pin (``acs_antennas.csv``, ``acs_two_macs_antennas.csv``,
+``acs_compact_antennas.csv``).
 
-Each input drives exactly one cell inside the block, and some inputs also
-carry a diode.
+Each input drives one cell inside the block, with one exception in
+``acs_compact`` given below, and some inputs also carry a diode.
 The in-phase and quadrature inputs drive delay cells where hold repair put
 them.
-The two products were placed and repaired separately, so their first cells
-and diodes differ.
+The products were placed and repaired separately, so their first cells and
+diodes differ.
 Take the table of the product that you place.
 
 Release 1.1, ``acs``
@@ -604,6 +823,202 @@ Only ``scan_in[0]`` carries a diode.
      - 0.0000
      - 0.7086
 
+Compact derivative, ``acs_compact``
+-----------------------------------
+
+The table was generated by ``make compact-handoff`` in run 32, and the script
+found the abstract's areas equal to those of the nets.
+Thirteen inputs carry a diode, seven bits of ``host_addr`` and six of
+``host_wdata``.
+``test_mode`` drives two cells, the ``sg13g2_buf_4`` of a repair buffer tree
+and the select of the ``sg13g2_mux2_1`` by which ``rst_n`` bypasses
+``u_rst_core`` in test mode, so its gate area is the sum of both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 26 15 15
+
+   * - pins
+     - direction
+     - first cell (inputs) or driver (outputs)
+     - gate area (µm²)
+     - diffusion area (µm²)
+   * - ``clk``
+     - input
+     - ``sg13g2_buf_16``
+     - 1.4508
+     - 0.0000
+   * - ``hclk``
+     - input
+     - ``sg13g2_buf_16``
+     - 1.4508
+     - 0.0000
+   * - ``host_addr`` [1-2, 5-7, 11, 13-15]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``host_addr`` [0, 3-4, 8-10, 12]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 2.0154
+   * - ``host_req``
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``host_wdata`` [4-5, 16-18, 26, 28, 30-31]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``host_wdata`` [0, 2]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 2.0154
+   * - ``host_wdata`` [1, 3, 6-7, 9-11, 14-15, 19-20, 23-25, 27]
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
+   * - ``host_wdata`` [8, 12-13, 21]
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 2.0154
+   * - ``host_wdata`` [22, 29]
+     - input
+     - ``sg13g2_buf_4``
+     - 0.3146
+     - 0.0000
+   * - ``host_we``
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
+   * - ``hrst_n``
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``in_i`` [0-3, 6, 10-13, 15, 17-22, 25-27, 29-30, 32-36, 38-63]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``in_i`` [4-5, 7-9, 14, 16, 23-24, 28, 31, 37]
+     - input
+     - ``sg13g2_dlygate4sd3_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_q`` [0-1, 3-6, 8-10, 13-18, 21-23, 26-31, 33-35, 37, 39-40, 42, 46-63]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``in_q`` [2, 7, 11-12, 19-20, 24-25, 32, 36, 38, 41, 43-45]
+     - input
+     - ``sg13g2_dlygate4sd3_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_valid`` [1-3]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``in_valid`` [0]
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
+   * - ``mbist_en``
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``rst_n``
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``scan_en``
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``scan_in`` [1-2, 4-5]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``scan_in`` [0]
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
+   * - ``scan_in`` [7]
+     - input
+     - ``sg13g2_buf_4``
+     - 0.3146
+     - 0.0000
+   * - ``scan_in`` [3]
+     - input
+     - ``sg13g2_dlygate4sd1_1``
+     - 0.1092
+     - 0.0000
+   * - ``scan_in`` [6]
+     - input
+     - ``sg13g2_dlygate4sd3_1``
+     - 0.1092
+     - 0.0000
+   * - ``test_mode``
+     - input
+     - ``sg13g2_buf_4``, ``sg13g2_mux2_1``
+     - 0.7215
+     - 0.0000
+   * - ``host_ack``
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``host_rdata`` [0-31]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``mbist_done``
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``mbist_fail``
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``out_i`` [0-63]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``out_q`` [0-63]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``out_valid`` [0-3]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+   * - ``scan_out`` [0-7]
+     - output
+     - ``sg13g2_buf_1``
+     - 0.0000
+     - 0.7086
+
 
 Supply
 ======
@@ -612,8 +1027,8 @@ The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal, and the SRAM
 array supply is joined to ``VDD`` inside.
 Its grid ends in vertical TopMetal1 straps, 10 µm wide, in 19 VDD and VSS
 pairs across the whole core.
-Their pitch is a twentieth of the core width, 103.12 µm in ``acs`` and
-105.58 µm in ``acs_two_macs``.
+Their pitch is a twentieth of the core width, 103.12 µm in ``acs``,
+105.58 µm in ``acs_two_macs`` and 98.02 µm in ``acs_compact``.
 TopMetal2 belongs to the chip.
 
 Connect each rail at five taps from your TopMetal2 grid down to its TopMetal1
@@ -693,11 +1108,47 @@ The sign-off's IR check feeds the grid at exactly these points.
      - 1,059.35
      - north-east
 
-The derivative's taps are those that its grid stage wrote in run 27
-(``build/two_macs/flow/power_sources.toml``).
-They equal the feed points of its sign-off configuration
-(``signoff/acs_two_macs.toml``), and the floorplan check found each of them
-on its rail's strap.
+.. list-table:: Supply taps of ``acs_compact`` on TopMetal1, run 32 (µm)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - tap
+     - ``VDD`` x
+     - ``VSS`` x
+     - y
+     - place
+   * - 1
+     - 494.90
+     - 509.90
+     - 333.58
+     - south-west
+   * - 2
+     - 1,475.10
+     - 1,490.10
+     - 333.58
+     - south-east
+   * - 3
+     - 985.00
+     - 1,000.00
+     - 659.61
+     - centre
+   * - 4
+     - 494.90
+     - 509.90
+     - 985.63
+     - north-west
+   * - 5
+     - 1,475.10
+     - 1,490.10
+     - 985.63
+     - north-east
+
+The taps of each derivative are those that its grid stage wrote, in run 27
+for ``acs_two_macs`` (``build/two_macs/flow/power_sources.toml``) and in
+run 32 for ``acs_compact`` (``build/compact/flow/power_sources.toml``).
+They equal the feed points of the product's sign-off configuration
+(``signoff/acs_two_macs.toml``, ``signoff/acs_compact.toml``), and the
+floorplan check found each of them on its rail's strap.
 
 The specification's limit on static IR drop (*Mondego-ACS specification*,
 section Power grid) is judged at the slow corner, 1.08 V, with full-load
@@ -705,6 +1156,10 @@ power, and measured from these taps.
 The block is flat, so the whole of that budget is used inside it.
 Your grid must therefore deliver the supply at the taps and charge none of its
 own drop to the block.
+In run 32 the sign-off of ``acs_compact`` found 0.29% (3.10 mV) of drop on
+``VDD`` and 0.31% (3.38 mV) on ``VSS`` at its sustained full load of
+37.51 mW, against the specification's 1.6% for that load (section Compact
+derivative, Targets).
 
 Current density
 ---------------
@@ -717,121 +1172,157 @@ the technology LEF's ``DCCURRENTDENSITY``: 1 mA per µm of width on Metal1,
 on Via1 to Via4 and 1.4 mA per cut on TopVia1.
 The LEF gives no temperature for these figures, and the check does not derate
 them for the specification's 125 °C.
-For ``acs_two_macs`` the currents are the sign-off's own, whose window is the
-sustained one; for release 1.1 they come from the analysis of its layout over
-the same window (``make eco1-sustained-analysis``), because its sign-off takes
-the whole full-load run.
+For ``acs_two_macs`` and ``acs_compact`` the currents are each sign-off's
+own, whose window is the sustained one; for release 1.1 they come from the
+analysis of its layout over the same window
+(``make eco1-sustained-analysis``), because its sign-off takes the whole
+full-load run.
 The grid of Metal2 and Metal3 holds only the via stacks from the rails to
 Metal4 and Metal5.
 
 .. list-table:: Worst current density at 1.25 times sustained full load, in
    percent of the LEF's limit
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - layer, cut or place
      - ``acs``, release 1.1 (22.96 mW)
      - ``acs_two_macs`` (37.10 mW)
+     - ``acs_compact`` (37.51 mW)
    * - Metal1 rails, 0.44 µm
      - 26.5%
      - 30.6%
+     - 23.2%
    * - Metal1 pin stubs of cells, 0.25 µm
      - 34.1%
      - 32.1%
+     - 32.6% (0.26 µm pin)
    * - Metal4, the SRAMs' supply pins
      - 8.6%
      - 12.9%
+     - 12.3%
    * - Metal5 straps
      - 10.3%
      - 18.0%
+     - 15.8%
    * - TopMetal1 straps
      - 2.7%
      - 4.6%
+     - 5.1%
    * - Via1 to Via4, rail stacks
      - 4.8%
      - 6.9%
+     - 6.7%
    * - Via4 onto the SRAMs' supply pins
      - 2.0%
+     - 3.8%
      - 3.8%
    * - TopVia1, TopMetal1 to Metal5
      - 2.9%
      - 5.1%
+     - 4.7%
    * - worst item at any of the ten taps
      - 2.9%
+     - 5.1%
      - 5.1%
    * - largest current into one tap
      - 8.25 mA
      - 12.70 mA
+     - 11.87 mA
 
 .. list-table:: Taps at 1.25 times sustained full load: current fed (mA) and worst segment or via at the tap (% of the limit)
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 22 13 13 13 13 13 13
 
    * - rail and tap
      - ``acs_two_macs`` (mA)
      - ``acs_two_macs`` (%)
      - release 1.1 (mA)
      - release 1.1 (%)
+     - ``acs_compact`` (mA)
+     - ``acs_compact`` (%)
    * - VDD 1, south-west
      - 12.49
      - 5.1
      - 7.97
      - 2.7
+     - 11.70
+     - 5.1
    * - VSS 1, south-west
      - 12.70
      - 4.6
      - 8.25
      - 2.9
+     - 11.87
+     - 3.6
    * - VDD 2, south-east
      - 10.63
      - 4.3
      - 5.85
      - 2.0
+     - 10.84
+     - 4.7
    * - VSS 2, south-east
      - 10.44
      - 3.7
      - 5.84
      - 2.1
+     - 11.13
+     - 3.5
    * - VDD 3, centre
      - 7.54
      - 3.0
      - 5.19
      - 1.9
+     - 6.27
+     - 2.5
    * - VSS 3, centre
      - 7.87
      - 3.1
      - 5.30
      - 1.9
+     - 6.69
+     - 2.6
    * - VDD 4, north-west
      - 6.53
      - 3.2
      - 4.37
      - 2.2
+     - 7.83
+     - 3.5
    * - VSS 4, north-west
      - 6.45
      - 3.0
      - 4.21
      - 2.0
+     - 7.00
+     - 2.7
    * - VDD 5, north-east
      - 5.75
      - 3.0
      - 3.21
      - 1.6
+     - 6.78
+     - 3.1
    * - VSS 5, north-east
      - 5.48
      - 2.6
      - 2.98
      - 1.5
+     - 6.73
+     - 2.6
 
-Nothing is over its limit in either layout.
+Nothing is over its limit in any of the three layouts.
 A cut array is judged by its whole current over all its cuts, because the IR
 analysis splits a large array into several resistors without their cut counts.
 The Metal1 pin stubs read higher than the rails beside them, because the
 analysis can send rail current through a node inside a 0.25 µm pin.
-The figures come from run 29 (release 1.1's analysis and the derivative's
-sign-off); ``build/own_checks_eco1/current_density/report.txt`` and
-``build/own_checks_two_macs/current_density/report.txt`` list the worst item
-of every layer, cut and tap.
+The figures come from run 29 (release 1.1's analysis and the two-MAC
+derivative's sign-off) and run 32 (the compact's sign-off).
+``build/own_checks_eco1/current_density/report.txt``,
+``build/own_checks_two_macs/current_density/report.txt`` and
+``build/own_checks_compact/current_density/report.txt`` list the worst item of
+every layer, cut and tap.
 
 
 Power
@@ -839,14 +1330,15 @@ Power
 
 The power of the workloads comes from the testbench's activity on the final
 netlist with its extracted parasitics, one of the own checks that
-``make signoff`` runs (``make eco1-power`` for release 1.1 and
-``make two-macs-power`` for the derivative).
+``make signoff`` runs (``make eco1-power`` for release 1.1,
+``make two-macs-power`` for the two-MAC derivative and ``make compact-power``
+for the compact).
 Each workload runs on the netlist in the simulator, its activity is dumped
 over a window of the run, and the timer computes the power of that window with
 each corner's Liberty models and the sign-off's parasitics of that corner.
-The derivative's ratios are taken against its own full load.
+Each derivative's ratios are taken against its own full load.
 
-.. list-table:: Windows counted, both products
+.. list-table:: Windows counted, all products
    :header-rows: 1
    :widths: 20 18 62
 
@@ -1027,6 +1519,88 @@ corner, with 20.398 mW of standard-cell power at full load.
      - 100.10%
      - 99.93%
 
+.. list-table:: Power of the workloads, ``acs_compact``, run 32 (mW)
+   :header-rows: 1
+   :widths: 18 16 16 16 16
+
+   * - workload
+     - corner
+     - standard cells
+     - SRAM macros
+     - total
+   * - full load
+     - slow
+     - 29.289
+     - 7.368
+     - 36.657
+   * - partial load
+     - slow
+     - 8.412
+     - 0.539
+     - 8.951
+   * - idle
+     - slow
+     - 1.009
+     - 0.015
+     - 1.024
+   * - standby
+     - slow
+     - 1.010
+     - 0.015
+     - 1.025
+   * - full load
+     - typical
+     - 35.517
+     - 8.664
+     - 44.180
+   * - partial load
+     - typical
+     - 10.172
+     - 0.609
+     - 10.780
+   * - idle
+     - typical
+     - 1.216
+     - 0.002
+     - 1.218
+   * - standby
+     - typical
+     - 1.215
+     - 0.002
+     - 1.217
+
+.. list-table:: Ratios against the specification's limits, ``acs_compact``,
+   run 32
+   :header-rows: 1
+   :widths: 44 16 20 20
+
+   * - ratio
+     - limit
+     - slow
+     - typical
+   * - standard-cell idle power to standard-cell full-load power
+     - at most 15%
+     - 3.45%
+     - 3.42%
+   * - partial-load block power, SRAMs included, to full-load block power
+     - at most 40%
+     - 24.42%
+     - 24.40%
+   * - standard-cell standby power to standard-cell full-load power
+     - at most 15%
+     - 3.45%
+     - 3.42%
+   * - standard-cell standby power to standard-cell idle power
+     - 100% within 4%
+     - 100.11%
+     - 99.92%
+
+The SRAM figures of ``acs_compact`` equal those of ``acs_two_macs`` in every
+workload, since the testbench gives the macros the same activity.
+Its standard cells draw 1.3% more at full load and 7% less in idle at the slow
+corner than those of ``acs_two_macs``.
+The figures include the spare cells of section Spare cells.
+
 Standby
 -------
 
@@ -1037,9 +1611,9 @@ From release 1.1 the monitor drops the frame of a disabled path, so
 ``u_cg_mon`` closes within 12 cycles of the write, and every root clock gate
 of the core (paths, engine, monitor and tracker) is closed in standby.
 Release 1.0 keeps ``u_cg_mon`` open until a path is enabled again.
-``acs_two_macs`` carries the same change, and in run 27 the clock-request
-bench on its routed netlist saw ``u_cg_mon`` closed within 10 cycles of every
-disable.
+``acs_two_macs`` and ``acs_compact`` carry the same change.
+The clock-request bench on their routed netlists saw ``u_cg_mon`` closed
+within 10 cycles of every disable, in run 27 and in run 32.
 
 The idle run measures the block from reset and the standby run after full
 load, with every clock gate closed in both windows and no sample or host
@@ -1051,20 +1625,26 @@ standard-cell leakage between 22.5 and 52.0 µW, so the held states can move
 the standard-cell power by at most 29.6 µW, 2.9% of idle's 1.02 mW, which is
 where the tolerance of 3% comes from.
 That bound was derived on release 1.0's netlist.
-The derivative's netlist has cells of its own, so its tolerance is derived in
-the same way from its own netlist: 24.95 to 59.52 µW, a spread of 34.57 µW,
-which is 3.18% of its idle standard-cell power of 1.087 mW, so 4%.
+The two-MAC derivative's netlist has cells of its own, so its tolerance is
+derived in the same way from its own netlist: 24.95 to 59.52 µW, a spread of
+34.57 µW, which is 3.18% of its idle standard-cell power of 1.087 mW, so 4%.
 The own power check derives it on every run (``--standby-tolerance derive``)
-and judges the derivative's standby against it.
+and judges the standby of each derivative against its own tolerance.
 On release 1.1's netlist the same rule gives 2.86%, so its 3% stands.
 In run 27 its standard-cell leakage at the slow corner was 37.0 µW in the
 idle window and 38.8 µW in the standby window.
+The compact's netlist also has cells of its own, and run 32 derived its
+tolerance from it: 25.24 to 60.21 µW over its 44,341 standard cells, the
+spare cells left out, a spread of 34.97 µW, which is 3.47% of its idle
+standard-cell power of 1.009 mW, so 4% as for ``acs_two_macs``.
+Its standard-cell leakage at the slow corner was 37.7 µW in the idle window
+and 39.6 µW in the standby window.
 Host accesses are not covered: register reads at the testbench's rate with
 every path off raise the standard-cell power of release 1.x from 1.02 to
-1.59 mW, and no run has measured them on ``acs_two_macs``.
+1.59 mW, and no run has measured them on either derivative.
 
-.. list-table:: Standard-cell standby power at the slow corner, runs 24, 25
-   and 27
+.. list-table:: Standard-cell standby power at the slow corner, runs 24, 25,
+   27 and 32
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -1088,6 +1668,11 @@ every path off raise the standard-cell power of release 1.x from 1.02 to
      - 1.088
      - 3.76%
      - 100.10%
+   * - ``acs_compact``, run 32
+     - 29.289
+     - 1.010
+     - 3.45%
+     - 100.11%
 
 The typical corner runs at 1.20 V against 1.08 V at the slow corner, so its
 switching power is the higher of the two.
@@ -1105,9 +1690,14 @@ Over the own check's exact 16,384 cycles the sign-off reads 0.9% above it, the
 difference between the two simulations and power engines, and the window's
 first 2,048 cycles, which hold a second round of monitor work on every path,
 add the rest.
-Over the first-output window the derivative read 27.35 mW (run 27), because
+Over the first-output window ``acs_two_macs`` read 27.35 mW (run 27), because
 for 246 µs of its 384 µs the 128-tap filters were still filling and their
 missing taps were fed as zeros.
+The sign-off of ``acs_compact`` takes the same sustained window of 18,432
+cycles and gives 37.51 mW in run 32, also 2.3% above the own check's
+36.66 mW.
+Its power over the own check's exact 16,384 cycles and over the first-output
+window was not measured.
 Over the same sustained window release 1.1's layout gives 22.96 mW and
 0.25% of IR drop, which is an analysis of its layout
 (``make eco1-sustained-analysis``), not its sign-off.
@@ -1129,17 +1719,19 @@ whatever rule the kit gives them.
 The block's timing was signed off without metal fill, so the capacitance that
 your fill adds next to the block's wires is not in its figures.
 
-All of this holds for both products.
+All of this holds for every product.
 The final DEF of ``acs_two_macs`` in run 27 holds ``sg13g2_fill_1``,
 ``sg13g2_fill_2``, ``sg13g2_fill_4`` and ``sg13g2_fill_8`` and no decap cell
 or metal fill, and its sign-off ran the main and extra rules with 0 markers
 and did not check density.
+The same holds for the final DEF and the sign-off of ``acs_compact`` in
+run 32.
 
 
 Clocks and resets
 =================
 
-Both products have the same clocks, resets and synchronizers.
+All three products have the same clocks, resets and synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -1210,10 +1802,10 @@ It is measured from the mean arrival of the clock at the block's own
 registers, so balance your clock tree to that mean, which section Clock
 insertion gives.
 
-The budgets are the same for both products.
-The constraints files of ``acs_two_macs`` in run 27 give every port the same
-delays as those of release 1.1, and name another register by
-``-reference_pin``.
+The budgets are the same for every product.
+The constraints files of ``acs_two_macs`` in run 27 and of ``acs_compact`` in
+run 32 give every port the same delays as those of release 1.1, and each
+names a register of its own by ``-reference_pin``.
 
 .. list-table::
    :header-rows: 1
@@ -1258,32 +1850,43 @@ their setup, must fit in the output budget of 3.4 ns.
 ``scan_in[7]`` and ``scan_out[7]`` belong to ``hclk`` because chain 7 shifts
 on it.
 
+With ``test_mode`` at 1, ``rst_n`` and ``hrst_n`` reach every flop's reset
+directly, and the block bounds that path to 7.5 ns from the pin without clock
+latency.
+In ``acs_compact`` the reset from ``rst_n`` takes 7.21 ns to reach
+``u_path3.sample_valid_q`` at the slow corner, and the recovery check there
+has +0.044 ns in shift mode, the tightest item of its sign-off (run 32).
+The path switches only when ``rst_n`` changes in test mode, and the shift
+steps of section Scan shift hold it high.
+
 
 Timing models
 =============
 
-The three Liberty models of each product hold the block as one cell, ``acs``
-or ``acs_two_macs``, in functional mode.
+The three Liberty models of each product hold the block as one cell, ``acs``,
+``acs_two_macs`` or ``acs_compact``, in functional mode.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 30 22 18
 
-   * - model (``acs``, ``acs_two_macs``)
+   * - model (``acs``, ``acs_two_macs``, ``acs_compact``)
      - cells and SRAM macros
      - parasitics
      - use
-   * - ``acs_slow.lib``, ``acs_two_macs_slow.lib``
+   * - ``acs_slow.lib``, ``acs_two_macs_slow.lib``, ``acs_compact_slow.lib``
      - 1.08 V, 125 °C
-     - ``acs_max.spef``, ``acs_two_macs_max.spef``
+     - ``acs_max.spef``, ``acs_two_macs_max.spef``,
+       ``acs_compact_max.spef``
      - setup
-   * - ``acs_typ.lib``, ``acs_two_macs_typ.lib``
+   * - ``acs_typ.lib``, ``acs_two_macs_typ.lib``, ``acs_compact_typ.lib``
      - 1.20 V, 25 °C
-     - ``acs.spef``, ``acs_two_macs.spef``
+     - ``acs.spef``, ``acs_two_macs.spef``, ``acs_compact.spef``
      - typical
-   * - ``acs_fast.lib``, ``acs_two_macs_fast.lib``
+   * - ``acs_fast.lib``, ``acs_two_macs_fast.lib``, ``acs_compact_fast.lib``
      - cells 1.32 V, -40 °C, SRAM macros 1.32 V, -55 °C
-     - ``acs_min.spef``, ``acs_two_macs_min.spef``
+     - ``acs_min.spef``, ``acs_two_macs_min.spef``,
+       ``acs_compact_min.spef``
      - hold
 
 The fast model combines the cells at -40 °C with the SRAM macros' fast view at
@@ -1435,16 +2038,72 @@ early and late arrival of each, as the port budgets count them.
      - 0.403
      - 18
 
+.. list-table:: Clock insertion of ``acs_compact``, run 32
+   :header-rows: 1
+   :widths: 10 8 18 18 18 14 14
+
+   * - corner
+     - clock
+     - insertion delay (ns)
+     - SRAM clock pins (ns)
+     - registers (ns)
+     - mean at the registers (ns)
+     - skew at the registers (ps)
+   * - slow
+     - ``clk``
+     - 1.930 to 2.415
+     - 1.930 to 2.167
+     - 2.031 to 2.415
+     - 2.156
+     - 384
+   * - slow
+     - ``hclk``
+     - 0.990 to 1.016
+     - none
+     - 0.990 to 1.016
+     - 1.007
+     - 25
+   * - typical
+     - ``clk``
+     - 1.217 to 1.580
+     - 1.217 to 1.391
+     - 1.278 to 1.580
+     - 1.360
+     - 302
+   * - typical
+     - ``hclk``
+     - 0.632 to 0.660
+     - none
+     - 0.632 to 0.660
+     - 0.654
+     - 29
+   * - fast
+     - ``clk``
+     - 0.806 to 1.075
+     - 0.806 to 0.937
+     - 0.829 to 1.075
+     - 0.899
+     - 246
+   * - fast
+     - ``hclk``
+     - 0.436 to 0.459
+     - none
+     - 0.436 to 0.459
+     - 0.452
+     - 23
+
 The model check of each product prints the insertion delay, the mean and the
 skew.
 The SRAM and register columns are read from the same check's per-pin tables,
 those of release 1.1 from its rebuild in run 27, whose figures equal run 25's.
+The registers of ``acs_compact`` include its 35 spare flops, which change none
+of its figures.
 Release 1.0's views, timed on the hand-off's own extraction (runs 22 and 23),
 gave 1.742 to 2.001 ns for ``clk`` at the slow corner, with a mean of 1.932 ns
 and 138 ps of skew.
 The change adds no clock cell, so the difference is that of the extraction.
 
-In both products the clock tree reaches the SRAM macros ahead of the
+In every product the clock tree reaches the SRAM macros ahead of the
 registers.
 In ``acs_two_macs`` at the slow corner the earliest SRAM clock pin
 (``u_mon_power``, 1.848 ns) is 119 ps ahead of the earliest register, 193 ps
@@ -1454,6 +2113,17 @@ driving the clock pin, and there the same SRAM pin is at 1.88 ns and the
 latest register at 2.39 ns, 0.51 ns apart.
 The record of release 1.1 in the same run gives 1.77 and 2.22 ns, 0.45 ns
 apart.
+In ``acs_compact`` at the slow corner the earliest SRAM clock pin
+(``u_mon_capture``, 1.930 ns) is 102 ps ahead of the earliest register,
+227 ps ahead of the registers' mean and 485 ps ahead of the latest register,
+and the timing record of run 32 puts the same two pins at 1.99 and 2.71 ns,
+0.72 ns apart.
+A single register widens the compact's skew.
+``u_path3.sample_valid_q`` takes ``clk`` at 2.415 ns, 168 ps after the next
+latest register, and without it the registers span 216 ps.
+The sign-off's port-skew check of run 32 finds this register 0.258 ns after
+the mean of the 346 ``clk`` port registers at the slow corner, within its
+bound of 0.5 ns, and the 83 ``hclk`` port registers within 17 ps of theirs.
 The block's own timing covers this spread, and no port meets an SRAM pin,
 because every input is registered at the port and every output comes from a
 flop.
@@ -1466,9 +2136,12 @@ You must allow for it in two ways:
   For ``acs_two_macs`` at the slow corner the midpoint of 1.848 and 2.146 ns
   is 1.997 ns, 44 ps ahead of the registers' mean of 2.041 ns (63 ps for
   ``acs``), and every port budget would shift by that much.
+  For ``acs_compact`` the midpoint of 1.930 and 2.415 ns is 2.172 ns, 16 ps
+  after the registers' mean of 2.156 ns, so there the shift goes the other
+  way.
 * A chip-level report of latency or skew over the block's clock pins shows
   the whole spread, about 0.3 ns without derates and 0.5 ns in the timing
-  record.
+  record (0.5 and 0.7 ns for ``acs_compact``).
   It lies inside the block and is signed off there, so leave it out of the
   chip's skew budget.
 
@@ -1494,9 +2167,10 @@ larger, and the check fails on any other difference, on a port that only one
 side times and on a session that writes no whole table.
 Before it times anything, the check fails when the netlist's module, the
 abstract's macro, an SDC's design, a SPEF's design or a model's library and
-cell do not all name the level's cell (``acs`` or ``acs_two_macs``).
-``make two-macs-handoff-check`` runs the same check on the derivative's
-views.
+cell do not all name the level's cell (``acs``, ``acs_two_macs`` or
+``acs_compact``).
+``make two-macs-handoff-check`` and ``make compact-handoff-check`` run the
+same check on the derivatives' views.
 
 In run 25 every port group and clock of release 1.1's models was within
 1.5 ps of the netlist at every corner, as in runs 22 and 23 for release 1.0.
@@ -1505,7 +2179,13 @@ port group, as it must.
 In run 27 every port group and clock of the models of ``acs_two_macs`` was
 within 1.0 ps of the netlist at every corner, and every view named the cell
 ``acs_two_macs``.
-The check of a fast model against the slow netlist was not repeated on the
+In run 32 every port group and clock of the models of ``acs_compact`` was
+within 6.0 ps of the netlist at every corner, and every view named the cell
+``acs_compact``.
+The largest difference is the late clock-to-output of ``mbist_done`` at the
+slow corner (+6.0 ps against a bound of 10 ps), and every other port group
+was within 1.9 ps.
+The check of a fast model against the slow netlist was not repeated on either
 derivative.
 Release 1.1's models are written on the sign-off's own parasitics, so their
 hold at the pins is the hold that sign-off times.
@@ -1543,51 +2223,62 @@ To shift:
 disabled, so shifting never accesses a memory.
 The netlist of the hand-off carries the chains.
 The project's scan-shift check shifted through every chain of each
-product's final netlist in run 27, with every macro enable held low.
+product's final netlist, in run 27 for ``acs`` and ``acs_two_macs`` and in
+run 32 for ``acs_compact``, with every macro enable held low.
 
-.. list-table:: Scan chains, run 27
+.. list-table:: Scan chains, runs 27 and 32
    :header-rows: 1
-   :widths: 20 16 32 32
+   :widths: 16 14 22 24 24
 
    * - chain
      - clock
      - ``acs`` flops
      - ``acs_two_macs`` flops
+     - ``acs_compact`` flops
    * - 0
      - ``clk``
      - 610
+     - 667
      - 667
    * - 1
      - ``clk``
      - 608
      - 667
+     - 667
    * - 2
      - ``clk``
      - 609
      - 671
+     - 669
    * - 3
      - ``clk``
      - 610
+     - 667
      - 667
    * - 4
      - ``clk``
      - 689
      - 741
+     - 667
    * - 5
      - ``clk``
      - 528
      - 593
+     - 669
    * - 6
      - ``clk``
      - 609
+     - 667
      - 667
    * - 7
      - ``hclk``
      - 91
      - 91
+     - 91
    * - all
      -
      - 4,354
+     - 4,764
      - 4,764
 
 Only shift is a timed mode of the block.
@@ -1609,12 +2300,14 @@ To run it:
 #. Raise ``mbist_en`` and hold it. It is an asynchronous level, and dropping
    it early stops the BIST with ``mbist_done`` still 0.
 #. Wait for ``mbist_done``. It rises within 6,000 ``clk`` cycles (5,159 in the
-   bench of ``acs`` and 5,194 in that of ``acs_two_macs``, run 27).
+   bench of ``acs`` and 5,194 in that of ``acs_two_macs``, run 27, and 5,194
+   in that of ``acs_compact``, run 32).
 #. Read ``mbist_fail``, which is 1 if any macro failed. The host can read the
    failing macros in ``MBIST_FAIL``.
 #. Drop ``mbist_en``. ``mbist_done`` falls, and the block leaves the BIST.
 #. Reload all 32 filters, because the March leaves every word at 0, and
-   enable the paths again. On ``acs_two_macs`` reload all 128 taps of each.
+   enable the paths again. On ``acs_two_macs`` and ``acs_compact`` reload all
+   128 taps of each.
 
 Register accesses work throughout, as long as no coefficient access waits.
 A coefficient access waits until the BIST has ended and holds back every
@@ -1631,7 +2324,8 @@ Figures
 Every figure in the README's table of targets and results names the run that
 produced it, and ``runs/`` keeps the table of runs and a record of each run
 that decided something.
-The figures of ``acs_two_macs`` in these notes come from run 27.
+The figures of ``acs_two_macs`` in these notes come from runs 27 and 29, and
+those of ``acs_compact`` from run 32.
 The power of the workloads comes from the testbench's activity, and a
 figure that rests on an abstract or typical-only SRAM model is marked as an
 estimate.

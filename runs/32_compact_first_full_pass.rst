@@ -90,8 +90,16 @@ The tightest item is the recovery check from ``rst_n`` to
 ``u_path3.sample_valid_q`` in shift mode, where the reset port drives the
 registers' resets directly: +0.044 ns at the slow corner.
 ``u_path3.sample_valid_q`` is also the latest register of the tree (2.58 ns
-against a mean of 2.32 ns at the port registers), placed in the south-west
-corner at (229, 476) µm, 736 µm west and 476 µm north of the clock pin.
+against a mean of 2.32 ns at the port registers).
+The global placement put it in the south-west corner with the rest of
+``u_path3`` at (120, 268) µm, and the timing-driven placement, after the unit
+regions were released, moved it into the channel between ``u_coef3`` and
+``u_coef2`` at (229, 476) µm.
+Its clock there arrives 168 ps after any other register's, which nearly
+doubles the skew at the registers (0.216 ns without it), and the reset's
+recovery path to it runs through about 40 buffers.
+Holding the paths' registers in their region through the timing-driven
+placement would mend it; that was not tried, since every target is met.
 The functional setup's worst path runs from ``in_valid[2]`` to
 ``u_path2.sample_i_q[0]`` (+0.346 ns), the worst hold path into
 ``A_BIST_ADDR[7]`` of ``u_mon_work`` (+0.071 ns), and the coefficient reads
