@@ -725,7 +725,10 @@ compact-sources: $(COMPACT_DIR)/derived
 
 # Copy the derivative's sources and rename the top in the RTL and the benches
 # The derivative's copy is listed as well, so that a fault planted in it is
-# carried over.
+# carried over. Its files wait for the copy to be made again, since under -j
+# make would otherwise look for them while the copy is removed.
+$(TWO_MACS_DIR)/rtl/%.sv: $(TWO_MACS_DIR)/derived ;
+
 $(COMPACT_DIR)/derived: $(TWO_MACS_DIR)/derived $(wildcard $(TWO_MACS_DIR)/rtl/*.sv) $(COMPACT_DESIGN)
 	rm -rf $(COMPACT_DIR)/rtl $(COMPACT_DIR)/tb $(COMPACT_DIR)/model
 	mkdir -p $(COMPACT_DIR)/rtl $(COMPACT_DIR)/tb $(COMPACT_DIR)/model
