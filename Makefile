@@ -301,11 +301,6 @@ eco1-signoff-quick: $(ECO1_DIR)/patched
 eco1-early: $(ECO1_DIR)/synth/$(TOP).v
 	signoff run signoff/acs_eco1.toml -j 4 --early $(ECO1_DIR)/synth/$(TOP).v --out build/signoff-early-eco1
 
-# Compare the rebuilt netlists and final DEFs with those of runs 25 and 29
-release-rebuild-check: $(FLOW_DIR)/6_final.odb $(ECO1_FLOW_DIR)/6_final.odb $(ECO1_DIR)/synth/$(TOP).v \
-    $(TWO_MACS_FLOW_DIR)/6_final.odb $(TWO_MACS_SYNTH_DIR)/$(TWO_MACS).v
-	sha256sum --strict -c runs/releases.sha256
-
 # Views for chip integration of release 1.1
 # The parasitics are those that sign-off extracts from the changed layout.
 ECO1_PARASITICS := $(ECO1_DIR)/signoff-parasitics/parasitics
@@ -430,6 +425,12 @@ TWO_MACS_SYNTH_DIR := $(TWO_MACS_DIR)/synth
 TWO_MACS_FLOW_DIR := $(TWO_MACS_DIR)/flow
 TWO_MACS_CORES ?= $(BACK_END_CORES)
 TWO_MACS_ENV = DESIGN_NAME=$(TWO_MACS) RESULTS_DIR=$(TWO_MACS_FLOW_DIR) SYNTH_NETLIST=$(TWO_MACS_SYNTH_DIR)/$(TWO_MACS).v
+
+# Compare the rebuilt netlists and final DEFs with those of runs 25 and 29
+# The rule stands here because make expands its prerequisites as it reads them.
+release-rebuild-check: $(FLOW_DIR)/6_final.odb $(ECO1_FLOW_DIR)/6_final.odb $(ECO1_DIR)/synth/$(TOP).v \
+    $(TWO_MACS_FLOW_DIR)/6_final.odb $(TWO_MACS_SYNTH_DIR)/$(TWO_MACS).v
+	sha256sum --strict -c runs/releases.sha256
 
 .PHONY: two-macs-sources two-macs-synth two-macs-place two-macs-congestion two-macs-picture two-macs-units-picture \
     two-macs-gds
