@@ -362,6 +362,17 @@ or routed design, macros included.
      - 0
      - 2.556
      - 36,118 / 44,901
+   * - 33
+     - 0e242c5 (clean clone)
+     - ``make signoff`` of all four levels and the release run of
+       ``acs_compact``: SIGNOFF PASS for each, release 3.0 on run 32's layout
+     - +0.044 (sign-off, every mode; functional setup +0.346)
+     - 0
+     - +0.071 (fast corner)
+     - 2,129 before detailed routing, 0 after
+     - 0
+     - 2.556
+     - 36,118 / 44,901
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
@@ -405,3 +416,4 @@ Records
 * Run 30: two arrangements of the compact floorplan
 * Run 31: what a spare cluster holds
 * Run 32: the compact's first full pass and sign-off
+* Run 33: release 3.0, the compact, with every release
