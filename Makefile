@@ -1024,3 +1024,7 @@ compact-handoff-check: $(COMPACT_HANDOFF_VIEWS) $(COMPACT_HANDOFF_DIR)/$(COMPACT
     scripts/timing_model_check scripts/port_timing.tcl
 	scripts/timing_model_check --cell $(COMPACT) --timer "$(RUN_LAYOUT)" --threads $(COMPACT_CORES) \
 	    --handoff $(COMPACT_HANDOFF_DIR) 2>&1 | tee $(COMPACT_HANDOFF_DIR)/model_check.log
+
+# Release 3.0's netlist and layout join the release rebuild check here, where
+# the compact's folders are defined.
+release-rebuild-check: $(COMPACT_FLOW_DIR)/6_final.odb $(COMPACT_SYNTH_DIR)/$(COMPACT).v
