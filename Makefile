@@ -1028,3 +1028,76 @@ compact-handoff-check: $(COMPACT_HANDOFF_VIEWS) $(COMPACT_HANDOFF_DIR)/$(COMPACT
 # Release 3.0's netlist and layout join the release rebuild check here, where
 # the compact's folders are defined.
 release-rebuild-check: $(COMPACT_FLOW_DIR)/6_final.odb $(COMPACT_SYNTH_DIR)/$(COMPACT).v
+
+# Engineering change 2
+# The compact's sources are copied and patched, the patched RTL is synthesized
+# for the equivalence check, and the change is made in metal on the routed
+# database of release 3.0 with its spare cells.
+ECO2_DIR := build/compact_eco2
+ECO2_PATCH := eco/eco2.patch
+ECO2_DESIGN := eco/acs_compact_eco2.json
+ECO2_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["files"]))')
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_NAMED_DIR := $(ECO2_DIR)/synth_named
+
+.PHONY: eco2-sources eco2-synth
+
+eco2-sources: $(ECO2_DIR)/patched
+
+$(COMPACT_DIR)/rtl/%.sv: $(COMPACT_DIR)/derived ;
+
+$(ECO2_DIR)/patched: $(COMPACT_DIR)/derived $(wildcard $(COMPACT_DIR)/rtl/*.sv) $(ECO2_PATCH) $(ECO2_DESIGN)
+	rm -rf $(ECO2_DIR)/rtl $(ECO2_DIR)/tb $(ECO2_DIR)/model
+	mkdir -p $(ECO2_DIR)/rtl $(ECO2_DIR)/tb $(ECO2_DIR)/model
+	cp $(COMPACT_DIR)/rtl/*.sv $(ECO2_DIR)/rtl/
+	cp $(COMPACT_DIR)/tb/*.sv $(COMPACT_DIR)/tb/*.svh $(ECO2_DIR)/tb/
+	cp $(COMPACT_DIR)/model/*.py $(ECO2_DIR)/model/
+	patch -p1 -d $(ECO2_DIR) --no-backup-if-mismatch < $(ECO2_PATCH)
+	touch $@
+
+# Synthesis of the patched RTL, for the equivalence check
+eco2-synth: $(ECO2_SYNTH_DIR)/$(COMPACT).v
+
+$(ECO2_SYNTH_DIR)/$(COMPACT).v: SYNTH_DIR := $(ECO2_SYNTH_DIR)
+$(ECO2_SYNTH_DIR)/$(COMPACT).v: RTL_FILES := $(ECO2_RTL_FILES)
+$(ECO2_SYNTH_DIR)/$(COMPACT).v: TOP := $(COMPACT)
+$(ECO2_SYNTH_DIR)/$(COMPACT).v: $(ECO2_DIR)/patched $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Metal-only change on release 3.0's routed database
+# The taps are found on release 3.0's final netlist: the loads in the
+# monitor's frame logic of nets that also serve other logic, which take a
+# path's stall as a restart with its enable bit clear.
+ECO2_FLOW_DIR := $(ECO2_DIR)/flow
+ECO2_ENV = $(COMPACT_ENV) RESULTS_DIR=$(ECO2_FLOW_DIR) NUM_CORES=$(COMPACT_CORES)
+
+.PHONY: eco2 eco2-gds
+
+$(ECO2_FLOW_DIR)/release_3.0.v: $(COMPACT_FLOW_DIR)/6_final.odb scripts/final_netlist.tcl
+	mkdir -p $(ECO2_FLOW_DIR)
+	LAYOUT_DB=$(COMPACT_FLOW_DIR)/6_final.odb NETLIST=$@ $(RUN_LAYOUT) scripts/final_netlist.tcl \
+	    2>&1 | tee $(ECO2_FLOW_DIR)/release_3.0_netlist.log
+
+$(ECO2_FLOW_DIR)/6_taps.txt: $(ECO2_FLOW_DIR)/release_3.0.v flow/eco2_frontier.py
+	flow/eco2_frontier.py --netlist $< --liberty $(CELL_LIB_SLOW) --out $@ 2>&1 | tee $(ECO2_FLOW_DIR)/6_taps.log
+
+eco2: $(ECO2_FLOW_DIR)/6_final.gds $(ECO2_NAMED_DIR)/$(COMPACT).v
+
+$(ECO2_FLOW_DIR)/6_final.odb: $(COMPACT_FLOW_DIR)/6_final.odb $(ECO2_FLOW_DIR)/6_taps.txt flow/eco2.tcl flow/timing.tcl \
+    $(FLOW_SCRIPTS) $(COMPACT_CONFIG)
+	$(ECO2_ENV) ECO_START=$(COMPACT_FLOW_DIR)/6_final.odb ECO_TAPS=$(ECO2_FLOW_DIR)/6_taps.txt \
+	    ECO_STITCH_LOG=$(COMPACT_FLOW_DIR)/3_place.log $(RUN_LAYOUT) flow/eco2.tcl 2>&1 | tee $(ECO2_FLOW_DIR)/6_final.log
+
+eco2-gds: $(ECO2_FLOW_DIR)/6_final.gds
+
+# The synthesized netlist with the change's registers named as the spare
+# flops that hold them, for the equivalence check
+
+$(ECO2_NAMED_DIR)/$(COMPACT).v: $(ECO2_SYNTH_DIR)/$(COMPACT).v $(ECO2_FLOW_DIR)/6_final.odb flow/eco2_names.py
+	mkdir -p $(ECO2_NAMED_DIR)
+	flow/eco2_names.py --netlist $(ECO2_SYNTH_DIR)/$(COMPACT).v --spares $(ECO2_FLOW_DIR)/6_final.spares_used.txt \
+	    --out $@ 2>&1 | tee $(ECO2_NAMED_DIR)/names.log
+
+$(ECO2_FLOW_DIR)/6_final.gds: $(ECO2_FLOW_DIR)/6_final.odb flow/gds.py
+	$(MERGE_GDS) $(ECO2_FLOW_DIR)/6_final.def $@ $(COMPACT) 2>&1 | tee $(ECO2_FLOW_DIR)/6_final_gds.log
