@@ -874,8 +874,9 @@ compact-power: $(COMPACT_DIR)/derived compact-netlist
 	    --workloads $(COMPACT_WORKLOADS) --standby-tolerance derive --work $(COMPACT_CHECKS_DIR)/power \
 	    2>&1 | tee $(COMPACT_CHECKS_DIR)/power.log
 
-# The clock-request bench watches every sg13g2_slgcp_1 of the netlist, the
-# spare clock gates included, and asks each to belong to a unit.
+# The clock-request bench watches every clock gate of the netlist and asks
+# each to belong to a unit; the spare clock gates are watched apart and must
+# stay closed.
 compact-clock-bench: $(COMPACT_DIR)/derived compact-netlist
 	scripts/clock_bench $(COMPACT_CHECK_ARGS) --expect pass --work $(COMPACT_CHECKS_DIR)/clock_bench \
 	    2>&1 | tee $(COMPACT_CHECKS_DIR)/clock_bench.log

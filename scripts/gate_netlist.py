@@ -504,6 +504,11 @@ class Spares:
         self.flops = []
         self.gates = []
         self.faults = []
+        self.listed = False
+        self.used = {}
+        self.used_kinds = {}
+        self.used_flops = []
+        self.used_gates = []
 
     def __len__(self):
         return len(self.names)
@@ -511,14 +516,107 @@ class Spares:
     def summary(self):
         return ", ".join(f"{self.kinds[kind]} {kind}" for kind, _ in SPARE_KINDS if kind in self.kinds)
 
+    def used_summary(self):
+        return ", ".join(f"{self.used_kinds[kind]} {kind}" for kind, _ in SPARE_KINDS if kind in self.used_kinds)
 
-# Find the spare cells and check that each is tied and drives nothing
-def find_spares(netlist):
+    # Name the design register or net that a cell implements, for filing it under a unit
+    def design_name(self, name):
+        return self.used[name].implements if name in self.used else name
+
+
+class UsedSpare:
+    def __init__(self, name, master, cluster, implements, line):
+        self.name = name
+        self.master = master
+        self.cluster = cluster
+        self.implements = implements
+        self.line = line
+
+
+# Read the list of spares that a metal-only change took into use
+# Lines that start with '#' are comments, blank lines are skipped, and every
+# other line holds the instance, its cell, its cluster and the design register
+# or net that it implements.
+def read_spares_used(path):
+    used = {}
+    with open(need_file(path, "list of used spares")) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split()
+            if len(fields) != 4:
+                raise CheckError(f"{path} line {number} does not hold instance, cell, cluster and register: {text}")
+            name, master, cluster, implements = fields
+            if name in used:
+                raise CheckError(f"{path} line {number} lists {name} a second time")
+            used[name] = UsedSpare(name, master, cluster, implements, number)
+    return used
+
+
+# Report whether a spare cell is tied off: no output load, and every input but
+# a flop's clock driven by a tie cell
+def tied_off(netlist, instance):
+    cell = instance.cell
+    for pin in cell.outputs():
+        net = netlist.net_of(instance, pin)
+        if net and netlist.loads.get(net):
+            return False
+    for pin in cell.inputs():
+        if cell.sequential and pin == cell.clock_pin:
+            continue
+        net = netlist.net_of(instance, pin)
+        source, _ = netlist.drivers.get(net, (None, None)) if net else (None, None)
+        if source is None or source == "port" or not is_tie(source.cell):
+            return False
+    return True
+
+
+# Check a spare that the list of used spares names
+def check_used_spare(netlist, spares, listed):
+    name = listed.name
+    where = f"line {listed.line} of the used list"
+    instance = netlist.instances.get(name)
+    if instance is None:
+        spares.faults.append(f"{name} is listed as used ({where}), but the netlist has no such instance")
+        return
+    if not name.startswith(SPARE_PREFIX):
+        spares.faults.append(f"{name} is listed as used ({where}), but it is not a spare cell")
+        return
+    cell = instance.cell
+    if listed.master != cell.name:
+        spares.faults.append(f"{name} is listed as a {listed.master} ({where}), but the netlist has a {cell.name}")
+    if not re.fullmatch(r"spare_c\d+", listed.cluster) or not name.startswith(listed.cluster + "_"):
+        spares.faults.append(f"{name} is listed in cluster {listed.cluster} ({where}), which is not its cluster")
+    kind = spare_kind(cell)
+    if kind is None:
+        spares.faults.append(f"{name} is a {cell.name}, which is none of the spare kinds")
+        return
+    if tied_off(netlist, instance):
+        spares.faults.append(f"{name} is listed as used ({where}), but its inputs are tied and its outputs open")
+    spares.used[name] = listed
+    spares.used_kinds[kind] = spares.used_kinds.get(kind, 0) + 1
+    if cell.sequential:
+        spares.used_flops.append(instance)
+    if cell.clock_gate:
+        spares.used_gates.append(instance)
+
+
+# Find the spare cells and check that each unused one is tied and drives nothing
+# With a list of used spares, the listed cells count as design cells and only
+# the others are kept apart, and a spare that is connected to the design but
+# missing from the list is named as such.
+def find_spares(netlist, used=None):
     spares = Spares()
     clocks = {}
-    for name, instance in netlist.instances.items():
-        if name.startswith(SPARE_PREFIX):
-            spares.names.add(name)
+    every = {name for name in netlist.instances if name.startswith(SPARE_PREFIX)}
+    unlisted = ""
+    if used is not None:
+        spares.listed = True
+        unlisted = ", and the used list does not name it"
+        for listed in used.values():
+            check_used_spare(netlist, spares, listed)
+    spares.names = every - set(used or ())
     for name in sorted(spares.names):
         instance = netlist.instances[name]
         cell = instance.cell
@@ -536,9 +634,9 @@ def find_spares(netlist):
         for pin in cell.outputs():
             net = netlist.net_of(instance, pin)
             for load, load_pin, _ in netlist.loads.get(net, []) if net else []:
-                if kind == "tie cells" and load != "port" and load.name in spares.names:
+                if kind == "tie cells" and load != "port" and load.name in every:
                     continue
-                spares.faults.append(f"{name} output {pin} drives {describe_load(load, load_pin)}")
+                spares.faults.append(f"{name} output {pin} drives {describe_load(load, load_pin)}{unlisted}")
         if kind == "tie cells":
             continue
 
@@ -557,7 +655,7 @@ def find_spares(netlist):
                 spares.faults.append(f"{name} input {pin} is on {net}, which no tie cell drives")
             elif source == "port" or not is_tie(source.cell):
                 driver = f"port {source_pin}" if source == "port" else f"{source.name} ({source.cell.name})"
-                spares.faults.append(f"{name} input {pin} is driven by {driver}, not by a tie cell")
+                spares.faults.append(f"{name} input {pin} is driven by {driver}, not by a tie cell{unlisted}")
     return spares
 
 
@@ -565,9 +663,15 @@ def find_spares(netlist):
 # A netlist without spares prints nothing, so the released levels' logs stay
 # as they were. The caller lists the faults with its misses.
 def report_spares(tag, check, spares):
-    if not spares:
+    if spares.listed:
+        tag(f"{len(spares.used)} used spare cells counted as design cells: {spares.used_summary() or 'none'}")
+        print(f"FIGURE {check}_used_spare_cells {len(spares.used)}")
+        print(f"FIGURE {check}_used_spare_flops {len(spares.used_flops)}")
+        print(f"FIGURE {check}_used_spare_clock_gates {len(spares.used_gates)}")
+    if not spares and not spares.listed:
         return
-    tag(f"{len(spares)} spare cells counted apart from the design ({SPARE_REASON}): {spares.summary()}")
+    if spares:
+        tag(f"{len(spares)} spare cells counted apart from the design ({SPARE_REASON}): {spares.summary()}")
     print(f"FIGURE {check}_spare_cells {len(spares)}")
     print(f"FIGURE {check}_spare_flops {len(spares.flops)}")
     print(f"FIGURE {check}_spare_clock_gates {len(spares.gates)}")
