@@ -68,14 +68,15 @@ signoff-quick:
 	signoff run signoff/acs.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Each level's checks run side by side under the jobs that .ci/run gives make
-ci: ci-releases ci-two-macs ci-compact
+ci: ci-releases ci-two-macs ci-compact ci-eco2
 
 ci-releases: signoff-quick eco1-signoff-quick place equiv early eco1-early check-floorplan
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/equiv build/signoff-early build/signoff-ci $(ECO1_DIR) build/signoff-eco1-ci \
 	    build/signoff-early-eco1 $(TWO_MACS_DIR) build/equiv_two_macs build/signoff-two-macs-ci build/signoff-early-two-macs \
-	    $(COMPACT_DIR) build/equiv_compact build/signoff-compact-ci build/signoff-early-compact
+	    $(COMPACT_DIR) build/equiv_compact build/signoff-compact-ci build/signoff-early-compact \
+	    $(ECO2_DIR) build/signoff-eco2-ci build/signoff-early-eco2
 
 # Back end
 BACK_END_CORES := 8
@@ -150,12 +151,12 @@ release-1.0-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/acs_func.sdc $(HANDOF
 	    2>&1 | tee $(HANDOFF_DIR)/model_check.log
 
 # Whole sign-off of every level, with the project's own checks
-# The releases, the two-MAC derivative and the compact run side by side, three
-# jobs at a time whatever -j the caller gives, and the three releases are then
-# compared with their signed-off netlists and layouts.
+# The releases, the two-MAC derivative, the compact and its change run side by
+# side, four jobs at a time whatever -j the caller gives, and the four releases
+# are then compared with their signed-off netlists and layouts.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -j3 -Oline signoff-releases signoff-two-macs signoff-compact || status=1; \
+	$(MAKE) --no-print-directory -j4 -Oline signoff-releases signoff-two-macs signoff-compact signoff-eco2 || status=1; \
 	$(MAKE) --no-print-directory release-rebuild-check || status=1; \
 	exit $$status
 
@@ -1102,3 +1103,191 @@ $(ECO2_NAMED_DIR)/$(COMPACT).v: $(ECO2_SYNTH_DIR)/$(COMPACT).v $(ECO2_FLOW_DIR)/
 
 $(ECO2_FLOW_DIR)/6_final.gds: $(ECO2_FLOW_DIR)/6_final.odb flow/gds.py
 	$(MERGE_GDS) $(ECO2_FLOW_DIR)/6_final.def $@ $(COMPACT) 2>&1 | tee $(ECO2_FLOW_DIR)/6_final_gds.log
+
+# Own checks on the changed layout
+# The checks read the stage's list of used spares: those count as design
+# cells, and the unused ones stay apart as in release 3.0. The chains are the
+# stitching step's, with the lengths the stage reports for the chains it
+# changed.
+ECO2_CHECKS_DIR := build/own_checks_eco2
+ECO2_NETLIST := $(ECO2_CHECKS_DIR)/netlist/$(COMPACT).v
+ECO2_SPARES := $(ECO2_FLOW_DIR)/6_final.spares_used.txt
+ECO2_CHECK_ARGS = --flow $(ECO2_FLOW_DIR) --design $(ECO2_DESIGN) --netlist $(ECO2_NETLIST) --spares-used $(ECO2_SPARES)
+ECO2_WORKLOADS := full_load,partial_load,idle,standby
+ECO2_SIGNOFF_DIR ?= build/signoff-eco2
+ECO2_CLOCK_RUNS := idle,partial_load,mbist,standby,standby_cases,stall_states,stall_full_load
+
+.PHONY: eco2-netlist eco2-scan-shift eco2-xprop eco2-clock-gating eco2-power eco2-clock-bench \
+    release-3.0-stall eco2-spares-bad-list eco2-current-density eco2-own-checks
+
+eco2-netlist: $(ECO2_FLOW_DIR)/6_final.odb
+	mkdir -p $(dir $(ECO2_NETLIST))
+	LAYOUT_DB=$(ECO2_FLOW_DIR)/6_final.odb NETLIST=$(ECO2_NETLIST) $(RUN_LAYOUT) scripts/final_netlist.tcl \
+	    2>&1 | tee $(ECO2_CHECKS_DIR)/netlist.log
+
+eco2-scan-shift: eco2-netlist
+	scripts/scan_shift $(ECO2_CHECK_ARGS) --place-log $(COMPACT_FLOW_DIR)/3_place.log --place-log $(ECO2_FLOW_DIR)/6_final.log \
+	    --work $(ECO2_CHECKS_DIR)/scan_shift 2>&1 | tee $(ECO2_CHECKS_DIR)/scan_shift.log
+
+eco2-xprop: $(ECO2_DIR)/patched
+	mkdir -p $(ECO2_CHECKS_DIR)
+	scripts/xprop --design $(ECO2_DESIGN) --work $(ECO2_CHECKS_DIR)/xprop 2>&1 | tee $(ECO2_CHECKS_DIR)/xprop.log
+
+eco2-clock-gating: eco2-netlist
+	scripts/clock_gating $(ECO2_CHECK_ARGS) 2>&1 | tee $(ECO2_CHECKS_DIR)/clock_gating.log
+
+eco2-power: $(ECO2_DIR)/patched eco2-netlist
+	scripts/power $(ECO2_CHECK_ARGS) --parasitics $(ECO2_SIGNOFF_DIR)/parasitics \
+	    --workloads $(ECO2_WORKLOADS) --standby-tolerance derive --work $(ECO2_CHECKS_DIR)/power \
+	    2>&1 | tee $(ECO2_CHECKS_DIR)/power.log
+
+# Clock requests after the stalls, on the changed netlist, and on release
+# 3.0's RTL and netlist, which keep u_cg_mon open through a stall as the check
+# expects
+eco2-clock-bench: $(ECO2_DIR)/patched eco2-netlist
+	scripts/clock_bench $(ECO2_CHECK_ARGS) --runs $(ECO2_CLOCK_RUNS) --expect pass \
+	    --work $(ECO2_CHECKS_DIR)/clock_bench 2>&1 | tee $(ECO2_CHECKS_DIR)/clock_bench.log
+
+release-3.0-stall: $(ECO2_DIR)/patched compact-netlist
+	mkdir -p $(ECO2_CHECKS_DIR)
+	status=0; \
+	scripts/clock_bench --rtl --design $(COMPACT_DESIGN) --bench-design $(ECO2_DESIGN) --runs stall_states,stall_full_load \
+	    --expect fail --work $(ECO2_CHECKS_DIR)/clock_bench_release_3.0_rtl \
+	    2>&1 | tee $(ECO2_CHECKS_DIR)/clock_bench_release_3.0_rtl.log || status=1; \
+	scripts/clock_bench --flow $(COMPACT_FLOW_DIR) --design $(ECO2_DESIGN) --netlist $(COMPACT_NETLIST) \
+	    --runs stall_states,stall_full_load --expect fail --work $(ECO2_CHECKS_DIR)/clock_bench_release_3.0 \
+	    2>&1 | tee $(ECO2_CHECKS_DIR)/clock_bench_release_3.0.log || status=1; \
+	exit $$status
+
+# Used-spare rules on bad lists
+# One list leaves out a used spare, one names an unused spare, one names a
+# cell that is no spare. Every check that counts spares must fail on each.
+ECO2_SPARE_BAD_DIR := $(ECO2_CHECKS_DIR)/spares_bad_list
+
+eco2-spares-bad-list: eco2-netlist
+	rm -rf $(ECO2_SPARE_BAD_DIR)
+	mkdir -p $(ECO2_SPARE_BAD_DIR)
+	grep -v '_flop ' $(ECO2_SPARES) > $(ECO2_SPARE_BAD_DIR)/left_out.txt
+	unused=$$(grep -o 'spare_c[0-9]*_clock_gate' $(ECO2_NETLIST) | sort -u | head -n 1); \
+	test -n "$$unused" || { echo "spares: no unused spare clock gate in $(ECO2_NETLIST)"; exit 1; }; \
+	{ cat $(ECO2_SPARES); echo "$$unused sg13g2_lgcp_1 $${unused%_clock_gate} none"; } > $(ECO2_SPARE_BAD_DIR)/unused.txt
+	{ cat $(ECO2_SPARES); echo "u_mon.time_base_q_missing sg13g2_sdfrbp_1 spare_c00 none"; } > $(ECO2_SPARE_BAD_DIR)/not_spare.txt
+	status=0; \
+	for case in left_out unused not_spare; do \
+	    for check in scan_shift clock_gating power; do \
+	        log=$(ECO2_SPARE_BAD_DIR)/$${case}_$$check.log; \
+	        work="--work $(ECO2_SPARE_BAD_DIR)/$${case}_$$check"; \
+	        if [ $$check = clock_gating ]; then work=""; fi; \
+	        scripts/$$check --flow $(ECO2_FLOW_DIR) --design $(ECO2_DESIGN) --netlist $(ECO2_NETLIST) \
+	            --spares-used $(ECO2_SPARE_BAD_DIR)/$$case.txt $$work > $$log 2>&1; \
+	        code=$$?; \
+	        if [ $$code -ne 0 ] && grep -q "spare" $$log; then \
+	            echo "spares: $$check fails on the $$case list as it must: $$(grep -m 1 -i 'miss\|error' $$log)"; \
+	        else \
+	            echo "spares: $$check does not fail on the $$case list (exit $$code, log $$log)"; status=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$status
+
+# Current density of the grid on the changed layout
+ECO2_CURRENT_DIR := $(ECO2_CHECKS_DIR)/current_density
+ECO2_CURRENT_ARGS = --def $(ECO2_FLOW_DIR)/6_final.def --sources signoff/acs_compact_eco2.toml
+
+eco2-current-density:
+	mkdir -p $(ECO2_CURRENT_DIR)
+	scripts/current_density $(ECO2_CURRENT_ARGS) --run $(ECO2_SIGNOFF_DIR) \
+	    --report $(ECO2_CURRENT_DIR)/report.txt 2>&1 | tee $(ECO2_CURRENT_DIR)/current_density.log
+
+eco2-own-checks:
+	status=0; \
+	for check in eco2-scan-shift eco2-xprop eco2-clock-gating eco2-power eco2-clock-bench release-3.0-stall \
+	    eco2-spares-bad-list eco2-current-density; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Views for chip integration of release 3.1
+# They are named acs_compact as release 3.0's, and the parasitics are those of
+# the change's sign-off.
+ECO2_HANDOFF_DIR := $(ECO2_FLOW_DIR)/handoff
+ECO2_PARASITICS = $(ECO2_SIGNOFF_DIR)/parasitics
+ECO2_HANDOFF_VIEWS := $(addprefix $(ECO2_HANDOFF_DIR)/$(COMPACT),.v .lef .spef _max.spef _min.spef)
+ECO2_HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(ECO2_HANDOFF_DIR)/$(COMPACT)_$(mode).sdc)
+ECO2_HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO2_HANDOFF_DIR)/$(COMPACT)_$(corner).lib)
+ECO2_HANDOFF_ENV = $(ECO2_ENV) HANDOFF_DIR=$(ECO2_HANDOFF_DIR)
+
+.PHONY: eco2-handoff eco2-handoff-check eco2-timing-record eco2-picture
+
+eco2-handoff: $(ECO2_FLOW_DIR)/6_final.gds $(ECO2_HANDOFF_VIEWS) $(ECO2_HANDOFF_CONSTRAINTS) $(ECO2_HANDOFF_MODELS) \
+    $(ECO2_HANDOFF_DIR)/$(COMPACT)_antennas.rst
+
+$(ECO2_HANDOFF_VIEWS) &: $(ECO2_FLOW_DIR)/6_final.odb $(ECO2_PARASITICS)/slow_1p08V_125C.spef flow/handoff.tcl
+	mkdir -p $(ECO2_HANDOFF_DIR)
+	$(ECO2_HANDOFF_ENV) HANDOFF_SPEF_DIR=$(ECO2_PARASITICS) $(RUN_LAYOUT) flow/handoff.tcl \
+	    2>&1 | tee $(ECO2_HANDOFF_DIR)/views.log
+
+$(ECO2_HANDOFF_DIR)/$(COMPACT)_%.sdc: $(ECO2_HANDOFF_DIR)/$(COMPACT)_max.spef $(SDC_FILES) flow/handoff.tcl
+	$(ECO2_HANDOFF_ENV) HANDOFF_MODE=$* $(RUN_LAYOUT) flow/handoff.tcl 2>&1 | tee $(ECO2_HANDOFF_DIR)/constraints_$*.log
+
+$(ECO2_HANDOFF_DIR)/$(COMPACT)_%.lib: $(ECO2_HANDOFF_DIR)/$(COMPACT)_func.sdc $(ECO2_HANDOFF_VIEWS) flow/handoff.tcl
+	$(ECO2_HANDOFF_ENV) HANDOFF_CORNER=$* $(RUN_LAYOUT) flow/handoff.tcl 2>&1 | tee $(ECO2_HANDOFF_DIR)/model_$*.log
+
+$(ECO2_HANDOFF_DIR)/$(COMPACT)_antennas.rst: $(ECO2_HANDOFF_DIR)/$(COMPACT).lef scripts/pin_antennas
+	scripts/pin_antennas --cell $(COMPACT) --def $(ECO2_FLOW_DIR)/6_final.def --abstract $(ECO2_HANDOFF_DIR)/$(COMPACT).lef \
+	    --csv $(ECO2_HANDOFF_DIR)/$(COMPACT)_antennas.csv --rst $@ 2>&1 | tee $(ECO2_HANDOFF_DIR)/antennas.log
+
+eco2-handoff-check: $(ECO2_HANDOFF_VIEWS) $(ECO2_HANDOFF_DIR)/$(COMPACT)_func.sdc $(ECO2_HANDOFF_MODELS) \
+    scripts/timing_model_check scripts/port_timing.tcl
+	scripts/timing_model_check --cell $(COMPACT) --timer "$(RUN_LAYOUT)" --threads $(COMPACT_CORES) \
+	    --handoff $(ECO2_HANDOFF_DIR) 2>&1 | tee $(ECO2_HANDOFF_DIR)/model_check.log
+
+# Timing of the changed layout at every corner with the sign-off's parasitics
+ECO2_RECORD_DIR := $(ECO2_DIR)/record
+
+eco2-timing-record: $(ECO2_FLOW_DIR)/6_final.odb
+	mkdir -p $(ECO2_RECORD_DIR)
+	set -e; for pair in $(RECORD_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    $(ECO2_ENV) RECORD_CORNER=$$corner RECORD_SPEF=$(ECO2_SIGNOFF_DIR)/parasitics/$${pair#*:}.spef \
+	        $(RUN_LAYOUT) scripts/timing_record.tcl 2>&1 | tee $(ECO2_RECORD_DIR)/$$corner.log; \
+	done
+
+# Pictures of the changed layout: the routed die, and the used spares with
+# their new wires
+eco2-picture: $(ECO2_FLOW_DIR)/6_final_routed.png $(ECO2_FLOW_DIR)/6_final_spares.png
+
+$(ECO2_FLOW_DIR)/6_final_routed.png: $(ECO2_FLOW_DIR)/6_final.gds flow/picture_gds.py
+	$(PYTHON_EXE) flow/picture_gds.py $< $@
+
+$(ECO2_FLOW_DIR)/6_final_spares.png: $(ECO2_FLOW_DIR)/6_final.odb flow/picture_eco2.py
+	$(PYTHON_EXE) flow/picture_eco2.py $(ECO2_FLOW_DIR)/6_final.def $(ECO2_SPARES) $@ 2>&1 | tee $(ECO2_FLOW_DIR)/6_final_spares.log
+
+# Whole sign-off of the change, with its timing record, own checks and views
+# It starts as soon as release 3.0's final database is built, beside the
+# compact's own sign-off.
+ECO2_SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff-eco2 eco2-signoff-quick eco2-early
+
+signoff-eco2: eco2 eco2-picture
+	status=0; \
+	signoff run signoff/acs_compact_eco2.toml -j $(ECO2_SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory eco2-timing-record || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-handoff || status=1; \
+	$(MAKE) --no-print-directory eco2-handoff-check || status=1; \
+	exit $$status
+
+# Quick and early sign-off of the change's sources, as CI runs them
+# The change is not laid out in CI, so its constraints are read on its
+# synthesized netlist.
+.PHONY: ci-eco2
+
+ci-eco2: eco2-signoff-quick eco2-early
+
+eco2-signoff-quick: $(ECO2_DIR)/patched
+	signoff run signoff/acs_compact_eco2.toml -j 4 --only lock,design,bench --out build/signoff-eco2-ci
+
+eco2-early: $(ECO2_SYNTH_DIR)/$(COMPACT).v
+	signoff run signoff/acs_compact_eco2.toml -j 4 --early $(ECO2_SYNTH_DIR)/$(COMPACT).v --out build/signoff-early-eco2

@@ -10,6 +10,10 @@ MACs and 128-tap filters and carries engineering change 1, so whatever this
 document states from release 1.1 on holds for it as well.
 Its ports, port timing and register map are those of release 1.1 except the
 value of ``ID`` and the coefficient layout (section Register map).
+The compact derivative ``acs_compact`` (release 3.0) is ``acs_two_macs`` on a
+smaller die, and release 3.1 (``acs_compact_eco2``) is release 3.0 with
+engineering change 2, which drops the monitor frame of a path whose samples
+stop (section Stalled path).
 Internal structure, number formats and internal timing are in
 *Mondego-ACS specification*, and the port timing budgets in *Mondego-ACS
 integration notes*.
@@ -167,6 +171,87 @@ The exceptions (a replaced sample, a disable, BIST entry) are listed under
 Concurrent requests below.
 
 
+Stalled path
+============
+
+From release 3.1, a path whose enable bit stays set and whose samples stop
+while a monitored frame of it is in the monitor loses that frame.
+The frame is in the monitor from its sample 0 until its publish sample
+(*Mondego-ACS specification*, section Spectrum monitor).
+The gap is counted between two ``in_valid[p]`` pulses of the path that are
+accepted, or from the last one when no sample follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - next ``in_valid[p]``, cycles after the last
+     - frame in the monitor
+   * - at most 1,025
+     - kept
+   * - 1,026 to 2,048
+     - kept or dropped, which is free
+   * - 2,049 or more, or none
+     - dropped 1,025 to 2,048 cycles after the last sample
+
+At the specified rate the path's next sample comes 256 cycles after its last,
+so a sample up to three slots late keeps its frame.
+
+.. list-table:: What you see after a stall
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 3.0
+     - release 3.1
+   * - frame in the monitor
+     - kept until the samples resume
+     - dropped
+   * - its publish
+     - at its publish sample after the samples resume
+     - none
+   * - ``SIDE_UPPER[p]``, ``SIDE_LOWER[p]``
+     - change at that publish
+     - keep their values until the next monitored frame is published
+   * - next monitored frame
+     - averaged with the earlier frames
+     - starts a new average, as after a restart
+   * - monitor clock
+     - runs until the samples resume or the path is disabled
+     - stops after the drop, within the bound that the specification states,
+       when no other frame is in progress
+   * - outputs, ``PEAK[p]``, ``PATH_STATUS[p]``, other paths
+     - unchanged
+     - unchanged
+
+The sample that resumes the path is taken as any other, and a monitored frame
+that starts at it is captured and published as usual.
+A resuming sample inside a frame is not captured, so the path's next
+monitored frame is the next one that starts.
+The controller keeps the offset of the last publish until that frame is
+published.
+``ID`` stays 0x41435302, because a driver needs no change.
+
+No register shows that the monitor is idle, and ``STATUS`` holds only the mute
+and BIST bits.
+A test program that drives the sample ports can still tell release 3.1 from
+3.0 by the frame that a stall drops:
+
+#. Write ``CTRL`` = 0x00000811 (path 0 and the monitor enabled, every frame
+   monitored). The enable restarts path 0, so ``SIDE_UPPER[0]`` reads 0.
+#. Drive path 0's samples 0 to 31, 256 cycles apart, with a tone in the upper
+   side band, for example bin 16 (+130 kHz): {I, Q} = (20000, 0), (0, 20000),
+   (-20000, 0), (0, -20000), repeated.
+#. Send no sample of path 0 for at least 2,049 cycles after sample 31 (for
+   example 3,000), then drive samples 32 to 100 at 256 cycles apart.
+#. Read ``SIDE_UPPER[0]`` after sample 100 and before sample 144.
+
+Release 3.0 publishes frame 0 at sample 80, so the read returns a value other
+than 0.
+Release 3.1 has dropped frame 0 and publishes frame 1 only at sample 144, so
+the read returns 0.
+
+
 Host port
 =========
 
@@ -261,7 +346,7 @@ Every value below is its reset value, taken at a core reset.
      - ``ID``
      - RO
      - 0x41435301 (``acs``, ``acs_eco1``), 0x41435302 (``acs_two_macs``,
-       ``acs_compact``)
+       ``acs_compact``, ``acs_compact_eco2``)
      - [31:8] "ACS" in ASCII (0x414353).
        [7:0] number of complex MACs, which tells the products apart.
    * - 0x0001
@@ -362,6 +447,7 @@ restart.
 restarts.
 From release 1.1, ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` do not change while
 ``CTRL[p]`` is clear: they keep the last published values until the restart.
+From release 3.1 they also keep them through a stall (section Stalled path).
 When they change relative to the samples is given in *Mondego-ACS
 specification*, section Timing of decisions and publishes.
 
@@ -375,6 +461,8 @@ uses differ.
 The compact derivative ``acs_compact`` is release 2.0's design on a smaller
 die, with the same function and register map, so it reads the same ``ID`` as
 ``acs_two_macs`` and a driver treats both alike.
+Release 3.1 (``acs_compact_eco2``) reads that ``ID`` too (section Stalled
+path).
 
 .. list-table:: Coefficient layout
    :header-rows: 1
@@ -389,7 +477,7 @@ die, with the same function and register map, so it reads the same ``ID`` as
      - 0 to 63
      - plain memory that you can write and read back, which never affects an
        output
-   * - ``acs_two_macs``, ``acs_compact``
+   * - ``acs_two_macs``, ``acs_compact``, ``acs_compact_eco2``
      - 0x41435302
      - 0 to 127
      - take part in every output once the filter has filled
@@ -532,6 +620,9 @@ Concurrent requests
        nothing for the path while the bit is clear, so the ignored sample
        neither completes a frame nor triggers a publish. Release 1.0 could
        publish at that sample.
+   * - stall of a path and its disable, its restart or the BIST hold in one
+       cycle (release 3.1)
+     - The frame is dropped once, with the same result.
    * - overrun and a write to ``PATH_STATUS[p]`` in one cycle
      - The clear comes first, so the count reads 1 afterwards.
    * - monitor capture write and frame load

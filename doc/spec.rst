@@ -539,6 +539,8 @@ controller.
 ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` keep their last published values until
 the restart sets them to 0, and the other paths' frames are not affected.
 Release 1.0 keeps such a frame until the path restarts.
+From release 3.1 the frame of a path whose samples stop while it stays
+enabled is dropped in the same way (section Engineering change 2).
 
 Overload
 --------
@@ -976,7 +978,8 @@ and the tracker see the restart in cycle A + 2.
      - 1 cycle after cycle 0 of a sample and after a restart, 3 cycles after
        cycle 0 of the publish sample (one after the publish strobe), and up
        to cycle A + 11 after a write that clears every path's enable bit
-       (release 1.1)
+       (release 1.1), and the bound of section Engineering change 2 after a
+       stall (release 3.1)
    * - ``u_cg_track``
      - the output (cycle 71) up to the peak strobe (cycle 104), a restart
      - 1 cycle after the strobe and after a restart
@@ -1018,6 +1021,8 @@ hold under way, ``u_cg_mon`` is closed from cycle A + 12 at the latest.
 The frames are dropped at the edge that ends cycle A + 1, the access pipeline
 of the monitor empties by cycle A + 8, and the monitor's registered request
 falls two cycles after its last access.
+From release 3.1 the frame of a path whose samples stop is dropped too, and
+``u_cg_mon`` closes within a stated bound (section Engineering change 2).
 
 
 Resets, restart and disable
@@ -2213,3 +2218,266 @@ antennas clean, and coverage and mutants as the locked testbench gives them.
 die-area goal.
 Its bench runs, faults and sustained full-load window are release 2.0's, on
 the compact's copy of the sources.
+
+
+Engineering change 2
+====================
+
+Release 3.1 is release 3.0 with engineering change 2, which drops the monitor
+frame of a path that stops sending samples while it stays enabled.
+A background tuner stops its samples while it retunes to check an alternate
+frequency, and the head unit leaves its path enabled.
+A monitored frame of that path then never reaches its publish sample, and
+release 3.0 keeps the frame, and with it the monitor's clock request, until
+the samples resume or the path is disabled (section Run-on).
+Release 1.0's standby showed what an open ``u_cg_mon`` costs: 2.955 mW of
+standard-cell power against 1.036 mW with it closed in release 1.1 (runs 24
+and 25).
+The level is ``acs_compact_eco2`` with the top ``acs_compact``, and its ports,
+register map, ``ID`` and every other function are those of release 3.0
+(*Mondego-ACS interface*, section Stalled path).
+
+Stall window
+------------
+
+A sample of path p reaches the monitor (``sample_valid[p]``) one cycle after
+``in_valid[p]`` is accepted at the port with ``CTRL[p]`` set.
+A monitored frame is active from its sample 0 until it is published or
+dropped, that is, while it is under capture (``capturing[p]``) or
+``frame_state[p]`` is not ``FRAME_IDLE``: waiting for its load, loading,
+waiting for its FFT and power pass or in it, and waiting for its publish
+sample.
+Counted from the cycle s0 of the path's last sample, an active frame is
+dropped in cycle s0 + k, where k lies between 1,025 and 2,048.
+
+.. list-table:: Stall window
+   :header-rows: 1
+   :widths: 40 60
+
+   * - next sample of the path, cycles after the last
+     - active frame
+   * - at most 1,025
+     - kept
+   * - 1,026 to 2,048
+     - kept or dropped, as the phase of the time base falls
+   * - 2,049 or more, or none
+     - dropped in cycle s0 + k
+
+The core adds the same cycle to both samples, so the same counts hold between
+two ``in_valid[p]`` pulses at the port.
+While a frame is active the monitor's clock runs in every cycle, so the
+counts are core cycles.
+
+The monitor keeps a 10-bit time base, ``time_base_q``, which counts every
+cycle of the monitor's clock from 0 after a core reset, and one flag per path,
+``sample_seen_q[p]``, which a sample of the path sets.
+The wrap is a register, ``time_base_wrap_q``, that is high in the cycle after
+the time base holds 1,023, so that the carry chain stays out of the frame
+logic's paths.
+In the wrap cycle each flag is cleared unless a sample of its path comes in
+that cycle, and the flag is held set in every cycle in which the path has no
+active frame.
+A path whose flag is clear and that has no sample in the wrap cycle is stalled
+for that one cycle (``stall[p]``), which can therefore only happen to an
+active frame.
+The first wrap after a sample, 1 to 1,024 cycles later, therefore clears the
+flag, and the second, 1,025 to 2,048 cycles later, drops the frame.
+
+Detection must be per path, because one path can stop while the others keep
+their frames.
+An exact bound for each path would need a counter of 9 or 10 bits per path,
+36 to 40 flops, and the spare clusters within reach of the monitor hold 18
+flops.
+The time base, its wrap and the four flags take 15 (*Mondego-ACS design
+review*, DR-M2).
+
+The interface gives no arrival jitter.
+It places sample n of path p in cycle T0 + 256n + 64p, and the only spacing
+rules are minimums (section Overload).
+A sample one slot late, moved by the whole stagger as well, still comes
+within 2 x 256 + 3 x 64 = 704 cycles of the path's last sample, 321 cycles
+before the window opens, so it never stalls its path.
+The window closes 2,048 cycles (eight slots) after the last sample, which
+bounds the time that a stalled frame keeps the monitor's clock.
+
+Drop
+----
+
+A stall is a frame restart of one cycle for the monitor's frame logic alone,
+which takes ``frame_restart[p] = restart[p] | ~CTRL[p] | stall[p]``.
+The frame is dropped in whatever state it is, as engineering change 1 drops
+the frame of a disabled path.
+
+.. list-table:: Drop by frame state
+   :header-rows: 1
+   :widths: 36 64
+
+   * - state at the stall
+     - effect
+   * - under capture
+     - ``capturing[p]`` and ``capture_pending[p]`` are cleared, and the rest
+       of the frame's samples are not captured
+   * - waiting for its load, or loading
+     - the load does not start, or is stopped
+   * - waiting for its FFT and power pass, or in it
+     - the pass does not start, or is stopped, which can leave the averages
+       half updated
+   * - waiting for its publish sample
+     - the result is discarded
+
+With decimation 0 the previous frame waits for its publish sample while the
+next one is under capture, and a stall drops both.
+Nothing is published for a dropped frame.
+``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` keep their last published values, and
+the controller keeps the offset that the last publish gave it.
+The path's next monitored frame starts a new average: it writes A = P without
+reading ``u_mon_power``, as after a restart.
+The path's sample count, jobs and outputs, the tracker, the overrun count and
+the other paths' frames are not affected.
+
+Resume
+------
+
+The sample that ends a stall is taken as any other.
+``stall[p]`` is masked in the cycle of a sample of the path, so no drop falls
+on the resuming sample, and a frame that starts at it (n[5:0] = 0 and selected
+by the decimation rule) is captured and monitored (*Mondego-ACS design
+review*, DR-M5).
+A resuming sample inside a frame is not captured, and the path's next
+selected frame is the next one monitored.
+The path does not restart, so its sample count, frame numbers and decimation
+run on across the stall.
+
+Monitor clock and power
+-----------------------
+
+When a stall drops the last frame in progress, with no restart and no BIST
+hold under way, the monitor's request falls with the run-on of section
+Run-on.
+``u_cg_mon`` is then closed from 12 cycles after the drop cycle, so at the
+latest from cycle s0 + 2,048 + 12.
+The clock-request bench measured it closed from 10 cycles after the drop at
+the latest, after a drop that stops an FFT or power pass, whose pipeline
+drains first, and from 2 cycles after a drop under capture or while the
+frame waits for its publish; the bound keeps two cycles over that.
+
+During a stall, from a point after that bound, the standard-cell power must be
+within the derived standby tolerance of the same stimulus with the stalled
+frame never monitored (the path enabled and the monitor idle).
+The reference is not idle from reset, because ``u_cg_path<p>`` stays open
+while the path is enabled, so the path's sample registers and clock branch
+switch throughout the stall (*Mondego-ACS design review*, DR-M1).
+The tolerance is derived from the changed netlist by the rule of
+*Mondego-ACS integration notes*, section Standby, which gave 4% for release
+3.0 (run 32).
+Release 3.0's figure on the same stimulus is reported beside it.
+
+Disable, restart, reset, BIST and scan
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - event
+     - effect on a stall
+   * - disable (``CTRL[p]`` cleared)
+     - drops the frame as a level, as in release 1.1, so a disabled path has
+       no active frame and never stalls
+   * - restart (enable or BIST exit)
+     - drops the frame as before, and the path's frames start again from its
+       sample 0
+   * - core reset
+     - clears the time base, the flags and every frame
+   * - memory BIST
+     - the BIST hold drops every frame, so no path stalls during it, and the
+       time base runs on
+   * - scan shift
+     - the time base and the flags are on a ``clk`` chain in the layout and
+       shift as any other flop
+
+A stall in the same cycle as a disable, a restart or the BIST hold drops the
+frame once, with the same result.
+
+Implementation
+--------------
+
+``make eco2-sources`` copies the compact's RTL, testbench and model to
+``build/compact_eco2`` and applies ``eco/eco2.patch``, so that ``make`` still
+rebuilds release 3.0, whose synthesized netlist and final DEF are in
+``runs/releases.sha256``.
+The patched RTL is synthesized for the equivalence check
+(``make eco2-synth``).
+
+The stage ``flow/eco2.tcl`` (``make eco2``) makes the change in the metal
+layers alone, on release 3.0's routed database, from the spare cells that
+release 3.0 carries (section Compact derivative, Spare cells).
+No cell is added, removed, resized or moved, and the base layers stay as
+they are.
+Timing is closed with spare cells and wiring only, and a hold or slew repair
+that needs a cell takes a spare buffer.
+The spare flops taken into use get the monitor's reset and its gated clock,
+each from the nearest net of the reset tree and of the clock tree with room
+for one more load, so no spare clock gate is needed.
+They join a ``clk`` scan chain at the register beside them whose successor
+hangs on a leaf of the monitor's clock tree too, and count as design flops
+from then on.
+A register at the library's fanout limit of eight is read through a spare
+buffer that also takes over its scan-chain load.
+
+Used spares keep their ``spare_`` names, because the frozen check matches
+cells by name.
+The stage writes the list of the spares it used, and the level's own
+scan, gating, power and spare checks read it and count those instances as
+design cells and the unused spares apart, as in release 3.0 (*Mondego-ACS
+design review*, DR-M3).
+The change takes at most 17 clusters' worth of each kind of cell, less than
+half of the 35, from the clusters nearest its loads, and leaves the others
+near the monitor for a later change (*Mondego-ACS design review*, DR-M4).
+The clusters within reach of the monitor are the eight of the north band and
+the ten of the column, and the function needs 15 of their flops.
+The stage takes each cell from the nearest free spare of its kind: the taps'
+gates beside the loads they drive, the idle decode beside the monitor's frame
+registers in the north-west, the flags in the middle of the column beside most
+taps, and the time base bit by bit along the north band from the north-west
+corner.
+*Mondego-ACS integration notes*, section Engineering change 2, lists the
+spares used by cluster and those left.
+
+Targets
+-------
+
+``signoff/acs_compact_eco2.toml`` includes the locked
+``signoff/acs_compact_eco2.limits.toml``, which holds release 3.0's limits,
+and a ``[frozen]`` table that starts from release 3.0's database and keeps
+ports, pins, pin order, outline and base layers, and the grid's layers
+(TopVia1 and TopMetal1).
+The equivalence check compares the changed netlist with the synthesized
+patched RTL.
+
+The bench adds five runs, each of which must fail on release 3.0:
+
+.. list-table:: Bench runs of engineering change 2
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - stimulus
+   * - ``stall_states``
+     - a monitored path stopping in each frame state at partial load
+   * - ``stall_full_load``
+     - one of four paths stopping at full load while the others keep their
+       frames
+   * - ``stall_window``
+     - a gap that ends just before the window beside one that ends just
+       after it, in one run
+   * - ``stall_resume``
+     - a path resuming at a frame start
+   * - ``stall_across``
+     - a stall across a disable, a restart and a memory BIST
+
+The project's scripts measure the change's own targets on the routed netlist:
+``u_cg_mon`` closed from the bound above after a stall, as a cycle count of
+the clock-request bench, and the standard-cell power during a stall within
+the derived tolerance of its reference.
+Every target of release 3.0 holds unchanged.
