@@ -1202,7 +1202,7 @@ eco2-current-density:
 eco2-own-checks:
 	status=0; \
 	for check in eco2-scan-shift eco2-xprop eco2-clock-gating eco2-power eco2-clock-bench release-3.0-stall \
-	    eco2-spares-bad-list eco2-current-density; do \
+	    eco2-spares-bad-list eco2-current-density eco2-layers; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -1291,3 +1291,19 @@ eco2-signoff-quick: $(ECO2_DIR)/patched
 
 eco2-early: $(ECO2_SYNTH_DIR)/$(COMPACT).v
 	signoff run signoff/acs_compact_eco2.toml -j 4 --early $(ECO2_SYNTH_DIR)/$(COMPACT).v --out build/signoff-early-eco2
+
+# Mask layers that the change draws, against release 3.0's GDS
+# The grid's layers TopVia1 (125/0) and TopMetal1 (126/0) must not change;
+# the check is also run once asking Metal5 (67/0) to stay, which must fail.
+.PHONY: eco2-layers
+
+eco2-layers: $(ECO2_FLOW_DIR)/6_final.gds $(COMPACT_FLOW_DIR)/6_final.gds
+	mkdir -p $(ECO2_CHECKS_DIR)
+	$(PYTHON_EXE) scripts/layer_diff --before $(COMPACT_FLOW_DIR)/6_final.gds --after $(ECO2_FLOW_DIR)/6_final.gds \
+	    --top $(COMPACT) --expect-same 125/0,126/0 2>&1 | tee $(ECO2_CHECKS_DIR)/layers.log
+	if $(PYTHON_EXE) scripts/layer_diff --before $(COMPACT_FLOW_DIR)/6_final.gds --after $(ECO2_FLOW_DIR)/6_final.gds \
+	    --top $(COMPACT) --expect-same 67/0 > $(ECO2_CHECKS_DIR)/layers_bad_input.log 2>&1; then \
+	    echo "layers: the check passes with Metal5 asked to stay, and must not"; exit 1; \
+	else \
+	    echo "layers: the check fails with Metal5 asked to stay, as it must: $$(tail -n 1 $(ECO2_CHECKS_DIR)/layers_bad_input.log)"; \
+	fi

@@ -166,7 +166,7 @@ dict for {key loads} $taps {
     if {$kind eq "or_stall"} {
         lappend logic [list $name mux2 tap_in$index [list A0 tie_high A1 tap_in$index S stall_n$path]]
     } else {
-        lappend logic [list $name a21o tap_in$index [list A1 tap_in$index A2 stall_n$path]]
+        lappend logic [list $name and tap_in$index [list X tap_in$index Y stall_n$path]]
     }
     dict set tap_of $name $loads
     incr index
@@ -174,12 +174,13 @@ dict for {key loads} $taps {
 set taps_end [llength $logic]
 
 # Find each path's idle frame beside its registers
-# A path whose monitor already decodes an idle state needs one multiplexer;
-# the others take two NORs and a NAND. An inverter then drives the result to
-# the column.
+# A path whose monitor already decodes an idle state needs one multiplexer,
+# which goes to the column and reads the decode and its capture flag through
+# spare buffers beside them; the others take two NORs and a NAND beside the
+# frame registers, and an inverter drives the result to the column.
 for {set path 0} {$path < 4} {incr path} {
     if {[dict exists $signals idle_state$path]} {
-        lappend logic [list idle$path mux2 capturing$path [list A0 idle_state$path S capturing$path]]
+        lappend logic [list idle$path mux2 column [list A0 idle_state$path S capturing$path]]
         continue
     }
     lappend logic [list idle_low$path nor capturing$path [list A capturing$path B state${path}_0]]
@@ -188,29 +189,17 @@ for {set path 0} {$path < 4} {incr path} {
     lappend logic [list idle$path inv idle_low$path [list A busy$path]]
 }
 
-# Flag a sample or an idle frame per path, and find a stall
-# The flag is set by the path's sample and held set while no frame of the
-# path is in the monitor, so only an active frame can stall. A stall clears
-# the taps' select, which needs no more than the flag, the sample and the wrap.
-# This logic sits in the middle of the column, beside most taps, which lie
-# ahead of the buffers that carry the restart and the enable bit from the
-# column to the monitor.
-dict set anchors column [list [expr {880 * $dbu}] [expr {700 * $dbu}]]
-for {set path 0} {$path < 4} {incr path} {
-    lappend logic [list seen$path flop column [list D seen_next$path]]
-    lappend logic [list idle_or_sample$path a21o seen$path [list A1 idle$path A2 idle$path B1 sample$path]]
-    lappend logic [list seen_next$path a21o seen$path [list A1 seen$path/Q A2 wrap/Q_N B1 idle_or_sample$path]]
-    lappend logic [list quiet$path nor seen$path [list A seen$path/Q B sample$path]]
-    lappend logic [list stall_n$path nand2 seen$path [list A quiet$path B wrap/Q]]
-}
-
 # Count the time base, and register its wrap
 # The count runs on the monitor's clock; the carry chain alternates NAND and
 # NOR on true and inverted outputs so that no inverter is needed. Its flops are
-# taken bit by bit from the north-west corner along the north band and the
-# column's north end, so that each carry crosses to the nearest cluster. It
-# keeps to the north half, where the monitor's clock tree runs.
-dict set anchors base [list [expr {125 * $dbu}] [expr {1190 * $dbu}]]
+# taken bit by bit from the north-east corner and down the column, so that
+# each carry crosses to the nearest cluster, and it keeps to the north half,
+# where the monitor's clock tree runs. The last bit and the wrap take the two
+# flops of the column's middle, beside the flags' gates, where an inverter gives
+# the wrap's complement to the flags.
+dict set anchors base [list [expr {1860 * $dbu}] [expr {1210 * $dbu}]]
+dict set anchors middle [list [expr {960 * $dbu}] [expr {620 * $dbu}]]
+
 set base_floor [expr {500 * $dbu}]
 lappend logic [list base0 flop base {D base0/Q_N}]
 lappend logic [list base1 flop base0 {D base_sum1}]
@@ -219,7 +208,7 @@ set carry base0/Q
 set inverted 0
 for {set bit 1} {$bit < 9} {incr bit} {
     set next [expr {$bit + 1}]
-    lappend logic [list base$next flop base$bit [list D base_sum$next]]
+    lappend logic [list base$next flop [expr {$next == 9 ? "middle" : "base$bit"}] [list D base_sum$next]]
     if {!$inverted} {
         lappend logic [list base_carry$next nand2 base$bit [list A $carry B base$bit/Q]]
         lappend logic [list base_sum$next xor2 base$next [list A base$next/Q_N B base_carry$next]]
@@ -230,8 +219,37 @@ for {set bit 1} {$bit < 9} {incr bit} {
     set carry base_carry$next
     set inverted [expr {!$inverted}]
 }
-lappend logic [list base_all a21o base9 [list A1 $carry A2 base9/Q]]
-lappend logic [list wrap flop base9 {D base_all}]
+lappend logic [list base_all and base9 [list X $carry Y base9/Q]]
+lappend logic [list wrap flop middle {D base_all}]
+lappend logic [list wrap_low inv wrap {A wrap/Q}]
+
+# Flag a sample or an idle frame per path, and find a stall
+# The flag is set by the path's sample and held set while no frame of the
+# path is in the monitor, so only an active frame can stall. A stall clears
+# the taps' select, which needs no more than the flag, the sample and the wrap.
+# Each path's gates have a home cluster in the column, beside its taps, which
+# lie ahead of the buffers that carry the restart and the enable bit from the
+# column to the monitor.
+dict set anchors column [list [expr {880 * $dbu}] [expr {700 * $dbu}]]
+set first_tap {}
+set index 0
+foreach key [dict keys $taps] {
+    if {![dict exists $first_tap [lindex $key 0]]} {
+        dict set first_tap [lindex $key 0] tap_in$index
+    }
+    incr index
+}
+dict set anchors north_west [list [expr {300 * $dbu}] [expr {1120 * $dbu}]]
+set home {0 spare_c22 1 spare_c23 2 spare_c19 3 spare_c21}
+foreach path {1 2 0 3} {
+    set anchor home$path
+    dict set anchors home$path [centre [$block findInst [dict get $home $path]_flop]]
+    lappend logic [list seen$path flop $anchor [list D seen_next$path]]
+    lappend logic [list idle_or_sample$path or $anchor [list X idle$path Y sample$path]]
+    lappend logic [list seen_next$path a21o $anchor [list A1 seen$path/Q A2 wrap_low B1 idle_or_sample$path]]
+    lappend logic [list quiet$path nor $anchor [list A seen$path/Q B sample$path]]
+    lappend logic [list stall_n$path nand2 $anchor [list A quiet$path B wrap/Q]]
+}
 
 # Name the registers of the RTL that the flops hold
 for {set bit 0} {$bit < 10} {incr bit} {
@@ -289,6 +307,7 @@ set masters {
     buf_2 sg13g2_buf_2
     inv_1 sg13g2_inv_1
     inv_2 sg13g2_inv_2
+    clock_gate sg13g2_lgcp_1
     xor2 sg13g2_xor2_1
 }
 set free {}
@@ -334,7 +353,7 @@ puts "eco2: [llength $leaves] nets of the monitor clock's tree drive registers"
 # A spare flop's clock pin is wired to a leaf net of the monitor's tree. The
 # leaf buffers are strong, so a branch of a few hundred microns adds little
 # skew, but a longer one would load them.
-set clock_reach [expr {600 * $dbu}]
+set clock_reach [expr {650 * $dbu}]
 set leaf_room {}
 foreach net $leaves {
     dict set leaf_room [$net getName] [expr {8 - [input_count $net]}]
@@ -364,8 +383,100 @@ proc driver_place {net} {
     error "eco2: [$net getName] has no driver"
 }
 
+# Collect the nets of the monitor's reset tree and of the scan enable tree
+# Each tree is followed up through buffers and inverters from a frame
+# register's pin to its root, and down again to every net of the same
+# polarity that feeds a register pin of that kind. Some monitor registers have
+# no reset and take a tie cell instead, so their pins are not asked.
+proc signal_tree {net pin} {
+    set parity 0
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+            break
+        }
+        set parity [expr {$parity ^ ($kind eq "inv")}]
+        set net [[$driver findITerm A] getNet]
+    }
+    set found {}
+    set queue [list [list $net 0]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item current level
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        set feeds 0
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+                set out [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+                lappend queue [list [$out getNet] [expr {$level ^ ($kind eq "inv")}]]
+            } elseif {[[$iterm getMTerm] getName] eq $pin} {
+                set feeds 1
+            }
+        }
+        if {$feeds && $level == $parity} {
+            lappend found $current
+        }
+    }
+    return $found
+}
+set frame_register [register_named "^u_mon\\.capturing\\\[0\\\]"]
+set resets [signal_tree [[$frame_register findITerm RESET_B] getNet] RESET_B]
+set enables [signal_tree [[$frame_register findITerm SCE] getNet] SCE]
+set gate [$block findInst u_cg_mon.u_cell]
+set core_clocks [signal_tree [[$gate findITerm CLK] getNet] CLK]
+dict set signals monitor_enable [[$gate findITerm GATE] getNet]
+puts "eco2: [llength $resets] nets of the monitor's reset tree, [llength $enables] of the scan enable tree and\
+    [llength $core_clocks] of the ungated clock tree feed registers"
+# Put a used flop's pin on the nearest net of a list with room for one more load
+proc nearest_with_room {nets place limit} {
+    set best ""
+    foreach net $nets {
+        if {[input_count $net] >= $limit} {
+            continue
+        }
+        set gap [distance [driver_place $net] $place]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $net]
+        }
+    }
+    if {$best eq ""} {
+        error "eco2: no net with room near [um [lindex $place 0]] [um [lindex $place 1]]"
+    }
+    return $best
+}
+
+# Give the flops their clusters
+# The flags of paths 0 and 3 take north-west flops, beside the frame registers
+# that hold them set, and those of paths 1 and 2 flops in the column's middle,
+# beside their samples and taps. The time base runs from the north-east corner
+# along the north band and down the column, so that every carry but one
+# crosses to a neighbouring cluster, and its last bit lies beside the wrap,
+# which takes a flop of the column near the leaves of the monitor's clock tree.
+# These are the 15 flops within reach of that tree that the function needs.
+set flop_cluster {
+    seen0 spare_c30 seen3 spare_c29 seen1 spare_c23 seen2 spare_c19 wrap spare_c22
+    base0 spare_c34 base1 spare_c33 base2 spare_c32 base3 spare_c28 base4 spare_c27
+    base5 spare_c26 base6 spare_c25 base7 spare_c24 base8 spare_c20 base9 spare_c21
+}
+
 # Take for each entry the nearest free spare of its kind
-# A NOR is an o21ai with its B1 left tied high where no NOR2 is nearer.
+# A NOR is an o21ai with its B1 left tied high where no NOR2 is nearer. A
+# buffer is a buf_2 where one lies within 100 um of the anchor, else the
+# nearest of either drive.
+set strong_reach [expr {100 * $dbu}]
 set chosen {}
 foreach entry $logic {
     lassign $entry name kind anchor
@@ -379,14 +490,28 @@ foreach entry $logic {
     if {$kind eq "nor"} {
         set options {nor2 o21ai}
     } elseif {$kind eq "buf"} {
-        set options {buf_1 buf_2}
+        set options {buf_2 buf_1}
     } elseif {$kind eq "inv"} {
         set options {inv_2}
+    } elseif {$kind in {and or}} {
+        set options {a21o mux2}
     } else {
         set options [list $kind]
     }
     set best ""
     foreach option $options {
+        if {$kind eq "buf" && $best ne "" && [lindex $best 0] <= $strong_reach} {
+            break
+        }
+        if {$kind eq "flop" && [dict exists $flop_cluster $name]} {
+            set inst [$block findInst [dict get $flop_cluster $name]_flop]
+            set gated [dict exists [lindex $entry 3] CLK]
+            if {[lsearch -exact [dict get $free flop] $inst] < 0 || (!$gated && [leaf_for $inst] eq "")} {
+                error "eco2: [dict get $flop_cluster $name]_flop is taken or beyond the monitor's clock tree"
+            }
+            set best [list [distance [centre $inst] $target] $inst flop]
+            break
+        }
         foreach inst [dict get $free $option] {
             if {$option eq "flop" && [leaf_for $inst] eq ""} {
                 continue
@@ -407,7 +532,7 @@ foreach entry $logic {
     dict set free $option [lsearch -all -inline -not -exact [dict get $free $option] $inst]
     dict set chosen $name $inst
     dict set chosen_kind $name $option
-    if {$option eq "flop"} {
+    if {$option eq "flop" && ![dict exists [lindex $entry 3] CLK]} {
         set leaf [lindex [leaf_for $inst] 1]
         dict set leaf_of $name $leaf
         dict incr leaf_room [$leaf getName] -1
@@ -415,17 +540,83 @@ foreach entry $logic {
     puts [format "eco2: %-14s %-6s on %-22s %6.1f um from its anchor" $name $kind [$inst getName] [um $gap]]
 }
 
+# Read each design register from the copy of its output nearest its readers
+# The buffers and inverter pairs that carry a register's output across the
+# core give copies of it, and the change reads the one with room that lies
+# nearest the spares that use it.
+proc same_copies {net} {
+    set found {}
+    set queue [list [list $net 0 0]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item current parity depth
+        if {[dict exists $seen [$current getName]] || $depth > 6} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        if {!$parity} {
+            lappend found $current
+        }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind] && \
+                ![string match spare_* [$inst getName]]} {
+                set out [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+                lappend queue [list [$out getNet] [expr {$parity ^ ($kind eq "inv")}] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
+}
+set readers_of {}
+foreach entry $logic {
+    lassign $entry name kind anchor inputs
+    foreach {pin source} $inputs {
+        if {[dict exists $signals $source] && ![dict exists $copies $source] && ![string match tap_in* $source]} {
+            dict lappend readers_of $source [centre [dict get $chosen $name]]
+        }
+    }
+}
+dict for {source places_read} $readers_of {
+    set sum_x 0
+    set sum_y 0
+    foreach place $places_read {
+        incr sum_x [lindex $place 0]
+        incr sum_y [lindex $place 1]
+    }
+    set middle [list [expr {$sum_x / [llength $places_read]}] [expr {$sum_y / [llength $places_read]}]]
+    set original [dict get $signals $source]
+    set best ""
+    foreach net [same_copies $original] {
+        if {[input_count $net] + [llength $places_read] > 8} {
+            continue
+        }
+        set gap [distance [driver_place $net] $middle]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $net]
+        }
+    }
+    if {$best ne "" && [lindex $best 1] ne $original} {
+        dict set signals $source [lindex $best 1]
+        puts [format "eco2: %s is read from its copy %s, %.1f um from its readers" $source [[lindex $best 1] getName] [um [lindex $best 0]]]
+    }
+}
+
 # Drive each long new net from a spare buffer beside its driver
 # The spare gates have the weakest drive, and a net across to the monitor
-# would be slow behind them. A net whose driver has no free buffer within
-# 100 um is left to the gate.
+# would be slow behind them. A design signal read far away is read through a
+# spare buffer beside its driver too, so that the long wire does not load the
+# design's own paths. A net whose driver has no free buffer within 150 um, or
+# 350 um for a design register, is left to its driver.
 set reach_limit [expr {350 * $dbu}]
-set beside [expr {100 * $dbu}]
+set beside [expr {150 * $dbu}]
+set signal_beside [expr {350 * $dbu}]
 set readers {}
 foreach entry $logic {
     lassign $entry name kind anchor inputs
     foreach {pin source} $inputs {
-        if {$source ne "tie_high"} {
+        if {$source ni {tie_high scan_enable core_clock}} {
             dict lappend readers $source [centre [dict get $chosen $name]]
         }
     }
@@ -435,13 +626,43 @@ dict for {name loads} $tap_of {
         dict lappend readers $name [centre [$iterm getInst]]
     }
 }
-set drives {}
+# Take the design registers first, to keep the design's paths as they were,
+# then the nets on the way from the wrap and the flags to the taps, which must
+# reach the frame logic within the cycle, then the rest, farthest first
+set order {}
 dict for {source places_read} $readers {
     set owner [lindex [split $source /] 0]
-    if {![dict exists $chosen $owner]} {
+    if {[dict exists $chosen $owner]} {
+        set from [centre [dict get $chosen $owner]]
+        set rank [expr {[regexp {^(wrap|seen\d|quiet\d|stall_n\d|tap\d)$} $owner] ? 1 : 2}]
+    } elseif {[dict exists $signals $source] && ![string match tap_in* $source]} {
+        set from [driver_place [dict get $signals $source]]
+        set rank 0
+    } else {
         continue
     }
-    set from [centre [dict get $chosen $owner]]
+    set farthest 0
+    foreach place $places_read {
+        set farthest [expr {max($farthest, [distance $from $place])}]
+    }
+    lappend order [list $rank [expr {-$farthest}] $source]
+}
+set drives {}
+foreach item [lsort -index 0 -integer [lsort -index 1 -integer $order]] {
+    set source [lindex $item 2]
+    set places_read [dict get $readers $source]
+    set owner [lindex [split $source /] 0]
+    set limit $beside
+    if {[dict exists $chosen_kind $owner] && [dict get $chosen_kind $owner] eq "clock_gate"} {
+        continue
+    } elseif {[dict exists $chosen $owner]} {
+        set from [centre [dict get $chosen $owner]]
+    } elseif {[dict exists $signals $source] && ![dict exists $copies $source]} {
+        set from [driver_place [dict get $signals $source]]
+        set limit $signal_beside
+    } else {
+        continue
+    }
     set farthest 0
     foreach place $places_read {
         set farthest [expr {max($farthest, [distance $from $place])}]
@@ -453,7 +674,7 @@ dict for {source places_read} $readers {
     foreach option {buf_2 buf_1} {
         foreach inst [dict get $free $option] {
             set gap [distance [centre $inst] $from]
-            if {$best eq "" || $gap < [lindex $best 0]} {
+            if {$gap <= $limit && ($best eq "" || $gap < [lindex $best 0])} {
                 set best [list $gap $inst $option]
             }
         }
@@ -462,10 +683,10 @@ dict for {source places_read} $readers {
         }
     }
     if {$best eq ""} {
-        error "eco2: no free spare buffer to drive $source"
+        set best [list [expr {$limit + 1}] "" ""]
     }
     lassign $best gap inst option
-    if {$gap > $beside} {
+    if {$gap > $limit} {
         puts [format "eco2: %s reaches %.1f um with no free buffer beside its driver" $source [um $farthest]]
         continue
     }
@@ -495,7 +716,12 @@ dict for {name inst} $chosen {
 
 # Give each used spare an output net
 proc output_pins {kind} {
-    expr {$kind eq "flop" ? {Q Q_N} : ($kind in {nand2 nor2 o21ai inv_1 inv_2} ? {Y} : {X})}
+    if {$kind eq "flop"} {
+        return {Q Q_N}
+    } elseif {$kind eq "clock_gate"} {
+        return {GCLK}
+    }
+    expr {$kind in {nand2 nor2 o21ai inv_1 inv_2} ? {Y} : {X}}
 }
 set touched {}
 set outputs {}
@@ -510,15 +736,30 @@ dict for {name inst} $chosen {
 }
 
 # Wire the inputs
-# An o21ai standing for a NOR takes the two inputs on A1 and A2.
+# An o21ai standing for a NOR takes the two inputs on A1 and A2. An AND of X
+# and Y is an a21o with B1 left tied low, or a multiplexer that selects Y by X
+# over its tied-low A0; an OR is an a21o with X on both A inputs, or a
+# multiplexer that selects the tie-high cell by X over Y.
 foreach entry $logic {
     lassign $entry name kind anchor inputs
     set inst [dict get $chosen $name]
+    set chosen_as [dict get $chosen_kind $name]
+    if {$kind eq "and"} {
+        set inputs [expr {$chosen_as eq "a21o" ? [list A1 [dict get $inputs X] A2 [dict get $inputs Y]] \
+            : [list S [dict get $inputs X] A1 [dict get $inputs Y]]}]
+    } elseif {$kind eq "or"} {
+        set inputs [expr {$chosen_as eq "a21o" ? [list A1 [dict get $inputs X] A2 [dict get $inputs X] B1 [dict get $inputs Y]] \
+            : [list S [dict get $inputs X] A1 tie_high A0 [dict get $inputs Y]]}]
+    }
     foreach {pin source} $inputs {
-        if {[dict get $chosen_kind $name] eq "o21ai"} {
+        if {$chosen_as eq "o21ai"} {
             set pin [dict get {A A1 B A2} $pin]
         }
-        if {$source eq "tie_high"} {
+        if {$source in {scan_enable core_clock}} {
+            set trees [expr {$source eq "scan_enable" ? $enables : $core_clocks}]
+            lassign [nearest_with_room $trees [centre $inst] 8] gap net
+            puts [format "eco2: %s/%s takes %s at %.1f um" [$inst getName] $pin [$net getName] [um $gap]]
+        } elseif {$source eq "tie_high"} {
             regexp {^(spare_c\d+)_} [$inst getName] -> cluster
             set net [$block findNet ${cluster}_tie_high_0]
             if {$net eq "NULL"} {
@@ -553,68 +794,7 @@ dict for {name loads} $tap_of {
     puts "eco2: [llength $loads] loads of tap $name now driven by [[dict get $chosen $name] getName]"
 }
 
-# Put a used flop's pin on the nearest net of a list with room for one more load
-proc nearest_with_room {nets place limit} {
-    set best ""
-    foreach net $nets {
-        if {[input_count $net] >= $limit} {
-            continue
-        }
-        set gap [distance [driver_place $net] $place]
-        if {$best eq "" || $gap < [lindex $best 0]} {
-            set best [list $gap $net]
-        }
-    }
-    if {$best eq ""} {
-        error "eco2: no net with room near [um [lindex $place 0]] [um [lindex $place 1]]"
-    }
-    return $best
-}
 
-# Collect the nets of the monitor's reset tree and of the scan enable tree
-# Each tree is followed up through buffers from a frame register's pin to its
-# root, and down again to every net that feeds a register pin. Some monitor
-# registers have no reset and take a tie cell instead, so their pins are not
-# asked.
-proc buffer_tree {net pin} {
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
-            break
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    set found {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        set feeds 0
-        foreach iterm [$current getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
-                lappend queue [[$inst findITerm X] getNet]
-            } elseif {[[$iterm getMTerm] getName] eq $pin} {
-                set feeds 1
-            }
-        }
-        if {$feeds} {
-            lappend found $current
-        }
-    }
-    return $found
-}
-set frame_register [register_named "^u_mon\\.capturing\\\[0\\\]"]
-set resets [buffer_tree [[$frame_register findITerm RESET_B] getNet] RESET_B]
-set enables [buffer_tree [[$frame_register findITerm SCE] getNet] SCE]
-puts "eco2: [llength $resets] nets of the monitor's reset tree and [llength $enables] of the scan enable tree feed registers"
 set max_fanout 8
 set flops {}
 dict for {name inst} $chosen {
@@ -623,8 +803,12 @@ dict for {name inst} $chosen {
     }
     lappend flops $name
     set place [centre $inst]
-    set net [dict get $leaf_of $name]
-    reconnect [$inst findITerm CLK] $net
+    if {[dict exists $leaf_of $name]} {
+        set net [dict get $leaf_of $name]
+        reconnect [$inst findITerm CLK] $net
+    } else {
+        set net [[$inst findITerm CLK] getNet]
+    }
     set clock_gap [distance [driver_place $net] $place]
     lassign [nearest_with_room $resets $place $max_fanout] gap net
     reconnect [$inst findITerm RESET_B] $net
@@ -636,10 +820,13 @@ dict for {name inst} $chosen {
 }
 
 # Stitch each used flop into the chain beside it
-# The flop goes after the nearest scan register whose output feeds the next
-# register's scan input directly, and that register then takes the spare's
-# output. The next register hangs on a leaf of the monitor's clock tree as the
-# spare does, so the shift path does not meet a later clock.
+# The flop goes between two registers that follow each other on a chain and
+# hang on one leaf of the monitor's clock tree, and takes that leaf as its
+# clock: the shift paths into and out of it then see no skew. The pair
+# nearest the flop is taken among the leaves within reach that have room.
+# Where there is none, the flop goes after the nearest register whose
+# successor hangs on the monitor's tree, and the hold repair below takes any
+# shift path that the skew makes too short.
 set links {}
 foreach inst [$block getInsts] {
     set iterm [$inst findITerm SCD]
@@ -648,47 +835,86 @@ foreach inst [$block getInsts] {
     }
     dict lappend links [[$iterm getNet] getName] $iterm
 }
+set pairs {}
+foreach candidate [$block getInsts] {
+    set clock [$candidate findITerm CLK]
+    set q [$candidate findITerm Q]
+    if {[string match spare_* [$candidate getName]] || $clock eq "NULL" || $q eq "NULL" || [$q getNet] eq "NULL"} {
+        continue
+    }
+    if {[$clock getNet] ni $leaves || [llength [[$q getNet] getBTerms]]} {
+        continue
+    }
+    set net [$q getNet]
+    if {![dict exists $links [$net getName]] || [llength [dict get $links [$net getName]]] != 1} {
+        continue
+    }
+    set next [lindex [dict get $links [$net getName]] 0]
+    if {[[[$next getInst] findITerm CLK] getNet] eq [$clock getNet]} {
+        lappend pairs [list $candidate $next [$clock getNet]]
+    }
+}
+puts "eco2: [llength $pairs] chain links join two registers on one leaf of the monitor's clock tree"
 set used_links {}
-set link_pins {}
 foreach name $flops {
     set inst [dict get $chosen $name]
+    set leaf [expr {[dict exists $leaf_of $name] ? [dict get $leaf_of $name] : ""}]
     set best ""
-    foreach candidate [$block getInsts] {
-        set name_of [plain_name $candidate]
-        if {[string match spare_* $name_of] || [string match u_host.* $name_of] || [$candidate findITerm SCD] eq "NULL"} {
+    foreach pair [expr {$leaf eq "" ? {} : $pairs}] {
+        lassign $pair candidate next net
+        set link [[$candidate findITerm Q] getNet]
+        if {[dict exists $used_links [$link getName]]} {
             continue
         }
-        set q [$candidate findITerm Q]
-        if {$q eq "NULL" || [$q getNet] eq "NULL"} {
-            continue
-        }
-        set net [$q getNet]
-        if {![dict exists $links [$net getName]] || [llength [dict get $links [$net getName]]] != 1} {
-            continue
-        }
-        if {[dict exists $used_links [$net getName]] || [llength [$net getBTerms]]} {
-            continue
-        }
-        set next_clock [[[lindex [dict get $links [$net getName]] 0] getInst] findITerm CLK]
-        if {[$next_clock getNet] ni $leaves} {
+        if {$net ne $leaf && ([dict get $leaf_room [$net getName]] < 1 || \
+            [distance [driver_place $net] [centre $inst]] > $clock_reach)} {
             continue
         }
         set gap [distance [centre $candidate] [centre $inst]]
         if {$best eq "" || $gap < [lindex $best 0]} {
-            set best [list $gap $net]
+            set best [list $gap $link $next $net]
         }
     }
     if {$best eq ""} {
-        error "eco2: no chain link near [$inst getName]"
+        foreach link_name [dict keys $links] {
+            set link [$block findNet $link_name]
+            set next [lindex [dict get $links $link_name] 0]
+            set driver ""
+            foreach iterm [$link getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || [dict exists $used_links $link_name] || [llength [dict get $links $link_name]] != 1} {
+                continue
+            }
+            if {![[$driver getMaster] isSequential] || [string match u_host.* [plain_name $driver]] || \
+                [[[$next getInst] findITerm CLK] getNet] ni $leaves} {
+                continue
+            }
+            set gap [distance [centre $driver] [centre $inst]]
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $link $next $leaf]
+            }
+        }
+        puts "eco2: [$inst getName] has no register pair on one leaf within reach, and takes the nearest link whose next register hangs on the monitor's tree"
     }
-    lassign $best gap net
-    dict set used_links [$net getName] 1
-    set next [lindex [dict get $links [$net getName]] 0]
+    if {$best eq ""} {
+        error "eco2: no chain link for [$inst getName]"
+    }
+    lassign $best gap link next net
+    if {$leaf ne "" && $net ne $leaf} {
+        dict incr leaf_room [$leaf getName]
+        dict incr leaf_room [$net getName] -1
+        reconnect [$inst findITerm CLK] $net
+        dict set leaf_of $name $net
+    }
+    dict set used_links [$link getName] 1
     reconnect $next [dict get $outputs $name/Q]
     lappend link_pins [$inst findITerm SCD] $next
-    reconnect [$inst findITerm SCD] $net
-    puts [format "eco2: %s joins the chain after %s, before %s, %.1f um away" [$inst getName] \
-        [$net getName] [plain_name [$next getInst]] [um $gap]]
+    reconnect [$inst findITerm SCD] $link
+    puts [format "eco2: %s joins the chain after %s, before %s, clocked by %s, %.1f um away" [$inst getName] \
+        [$link getName] [plain_name [$next getInst]] [[[$inst findITerm CLK] getNet] getName] [um $gap]]
 }
 
 # Hold the used spares and their tie nets again
@@ -793,6 +1019,7 @@ report_corners eco2_placed
 
 # Route the nets whose pins changed
 # Their wires are taken off and routed again; every other net keeps its wires.
+# Antennas are cured with metal bridges alone, since a diode would add a cell.
 set rerouted {}
 proc route_touched {} {
     global block touched rerouted MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESULTS_DIR
@@ -810,6 +1037,7 @@ proc route_touched {} {
         -bottom_routing_layer $MIN_ROUTING_LAYER \
         -top_routing_layer $MAX_ROUTING_LAYER \
         -output_drc $RESULTS_DIR/6_eco2.drc.rpt \
+        -bridge_antennas \
         -verbose 1
 }
 
@@ -827,24 +1055,42 @@ time_routed eco2_routed
 
 # Repair hold on the changed scan links with spare buffers
 # A spare flop's leaf of the monitor's tree can be earlier than the next
-# register's, so a short shift path can miss hold. A spare buffer beside the
-# scan input then lengthens it; the check is repeated on the routed wires.
+# register's, a rerouted net can come out shorter, and a spare flop's clock
+# branch slows its leaf, so a shift path can miss hold. A spare buffer beside
+# the scan input then lengthens it; the check covers every scan input on a
+# rerouted net and every path that misses, and is repeated on the new wires.
 set hold_margin 0.03
 set repairs 0
+foreach name [dict keys $rerouted] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" && $iterm ni $link_pins} {
+            lappend link_pins $iterm
+        }
+    }
+}
 for {set round 1} {$round <= 3} {incr round} {
     set misses {}
     foreach iterm $link_pins {
-        set pin [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set slack [get_property $pin slack_min]
         if {$slack ne "INF" && $slack < $hold_margin} {
-            lappend misses $iterm $slack
+            dict set misses $iterm $slack
         }
+    }
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $hold_margin -sort_by_slack] {
+        set pin [get_property $path endpoint]
+        regexp {^(.*)/(\w+)$} [get_full_name $pin] -> inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || $pin_name ne "SCD"} {
+            error "eco2: hold misses at [get_full_name $pin], which no spare buffer on a scan input can mend"
+        }
+        dict set misses [$inst findITerm SCD] [get_property $path slack]
     }
     if {![llength $misses]} {
         break
     }
     global_route -start_incremental
-    foreach {iterm slack} $misses {
+    dict for {iterm slack} $misses {
         set place [centre [$iterm getInst]]
         set best ""
         foreach option {buf_1 buf_2} {
@@ -876,7 +1122,11 @@ for {set round 1} {$round <= 3} {incr round} {
         [$inst findITerm X] connect $output
         touch $output
         reconnect [$inst findITerm A] [$iterm getNet]
+        set owner [$iterm getInst]
+        set held [$owner isDoNotTouch]
+        $owner setDoNotTouch 0
         reconnect $iterm $output
+        $owner setDoNotTouch $held
         $inst setDoNotTouch 1
         dict for {net_name net} $held_nets {
             $net setDoNotTouch 1
@@ -886,6 +1136,38 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     route_touched
     time_routed eco2_hold$round
+}
+# Route again any net over the library's load or slew limit
+# The router may lengthen a neighbouring net to clear the rules around the new
+# wires; such a net gets its wires taken off and routed once more.
+for {set round 1} {$round <= 2} {incr round} {
+    set over {}
+    report_check_types -max_slew -max_capacitance -violators > $RESULTS_DIR/6_eco2.limits.txt
+    set report [open $RESULTS_DIR/6_eco2.limits.txt]
+    while {[gets $report line] >= 0} {
+        if {![regexp {^(\S+)/(\w+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco2: the limit report names $inst_name, which is no cell"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net ne "NULL"} {
+            dict set over [$net getName] 1
+        }
+    }
+    close $report
+    if {![dict size $over]} {
+        break
+    }
+    global_route -start_incremental
+    foreach name [dict keys $over] {
+        touch [$block findNet $name]
+        puts "eco2: $name is over a load limit and is routed again"
+    }
+    route_touched
+    time_routed eco2_limits$round
 }
 write_stage_reports 6_final
 

@@ -197,6 +197,7 @@ def main():
                 raise SystemExit(f"eco2_frontier: path {path}: {net} takes no constant value under a stall")
             kind = "or_stall" if stalled_values == {True} else "and_not_stall"
             loads = taps[net]
+
             for name, pin in loads:
                 rows.append((path, net, kind, name, pin))
             tag(f"path {path}: {net} becomes {kind} for {len(loads)} loads")
