@@ -1086,10 +1086,26 @@ $(ECO2_FLOW_DIR)/6_taps.txt: $(ECO2_FLOW_DIR)/release_3.0.v flow/eco2_frontier.p
 
 eco2: $(ECO2_FLOW_DIR)/6_final.gds $(ECO2_NAMED_DIR)/$(COMPACT).v
 
+# The stage runs again, at most twice, leaving out of its clock taps the
+# ungated leaves on which the typical corner's clock slew step finds a clock
+# pin over 145 ps; that step exits with 3 for such a round and 1 on an error.
 $(ECO2_FLOW_DIR)/6_final.odb: $(COMPACT_FLOW_DIR)/6_final.odb $(ECO2_FLOW_DIR)/6_taps.txt flow/eco2.tcl flow/timing.tcl \
-    $(FLOW_SCRIPTS) $(COMPACT_CONFIG)
-	$(ECO2_ENV) ECO_START=$(COMPACT_FLOW_DIR)/6_final.odb ECO_TAPS=$(ECO2_FLOW_DIR)/6_taps.txt \
-	    ECO_STITCH_LOG=$(COMPACT_FLOW_DIR)/3_place.log $(RUN_LAYOUT) flow/eco2.tcl 2>&1 | tee $(ECO2_FLOW_DIR)/6_final.log
+    flow/eco2_clock_slew.tcl $(FLOW_SCRIPTS) $(COMPACT_CONFIG)
+	rm -f $(ECO2_FLOW_DIR)/6_avoid.txt
+	touch $(ECO2_FLOW_DIR)/6_avoid.txt
+	for round in 1 2 3; do \
+	    $(ECO2_ENV) ECO_START=$(COMPACT_FLOW_DIR)/6_final.odb ECO_TAPS=$(ECO2_FLOW_DIR)/6_taps.txt \
+	        ECO_STITCH_LOG=$(COMPACT_FLOW_DIR)/3_place.log ECO_AVOID=$(ECO2_FLOW_DIR)/6_avoid.txt \
+	        $(RUN_LAYOUT) flow/eco2.tcl 2>&1 | tee $(ECO2_FLOW_DIR)/6_final.log || exit 1; \
+	    status=0; \
+	    ECO_DB=$@ ECO_SPEF=$(ECO2_FLOW_DIR)/6_final.spef ECO_REPORT=$(ECO2_FLOW_DIR)/6_final.clock_slew.txt \
+	        ECO_AVOID=$(ECO2_FLOW_DIR)/6_avoid.txt $(RUN_LAYOUT) flow/eco2_clock_slew.tcl \
+	        > $(ECO2_FLOW_DIR)/6_clock_slew.log 2>&1 || status=$$?; \
+	    tail -1 $(ECO2_FLOW_DIR)/6_clock_slew.log; \
+	    [ $$status = 0 ] && exit 0; \
+	    [ $$status = 3 ] || exit 1; \
+	done; \
+	echo "eco2: clock pins over the slew limit after three rounds"; exit 1
 
 eco2-gds: $(ECO2_FLOW_DIR)/6_final.gds
 

@@ -190,37 +190,51 @@ for {set path 0} {$path < 4} {incr path} {
 }
 
 # Count the time base, and register its wrap
-# The count runs on the monitor's clock; the carry chain alternates NAND and
-# NOR on true and inverted outputs so that no inverter is needed. Its flops are
-# taken bit by bit from the north-east corner and down the column, so that
-# each carry crosses to the nearest cluster, and it keeps to the north half,
-# where the monitor's clock tree runs. The last bit and the wrap take the two
-# flops of the column's middle, beside the flags' gates, where an inverter gives
-# the wrap's complement to the flags.
-dict set anchors base [list [expr {1860 * $dbu}] [expr {1210 * $dbu}]]
+# The count runs on the monitor's clock. Bit k toggles when bits 0 to k-1
+# are all set, and the wrap registers the AND of all ten, so each carry is an
+# AND of the bits below it. A ripple of nine weak spare gates across the
+# column misses the cycle, so the carries come from a prefix network of
+# two-input gates, four levels deep: NANDs of pairs on the flops' true
+# outputs, NORs of those and of the flops' inverted outputs, NANDs again, and
+# NORs for the last two. A carry that one gate gives inverted meets the
+# inverted output of its bit at the XOR, so no inverter is needed; one AND of
+# a true and an inverted input is a multiplexer that passes the inverted
+# input or the tie-high cell. An inverter beside the wrap gives its
+# complement to the flags.
+dict set anchors base [list [expr {900 * $dbu}] [expr {280 * $dbu}]]
 dict set anchors middle [list [expr {960 * $dbu}] [expr {620 * $dbu}]]
-
-set base_floor [expr {500 * $dbu}]
 lappend logic [list base0 flop base {D base0/Q_N}]
-lappend logic [list base1 flop base0 {D base_sum1}]
-lappend logic [list base_sum1 xor2 base1 {A base1/Q B base0/Q}]
-set carry base0/Q
-set inverted 0
-for {set bit 1} {$bit < 9} {incr bit} {
-    set next [expr {$bit + 1}]
-    lappend logic [list base$next flop [expr {$next == 9 ? "middle" : "base$bit"}] [list D base_sum$next]]
-    if {!$inverted} {
-        lappend logic [list base_carry$next nand2 base$bit [list A $carry B base$bit/Q]]
-        lappend logic [list base_sum$next xor2 base$next [list A base$next/Q_N B base_carry$next]]
-    } else {
-        lappend logic [list base_carry$next nor base$bit [list A $carry B base$bit/Q_N]]
-        lappend logic [list base_sum$next xor2 base$next [list A base$next/Q B base_carry$next]]
-    }
-    set carry base_carry$next
-    set inverted [expr {!$inverted}]
+for {set bit 1} {$bit < 10} {incr bit} {
+    lappend logic [list base$bit flop base [list D base_sum$bit]]
 }
-lappend logic [list base_all and base9 [list X $carry Y base9/Q]]
-lappend logic [list wrap flop middle {D base_all}]
+lappend logic [list wrap flop middle {D base_p90}]
+# Pairs, then the first four and the next four, then each carry
+lappend logic [list base_n10 nand2 base1 {A base0/Q B base1/Q}]
+lappend logic [list base_n32 nand2 base3 {A base2/Q B base3/Q}]
+lappend logic [list base_n54 nand2 base5 {A base4/Q B base5/Q}]
+lappend logic [list base_n76 nand2 base7 {A base6/Q B base7/Q}]
+lappend logic [list base_n98 nand2 base9 {A base8/Q B base9/Q}]
+lappend logic [list base_p20 nor base2 {A base_n10 B base2/Q_N}]
+lappend logic [list base_p30 nor base3 {A base_n10 B base_n32}]
+lappend logic [list base_p64 nor base6 {A base_n54 B base6/Q_N}]
+lappend logic [list base_p74 nor base7 {A base_n54 B base_n76}]
+lappend logic [list base_n40 nand2 base4 {A base_p30 B base4/Q}]
+lappend logic [list base_n50 mux2 base5 {S base_p30 A1 base_n54 A0 tie_high}]
+lappend logic [list base_n60 nand2 base6 {A base_p30 B base_p64}]
+lappend logic [list base_n70 nand2 base7 {A base_p30 B base_p74}]
+lappend logic [list base_p80 nor base8 {A base_n70 B base8/Q_N}]
+lappend logic [list base_p90 nor wrap {A base_n70 B base_n98}]
+# The sums: a bit's true output with a true carry, its inverted one with an
+# inverted carry
+lappend logic [list base_sum1 xor2 base1 {A base1/Q B base0/Q}]
+lappend logic [list base_sum2 xor2 base2 {A base2/Q_N B base_n10}]
+lappend logic [list base_sum3 xor2 base3 {A base3/Q B base_p20}]
+lappend logic [list base_sum4 xor2 base4 {A base4/Q B base_p30}]
+lappend logic [list base_sum5 xor2 base5 {A base5/Q_N B base_n40}]
+lappend logic [list base_sum6 xor2 base6 {A base6/Q_N B base_n50}]
+lappend logic [list base_sum7 xor2 base7 {A base7/Q_N B base_n60}]
+lappend logic [list base_sum8 xor2 base8 {A base8/Q_N B base_n70}]
+lappend logic [list base_sum9 xor2 base9 {A base9/Q B base_p80}]
 lappend logic [list wrap_low inv wrap {A wrap/Q}]
 
 # Flag a sample or an idle frame per path, and find a stall
@@ -250,6 +264,23 @@ foreach path {1 2 0 3} {
     lappend logic [list quiet$path nor $anchor [list A seen$path/Q B sample$path]]
     lappend logic [list stall_n$path nand2 $anchor [list A quiet$path B wrap/Q]]
 }
+
+# Take the spares for the flags' gates before the time base's, so that the
+# gates of each path's home cluster serve its flag
+set first {}
+set flags {}
+set rest {}
+foreach entry $logic {
+    set name [lindex $entry 0]
+    if {[regexp {^(seen|idle_or_sample|seen_next|quiet|stall_n)\d$} $name]} {
+        lappend flags $entry
+    } elseif {[regexp {^(base|wrap)} $name]} {
+        lappend rest $entry
+    } else {
+        lappend first $entry
+    }
+}
+set logic [concat $first $flags $rest]
 
 # Name the registers of the RTL that the flops hold
 for {set bit 0} {$bit < 10} {incr bit} {
@@ -350,29 +381,52 @@ while {[llength $queue]} {
 puts "eco2: [llength $leaves] nets of the monitor clock's tree drive registers"
 
 # Keep to the flops near a leaf with room
-# A spare flop's clock pin is wired to a leaf net of the monitor's tree. The
-# leaf buffers are strong, so a branch of a few hundred microns adds little
-# skew, but a longer one would load them.
-set clock_reach [expr {650 * $dbu}]
+# A spare flop's clock pin is wired to a leaf net of the monitor's tree, so
+# that it is clocked with the registers of that leaf. The branch must keep the
+# clock's slew within the limit, so its length follows the leaf's driver:
+# 520 um from a buf_8, 200 um from a buf_4 and 120 um from a buf_2.
+set clock_reach [dict create sg13g2_buf_16 [expr {450 * $dbu}] sg13g2_buf_8 [expr {520 * $dbu}] \
+    sg13g2_buf_4 [expr {200 * $dbu}] sg13g2_buf_2 [expr {120 * $dbu}]]
 set leaf_room {}
 foreach net $leaves {
     dict set leaf_room [$net getName] [expr {8 - [input_count $net]}]
 }
+proc reach_of {net} {
+    global clock_reach
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            return [expr {[dict exists $clock_reach $master] ? [dict get $clock_reach $master] : 0}]
+        }
+    }
+    return 0
+}
 proc leaf_for {inst} {
-    global leaves leaf_room clock_reach
+    global leaves leaf_room
     set best ""
     foreach net $leaves {
         if {[dict get $leaf_room [$net getName]] < 1} {
             continue
         }
         set gap [distance [driver_place $net] [centre $inst]]
-        if {$gap <= $clock_reach && ($best eq "" || $gap < [lindex $best 0])} {
+        if {$gap <= [reach_of $net] && ($best eq "" || $gap < [lindex $best 0])} {
             set best [list $gap $net]
         }
     }
     return $best
 }
 
+
+proc clock_options {inst} {
+    global leaves
+    set options {}
+    foreach net $leaves {
+        if {[distance [driver_place $net] [centre $inst]] <= [reach_of $net]} {
+            lappend options $net
+        }
+    }
+    return $options
+}
 
 proc driver_place {net} {
     foreach iterm [$net getITerms] {
@@ -437,6 +491,32 @@ set resets [signal_tree [[$frame_register findITerm RESET_B] getNet] RESET_B]
 set enables [signal_tree [[$frame_register findITerm SCE] getNet] SCE]
 set gate [$block findInst u_cg_mon.u_cell]
 set core_clocks [signal_tree [[$gate findITerm CLK] getNet] CLK]
+
+proc drives_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Time the ungated leaves on release 3.0's extracted wires, at the slow corner
+extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+write_spef $RESULTS_DIR/6_start.spef
+read_spef -corner slow $RESULTS_DIR/6_start.spef
+set leaf_arrival {}
+foreach net $core_clocks {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set leaf_arrival [$net getName] \
+                [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            puts [format "eco2: ungated leaf %s at %s, clocked at %.3f ns, %d loads%s" [$net getName] \
+                [join [lmap value [driver_place $net] {format %.0f [um $value]}] " "] [dict get $leaf_arrival [$net getName]] \
+                [input_count $net] [expr {[drives_gate $net] ? ", root gates among them" : ""}]]
+        }
+    }
+}
 dict set signals monitor_enable [[$gate findITerm GATE] getNet]
 puts "eco2: [llength $resets] nets of the monitor's reset tree, [llength $enables] of the scan enable tree and\
     [llength $core_clocks] of the ungated clock tree feed registers"
@@ -458,18 +538,72 @@ proc nearest_with_room {nets place limit} {
     return $best
 }
 
-# Give the flops their clusters
-# The flags of paths 0 and 3 take north-west flops, beside the frame registers
-# that hold them set, and those of paths 1 and 2 flops in the column's middle,
-# beside their samples and taps. The time base runs from the north-east corner
-# along the north band and down the column, so that every carry but one
-# crosses to a neighbouring cluster, and its last bit lies beside the wrap,
-# which takes a flop of the column near the leaves of the monitor's clock tree.
-# These are the 15 flops within reach of that tree that the function needs.
+# Give the flops their clusters and clocks
+# The flags of paths 1 and 2 and the wrap take the flops of their home
+# clusters in the column's middle, beside the flags' gates; those of paths 0
+# and 3 take north-west flops, beside the frame registers that hold them set.
+# The time base takes the column's other flops near the ungated clock tree,
+# from its south end up, in pairs of neighbours, and the two of its north
+# end near the monitor's tree.
+#
+# Each flop gets the monitor's clock. The north-west flags and the north end
+# hang on a leaf of the monitor's tree beside them. The rest of the column
+# lies out of that tree's reach, but the ungated tree runs down it, and its
+# leaves that feed registers alone come at about the latency of the
+# monitor's leaves less a gate's delay. A flop there takes its cluster's
+# spare clock gate, clocked from such a leaf and enabled by the root gate's
+# enable ORed with scan_en, since the spare gate has no test enable: that is
+# the monitor's clock, gated as the root gate gates it, and each gate drives
+# only the flop of its own cluster. The gates of the column's south and north
+# share one OR each, within the fanout limit.
 set flop_cluster {
-    seen0 spare_c30 seen3 spare_c29 seen1 spare_c23 seen2 spare_c19 wrap spare_c22
-    base0 spare_c34 base1 spare_c33 base2 spare_c32 base3 spare_c28 base4 spare_c27
-    base5 spare_c26 base6 spare_c25 base7 spare_c24 base8 spare_c20 base9 spare_c21
+    base0 spare_c11 base1 spare_c12 base2 spare_c14 base3 spare_c20 base4 spare_c22
+    base5 spare_c24 base6 spare_c25 base7 spare_c26 base8 spare_c27 base9 spare_c28
+    wrap spare_c21 seen0 spare_c30 seen3 spare_c29 seen1 spare_c23 seen2 spare_c19
+}
+set flop_clock {
+    base0 south base1 south base2 south base3 south wrap south seen2 south
+    base4 north base5 north base6 north base7 north seen1 north
+    base8 leaf base9 leaf seen0 leaf seen3 leaf
+}
+set gated_flops {}
+set updated {}
+foreach entry $logic {
+    lassign $entry name kind anchor inputs
+    if {[dict exists $flop_clock $name] && [dict get $flop_clock $name] ne "leaf"} {
+        set clock [dict get $flop_clock $name]
+        set entry [list $name $kind $anchor [concat $inputs [list CLK gate_$name]]]
+        lappend gated_flops $name
+    }
+    lappend updated $entry
+}
+set logic $updated
+proc cluster_centre {names} {
+    global block flop_cluster
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+        lassign [centre [$block findInst [dict get $flop_cluster $name]_flop]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+}
+foreach group {south north} {
+    set names {}
+    dict for {name clock} $flop_clock {
+        if {$clock eq $group} {
+            lappend names $name
+        }
+    }
+    if {[llength $names] > 8} {
+        error "eco2: [llength $names] spare clock gates share the $group enable, more than 8"
+    }
+    dict set anchors enable_$group [cluster_centre $names]
+    lappend logic [list enable_$group or enable_$group [list X monitor_enable Y scan_enable]]
+    foreach name $names {
+        lappend logic [list gate_$name clock_gate $name [list GATE enable_$group CLK core_clock]]
+    }
 }
 
 # Take for each entry the nearest free spare of its kind
@@ -503,10 +637,17 @@ foreach entry $logic {
         if {$kind eq "buf" && $best ne "" && [lindex $best 0] <= $strong_reach} {
             break
         }
+        if {$kind eq "clock_gate" && [dict exists $flop_cluster $anchor]} {
+            set inst [$block findInst [dict get $flop_cluster $anchor]_clock_gate]
+            if {$inst ne "NULL" && [lsearch -exact [dict get $free clock_gate] $inst] >= 0} {
+                set best [list [distance [centre $inst] $target] $inst clock_gate]
+                break
+            }
+        }
         if {$kind eq "flop" && [dict exists $flop_cluster $name]} {
             set inst [$block findInst [dict get $flop_cluster $name]_flop]
             set gated [dict exists [lindex $entry 3] CLK]
-            if {[lsearch -exact [dict get $free flop] $inst] < 0 || (!$gated && [leaf_for $inst] eq "")} {
+            if {[lsearch -exact [dict get $free flop] $inst] < 0 || (!$gated && [leaf_for $inst] eq "" && [clock_options $inst] eq "")} {
                 error "eco2: [dict get $flop_cluster $name]_flop is taken or beyond the monitor's clock tree"
             }
             set best [list [distance [centre $inst] $target] $inst flop]
@@ -514,9 +655,6 @@ foreach entry $logic {
         }
         foreach inst [dict get $free $option] {
             if {$option eq "flop" && [leaf_for $inst] eq ""} {
-                continue
-            }
-            if {[string match base* $name] && [lindex [centre $inst] 1] < $base_floor} {
                 continue
             }
             set gap [distance [centre $inst] $target]
@@ -532,12 +670,32 @@ foreach entry $logic {
     dict set free $option [lsearch -all -inline -not -exact [dict get $free $option] $inst]
     dict set chosen $name $inst
     dict set chosen_kind $name $option
-    if {$option eq "flop" && ![dict exists [lindex $entry 3] CLK]} {
+    if {$option eq "flop" && ![dict exists [lindex $entry 3] CLK] && ![dict exists $flop_cluster $name]} {
         set leaf [lindex [leaf_for $inst] 1]
         dict set leaf_of $name $leaf
         dict incr leaf_room [$leaf getName] -1
     }
     puts [format "eco2: %-14s %-6s on %-22s %6.1f um from its anchor" $name $kind [$inst getName] [um $gap]]
+}
+
+# Give the table's flops their clock nets, those with the fewest nets in reach first
+set pending {}
+dict for {name cluster} $flop_cluster {
+    if {$name in $gated_flops} {
+        continue
+    }
+    set inst [dict get $chosen $name]
+    lappend pending [list [llength [clock_options $inst]] $name]
+}
+foreach item [lsort -integer -index 0 $pending] {
+    set name [lindex $item 1]
+    puts "eco2: $name on [[dict get $chosen $name] getName] has [lindex $item 0] clock nets in reach"
+    set found [leaf_for [dict get $chosen $name]]
+    if {$found eq ""} {
+        error "eco2: no net of the monitor's clock tree with room within reach of [[dict get $chosen $name] getName]"
+    }
+    dict set leaf_of $name [lindex $found 1]
+    dict incr leaf_room [[lindex $found 1] getName] -1
 }
 
 # Read each design register from the copy of its output nearest its readers
@@ -608,8 +766,12 @@ dict for {source places_read} $readers_of {
 # would be slow behind them. A design signal read far away is read through a
 # spare buffer beside its driver too, so that the long wire does not load the
 # design's own paths. A net whose driver has no free buffer within 150 um, or
-# 350 um for a design register, is left to its driver.
+# 350 um for a design register, is left to its driver. The buffer takes the
+# loads more than 150 um from the driver; the near ones stay on the driver,
+# out of the long wire's slow edge.
 set reach_limit [expr {350 * $dbu}]
+set near_reader [expr {150 * $dbu}]
+set drive_from {}
 set beside [expr {150 * $dbu}]
 set signal_beside [expr {350 * $dbu}]
 set readers {}
@@ -626,18 +788,21 @@ dict for {name loads} $tap_of {
         dict lappend readers $name [centre [$iterm getInst]]
     }
 }
-# Take the design registers first, to keep the design's paths as they were,
-# then the nets on the way from the wrap and the flags to the taps, which must
-# reach the frame logic within the cycle, then the rest, farthest first
+# Take the nets on the way from the wrap and the flags to the taps first,
+# which must reach the frame logic within the cycle, then the design
+# registers, to keep the design's paths as they were, then the rest,
+# farthest first. A design register's copy only shields the design's own
+# paths, so it takes a buf_1 where one is free, and leaves the buf_2 cells to
+# the change's own long nets.
 set order {}
 dict for {source places_read} $readers {
     set owner [lindex [split $source /] 0]
     if {[dict exists $chosen $owner]} {
         set from [centre [dict get $chosen $owner]]
-        set rank [expr {[regexp {^(wrap|seen\d|quiet\d|stall_n\d|tap\d)$} $owner] ? 1 : 2}]
+        set rank [expr {[regexp {^(wrap|seen\d|quiet\d|stall_n\d|tap\d)$} $owner] ? 0 : 2}]
     } elseif {[dict exists $signals $source] && ![string match tap_in* $source]} {
         set from [driver_place [dict get $signals $source]]
-        set rank 0
+        set rank 1
     } else {
         continue
     }
@@ -653,7 +818,7 @@ foreach item [lsort -index 0 -integer [lsort -index 1 -integer $order]] {
     set places_read [dict get $readers $source]
     set owner [lindex [split $source /] 0]
     set limit $beside
-    if {[dict exists $chosen_kind $owner] && [dict get $chosen_kind $owner] eq "clock_gate"} {
+    if {([dict exists $chosen_kind $owner] && [dict get $chosen_kind $owner] eq "clock_gate") || [string match clock_* $owner]} {
         continue
     } elseif {[dict exists $chosen $owner]} {
         set from [centre [dict get $chosen $owner]]
@@ -671,7 +836,7 @@ foreach item [lsort -index 0 -integer [lsort -index 1 -integer $order]] {
         continue
     }
     set best ""
-    foreach option {buf_2 buf_1} {
+    foreach option [expr {$limit == $signal_beside ? {buf_1 buf_2} : {buf_2 buf_1}}] {
         foreach inst [dict get $free $option] {
             set gap [distance [centre $inst] $from]
             if {$gap <= $limit && ($best eq "" || $gap < [lindex $best 0])} {
@@ -696,6 +861,7 @@ foreach item [lsort -index 0 -integer [lsort -index 1 -integer $order]] {
     dict set chosen_kind $name $option
     lappend logic [list $name buf $owner [list A $source]]
     dict set drives $source $name
+    dict set drive_from $source $from
     puts [format "eco2: %-14s buf    on %-22s drives %s, %.1f um to its farthest load" $name [$inst getName] $source [um $farthest]]
 }
 
@@ -736,6 +902,53 @@ dict for {name inst} $chosen {
 }
 
 # Wire the inputs
+# Each spare clock gate takes an ungated leaf of its own, so that no leaf
+# gains more than one long branch, and one that feeds registers alone: the
+# leaves that feed the root gates come early, by the depth of the trees
+# behind those gates. Among those within 450 um it takes the one whose clock
+# arrives first, counting 1 ps for each micron of branch, in the order of the
+# list: the time base's low bits first, whose carries run through every
+# higher bit to the wrap.
+set gate_taps {}
+# The clock-slew step after this stage names the leaves whose clock pins a
+# branch took over the typical corner's limit; a second round leaves them out.
+set avoid_taps {}
+if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
+    set handle [open $::env(ECO_AVOID)]
+    foreach name [split [read $handle] \n] {
+        if {[string trim $name] ne ""} {
+            dict set avoid_taps [string trim $name] 1
+            puts "eco2: the ungated leaf [string trim $name] takes no spare clock gate"
+        }
+    }
+    close $handle
+}
+set tap_reach [expr {450 * $dbu}]
+set tap_cost 0.001
+proc earliest_leaf {place} {
+    global core_clocks gate_taps tap_reach tap_cost dbu leaf_arrival avoid_taps
+    set best ""
+    foreach net $core_clocks {
+        if {[dict exists $gate_taps [$net getName]] || [drives_gate $net] || [input_count $net] >= 8 || \
+            [dict exists $avoid_taps [$net getName]]} {
+            continue
+        }
+        set gap [distance [driver_place $net] $place]
+        if {$gap > $tap_reach} {
+            continue
+        }
+        set arrival [dict get $leaf_arrival [$net getName]]
+        set cost [expr {$arrival + $tap_cost * $gap / $dbu}]
+        if {$best eq "" || $cost < [lindex $best 2]} {
+            set best [list $gap $net $cost $arrival]
+        }
+    }
+    if {$best eq ""} {
+        error "eco2: no ungated leaf with room within [um $tap_reach] um of [um [lindex $place 0]] [um [lindex $place 1]]"
+    }
+    puts [format "eco2: ungated leaf %s, clocked at %.3f ns, %.1f um away" [[lindex $best 1] getName] [lindex $best 3] [um [lindex $best 0]]]
+    return [lrange $best 0 1]
+}
 # An o21ai standing for a NOR takes the two inputs on A1 and A2. An AND of X
 # and Y is an a21o with B1 left tied low, or a multiplexer that selects Y by X
 # over its tied-low A0; an OR is an a21o with X on both A inputs, or a
@@ -756,8 +969,12 @@ foreach entry $logic {
             set pin [dict get {A A1 B A2} $pin]
         }
         if {$source in {scan_enable core_clock}} {
-            set trees [expr {$source eq "scan_enable" ? $enables : $core_clocks}]
-            lassign [nearest_with_room $trees [centre $inst] 8] gap net
+            if {$source eq "scan_enable"} {
+                lassign [nearest_with_room $enables [centre $inst] 8] gap net
+            } else {
+                lassign [earliest_leaf [centre $inst]] gap net
+                dict set gate_taps [$net getName] 1
+            }
             puts [format "eco2: %s/%s takes %s at %.1f um" [$inst getName] $pin [$net getName] [um $gap]]
         } elseif {$source eq "tie_high"} {
             regexp {^(spare_c\d+)_} [$inst getName] -> cluster
@@ -765,7 +982,8 @@ foreach entry $logic {
             if {$net eq "NULL"} {
                 error "eco2: no tie-high net in cluster $cluster"
             }
-        } elseif {[dict exists $drives $source] && $name ne [dict get $drives $source]} {
+        } elseif {[dict exists $drives $source] && $name ne [dict get $drives $source] && \
+            [distance [centre $inst] [dict get $drive_from $source]] > $near_reader} {
             set net [dict get $outputs [dict get $drives $source]]
         } elseif {[dict exists $copies $source] && $name ne "copy_$source"} {
             set net [dict get $outputs copy_$source]
@@ -787,8 +1005,11 @@ dict for {name chain_load} $copies {
 
 # Move each tap's loads to its new driver
 dict for {name loads} $tap_of {
-    set driver [expr {[dict exists $drives $name] ? [dict get $drives $name] : $name}]
     foreach iterm $loads {
+        set driver $name
+        if {[dict exists $drives $name] && [distance [centre [$iterm getInst]] [dict get $drive_from $name]] > $near_reader} {
+            set driver [dict get $drives $name]
+        }
         reconnect $iterm [dict get $outputs $driver]
     }
     puts "eco2: [llength $loads] loads of tap $name now driven by [[dict get $chosen $name] getName]"
@@ -824,9 +1045,46 @@ dict for {name inst} $chosen {
 # hang on one leaf of the monitor's clock tree, and takes that leaf as its
 # clock: the shift paths into and out of it then see no skew. The pair
 # nearest the flop is taken among the leaves within reach that have room.
-# Where there is none, the flop goes after the nearest register whose
-# successor hangs on the monitor's tree, and the hold repair below takes any
-# shift path that the skew makes too short.
+# Where there is none, as for a flop behind a spare clock gate, the flop goes
+# between the nearest two registers of the core clock that follow each other
+# on a chain, and the hold repair below takes any shift path that the skew
+# makes too short.
+
+# Follow a clock net up through buffers and clock gates to its source net
+set root_cache {}
+proc clock_root {net} {
+    global root_cache
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set start [$net getName]
+    if {[dict exists $root_cache $start]} {
+        return [dict get $root_cache $start]
+    }
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_buf* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            set net ""
+            break
+        }
+    }
+    set root [expr {$net eq "" ? "" : [$net getName]}]
+    dict set root_cache $start $root
+    return $root
+}
 set links {}
 foreach inst [$block getInsts] {
     set iterm [$inst findITerm SCD]
@@ -857,6 +1115,9 @@ foreach candidate [$block getInsts] {
 puts "eco2: [llength $pairs] chain links join two registers on one leaf of the monitor's clock tree"
 set used_links {}
 foreach name $flops {
+    if {$name in $gated_flops} {
+        continue
+    }
     set inst [dict get $chosen $name]
     set leaf [expr {[dict exists $leaf_of $name] ? [dict get $leaf_of $name] : ""}]
     set best ""
@@ -867,7 +1128,7 @@ foreach name $flops {
             continue
         }
         if {$net ne $leaf && ([dict get $leaf_room [$net getName]] < 1 || \
-            [distance [driver_place $net] [centre $inst]] > $clock_reach)} {
+            [distance [driver_place $net] [centre $inst]] > [reach_of $net])} {
             continue
         }
         set gap [distance [centre $candidate] [centre $inst]]
@@ -889,7 +1150,8 @@ foreach name $flops {
                 continue
             }
             if {![[$driver getMaster] isSequential] || [string match u_host.* [plain_name $driver]] || \
-                [[[$next getInst] findITerm CLK] getNet] ni $leaves} {
+                [clock_root [[$driver findITerm CLK] getNet]] ne "clk" || \
+                [clock_root [[[$next getInst] findITerm CLK] getNet]] ne "clk"} {
                 continue
             }
             set gap [distance [centre $driver] [centre $inst]]
@@ -897,7 +1159,7 @@ foreach name $flops {
                 set best [list $gap $link $next $leaf]
             }
         }
-        puts "eco2: [$inst getName] has no register pair on one leaf within reach, and takes the nearest link whose next register hangs on the monitor's tree"
+        puts "eco2: [$inst getName] has no register pair on one leaf within reach, and takes the nearest link between registers of the core clock"
     }
     if {$best eq ""} {
         error "eco2: no chain link for [$inst getName]"
@@ -915,6 +1177,89 @@ foreach name $flops {
     reconnect [$inst findITerm SCD] $link
     puts [format "eco2: %s joins the chain after %s, before %s, clocked by %s, %.1f um away" [$inst getName] \
         [$link getName] [plain_name [$next getInst]] [[[$inst findITerm CLK] getNet] getName] [um $gap]]
+}
+
+# Stitch the flops behind spare clock gates into short stretches of a chain
+# Their clocks come later than the design's registers around them, so each
+# one between two design registers would need hold buffers, and a chain link
+# across the column would load its flop's output, which the change's setup
+# paths start from. They go in groups of up to four neighbours, each group
+# one after another between the two registers of the core clock nearest its
+# first flop, in the order of a walk to the nearest neighbour: only the entry
+# to a stretch sees the design's earlier clock, and its exit runs from a late
+# clock to an early one, which costs setup alone.
+proc chain_link_near {place} {
+    global links used_links block
+    set best ""
+    foreach link_name [dict keys $links] {
+        set link [$block findNet $link_name]
+        set next [lindex [dict get $links $link_name] 0]
+        set driver ""
+        foreach iterm [$link getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [dict exists $used_links $link_name] || [llength [dict get $links $link_name]] != 1} {
+            continue
+        }
+        if {![[$driver getMaster] isSequential] || [string match u_host.* [plain_name $driver]] || \
+            [clock_root [[$driver findITerm CLK] getNet]] ne "clk" || \
+            [clock_root [[[$next getInst] findITerm CLK] getNet]] ne "clk"} {
+            continue
+        }
+        set gap [distance [centre $driver] $place]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $link $next]
+        }
+    }
+    if {$best eq ""} {
+        error "eco2: no chain link near [um [lindex $place 0]] [um [lindex $place 1]]"
+    }
+    return $best
+}
+set group_reach [expr {250 * $dbu}]
+set left $gated_flops
+while {[llength $left]} {
+    # Start from the southmost flop left, and take its nearest neighbours
+    set start [lindex [lsort -integer -index 1 [lmap name $left {list $name [lindex [centre [dict get $chosen $name]] 1]}]] 0 0]
+    set group [list $start]
+    set others [lsearch -all -inline -not -exact $left $start]
+    foreach item [lsort -integer -index 1 [lmap name $others {list $name [distance [centre [dict get $chosen $start]] [centre [dict get $chosen $name]]]}]] {
+        if {[llength $group] < 4 && [lindex $item 1] <= $group_reach} {
+            lappend group [lindex $item 0]
+        }
+    }
+    set left [lmap name $left {expr {$name in $group ? [continue] : $name}}]
+    # Walk the group from the flop nearest its link
+    lassign [chain_link_near [centre [dict get $chosen $start]]] gap link next
+    set link_driver ""
+    foreach iterm [$link getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set link_driver [$iterm getInst]
+        }
+    }
+    set here [centre $link_driver]
+    set stretch {}
+    set rest $group
+    while {[llength $rest]} {
+        set nearest [lindex [lsort -integer -index 1 [lmap name $rest {list $name [distance $here [centre [dict get $chosen $name]]]}]] 0 0]
+        lappend stretch $nearest
+        set here [centre [dict get $chosen $nearest]]
+        set rest [lsearch -all -inline -not -exact $rest $nearest]
+    }
+    dict set used_links [$link getName] 1
+    set previous $link
+    foreach name $stretch {
+        set inst [dict get $chosen $name]
+        reconnect [$inst findITerm SCD] $previous
+        lappend link_pins [$inst findITerm SCD]
+        set previous [dict get $outputs $name/Q]
+    }
+    reconnect $next $previous
+    lappend link_pins $next
+    puts [format "eco2: %s join the chain after %s, before %s, %.1f um from the first" [join $stretch ", "] \
+        [$link getName] [plain_name [$next getInst]] [um $gap]]
 }
 
 # Hold the used spares and their tie nets again
@@ -1068,7 +1413,7 @@ foreach name [dict keys $rerouted] {
         }
     }
 }
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     set misses {}
     foreach iterm $link_pins {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -1094,6 +1439,9 @@ for {set round 1} {$round <= 3} {incr round} {
         set place [centre [$iterm getInst]]
         set best ""
         foreach option {buf_1 buf_2} {
+            if {$best ne "" && [lindex $best 0] <= 150 * $dbu} {
+                break
+            }
             foreach inst [dict get $free $option] {
                 set gap [distance [centre $inst] $place]
                 if {$best eq "" || $gap < [lindex $best 0]} {
@@ -1219,6 +1567,18 @@ set rerouted [dict size $rerouted]
 puts "eco2: $rerouted nets routed again"
 if {[llength $added] || $removed || [llength $resized] || [llength $moved]} {
     error "eco2: the change is not in metal only"
+}
+
+# Keep to half of the spares: at most 17 clusters' worth of each cell
+set per_master {}
+dict for {name inst} $chosen {
+    dict incr per_master [[$inst getMaster] getName]
+}
+dict for {master count} $per_master {
+    puts "eco2: $count of the 35 spare $master cells used"
+    if {$count > 17} {
+        error "eco2: $count spare $master cells used, more than 17 clusters' worth"
+    }
 }
 
 # List the used spares for the own checks
