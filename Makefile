@@ -1133,7 +1133,7 @@ ECO2_WORKLOADS := full_load,partial_load,idle,standby
 ECO2_SIGNOFF_DIR ?= build/signoff-eco2
 ECO2_CLOCK_RUNS := idle,partial_load,mbist,standby,standby_cases,stall_states,stall_full_load
 
-.PHONY: eco2-netlist eco2-scan-shift eco2-xprop eco2-clock-gating eco2-power eco2-clock-bench \
+.PHONY: eco2-spares-table eco2-netlist eco2-scan-shift eco2-xprop eco2-clock-gating eco2-power eco2-clock-bench \
     release-3.0-stall eco2-spares-bad-list eco2-current-density eco2-own-checks
 
 eco2-netlist: $(ECO2_FLOW_DIR)/6_final.odb
@@ -1152,10 +1152,24 @@ eco2-xprop: $(ECO2_DIR)/patched
 eco2-clock-gating: eco2-netlist
 	scripts/clock_gating $(ECO2_CHECK_ARGS) 2>&1 | tee $(ECO2_CHECKS_DIR)/clock_gating.log
 
-eco2-power: $(ECO2_DIR)/patched eco2-netlist
+# The stall against its reference on the changed netlist, and on release
+# 3.0's netlist with the same bench: release 3.0 keeps the stalled frame and
+# u_cg_mon open, so its figures stand beside the change's, and judged it must
+# fail the stall's tolerance
+eco2-power: $(ECO2_DIR)/patched eco2-netlist compact-netlist
 	scripts/power $(ECO2_CHECK_ARGS) --parasitics $(ECO2_SIGNOFF_DIR)/parasitics \
-	    --workloads $(ECO2_WORKLOADS) --standby-tolerance derive --work $(ECO2_CHECKS_DIR)/power \
+	    --workloads $(ECO2_WORKLOADS) --stall --standby-tolerance derive --work $(ECO2_CHECKS_DIR)/power \
 	    2>&1 | tee $(ECO2_CHECKS_DIR)/power.log
+	if scripts/power --flow $(COMPACT_FLOW_DIR) --design $(ECO2_DESIGN) --netlist $(COMPACT_NETLIST) \
+	    --parasitics $(COMPACT_SIGNOFF_DIR)/parasitics --workloads idle --stall --standby-tolerance derive \
+	    --work $(ECO2_CHECKS_DIR)/power_release_3.0 > $(ECO2_CHECKS_DIR)/power_release_3.0.log 2>&1; then \
+	    echo "power: release 3.0 passes the stall's tolerance, and must not"; exit 1; \
+	elif grep -q "standard-cell stall power is" $(ECO2_CHECKS_DIR)/power_release_3.0.log; then \
+	    echo "power: release 3.0 on the same stimulus, failing the stall's tolerance as it must:"; \
+	    grep -E "stall / reference|stall power is" $(ECO2_CHECKS_DIR)/power_release_3.0.log; \
+	else \
+	    echo "power: the stall check on release 3.0 did not run (log $(ECO2_CHECKS_DIR)/power_release_3.0.log)"; exit 1; \
+	fi
 
 # Clock requests after the stalls, on the changed netlist, and on release
 # 3.0's RTL and netlist, which keep u_cg_mon open through a stall as the check
@@ -1167,11 +1181,11 @@ eco2-clock-bench: $(ECO2_DIR)/patched eco2-netlist
 release-3.0-stall: $(ECO2_DIR)/patched compact-netlist
 	mkdir -p $(ECO2_CHECKS_DIR)
 	status=0; \
-	scripts/clock_bench --rtl --design $(COMPACT_DESIGN) --bench-design $(ECO2_DESIGN) --runs stall_states,stall_full_load \
+	scripts/clock_bench --rtl --design $(COMPACT_DESIGN) --bench-design $(ECO2_DESIGN) --runs stall_states \
 	    --expect fail --work $(ECO2_CHECKS_DIR)/clock_bench_release_3.0_rtl \
 	    2>&1 | tee $(ECO2_CHECKS_DIR)/clock_bench_release_3.0_rtl.log || status=1; \
 	scripts/clock_bench --flow $(COMPACT_FLOW_DIR) --design $(ECO2_DESIGN) --netlist $(COMPACT_NETLIST) \
-	    --runs stall_states,stall_full_load --expect fail --work $(ECO2_CHECKS_DIR)/clock_bench_release_3.0 \
+	    --runs stall_states --expect fail --work $(ECO2_CHECKS_DIR)/clock_bench_release_3.0 \
 	    2>&1 | tee $(ECO2_CHECKS_DIR)/clock_bench_release_3.0.log || status=1; \
 	exit $$status
 
@@ -1312,6 +1326,16 @@ eco2-early: $(ECO2_SYNTH_DIR)/$(COMPACT).v
 # The grid's layers TopVia1 (125/0) and TopMetal1 (126/0) must not change;
 # the check is also run once asking Metal5 (67/0) to stay, which must fail.
 .PHONY: eco2-layers
+
+# Used and free spares by cluster, for the integration notes; the committed
+# table names the run whose layout it read
+ECO2_SPARES_TABLE := doc/generated/eco2_spares.rst
+ECO2_RECORD_RUN := run 34
+
+eco2-spares-table: $(ECO2_FLOW_DIR)/6_final.odb
+	mkdir -p $(dir $(ECO2_SPARES_TABLE))
+	scripts/spares_table --def $(ECO2_FLOW_DIR)/6_final.def --spares $(ECO2_SPARES) --run "$(ECO2_RECORD_RUN)" \
+	    --out $(ECO2_SPARES_TABLE)
 
 eco2-layers: $(ECO2_FLOW_DIR)/6_final.gds $(COMPACT_FLOW_DIR)/6_final.gds
 	mkdir -p $(ECO2_CHECKS_DIR)

@@ -2416,12 +2416,27 @@ No cell is added, removed, resized or moved, and the base layers stay as
 they are.
 Timing is closed with spare cells and wiring only, and a hold or slew repair
 that needs a cell takes a spare buffer.
-The spare flops taken into use get the monitor's reset and its gated clock,
-each from the nearest net of the reset tree and of the clock tree with room
-for one more load, so no spare clock gate is needed.
-They join a ``clk`` scan chain at the register beside them whose successor
-hangs on a leaf of the monitor's clock tree too, and count as design flops
-from then on.
+The spare flops taken into use get the monitor's reset from the nearest net
+of its reset tree with room for one more load, and the monitor's gated clock
+in one of two ways.
+A flop within reach of a leaf of the monitor's clock tree hangs on that
+leaf.
+The column lies out of that tree's reach, but the ungated clock tree runs
+down it, and its leaves that feed registers alone arrive at about the
+monitor's leaves' latency less a gate's delay.
+A flop there takes the spare clock gate of its own cluster, clocked from the
+nearest such leaf that no other spare gate takes and enabled by
+``u_cg_mon``'s enable ORed with ``scan_en`` in a spare gate, since the spare
+clock gate has no test enable: that is the monitor's clock, gated as
+``u_cg_mon`` gates it.
+The stage then times every register's clock pin at the typical corner, and
+runs once more without the ungated leaves on which a branch took a pin over
+145 ps.
+The flops behind spare gates join ``clk`` scan chains in short stretches of
+neighbours between two registers of the core clock, the earliest clock
+first, so that only a stretch's entry needs a hold repair; the others join a
+chain beside them, between two registers of their leaf where there are such.
+All count as design flops from then on.
 A register at the library's fanout limit of eight is read through a spare
 buffer that also takes over its scan-chain load.
 
@@ -2434,13 +2449,17 @@ design review*, DR-M3).
 The change takes at most 17 clusters' worth of each kind of cell, less than
 half of the 35, from the clusters nearest its loads, and leaves the others
 near the monitor for a later change (*Mondego-ACS design review*, DR-M4).
-The clusters within reach of the monitor are the eight of the north band and
-the ten of the column, and the function needs 15 of their flops.
 The stage takes each cell from the nearest free spare of its kind: the taps'
 gates beside the loads they drive, the idle decode beside the monitor's frame
-registers in the north-west, the flags in the middle of the column beside most
-taps, and the time base bit by bit along the north band from the north-west
-corner.
+registers in the north-west, the flags of paths 1 and 2 and the wrap in the
+middle of the column beside most taps, the flags of paths 0 and 3 in the
+north-west, and the time base in the column's other clusters near the
+ungated tree and at its north end.
+A ripple of nine weak spare gates through the column misses the cycle, so
+the time base's carries come from a prefix network of two-input NAND and NOR
+gates, four levels deep, whose last node is the wrap's input.
+A spare buffer beside a driver takes the far loads of a long net, and the
+near ones stay on the driver.
 *Mondego-ACS integration notes*, section Engineering change 2, lists the
 spares used by cluster and those left.
 

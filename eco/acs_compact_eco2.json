@@ -60,19 +60,14 @@
       "+test=partial_load",
       "+test=idle",
       "+test=host_traffic",
-      "+test=core_reset",
-      "+test=host_reset",
+      "+test=resets",
       "+test=switching",
       "+test=mbist",
       "+test=limits",
       "+test=standby",
       "+test=standby_cases",
       "+test=full_filter",
-      "+test=stall_states",
-      "+test=stall_full_load",
-      "+test=stall_window",
-      "+test=stall_resume",
-      "+test=stall_across"
+      "+test=stall"
     ],
     "defines": {
       "ACS_TB_TWO_MACS": "1",

@@ -92,12 +92,13 @@ patch = "tests/faults/drm5_resume_frame_lost.patch"
 fails = "bench"
 
 # Clock requests of every gate against the run-on of the specification, on the
-# power workloads, the memory BIST and the path disables
+# power workloads, the memory BIST, the path disables and the stalls
 [[extra_bench]]
 top = "acs_clock_tb"
 files = ["build/compact_eco2/tb/acs_tb.sv", "build/compact_eco2/tb/acs_clock_tb.sv"]
 defines = { ACS_TB_TWO_MACS = "1" }
-plusargs = ["+test=idle", "+test=partial_load", "+test=mbist", "+test=standby", "+test=standby_cases"]
+plusargs = ["+test=idle", "+test=partial_load", "+test=mbist", "+test=standby", "+test=standby_cases",
+            "+test=stall_states", "+test=stall_full_load"]
 
 # Feed points of the chip grid on the compact outline: five TopMetal1 taps per
 # rail, at the core centre and a quarter of the core width and height in from
