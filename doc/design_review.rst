@@ -597,3 +597,83 @@ requirements, the plan and release 2.0's layout and reports.
      - The specification's goal is at most 2,620,000 µm², and area that the
        floorplan needs comes from inside the outline.
      - the goals check of every compact sign-off (runs 32 and 33)
+
+
+Engineering change 2
+====================
+
+The plan of engineering change 2 (*Mondego-ACS specification*, section
+Engineering change 2) was reviewed in the same way, by reading the
+requirements, the plan, the specification's monitor, run-on and spare
+sections, the monitor's RTL with engineering change 1, and the compact's
+spare records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-M1
+     - A stalled path keeps its enable bit, and ``u_cg_path<p>`` is open
+       while the bit is set, so its sample registers and clock branch switch
+       through the stall: about 80 µW against a tolerance of 4% of the idle
+       figure (about 40 µW). Compared with idle, the stall power target
+       could not pass.
+     - serious
+     - The reference is the same stimulus with the stalled frame never
+       monitored (the path enabled and the monitor idle), within the derived
+       tolerance, with release 3.0's figure on the same stimulus beside it.
+     - the own power check's ``stall_power`` and ``stall_reference`` runs on
+       the changed netlist and on release 3.0's (``make eco2-power``, run 34)
+   * - DR-M2
+     - One stall bound per path needs a 9- or 10-bit counter per path, 36
+       to 40 flops, against 18 spare flops within reach; a shared prescaler
+       makes gaps near the bound drop or not by phase, and at two slots the
+       bound equals the gap of a sample one slot late.
+     - serious
+     - The specification states a window of 1,025 to 2,048 cycles after the
+       last sample, from a shared 10-bit time base and one flag per path;
+       its earliest point lies beyond two slots and the stagger (704
+       cycles). The bench runs gaps ending just before the window beside
+       gaps ending after it.
+     - the ``stall_window`` part of the bench's ``stall`` run, which fails on
+       release 3.0's RTL and with the fault
+       ``tests/faults/drm2_window_one_slot_early.patch`` (the sign-off's
+       faults check, run 34)
+   * - DR-M3
+     - The frozen check matches cells by name, so used spares keep their
+       ``spare_`` names, while release 3.0's own checks require every such
+       cell to be tied, off the chains and counted apart.
+     - serious
+     - The stage writes the list of spares it used; the scan, gating,
+       power, clock-request and spare checks count the listed cells as
+       design cells and the rest apart, and the integration notes take
+       their table from the same list.
+     - the own checks on the changed netlist, each seen failing on three bad
+       lists (``make eco2-spares-bad-list``, run 34)
+   * - DR-M4
+     - Half of the spares was planned as 18 clusters' worth, every cluster
+       near the monitor, which would leave none there for a later change.
+     - minor
+     - At most 17 clusters' worth of each kind, taken from the clusters
+       nearest the change's loads; the stage fails above that.
+     - the stage's count by cell, which fails above 17, and the integration
+       notes' table of used and free spares by cluster (run 34: 17 clusters
+       touched, 18 left whole, at most 15 of a kind)
+   * - DR-M5
+     - A registered stall level that masks the monitor's capture still reads
+       1 in the cycle of the resuming sample, so a frame that starts there
+       is lost; and a run with only a short gap keeps its frame on release
+       3.0 too, so it cannot fail there.
+     - minor
+     - The stall is masked in the cycle of a sample of its path, so the
+       resuming sample is taken and a frame starting at it is monitored;
+       each window run pairs short gaps with long ones.
+     - the ``stall_resume`` part of the bench's ``stall`` run, which fails on
+       release 3.0's RTL and with the fault
+       ``tests/faults/drm5_resume_frame_lost.patch`` (the sign-off's faults
+       check, run 34)

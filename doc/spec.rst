@@ -2474,7 +2474,11 @@ ports, pins, pin order, outline and base layers, and the grid's layers
 The equivalence check compares the changed netlist with the synthesized
 patched RTL.
 
-The bench adds five runs, each of which must fail on release 3.0:
+The bench adds five stall scenarios, each of which must fail on release 3.0.
+Each can run on its own by its name, and the sign-off runs them as the five
+parts of one run, ``stall``, each from its own bring-up, so that the bench
+stays within the sign-off's twelve runs; the reset runs ``core_reset`` and
+``host_reset`` likewise run as the parts of ``resets``.
 
 .. list-table:: Bench runs of engineering change 2
    :header-rows: 1
@@ -2497,6 +2501,14 @@ The bench adds five runs, each of which must fail on release 3.0:
 
 The project's scripts measure the change's own targets on the routed netlist:
 ``u_cg_mon`` closed from the bound above after a stall, as a cycle count of
-the clock-request bench, and the standard-cell power during a stall within
-the derived tolerance of its reference.
+the clock-request bench in ``stall_states`` (at full load the other paths'
+frames keep ``u_cg_mon`` open, so there the bench checks the gate's windows
+and the main bench the drop), and the standard-cell power during a stall
+within the derived tolerance of its reference.
+The power runs ``stall_power`` and ``stall_reference`` give the same stimulus
+at partial load with path 0 alone, stopped under capture of a monitored frame
+and at the same sample of a frame that the monitor does not take, and count
+20,000 cycles from 16 cycles after the bound of the latest drop; the path
+stays enabled in both, so ``u_cg_path0`` is open in both (*Mondego-ACS design
+review*, DR-M1).
 Every target of release 3.0 holds unchanged.
