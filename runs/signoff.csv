@@ -48,6 +48,32 @@ acs_compact,setup_slack_ns,0.044061
 acs_compact,synth_cells,36118
 acs_compact,timed_endpoints,38859
 acs_compact,wire_length_um,3.66937e+06
+acs_compact_eco2,bench_crowded_latency_cycles,323
+acs_compact_eco2,bench_cycles_per_output,64
+acs_compact_eco2,bench_idle_end_ns,270357
+acs_compact_eco2,bench_idle_start_ns,120117
+acs_compact_eco2,bench_latency_cycles,72
+acs_compact_eco2,bench_load_end_ns,1.36913e+06
+acs_compact_eco2,bench_load_start_ns,984996
+acs_compact_eco2,bench_lock_wait_cycles,32
+acs_compact_eco2,bench_mbist_cycles,5194
+acs_compact_eco2,bench_peak_deviation_max,7691
+acs_compact_eco2,bench_standby_end_ns,1.40052e+06
+acs_compact_eco2,bench_standby_start_ns,1.25028e+06
+acs_compact_eco2,bench_sustained_start_ns,1.23067e+06
+acs_compact_eco2,cell_area_um2,687463
+acs_compact_eco2,core_area_um2,2.55645e+06
+acs_compact_eco2,die_area_um2,2.59533e+06
+acs_compact_eco2,excepted_endpoints,3902
+acs_compact_eco2,exceptions,13
+acs_compact_eco2,hold_slack_ns,0.073704
+acs_compact_eco2,max_delays_ns,7.5
+acs_compact_eco2,period_ns,7.512
+acs_compact_eco2,power_mw,37.7129
+acs_compact_eco2,setup_slack_ns,0.043625
+acs_compact_eco2,synth_cells,36157
+acs_compact_eco2,timed_endpoints,39018
+acs_compact_eco2,wire_length_um,3.70675e+06
 acs_eco1,bench_crowded_latency_cycles,323
 acs_eco1,bench_cycles_per_output,64
 acs_eco1,bench_idle_end_ns,270357
