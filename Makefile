@@ -1156,11 +1156,11 @@ eco2-clock-gating: eco2-netlist
 # 3.0's netlist with the same bench: release 3.0 keeps the stalled frame and
 # u_cg_mon open, so its figures stand beside the change's, and judged it must
 # fail the stall's tolerance
-eco2-power: $(ECO2_DIR)/patched eco2-netlist compact-netlist
+eco2-power: $(ECO2_DIR)/patched eco2-netlist $(ECO2_FLOW_DIR)/release_3.0.v
 	scripts/power $(ECO2_CHECK_ARGS) --parasitics $(ECO2_SIGNOFF_DIR)/parasitics \
 	    --workloads $(ECO2_WORKLOADS) --stall --standby-tolerance derive --work $(ECO2_CHECKS_DIR)/power \
 	    2>&1 | tee $(ECO2_CHECKS_DIR)/power.log
-	if scripts/power --flow $(COMPACT_FLOW_DIR) --design $(ECO2_DESIGN) --netlist $(COMPACT_NETLIST) \
+	if scripts/power --flow $(COMPACT_FLOW_DIR) --design $(ECO2_DESIGN) --netlist $(ECO2_FLOW_DIR)/release_3.0.v \
 	    --parasitics $(COMPACT_SIGNOFF_DIR)/parasitics --workloads idle --stall --standby-tolerance derive \
 	    --work $(ECO2_CHECKS_DIR)/power_release_3.0 > $(ECO2_CHECKS_DIR)/power_release_3.0.log 2>&1; then \
 	    echo "power: release 3.0 passes the stall's tolerance, and must not"; exit 1; \
@@ -1178,13 +1178,13 @@ eco2-clock-bench: $(ECO2_DIR)/patched eco2-netlist
 	scripts/clock_bench $(ECO2_CHECK_ARGS) --runs $(ECO2_CLOCK_RUNS) --expect pass \
 	    --work $(ECO2_CHECKS_DIR)/clock_bench 2>&1 | tee $(ECO2_CHECKS_DIR)/clock_bench.log
 
-release-3.0-stall: $(ECO2_DIR)/patched compact-netlist
+release-3.0-stall: $(ECO2_DIR)/patched $(ECO2_FLOW_DIR)/release_3.0.v
 	mkdir -p $(ECO2_CHECKS_DIR)
 	status=0; \
 	scripts/clock_bench --rtl --design $(COMPACT_DESIGN) --bench-design $(ECO2_DESIGN) --runs stall_states \
 	    --expect fail --work $(ECO2_CHECKS_DIR)/clock_bench_release_3.0_rtl \
 	    2>&1 | tee $(ECO2_CHECKS_DIR)/clock_bench_release_3.0_rtl.log || status=1; \
-	scripts/clock_bench --flow $(COMPACT_FLOW_DIR) --design $(ECO2_DESIGN) --netlist $(COMPACT_NETLIST) \
+	scripts/clock_bench --flow $(COMPACT_FLOW_DIR) --design $(ECO2_DESIGN) --netlist $(ECO2_FLOW_DIR)/release_3.0.v \
 	    --runs stall_states --expect fail --work $(ECO2_CHECKS_DIR)/clock_bench_release_3.0 \
 	    2>&1 | tee $(ECO2_CHECKS_DIR)/clock_bench_release_3.0.log || status=1; \
 	exit $$status
