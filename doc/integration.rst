@@ -19,7 +19,10 @@ The compact derivative (cell ``acs_compact``) is the design of release 2.0
 laid out again on a die about 13% smaller, with 35 clusters of spare cells,
 and will first be released as 3.0 (*Mondego-ACS specification*, section
 Compact derivative).
-All three have the same ports, pin sides, clocks, modes and port budgets.
+Release 3.1 (level ``acs_compact_eco2``, cell ``acs_compact``) is release 3.0
+with engineering change 2 made in its metal layers (section Engineering
+change 2, release 3.1).
+All of them have the same ports, pin sides, clocks, modes and port budgets.
 Every table of figures below names the cell that it holds, and text that names
 no cell holds for every product.
 
@@ -44,6 +47,11 @@ no cell holds for every product.
      - 2,121.12 x 1,415.76
    * - compact derivative
      - ``acs_compact``
+     - 2, 128
+     - 0x41435302
+     - 1,969.92 x 1,317.48
+   * - release 3.1
+     - ``acs_compact`` (level ``acs_compact_eco2``)
      - 2, 128
      - 0x41435302
      - 1,969.92 x 1,317.48
@@ -2316,6 +2324,158 @@ A core reset during the BIST leaves every macro's contents undefined, so
 reload all filters after it.
 If ``mbist_en`` is still high when the reset ends, the BIST starts again from
 its beginning.
+
+
+Engineering change 2, release 3.1
+=================================
+
+Release 3.1, the level ``acs_compact_eco2``, is release 3.0 with engineering
+change 2 made in the metal layers alone (*Mondego-ACS specification*, section
+Engineering change 2): a path whose samples stop while its enable bit stays
+set has its monitored frame dropped 1,025 to 2,048 cycles after its last
+sample, so that ``u_cg_mon`` closes.
+Its cell is still ``acs_compact``, and its outline, ports, pins, pin order,
+base layers, constraints and port budgets are release 3.0's, which the frozen
+check of its sign-off holds against release 3.0's final DEF.
+``ID`` still reads 0x41435302; *Mondego-ACS interface*, section Stalled path,
+says how a driver or a test program tells release 3.1 from release 3.0.
+``make eco2-handoff`` writes its views from ``build/compact_eco2/flow/6_final.odb``
+into ``build/compact_eco2/flow/handoff/`` on the parasitics of its whole
+sign-off, with the same names as release 3.0's, and
+``make eco2-handoff-check`` compares its timing models with the layout at the
+slow, typical and fast corners; both passed in run 34.
+The table of pin antenna areas is release 3.0's (section Antennas): the
+script wrote the same table from the changed layout in run 34, since no port
+net changed.
+
+Spares used
+-----------
+
+The change took 113 of the 420 spare logic cells and flops (ties not
+counted) from 17 of the 35 clusters, at most 17 of any one kind, and left the
+other 18 clusters whole.
+The table, which ``make eco2-spares-table`` generated from the changed DEF
+and the stage's list of used spares, counts them by cluster.
+The list itself, with each instance's function, is
+``build/compact_eco2/flow/6_final.spares_used.txt``; the flops are listed
+with the RTL registers that they hold (``u_mon.time_base_q[0]`` to ``[9]``,
+``u_mon.time_base_wrap_q``, ``u_mon.sample_seen_q[0]`` to ``[3]``), and the
+gates with their names in the stage.
+Used spares keep their ``spare_`` names.
+
+.. include:: generated/eco2_spares.rst
+
+Eleven of the used cells are spare clock gates: the flops of the column's
+clusters take the clock gate of their own cluster, clocked from a leaf of the
+ungated ``clk`` tree and enabled by ``u_cg_mon``'s enable ORed with
+``scan_en``, and count as gated flops of the monitor.
+The four other flops hang on leaves of the monitor's clock tree.
+All 15 lie on ``clk`` scan chains.
+A later change can still take 20 flops, 24 clock gates and the gates of the
+18 untouched clusters, most of them in the south band and the north band's
+east end.
+
+Mask layers
+-----------
+
+Metal1 to Metal5 and Via1 to Via4 differ from release 3.0; every other layer
+of the GDS is the same, TopVia1 and TopMetal1 included, as
+``make eco2-layers`` found by comparing the two GDS files layer by layer in
+run 34, and as the frozen check requires of TopVia1 and TopMetal1.
+A revision of release 3.0's wafers therefore needs the nine masks of Metal1
+to Metal5 and Via1 to Via4.
+The stage routed 286 nets again, and no cell was added, removed, resized or
+moved.
+
+Timing and power that changed
+-----------------------------
+
+The figures are run 34's whole sign-off of ``acs_compact_eco2`` beside run 32's
+of release 3.0, at the slow corner unless named.
+
+.. list-table:: Release 3.1 against release 3.0
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - release 3.1 (run 34)
+     - release 3.0 (run 32)
+   * - setup slack, every mode
+     - +0.044 ns (recovery, shift)
+     - +0.044 ns (recovery, shift)
+   * - setup slack, functional
+     - +0.232 ns
+     - +0.346 ns
+   * - hold slack, fast corner, functional and shift
+     - +0.074 ns and +0.077 ns
+     - +0.071 ns and +0.086 ns
+   * - hold slack, slow corner, functional
+     - +0.101 ns
+     - +0.210 ns
+   * - ``clk`` insertion and skew at the registers
+     - 2.322 ns and 0.549 ns
+     - 2.318 ns and 0.383 ns
+   * - worst clock slew at a register, typical corner
+     - 131 ps
+     - 56 ps
+   * - port skew
+     - 0.259 ns
+     - 0.258 ns
+   * - wire length and vias
+     - 3,706,751 µm and 365,656
+     - 3,669,374 µm and 363,924
+   * - full-load power in the sustained window
+     - 37.71 mW
+     - 37.51 mW
+   * - static IR drop, worst rail
+     - 0.31% (3.38 mV, VSS)
+     - 0.31% (3.38 mV, VSS)
+   * - current density, worst segment at 1.25 times full load
+     - 32.63% of its limit
+     - 32.6% of its limit
+
+The power of the workloads comes from ``make eco2-power`` on the changed
+netlist with run 34's sign-off parasitics, at the slow corner.
+
+.. list-table:: Standard-cell power of release 3.1 (run 34), slow corner
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - workload
+     - release 3.1
+     - release 3.0
+   * - full load, whole block (own check's window)
+     - 36.85 mW
+     - 36.66 mW (run 32)
+   * - idle, standard cells, against full load
+     - 1.072 mW, 3.64%
+     - 1.009 mW, 3.45% (run 32)
+   * - partial load, whole block, against full load
+     - 9.058 mW, 24.58%
+     - 8.951 mW, 24.42% (run 32)
+   * - standby against idle, derived tolerance
+     - 100.11%, 4%
+     - 100.11%, 4% (run 32)
+   * - a stall after the bound, ``stall_power``
+     - 1.726 mW
+     - 3.657 mW (run 34, same stimulus)
+   * - the same stimulus with the stalled frame never monitored,
+       ``stall_reference``
+     - 1.726 mW
+     - 1.661 mW (run 34, same stimulus)
+   * - stall against its reference
+     - 100.02% (+0.3 µW), within 4%
+     - 220.23% (+1,997 µW), outside 4%
+
+In both stall runs path 0 stays enabled, so ``u_cg_path0`` runs in both
+(*Mondego-ACS design review*, DR-M1); in release 3.0 ``u_cg_mon`` runs through
+the stall as well, and in release 3.1 it is closed.
+Idle, partial load and the reference draw about 60 µW more than in release
+3.0: the eleven spare clock gates take their clock from leaves of the
+ungated ``clk`` tree, which switch in every cycle, whereas release 3.0's
+spare flops hung on gated leaves, and the change's branches load those
+leaves.
+Every power target of release 3.0 still holds.
 
 
 Figures

@@ -373,6 +373,19 @@ or routed design, macros included.
      - 0
      - 2.556
      - 36,118 / 44,901
+   * - 34
+     - 9567c7c, layout of 820c533
+     - engineering change 2 in metal on release 3.0's layout: six trials of
+       the stage, then the whole sign-off of ``acs_compact_eco2``: SIGNOFF
+       PASS, with its timing record, own checks, views and model check
+     - +0.044 (sign-off, every mode; functional setup +0.232)
+     - 0
+     - +0.074 (fast corner)
+     - 47 over the adjusted capacity on 45 edges of the touched nets'
+       incremental route before detailed routing, 0 after
+     - 0
+     - 2.556
+     - 36,157 / 44,901 (113 spares in use)
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
@@ -417,3 +430,4 @@ Records
 * Run 31: what a spare cluster holds
 * Run 32: the compact's first full pass and sign-off
 * Run 33: release 3.0, the compact, with every release
+* Run 34: engineering change 2 in metal, trials and sign-off
