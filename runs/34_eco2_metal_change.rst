@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Run 34: engineering change 2 in metal, trials and sign-off
-=========================================================
+==========================================================
 
 Run 34 makes engineering change 2 on release 3.0's routed database with the
 spare cells that release 3.0 carries, and signs the changed layout off whole
