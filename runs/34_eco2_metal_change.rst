@@ -151,10 +151,21 @@ The worst clock slew at a register is 130.86 ps at the typical corner, at
      - 3,706,751 um and 365,656
      - 3,669,374 um and 363,924
    * - full-load power in the sustained window
-     - FULL_31
+     - 37.71 mW
      - 37.51 mW
+   * - full load, partial load and idle, own check (mW)
+     - 36.85, 9.058 and 1.087
+     - 36.66, 8.951 and 1.024
+   * - idle and partial load against full load
+     - 3.64% and 24.58%
+     - 3.45% and 24.42%
+   * - standard-cell power in a stall after the bound, against the same
+       stimulus with the stalled frame never monitored
+     - 1.726 mW against 1.726 mW (100.02%)
+     - 3.657 mW against 1.661 mW (220.23%), release 3.0's netlist in this
+       run
    * - static IR drop, worst rail
-     - IR_31
+     - 0.31% (3.38 mV, VSS)
      - 0.31% (3.38 mV, VSS)
    * - DRC, LVS, antennas
      - 0 markers, clean, 0
