@@ -39,10 +39,10 @@ paths.
      - sign-off's verdict and the cause found
    * - leaves
      - every flop on the nearest leaf of the monitor's tree with room, up to
-       650 um away, time base from the north-east corner down the column
+       650 µm away, time base from the north-east corner down the column
      - setup -0.349 ns (``spare_c19_flop`` to ``u_mon.tag_address[0]``),
        clock slew 404 ps at ``spare_c19_flop/CLK`` (33 pins over 150 ps),
-       304 fF on a spare buffer: the column lies 450 to 950 um from the
+       304 fF on a spare buffer: the column lies 450 to 950 µm from the
        monitor's tree, and the long branches slowed the leaves
    * - upper nets
      - flops on the monitor tree's upper nets, reach by driver strength
@@ -54,7 +54,7 @@ paths.
        nearest ungated leaf; time base in the column's south end
      - the leaves that feed root gates arrive 0.5 to 1.75 ns, the others
        2.3 ns; once those were left out: setup -0.164 ns on the carry ripple
-       into the wrap (launch 0.48 ns late behind a 318 um branch), clock
+       into the wrap (launch 0.48 ns late behind a 318 µm branch), clock
        slew 160 ps on three leaves with long branches
    * - scan stretches, near loads
      - gated flops on the chains in short stretches, a long net's near loads
@@ -65,7 +65,7 @@ paths.
      - the typical corner's clock slew timed after the stage, and the
        stage run again without the leaves over 145 ps
      - the south end's clusters then lay beyond every leaf left (no leaf
-       within 450 um of ``spare_c13``), so that geometry could not be
+       within 450 µm of ``spare_c13``), so that geometry could not be
        clocked from the ungated tree
    * - prefix network (kept)
      - the time base in the column's middle and north end, its carries from
@@ -148,8 +148,8 @@ The worst clock slew at a register is 130.86 ps at the typical corner, at
        each with free tracks; 0 violations after
      - 2,129 tracks (whole route), 0 violations after
    * - wire length and vias
-     - 3,706,751 um and 365,656
-     - 3,669,374 um and 363,924
+     - 3,706,751 µm and 365,656
+     - 3,669,374 µm and 363,924
    * - full-load power in the sustained window
      - 37.71 mW
      - 37.51 mW
