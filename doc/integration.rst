@@ -2484,8 +2484,9 @@ Figures
 Every figure in the README's table of targets and results names the run that
 produced it, and ``runs/`` keeps the table of runs and a record of each run
 that decided something.
-The figures of ``acs_two_macs`` in these notes come from runs 27 and 29, and
-those of ``acs_compact`` from run 32.
+The figures of ``acs_two_macs`` in these notes come from runs 27 and 29,
+those of ``acs_compact`` from run 32, and those of release 3.1
+(``acs_compact_eco2``) from run 34.
 The power of the workloads comes from the testbench's activity, and a
 figure that rests on an abstract or typical-only SRAM model is marked as an
 estimate.
