@@ -386,6 +386,19 @@ or routed design, macros included.
      - 0
      - 2.556
      - 36,157 / 44,901 (113 spares in use)
+   * - 35
+     - 5196f0a (clean clone)
+     - ``make signoff`` of all five levels and the release run of
+       ``acs_compact_eco2``: SIGNOFF PASS for each, release 3.1 on run 34's
+       layout
+     - +0.044 (sign-off, every mode; functional setup +0.232)
+     - 0
+     - +0.074 (fast corner)
+     - 47 over the adjusted capacity on 45 edges of the touched nets'
+       incremental route before detailed routing, 0 after
+     - 0
+     - 2.556
+     - 36,157 / 44,901 (113 spares in use)
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
@@ -431,3 +444,4 @@ Records
 * Run 32: the compact's first full pass and sign-off
 * Run 33: release 3.0, the compact, with every release
 * Run 34: engineering change 2 in metal, trials and sign-off
+* Run 35: release 3.1, engineering change 2, with every release
