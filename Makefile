@@ -1086,6 +1086,9 @@ $(ECO2_FLOW_DIR)/6_taps.txt: $(ECO2_FLOW_DIR)/release_3.0.v flow/eco2_frontier.p
 
 eco2: $(ECO2_FLOW_DIR)/6_final.gds $(ECO2_NAMED_DIR)/$(COMPACT).v
 
+# Release 3.1 is compared byte for byte with run 35 as the others are
+release-rebuild-check: $(ECO2_FLOW_DIR)/6_final.odb $(ECO2_SYNTH_DIR)/$(COMPACT).v
+
 # The stage runs again, at most twice, leaving out of its clock taps the
 # ungated leaves on which the typical corner's clock slew step finds a clock
 # pin over 145 ps; that step exits with 3 for such a round and 1 on an error.
