@@ -2303,8 +2303,10 @@ To run it:
 
 #. Hold ``test_mode`` and ``scan_en`` at 0, release ``rst_n``, and run ``clk``
    at 133.12 MHz.
-#. Clear the path enables through the host port (``CTRL``), because the
-   paths restart at the end of the BIST with every coefficient at 0.
+#. Clear the path enables through the host port (``CTRL``), so that no path
+   filters with the coefficients at 0 that the BIST leaves. Every path
+   restarts at the exit, enabled or not, so ``PEAK[p]``, ``SIDE_UPPER[p]``
+   and ``SIDE_LOWER[p]`` of every path read 0 afterwards.
 #. Raise ``mbist_en`` and hold it. It is an asynchronous level, and dropping
    it early stops the BIST with ``mbist_done`` still 0.
 #. Wait for ``mbist_done``. It rises within 6,000 ``clk`` cycles (5,159 in the

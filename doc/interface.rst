@@ -408,7 +408,8 @@ Every value below is its reset value, taken at a core reset.
      - ``PATH_STATUS[p]``
      - RO, a write clears [15:8]
      - 0x00000000
-     - [4:0] filter of the path's last started job, and bit 5 reads 0.
+     - [4:0] filter of the path's last started job (the requested offset
+       o_req for a muted job), and bit 5 reads 0.
        [6] that job was muted. [15:8] overrun count, saturating at 255.
    * - 0x0022 + 4p
      - ``PEAK[p]``
@@ -446,7 +447,10 @@ restart.
 ``PEAK[p]``, ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` return to 0 when the path
 restarts.
 From release 1.1, ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` do not change while
-``CTRL[p]`` is clear: they keep the last published values until the restart.
+``CTRL[p]`` is clear, except for a publish whose sample was at the port in the
+cycle before the disabling write, which lands two cycles after the write.
+They then keep the last published values until the path restarts, at the
+next enable or at the BIST exit.
 From release 3.1 they also keep them through a stall (section Stalled path).
 When they change relative to the samples is given in *Mondego-ACS
 specification*, section Timing of decisions and publishes.
@@ -603,7 +607,9 @@ Concurrent requests
    * - any register write and a job start of a path
      - The write takes effect from the path's next job start. Whether a job
        starting within a few cycles of the write sees the old or the new value
-       is free, but it never sees a mixture.
+       is free, but it never sees a mixture. A write of ``CTRL[11:8]`` can
+       also apply to the peak update of an output whose job started before
+       the write, and which value that update uses is free.
    * - sample of a path whose previous job is still waiting
      - The new sample replaces the waiting job and takes over its sample
        index. The replaced sample gives no output and is not written to the
@@ -616,10 +622,11 @@ Concurrent requests
      - A sample in a cycle with the enable bit clear is ignored, and so is a
        sample in the last cycle with the bit set. A sample whose job has not
        started is dropped. A started job completes and its output appears.
-       From release 1.1 the monitor drops the path's frame and publishes
-       nothing for the path while the bit is clear, so the ignored sample
-       neither completes a frame nor triggers a publish. Release 1.0 could
-       publish at that sample.
+       From release 1.1 the monitor drops the path's frame while the bit is
+       clear and publishes nothing for the path apart from the publish of a
+       sample in the cycle before the write (section Register map), so the
+       ignored sample neither completes a frame nor triggers a publish.
+       Release 1.0 could publish at that sample.
    * - stall of a path and its disable, its restart or the BIST hold in one
        cycle (release 3.1)
      - The frame is dropped once, with the same result.
@@ -651,10 +658,10 @@ Concurrent requests
        that waits holds back every later access, register accesses
        included, until after the exit.
    * - ``mbist_en`` falling
-     - After the exit sequence every enabled path restarts. A coefficient
-       access that waited is performed after the exit and never within a
-       cycle of a ``BIST_EN`` change. If the BIST had not finished, it stops
-       and ``mbist_done`` stays 0.
+     - After the exit sequence every path restarts, enabled or not. A
+       coefficient access that waited is performed after the exit and never
+       within a cycle of a ``BIST_EN`` change. If the BIST had not finished,
+       it stops and ``mbist_done`` stays 0.
    * - ``rst_n`` during the BIST
      - The reset drops ``BIST_EN`` next to macro accesses, so the contents of
        every macro are undefined and all coefficients must be reloaded. If

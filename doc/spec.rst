@@ -456,6 +456,8 @@ A host coefficient access reaches the engine as a request with the bank, the
 word, the half and the data.
 A bank is in use when an enabled path has an unmuted current or next filter in
 it.
+A path's current filter is that of its last started job, and filter 0,
+unmuted, until its first job after a core reset.
 The engine decides every cycle, with the lock and the use of that cycle:
 
 * A locked bank, or an unlocked bank not in use, is given to the host in the
@@ -492,6 +494,9 @@ Whether a frame whose 64 samples were all captured is still published when
 
 Each monitored sample {i, q} is written to ``u_mon_capture`` at address
 64p + n[5:0].
+When a sample replaces a waiting job, whether the frame holds the replaced
+sample or its replacement, and which of them decides the frame's start, is
+free.
 Capture writes are granted one per cycle, lowest path first, and a capture
 write has priority over a load read.
 The frame is then loaded into ``u_mon_work`` through the window: sample j is
@@ -766,7 +771,7 @@ The lock rule then gives the effective bandwidth:
 * b_req if its bank is unlocked,
 * else the narrowest unlocked bandwidth wider than b_req,
 * else the widest unlocked bandwidth narrower than b_req,
-* else (every bank locked) mute.
+* else (every bank locked) mute, with bandwidth 0 in the next filter.
 
 The controller registers the next filter 4 x bandwidth + o_req and the mute,
 which is the AND of the eight lock bits, and the engine latches them only at
@@ -1234,8 +1239,8 @@ At one operation per cycle each pass takes 10 x 256 = 2,560 cycles, so the two
 passes take 5,120 cycles plus entry, gap and exit.
 The ``mbist`` bench run measures about 5,190 cycles from ``mbist_en`` to
 ``mbist_done``.
-The March leaves every macro at 0, so every enabled path restarts at exit,
-and the coefficients must be reloaded before a path uses them again.
+The March leaves every macro at 0, so every path restarts at exit, enabled or
+not, and the coefficients must be reloaded before a path uses them again.
 
 
 Floorplan
@@ -1566,7 +1571,8 @@ level and not as a one-cycle event:
 
 The side registers, the publish strobe and the monitor's clock request keep
 the plain restart, so ``SIDE_UPPER[p]`` and ``SIDE_LOWER[p]`` hold their values
-until the path restarts.
+until the path restarts, apart from a publish triggered before the disabling
+write (section Spectrum monitor).
 The monitor takes the four enable bits from the register flops and adds a few
 gates but no flop, so the clock tree, the scan chains and the gated-flop count
 stay as released.
