@@ -511,11 +511,11 @@ accepted, and the BIST is stopped.
 After the release every path is disabled, so samples are accepted only after
 the host sets the enable bits again.
 Coefficients written before the reset remain.
-A coefficient write under way when ``rst_n`` falls can corrupt the whole
-64-bit macro word, both of its taps.
+A coefficient write under way when ``rst_n`` falls is either taken whole by
+its macro or not at all, and no other word or tap changes.
 The write has not been acknowledged and is performed again after the reset,
-but that restores only its own tap, so after a core reset during a
-coefficient load you must reload the filter that was being loaded.
+so a coefficient load can go on after the reset from the write that was
+under way.
 
 The host side keeps running.
 It holds a new request until it sees the core out of reset, and the core side
@@ -663,10 +663,11 @@ Concurrent requests
        within a cycle of a ``BIST_EN`` change. If the BIST had not finished,
        it stops and ``mbist_done`` stays 0.
    * - ``rst_n`` during the BIST
-     - The reset drops ``BIST_EN`` next to macro accesses, so the contents of
-       every macro are undefined and all coefficients must be reloaded. If
-       ``mbist_en`` is still high when the reset ends, the BIST starts again
-       from its entry sequence.
+     - The reset stops the March next to a macro access that is under way,
+       so the contents of every macro are undefined and all coefficients must
+       be reloaded. The first coefficient write of the reload, at any time
+       after the reset, is an ordinary write. If ``mbist_en`` is still high
+       when the reset ends, the BIST starts again from its entry sequence.
 
 
 Test ports

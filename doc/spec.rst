@@ -657,7 +657,9 @@ forms d = y conj(y_prev):
 
 with 33-bit parts (the same 2^31 corner as the FIR product), and y_prev
 becomes y.
-An output with the changed flag set only replaces y_prev.
+An output with the changed flag set only replaces y_prev, and so does a
+path's first output after a core reset or a restart, which can come from a job
+that started before the restart with its changed flag clear.
 
 The angle of d is found by CORDIC vectoring with 36-bit x and y and an 18-bit
 angle z.
@@ -692,7 +694,7 @@ The decay time constant is 2^s outputs, which at the default is 256 outputs
 of 1.923 µs, or 492 µs.
 Controller p then receives a strobe with peak16 = P[23:8], and ``PEAK[p]``
 shows the same value.
-A restart clears P, y_prev and the first-output state.
+A restart clears P and y_prev and makes the path's next output its first.
 
 
 Bandwidth controller
@@ -776,6 +778,10 @@ The lock rule then gives the effective bandwidth:
 The controller registers the next filter 4 x bandwidth + o_req and the mute,
 which is the AND of the eight lock bits, and the engine latches them only at
 the path's job start.
+It runs on its path's clock, which its strobes, publishes and settings writes
+keep open long enough for the next filter to follow them (section Clock
+gating), so it follows them also while its path is disabled, and the first
+job after the path is enabled again starts from them.
 
 
 Timing of decisions and publishes
@@ -924,11 +930,20 @@ do, so their enables have the least time in the cycle.
    * - ``u_cg_bist``
      - synchronized ``mbist_en``, BIST state machine not idle
 
-Every core root gate is also open while the core reset is asserted, and the
-host gate while the host reset is asserted, so that the flops behind them see
-clock edges during reset in a simulator that acts only on edges.
+Every core root gate is also open while the core reset is asserted and at the
+first edge after the logic leaves reset, and the host gate while the host
+reset is asserted, so that the flops behind them see clock edges during reset
+in a simulator that acts only on edges, and every macro sees the reset's change
+of ``BIST_EN`` with its enables low (section Memory BIST).
 The path's own request keeps its clock for one cycle after the enable bit
 falls, so the path sees the fall.
+The path's controller keeps the clock for the two cycles after each tracker
+strobe and monitor publish of its path, and for the cycle after a write to
+``CTRL``, ``LOCK``, ``THRESH[b]``, ``HYST``, ``EMIN`` or any ``PATH_CTRL[p]``
+and the two cycles after it.
+It needs these edges to take the strobe, the publish or the new setting into
+b_req and o_req and then to register its next filter, also while its path is
+disabled.
 Because the engine wakes on the registered valid of any path, the first job
 after an idle period still issues k = 0 in cycle 1.
 The monitor wakes for one cycle when its enable bit changes, so that it sees a
@@ -936,7 +951,8 @@ frame interrupted by a disable.
 
 Leaf gates cover each macro's clock, the pipeline stages and the register
 groups.
-The macro clocks run throughout the BIST hold.
+The macro clocks run throughout the BIST hold, while the core reset is
+asserted and at the first edge after it.
 The synchronizers, the reset synchronizers, the flops that make root gate
 enables and the core side of the host crossing (its address, write data,
 write flag and read data registers, 81 flops) run on the free clocks.
@@ -967,8 +983,11 @@ and the tracker see the restart in cycle A + 2.
      - run-on
    * - ``u_cg_path<p>``
      - every cycle with the enable bit set, cycle A + 1 of a write to
-       ``PATH_STATUS[p]``, the peak strobe of an output of path p (cycle 104),
-       the monitor's publish strobe of path p, the restart at BIST exit
+       ``PATH_STATUS[p]``, the peak strobe of an output of path p (cycle 104)
+       and the two cycles after it, the monitor's publish strobe of path p and
+       the two cycles after it, cycles A + 1 to A + 3 of a write to ``CTRL``,
+       ``LOCK``, ``THRESH[b]``, ``HYST``, ``EMIN`` or any ``PATH_CTRL``, the
+       restart at BIST exit
      - 1 cycle after the enable bit falls, so open in cycle A + 1 of the write
        that clears it and closed from A + 2
    * - ``u_cg_engine``
@@ -1005,10 +1024,11 @@ At BIST exit the path gates are open in the cycle of the restart pulse and
 the next, and the engine, monitor and tracker gates up to two cycles after
 it.
 A leaf gate is open only inside its unit's window, and a macro's clock edge
-always comes with an access on one of its ports, except in scan and in the
-BIST hold.
-Each reset keeps its gates open until the logic leaves reset, at the second
-edge after the reset pin rises.
+always comes with an access on one of its ports, except in scan, in the BIST
+hold and in the core reset.
+The host reset keeps its gate open until the logic leaves reset, at the second
+edge after ``hrst_n`` rises, and the core reset keeps the core gates and the
+macro clocks open one edge longer, up to the third edge after ``rst_n`` rises.
 
 The monitor keeps its own request high from sample 0 of a monitored frame
 until the frame's publish sample, also while the result only waits for its
@@ -1046,13 +1066,18 @@ that scan controls every flop's reset.
 
 A core reset alone clears every ``clk`` flop that has a reset, so the
 registers take their reset values, the paths are disabled and the BIST stops.
-The SRAM contents are kept, except a word whose write was under way when the
-reset asserted.
-A coefficient word holds two taps, and a write of one tap can corrupt both, so
-after a core reset during a coefficient load the host must reload that filter.
-A core reset during the BIST drops ``BIST_EN`` at once, next to macro
-accesses, so the contents of every macro are undefined afterwards and the
-coefficients must be reloaded.
+The flops that drive the macros' inputs (``MEN``, ``WEN``, ``REN``, the
+address and every BIST pin, ``BIST_EN`` included) take the core reset at the
+first clock edge after it asserts, not at once.
+A macro input therefore moves only just after a clock edge, as in normal
+operation, and the reset cannot disturb the access that a macro takes at that
+edge, so the SRAM contents are kept.
+A coefficient write under way when the reset asserts is taken whole at that
+edge or not at all, and a write left unanswered is performed again after the
+reset (section Host crossing), so no other word or tap changes.
+A core reset during the BIST stops the March next to an access that is under
+way, so the contents of every macro are undefined afterwards and the
+coefficients must be reloaded (section Memory BIST).
 The BIST state is reset too, so if ``mbist_en`` is still high when the reset
 ends, the BIST starts again from its entry sequence.
 A host reset alone clears only the host side of the host port.
@@ -1241,6 +1266,18 @@ The ``mbist`` bench run measures about 5,190 cycles from ``mbist_en`` to
 ``mbist_done``.
 The March leaves every macro at 0, so every path restarts at exit, enabled or
 not, and the coefficients must be reloaded before a path uses them again.
+
+A core reset during the BIST clears ``BIST_EN``, the March operation and every
+``MEN`` at the first clock edge after ``rst_n`` falls.
+Each macro therefore sees the new ``BIST_EN`` at the second edge with
+``MEN`` and ``BIST_MEN`` low, and its clock runs at least one more edge with
+them low before its first access, so the first access after the reset is an
+ordinary one.
+The edge before the change can carry a March access that was under way, which
+the reset cannot avoid, and the coefficients must be reloaded after such a
+reset.
+The same holds at power-up when the BIST enable flop starts at 1 and the
+clock runs before the reset.
 
 
 Floorplan

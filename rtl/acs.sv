@@ -50,6 +50,9 @@ module acs #(
   logic       host_gate_en;
   logic       bist_gate_en;
   logic       in_reset;
+  logic [3:0] control_wake;
+  logic [3:0] control_run_on;
+  logic [3:0] control_run_on_late;
 
   // Paths
 
@@ -121,6 +124,7 @@ module acs #(
   logic [31:0]      coef_wdata;
   logic             error_clear;
   logic [3:0]       status_clear;
+  logic             settings_written;
   logic             regs_clock_request;
 
   // BIST
@@ -157,24 +161,35 @@ module acs #(
   );
 
   // Form the root gate enables
-  // Every term is a flop output. The gates also open during reset, so that a simulator that acts
-  // only on clock edges resets the gated flops too. The monitor also wakes for one cycle when its
-  // enable bit changes, so that it sees a frame interrupted by a disable.
+  // Every term is a flop output. The gates also open during reset and at the first edge after
+  // it, so that the flops behind them take the reset in a simulator that acts only on clock edges
+  // and every macro sees the reset's change of BIST_EN with its enables low. The monitor also
+  // wakes for one cycle when its enable bit changes, so that it sees a frame interrupted by a
+  // disable. A controller keeps its path clock for the two cycles after a strobe, a publish or a
+  // settings write, because it needs them to register its next filter while its path is
+  // disabled.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       mon_enable_seen <= 1'b0;
+      in_reset <= 1'b1;
+      control_run_on <= '0;
+      control_run_on_late <= '0;
     end else begin
       mon_enable_seen <= mon_enable;
+      in_reset <= 1'b0;
+      control_run_on <= control_wake;
+      control_run_on_late <= control_run_on;
     end
   end
 
-  assign in_reset = ~rst_core_n;
+  assign control_wake = peak_strobe | publish | {4{settings_written}};
 
   assign path_gate_en = path_enable
                       | path_clock_request
                       | status_clear
-                      | peak_strobe
-                      | publish
+                      | control_wake
+                      | control_run_on
+                      | control_run_on_late
                       | {4{bist_restart | in_reset}};
 
   assign engine_gate_en = engine_clock_request
@@ -624,6 +639,7 @@ module acs #(
     .coef_wdata       (coef_wdata),
     .error_clear      (error_clear),
     .status_clear     (status_clear),
+    .settings_written (settings_written),
     .clock_request    (regs_clock_request)
   );
 

@@ -33,14 +33,24 @@ module acs_coef_bank (
   logic [7:0] clock_on_q;
   logic [7:0] engine_address_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The reset clears the macro inputs at a clock edge, never between edges, because
+  // a macro input that moves inside its hold window can corrupt the word under access.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       men_q <= '0;
       host_select_q <= '0;
-      clock_on_q <= '0;
     end else begin
       men_q <= engine_read_next | host_access_next;
       host_select_q <= host_access_next;
+    end
+  end
+
+  // Run the macro clocks through the reset and its first edge after, so that every
+  // macro sees the reset's change of BIST_EN at two edges with its enables low.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_on_q <= '1;
+    end else begin
       clock_on_q <= engine_read_next | host_access_next | {8{bist_hold}};
     end
   end
@@ -147,5 +157,18 @@ module acs_coef_bank (
   end
 
   assign bist_fail = fail_q;
+
+  // Check that the macro inputs move only at a clock edge
+  // The flag exists only for this check and starts from its declared value.
+  logic clock_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    clock_seen <= 1'b1;
+  end
+
+  always @(men_q or host_select_q or bist_en or bist_men or bist_port_b or bist_wen or bist_ren or bist_addr or bist_pattern) begin
+    assert (clock_seen !== 1'b1 || clk !== 1'b0)
+      else $error("macro input changed between clock edges");
+  end
 
 endmodule

@@ -44,6 +44,7 @@ module acs_dev_track (
   logic [3:0][15:0] previous_i;
   logic [3:0][15:0] previous_q;
   logic [3:0][23:0] peak_q;
+  logic [3:0]       first_output;
 
   logic busy;
   logic [5:0] step;
@@ -70,22 +71,27 @@ module acs_dev_track (
   logic start;
 
   assign abort = busy & restart[job_path];
-  assign start = result_strobe & ~result_changed & ~restart[result_path];
+  assign start = result_strobe & ~result_changed & ~restart[result_path] & ~first_output[result_path];
 
   // Keep the previous output of each path
+  // The first output after a restart only replaces it, also when its job started before the
+  // restart and its changed flag is clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_i <= '0;
       previous_q <= '0;
+      first_output <= '1;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (result_strobe & (result_path == 2'(p))) begin
           previous_i[p] <= result_i;
           previous_q[p] <= result_q;
+          first_output[p] <= 1'b0;
         end
         if (restart[p]) begin
           previous_i[p] <= 16'd0;
           previous_q[p] <= 16'd0;
+          first_output[p] <= 1'b1;
         end
       end
     end

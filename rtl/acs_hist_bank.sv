@@ -32,14 +32,22 @@ module acs_hist_bank (
   logic [1:0][7:0] read_address_q;
   logic [7:0]      write_address_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The reset clears the macro enables at a clock edge, never between edges
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q <= '0;
       write_q <= '0;
-      clock_on_q <= '0;
     end else begin
       read_q <= read_next;
       write_q <= write_next;
+    end
+  end
+
+  // Run the macro clocks through the reset and its first edge after
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_on_q <= '1;
+    end else begin
       clock_on_q <= read_next | write_next | {2{bist_hold}};
     end
   end
@@ -174,5 +182,18 @@ module acs_hist_bank (
   end
 
   assign bist_fail = fail_q;
+
+  // Check that the macro inputs move only at a clock edge
+  // The flag exists only for this check and starts from its declared value.
+  logic clock_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    clock_seen <= 1'b1;
+  end
+
+  always @(read_q or write_q or bist_en or bist_men or bist_port_b or bist_wen or bist_ren or bist_addr or bist_pattern) begin
+    assert (clock_seen !== 1'b1 || clk !== 1'b0)
+      else $error("macro input changed between clock edges");
+  end
 
 endmodule

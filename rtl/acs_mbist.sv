@@ -91,8 +91,6 @@ module acs_mbist (
       state <= STATE_IDLE;
       bist_hold <= 1'b0;
       bist_restart <= 1'b0;
-      bist_en <= 1'b0;
-      bist_port_b <= 1'b0;
       bist_clear <= 1'b0;
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
@@ -123,11 +121,9 @@ module acs_mbist (
         end
         STATE_QUIET: begin
           state <= STATE_ENTER;
-          bist_en <= 1'b1;
         end
         STATE_ENTER: begin
           state <= STATE_RUN;
-          bist_port_b <= 1'b0;
           element <= '0;
           count <= '0;
           second_op <= 1'b0;
@@ -153,7 +149,6 @@ module acs_mbist (
             state <= STATE_STOP;
           end else if (count[3] && !bist_port_b) begin
             state <= STATE_RUN;
-            bist_port_b <= 1'b1;
             element <= '0;
             count <= '0;
             second_op <= 1'b0;
@@ -173,7 +168,6 @@ module acs_mbist (
         end
         STATE_STOP: begin
           state <= STATE_LEAVE;
-          bist_en <= 1'b0;
         end
         STATE_LEAVE: begin
           state <= STATE_RELEASE;
@@ -190,8 +184,29 @@ module acs_mbist (
 
   assign mbist_active = bist_hold;
 
+  // Drive BIST_EN and the port select
+  // These and the March operation reach the macro pins, so the reset clears them at a
+  // clock edge and never between edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_en <= 1'b0;
+      bist_port_b <= 1'b0;
+    end else begin
+      if (state == STATE_QUIET) begin
+        bist_en <= 1'b1;
+      end else if (state == STATE_STOP) begin
+        bist_en <= 1'b0;
+      end
+      if (state == STATE_ENTER) begin
+        bist_port_b <= 1'b0;
+      end else if (state == STATE_DRAIN && enable_sync && count[3] && !bist_port_b) begin
+        bist_port_b <= 1'b1;
+      end
+    end
+  end
+
   // Drive the March operation
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_men <= 1'b0;
       bist_wen <= 1'b0;

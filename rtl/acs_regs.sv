@@ -42,6 +42,7 @@ module acs_regs #(
   output logic [31:0]      coef_wdata,
   output logic             error_clear,
   output logic [3:0]       status_clear,
+  output logic             settings_written,
   output logic             clock_request
 );
 
@@ -193,13 +194,15 @@ module acs_regs #(
     end
   end
 
-  // Pulse the clears
+  // Pulse the clears and the controllers' wake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_clear <= 1'b0;
       status_clear <= '0;
+      settings_written <= 1'b0;
     end else begin
       error_clear <= error_write & access_wdata[0];
+      settings_written <= ctrl_write | lock_write | hyst_write | emin_write | (reg_write & thresh_hit) | path_ctrl_write;
       for (int p = 0; p < 4; p++) begin
         status_clear[p] <= path_status_write & (path_index == p[1:0]);
       end

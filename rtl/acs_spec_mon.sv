@@ -604,7 +604,8 @@ module acs_spec_mon (
   end
 
   // Issue the access cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The reset clears the macro inputs at a clock edge, never between edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_men_q <= 1'b0;
       capture_wen_q <= 1'b0;
@@ -612,16 +613,6 @@ module acs_spec_mon (
       capture_addr_q <= 8'd0;
       work_a_men_q <= 1'b0;
       work_a_addr_q <= 8'd0;
-      tag_aux_0 <= 6'd0;
-      tag_aux_1 <= 6'd0;
-      tag_valid <= '0;
-      tag_load <= '0;
-      tag_bottom <= '0;
-      tag_top <= '0;
-      tag_power <= '0;
-      tag_last <= '0;
-      tag_path <= '0;
-      tag_address <= '0;
     end else begin
       capture_men_q <= capture_grant_any | load_slot;
       capture_wen_q <= capture_grant_any;
@@ -640,7 +631,22 @@ module acs_spec_mon (
       end else if (power_slot) begin
         work_a_addr_q <= {job_path, job_index};
       end
+    end
+  end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_aux_0 <= 6'd0;
+      tag_aux_1 <= 6'd0;
+      tag_valid <= '0;
+      tag_load <= '0;
+      tag_bottom <= '0;
+      tag_top <= '0;
+      tag_power <= '0;
+      tag_last <= '0;
+      tag_path <= '0;
+      tag_address <= '0;
+    end else begin
       tag_valid <= {tag_valid[STAGES-2:0], load_slot | top_slot | bottom_slot | power_slot};
       tag_load <= {tag_load[STAGES-2:0], load_slot};
       tag_bottom <= {tag_bottom[STAGES-2:0], bottom_slot};
@@ -870,7 +876,7 @@ module acs_spec_mon (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       work_b_men_q <= 1'b0;
       work_b_addr_q <= 8'd0;
@@ -931,7 +937,7 @@ module acs_spec_mon (
   end
 
   // Read at stage 1 and write at stage 6; the issue rule keeps the two apart
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       power_men_q <= 1'b0;
       power_wen_q <= 1'b0;
@@ -1039,7 +1045,18 @@ module acs_spec_mon (
   end
 
   // Gate the macro clocks and their output registers. The macros also tick through the
-  // whole BIST window so that they see every idle cycle around a BIST_EN change.
+  // whole BIST window, the reset and the first edge after it, so that they see every
+  // idle cycle around a BIST_EN change.
+  logic reset_clock_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_clock_q <= 1'b1;
+    end else begin
+      reset_clock_q <= 1'b0;
+    end
+  end
+
   assign capture_clock_enable = capture_men_q | bist_group_enable;
   assign work_clock_enable = work_a_men_q | work_b_men_q | bist_group_enable;
   assign power_clock_enable = power_men_q | bist_group_enable;
@@ -1196,7 +1213,7 @@ module acs_spec_mon (
   );
 
   // Register the BIST broadcast once, all signals alike, so compare timing is kept
-  assign bist_group_enable = bist_hold | bist_hold_q;
+  assign bist_group_enable = bist_hold | bist_hold_q | reset_clock_q;
 
   acs_clock_gate u_cg_bist (
     .clk         (clk),
@@ -1205,7 +1222,7 @@ module acs_spec_mon (
     .gclk        (bist_clk)
   );
 
-  always_ff @(posedge bist_clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk) begin
     if (!rst_n) begin
       bist_en_q <= 1'b0;
       bist_port_b_q <= 1'b0;
@@ -1214,10 +1231,6 @@ module acs_spec_mon (
       bist_ren_q <= 1'b0;
       bist_addr_q <= 8'd0;
       bist_pattern_q <= 1'b0;
-      bist_clear_q <= 1'b0;
-      bist_compare_q <= 1'b0;
-      bist_expect_q <= 1'b0;
-      bist_fail <= 3'd0;
     end else begin
       bist_en_q <= bist_en;
       bist_port_b_q <= bist_port_b;
@@ -1226,6 +1239,16 @@ module acs_spec_mon (
       bist_ren_q <= bist_ren;
       bist_addr_q <= bist_addr;
       bist_pattern_q <= bist_pattern;
+    end
+  end
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_clear_q <= 1'b0;
+      bist_compare_q <= 1'b0;
+      bist_expect_q <= 1'b0;
+      bist_fail <= 3'd0;
+    end else begin
       bist_clear_q <= bist_clear;
       bist_compare_q <= bist_compare;
       bist_expect_q <= bist_expect;
@@ -1287,6 +1310,20 @@ module acs_spec_mon (
   assign idle = idle_q;
 
   // Checks
+  // The flag exists only for the first check and starts from its declared value.
+  logic clock_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    clock_seen <= 1'b1;
+  end
+
+  always @(capture_men_q or capture_wen_q or capture_ren_q or capture_addr_q or work_a_men_q or work_a_addr_q
+           or work_b_men_q or work_b_addr_q or power_men_q or power_wen_q or power_ren_q or power_addr_q
+           or bist_en_q or bist_port_b_q or bist_men_q or bist_wen_q or bist_ren_q or bist_addr_q or bist_pattern_q) begin
+    assert (clock_seen !== 1'b1 || clk !== 1'b0)
+      else $error("macro input changed between clock edges");
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(power_slot === 1'b1 && tag_valid[4] === 1'b1 && tag_power[4] === 1'b1))
