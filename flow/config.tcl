@@ -59,6 +59,15 @@ set MAX_ROUTING_LAYER Metal5
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal2
 
+# Released outline and pins
+# A level that keeps a released outline gives the die and core as x1 y1 x2 y2
+# in um, and a file of place_pin commands for every signal pin. Left empty,
+# the core is sized from the netlist at CORE_UTILIZATION and the pins are
+# placed by interface and side.
+set DIE_AREA {}
+set CORE_AREA {}
+set IO_CONSTRAINTS {}
+
 # Power grid
 set PDN_RAIL_WIDTH 0.44
 set PDN_TOP_WIDTH 10.0

@@ -10,6 +10,12 @@ set STACK_BACK_GAP 7.56
 set ARRANGEMENT [expr {[info exists ::env(ARRANGEMENT)] ? $::env(ARRANGEMENT) : "south_macs"}]
 set SOUTH_BAND_SHARE 0.66
 
+# Chip integration places the compact block on its released outline, so the
+# die and the pins are fixed there rather than derived from the netlist.
+set DIE_AREA {0 0 1969.92 1317.48}
+set CORE_AREA {4.8 4.8 1965.12 1312.68}
+set IO_CONSTRAINTS flow/pins_acs_compact.tcl
+
 # Placement
 # The first placement holds these units in the arrangement's regions.
 set PLACE_DENSITY 0.74

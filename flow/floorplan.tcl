@@ -49,13 +49,24 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
 set core_width [expr {$site_width * round(sqrt($core_area / $CORE_ASPECT_RATIO) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
-set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
-puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: %d%% utilization gives a core of %.2f x %.2f um" $CORE_UTILIZATION $core_width $core_height]
+set die_box [list 0 0 [expr {$core_width + 2 * $CORE_MARGIN}] [expr {$core_height + 2 * $CORE_MARGIN}]]
+set core_box [list $CORE_MARGIN $CORE_MARGIN [expr {$CORE_MARGIN + $core_width}] [expr {$CORE_MARGIN + $core_height}]]
 
-initialize_floorplan -site $PLACE_SITE \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$CORE_MARGIN + $core_width}] [expr {$CORE_MARGIN + $core_height}]]
+# Keep the released outline where the level gives one
+if {[llength $DIE_AREA]} {
+    if {[llength $DIE_AREA] != 4 || [llength $CORE_AREA] != 4} {
+        error "floorplan: DIE_AREA and CORE_AREA need four coordinates each"
+    }
+    set die_box $DIE_AREA
+    set core_box $CORE_AREA
+    lassign $core_box x1 y1 x2 y2
+    puts [format "floorplan: released outline, utilization %.1f%%" \
+        [expr {100.0 * ($cell_area + $macro_area) / (($x2 - $x1) * ($y2 - $y1))}]]
+}
+puts [format "floorplan: die %s um, core %s um" $die_box $core_box]
+
+initialize_floorplan -site $PLACE_SITE -die_area $die_box -core_area $core_box
 
 # Lay tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -153,12 +164,30 @@ set gap_quarter [expr {($gap_right - $gap_left) / 4}]
 set clock_left [expr {$gap_left + $gap_quarter}]
 set clock_right [expr {$gap_right - $gap_quarter}]
 
-set_io_pin_constraint -pin_names [port_names {in_*}] -region left:$core_bottom-$west_top
-set_io_pin_constraint -pin_names [port_names {out_*}] -region right:$core_bottom-$east_top
-set_io_pin_constraint -pin_names [port_names {host_*}] -region bottom:$core_left-$even_left
-set_io_pin_constraint -pin_names [port_names {test_mode scan_* mbist_*}] -region bottom:$odd_right-$core_right
-set_io_pin_constraint -pin_names [port_names {clk rst_n hclk hrst_n}] -region bottom:$clock_left-$clock_right
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance $CORE_MARGIN
+if {$IO_CONSTRAINTS eq ""} {
+    set_io_pin_constraint -pin_names [port_names {in_*}] -region left:$core_bottom-$west_top
+    set_io_pin_constraint -pin_names [port_names {out_*}] -region right:$core_bottom-$east_top
+    set_io_pin_constraint -pin_names [port_names {host_*}] -region bottom:$core_left-$even_left
+    set_io_pin_constraint -pin_names [port_names {test_mode scan_* mbist_*}] -region bottom:$odd_right-$core_right
+    set_io_pin_constraint -pin_names [port_names {clk rst_n hclk hrst_n}] -region bottom:$clock_left-$clock_right
+    place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance $CORE_MARGIN
+} else {
+    # Put every pin where the released layout has it
+    # The pin placer would place them again from the new netlist's loads, so
+    # the level's file must name every signal pin.
+    source $IO_CONSTRAINTS
+    set unplaced {}
+    foreach bterm [$block getBTerms] {
+        set bpins [$bterm getBPins]
+        if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] ni {PLACED FIRM LOCKED FIXED COVER}} {
+            lappend unplaced [$bterm getName]
+        }
+    }
+    if {[llength $unplaced]} {
+        error "floorplan: $IO_CONSTRAINTS leaves [llength $unplaced] pins unplaced: [lrange $unplaced 0 9]"
+    }
+    puts "floorplan: [llength [$block getBTerms]] pins from $IO_CONSTRAINTS"
+}
 
 save_stage 1_1_floorplan
 
