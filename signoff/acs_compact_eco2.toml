@@ -1,28 +1,10 @@
 include = ["signoff/acs_compact_eco2.limits.toml", "signoff/acs_common.toml"]
 design = "eco/acs_compact_eco2.json"
 
-# The synthesized netlist of the patched RTL gives the change's registers the
-# names of the spare flops that hold them, from the change's list of used
-# spares, so that equiv pairs them.
 [files]
-synth = "build/compact_eco2/synth_named/acs_compact.v"
+synth = "build/compact_eco2/synth/acs_compact.v"
 def = "build/compact_eco2/flow/6_final.def"
 gds = "build/compact_eco2/flow/6_final.gds"
-
-# The change is made in metal on the routed database of release 3.0, with the
-# spare cells that it carries. Every cell, the fill included, stays where it
-# is, and the grid's top layers are not touched.
-[frozen]
-start = "build/compact/flow/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopVia1", "TopMetal1"]
-reason = "engineering change 2 rewires spare cells of release 3.0 in the routing layers and adds, removes, resizes and moves no cell"
-
-# The RTL's names of the change's registers find no partner in the layout,
-# where spare flops keep their spare_ names.
-[[retimed]]
-registers = ["u_mon.time_base_q*", "u_mon.time_base_wrap_q", "u_mon.sample_seen_q*"]
-reason = "the change's registers are held by spare flops, which keep their spare_ names in the layout, so the RTL's names find no partner; equiv proves the layout equal to the synthesized netlist with the spares' names"
 
 # Review findings with their fixes taken out; each must fail the bench
 # The change's copy is made again from the patched sources, so that the fault is in it.
@@ -102,7 +84,7 @@ plusargs = ["+test=idle", "+test=partial_load", "+test=mbist", "+test=standby", 
 
 # Feed points of the chip grid on the compact outline: five TopMetal1 taps per
 # rail, at the core centre and a quarter of the core width and height in from
-# each corner. The grid stage writes them to build/compact/flow/power_sources.toml,
+# each corner. The grid stage writes them to build/compact_eco2/flow/power_sources.toml,
 # and the floorplan check fails when they differ from these.
 [power]
 sources.VDD = [

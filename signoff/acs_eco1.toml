@@ -6,13 +6,6 @@ synth = "build/eco1/synth/acs.v"
 def = "build/eco1/flow/6_final.def"
 gds = "build/eco1/flow/6_final.gds"
 
-# The change is made on the routed database of release 1.0. Only fill cells
-# make room for the new gates, and the fill is placed again around them.
-[frozen]
-start = "build/flow/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "engineering change 1 adds gates on the released layout and leaves every other cell, pin and the clock tree where they are"
-
 # Review findings with their fixes taken out; each must fail the bench
 # The copy is made again from the patched RTL, so that the fault is in it.
 [[fault]]

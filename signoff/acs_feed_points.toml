@@ -1,8 +1,8 @@
-# Mondego-ACS: feed points of release 1.0 and engineering change 1
+# Mondego-ACS: feed points of the one-MAC outline
 
 # Feed points of the chip grid: five TopMetal1 taps per rail, at the core
 # centre and a quarter of the core width and height in from each corner. The
-# grid stage writes them to build/flow/power_sources.toml, and the floorplan
+# grid stage writes them to build/eco1/flow/power_sources.toml, and the floorplan
 # check fails when they differ from these.
 [power]
 sources.VDD = [
