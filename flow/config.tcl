@@ -61,9 +61,9 @@ set IO_PLACER_V Metal2
 
 # Released outline and pins
 # A level that keeps a released outline gives the die and core as x1 y1 x2 y2
-# in um, and a file of place_pin commands for every signal pin. Left empty,
-# the core is sized from the netlist at CORE_UTILIZATION and the pins are
-# placed by interface and side.
+# in um, the core as its rows lie, and a file of place_pin commands for every
+# signal pin. Left empty, the core is sized from the netlist at
+# CORE_UTILIZATION and the pins are placed by interface and side.
 set DIE_AREA {}
 set CORE_AREA {}
 set IO_CONSTRAINTS {}

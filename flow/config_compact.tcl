@@ -13,7 +13,7 @@ set SOUTH_BAND_SHARE 0.66
 # Chip integration places the compact block on its released outline, so the
 # die and the pins are fixed there rather than derived from the netlist.
 set DIE_AREA {0 0 1969.92 1317.48}
-set CORE_AREA {4.8 4.8 1965.12 1312.68}
+set CORE_AREA {4.8 7.56 1965.12 1311.66}
 set IO_CONSTRAINTS flow/pins_acs_compact.tcl
 
 # Placement

@@ -74,6 +74,68 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set halo [expr {round($MACRO_PLACE_HALO * [$block getDbUnitsPerMicron])}]
 
+# Check the released outline, where the level keeps one
+proc box_um {box} {
+    format "%.2f %.2f %.2f %.2f" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+if {[llength $DIE_AREA]} {
+    set wanted_die [format "%.2f %.2f %.2f %.2f" {*}$DIE_AREA]
+    set wanted_core [format "%.2f %.2f %.2f %.2f" {*}$CORE_AREA]
+    verdict [expr {[box_um $die] eq $wanted_die}] "die [box_um $die] um on the released outline $wanted_die"
+    verdict [expr {[box_um $core] eq $wanted_core}] "core [box_um $core] um on the released core $wanted_core"
+}
+
+# Check every signal pin against the released placement, in its order
+# The level's file is read with place_pin standing for a recorder.
+if {$IO_CONSTRAINTS ne ""} {
+    set released {}
+    rename place_pin ::layout_place_pin
+    proc place_pin {args} {
+        global released
+        set options [lsearch -all -inline -not -exact $args -placed_status]
+        dict set released [dict get $options -pin_name] \
+            [list [dict get $options -layer] {*}[dict get $options -location] {*}[dict get $options -pin_size]]
+    }
+    source $IO_CONSTRAINTS
+    rename place_pin {}
+    rename ::layout_place_pin place_pin
+    set built {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        dict set built [$bterm getName] [list [[$box getTechLayer] getName] \
+            [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]] \
+            [microns [$box dx]] [microns [$box dy]]]
+    }
+    set moved 0
+    dict for {name place} $released {
+        if {![dict exists $built $name]} {
+            puts "check: MISS pin $name of $IO_CONSTRAINTS is not in the layout"
+            incr moved
+            continue
+        }
+        set here [dict get $built $name]
+        set same [expr {[lindex $here 0] eq [lindex $place 0]}]
+        foreach a [lrange $here 1 end] b [lrange $place 1 end] {
+            set same [expr {$same && abs($a - $b) < 0.0005}]
+        }
+        if {!$same} {
+            puts "check: MISS pin $name at {$here}, released at {$place}"
+            incr moved
+        }
+    }
+    foreach name [dict keys $built] {
+        if {![dict exists $released $name]} {
+            puts "check: MISS pin $name of the layout is not in $IO_CONSTRAINTS"
+        }
+    }
+    verdict [expr {$moved == 0 && [dict size $built] == [dict size $released]}] \
+        "[expr {[dict size $released] - $moved}] of [dict size $built] signal pins where $IO_CONSTRAINTS puts them"
+    verdict [expr {[dict keys $built] eq [dict keys $released]}] "pin order of $IO_CONSTRAINTS"
+}
+
 # Check the macros: count, orientation, inside the core
 set placed_macros [macros]
 verdict [expr {[llength $placed_macros] == 13}] "[llength $placed_macros] macros"
