@@ -45,11 +45,12 @@ report_corners grt
 write_stage_reports 5_1_grt
 
 # Stop here unless setup is within reach of the ECO
-# Global routes read about as slow as extraction, so a setup miss of more
-# than 0.2 ns here would not close after detailed routing either.
+# Global routes read about as slow as extraction on the open outlines, but
+# up to 0.6 ns slower on the compact one, whose detours through its crowded
+# bands extraction does not repeat, so only a miss of more than 0.3 ns stops.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack < -0.2e-9 || $hold_slack < -0.05e-9} {
+if {$setup_slack < -0.3e-9 || $hold_slack < -0.05e-9} {
     error [format "route: setup slack %.3f ns and hold slack %.3f ns at global route, detailed routing not started" \
         [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
 }
