@@ -663,9 +663,8 @@ Concurrent requests
        within a cycle of a ``BIST_EN`` change. If the BIST had not finished,
        it stops and ``mbist_done`` stays 0.
    * - ``rst_n`` during the BIST
-     - The reset stops the March next to a macro access that is under way,
-       so the contents of every macro are undefined and all coefficients must
-       be reloaded. The first coefficient write of the reload, at any time
+     - The reset stops the March part way, so the contents of every macro
+       are undefined and all coefficients must be reloaded. The first coefficient write of the reload, at any time
        after the reset, is an ordinary write. If ``mbist_en`` is still high
        when the reset ends, the BIST starts again from its entry sequence.
 

@@ -931,7 +931,7 @@ do, so their enables have the least time in the cycle.
      - synchronized ``mbist_en``, BIST state machine not idle
 
 Every core root gate is also open while the core reset is asserted and at the
-first edge after the logic leaves reset, and the host gate while the host
+two edges after the logic leaves reset, and the host gate while the host
 reset is asserted, so that the flops behind them see clock edges during reset
 in a simulator that acts only on edges, and every macro sees the reset's change
 of ``BIST_EN`` with its enables low (section Memory BIST).
@@ -952,7 +952,7 @@ frame interrupted by a disable.
 Leaf gates cover each macro's clock, the pipeline stages and the register
 groups.
 The macro clocks run throughout the BIST hold, while the core reset is
-asserted and at the first edge after it.
+asserted and at the two edges after it.
 The synchronizers, the reset synchronizers, the flops that make root gate
 enables and the core side of the host crossing (its address, write data,
 write flag and read data registers, 81 flops) run on the free clocks.
@@ -1028,7 +1028,8 @@ always comes with an access on one of its ports, except in scan, in the BIST
 hold and in the core reset.
 The host reset keeps its gate open until the logic leaves reset, at the second
 edge after ``hrst_n`` rises, and the core reset keeps the core gates and the
-macro clocks open one edge longer, up to the third edge after ``rst_n`` rises.
+macro clocks open two edges longer, up to the fourth edge after ``rst_n``
+rises.
 
 The monitor keeps its own request high from sample 0 of a monitored frame
 until the frame's publish sample, also while the result only waits for its
@@ -1067,17 +1068,17 @@ that scan controls every flop's reset.
 A core reset alone clears every ``clk`` flop that has a reset, so the
 registers take their reset values, the paths are disabled and the BIST stops.
 The flops that drive the macros' inputs (``MEN``, ``WEN``, ``REN``, the
-address and every BIST pin, ``BIST_EN`` included) take the core reset at the
-first clock edge after it asserts, not at once.
+address and every BIST pin) take the core reset at the first clock edge after
+it asserts, not at once, and ``BIST_EN`` falls at the second.
 A macro input therefore moves only just after a clock edge, as in normal
 operation, and the reset cannot disturb the access that a macro takes at that
 edge, so the SRAM contents are kept.
 A coefficient write under way when the reset asserts is taken whole at that
 edge or not at all, and a write left unanswered is performed again after the
 reset (section Host crossing), so no other word or tap changes.
-A core reset during the BIST stops the March next to an access that is under
-way, so the contents of every macro are undefined afterwards and the
-coefficients must be reloaded (section Memory BIST).
+A core reset during the BIST stops the March part way, so the contents of
+every macro are undefined afterwards and the coefficients must be reloaded
+(section Memory BIST).
 The BIST state is reset too, so if ``mbist_en`` is still high when the reset
 ends, the BIST starts again from its entry sequence.
 A host reset alone clears only the host side of the host port.
@@ -1267,15 +1268,14 @@ The ``mbist`` bench run measures about 5,190 cycles from ``mbist_en`` to
 The March leaves every macro at 0, so every path restarts at exit, enabled or
 not, and the coefficients must be reloaded before a path uses them again.
 
-A core reset during the BIST clears ``BIST_EN``, the March operation and every
-``MEN`` at the first clock edge after ``rst_n`` falls.
-Each macro therefore sees the new ``BIST_EN`` at the second edge with
-``MEN`` and ``BIST_MEN`` low, and its clock runs at least one more edge with
-them low before its first access, so the first access after the reset is an
-ordinary one.
-The edge before the change can carry a March access that was under way, which
-the reset cannot avoid, and the coefficients must be reloaded after such a
-reset.
+A core reset during the BIST clears the March operation and every ``MEN`` at
+the first clock edge after ``rst_n`` falls, and ``BIST_EN`` at the second.
+Each macro therefore sees the new ``BIST_EN`` at the third edge, with ``MEN``
+and ``BIST_MEN`` low at the edges before and after it, and the macro clocks
+run through these edges, so the rule holds through the reset and the first
+access after it is an ordinary one.
+The March is stopped part way, so the coefficients must be reloaded after such
+a reset.
 The same holds at power-up when the BIST enable flop starts at 1 and the
 clock runs before the reset.
 

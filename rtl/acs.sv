@@ -50,6 +50,7 @@ module acs #(
   logic       host_gate_en;
   logic       bist_gate_en;
   logic       in_reset;
+  logic [1:0] reset_run_on;
   logic [3:0] control_wake;
   logic [3:0] control_run_on;
   logic [3:0] control_run_on_late;
@@ -161,7 +162,7 @@ module acs #(
   );
 
   // Form the root gate enables
-  // Every term is a flop output. The gates also open during reset and at the first edge after
+  // Every term is a flop output. The gates also open during reset and at the two edges after
   // it, so that the flops behind them take the reset in a simulator that acts only on clock edges
   // and every macro sees the reset's change of BIST_EN with its enables low. The monitor also
   // wakes for one cycle when its enable bit changes, so that it sees a frame interrupted by a
@@ -171,16 +172,18 @@ module acs #(
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       mon_enable_seen <= 1'b0;
-      in_reset <= 1'b1;
+      reset_run_on <= 2'b11;
       control_run_on <= '0;
       control_run_on_late <= '0;
     end else begin
       mon_enable_seen <= mon_enable;
-      in_reset <= 1'b0;
+      reset_run_on <= {reset_run_on[0], 1'b0};
       control_run_on <= control_wake;
       control_run_on_late <= control_run_on;
     end
   end
+
+  assign in_reset = reset_run_on[1];
 
   assign control_wake = peak_strobe | publish | {4{settings_written}};
 

@@ -45,13 +45,18 @@ module acs_coef_bank (
     end
   end
 
-  // Run the macro clocks through the reset and its first edge after, so that every
-  // macro sees the reset's change of BIST_EN at two edges with its enables low.
+  // Run the macro clocks through the reset and the two edges after it
+  // Every macro then sees the reset's change of BIST_EN, which comes one edge after
+  // the enables fall, with its enables low at the edges before and after it.
+  logic [1:0] reset_clock_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clock_on_q <= '1;
+      clock_on_q <= '0;
+      reset_clock_q <= 2'b11;
     end else begin
       clock_on_q <= engine_read_next | host_access_next | {8{bist_hold}};
+      reset_clock_q <= {reset_clock_q[0], 1'b0};
     end
   end
 
@@ -96,7 +101,7 @@ module acs_coef_bank (
 
     acs_clock_gate u_cg_macro (
       .clk         (clk),
-      .enable      (clock_on_q[index]),
+      .enable      (clock_on_q[index] | reset_clock_q[1]),
       .test_enable (scan_en),
       .gclk        (macro_clk)
     );

@@ -186,10 +186,16 @@ module acs_mbist (
 
   // Drive BIST_EN and the port select
   // These and the March operation reach the macro pins, so the reset clears them at a
-  // clock edge and never between edges.
+  // clock edge and never between edges. BIST_EN falls one edge after the enables, so
+  // that no macro sees an access at the edge before its change.
+  logic reset_seen_q;
+
   always_ff @(posedge clk) begin
+    reset_seen_q <= ~rst_n;
     if (!rst_n) begin
-      bist_en <= 1'b0;
+      if (reset_seen_q) begin
+        bist_en <= 1'b0;
+      end
       bist_port_b <= 1'b0;
     end else begin
       if (state == STATE_QUIET) begin

@@ -1045,15 +1045,15 @@ module acs_spec_mon (
   end
 
   // Gate the macro clocks and their output registers. The macros also tick through the
-  // whole BIST window, the reset and the first edge after it, so that they see every
+  // whole BIST window, the reset and the two edges after it, so that they see every
   // idle cycle around a BIST_EN change.
-  logic reset_clock_q;
+  logic [1:0] reset_clock_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reset_clock_q <= 1'b1;
+      reset_clock_q <= 2'b11;
     end else begin
-      reset_clock_q <= 1'b0;
+      reset_clock_q <= {reset_clock_q[0], 1'b0};
     end
   end
 
@@ -1213,7 +1213,7 @@ module acs_spec_mon (
   );
 
   // Register the BIST broadcast once, all signals alike, so compare timing is kept
-  assign bist_group_enable = bist_hold | bist_hold_q | reset_clock_q;
+  assign bist_group_enable = bist_hold | bist_hold_q | reset_clock_q[1];
 
   acs_clock_gate u_cg_bist (
     .clk         (clk),
@@ -1222,9 +1222,15 @@ module acs_spec_mon (
     .gclk        (bist_clk)
   );
 
+  // BIST_EN falls one edge after the enables in a reset, as in acs_mbist
+  logic bist_reset_seen_q;
+
   always_ff @(posedge bist_clk) begin
+    bist_reset_seen_q <= ~rst_n;
     if (!rst_n) begin
-      bist_en_q <= 1'b0;
+      if (bist_reset_seen_q) begin
+        bist_en_q <= 1'b0;
+      end
       bist_port_b_q <= 1'b0;
       bist_men_q <= 1'b0;
       bist_wen_q <= 1'b0;
