@@ -134,7 +134,7 @@ diff -ruN base/model/test_model.py work/model/test_model.py
 diff -ruN base/rtl/acs.sv work/rtl/acs.sv
 --- base/rtl/acs.sv
 +++ work/rtl/acs.sv
-@@ -422,6 +422,7 @@
+@@ -433,6 +433,7 @@
      .test_mode     (test_mode),
      .scan_en       (scan_en),
      .mon_enable    (mon_enable),
@@ -226,7 +226,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
  endmodule
  
  bind sg13g2_slgcp_1 acs_clock_gate_watch clock_watch (.enable(GATE));
-@@ -95,11 +100,13 @@
+@@ -99,11 +104,13 @@
    localparam int TRACK_RUN_ON = 1;
    localparam int ACCESS_RUN_ON = 1;
    localparam int RESTART_RUN_ON = 1;
@@ -240,9 +240,9 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
    localparam int RESTART_AFTER_ACCESS = 2;
    localparam int BIST_FIRST = 2;
    localparam int BIST_LAST = 6;
-@@ -157,7 +164,9 @@
-   int error_clear_at = -1;
+@@ -162,7 +169,9 @@
    int path_clear_at [4] = '{-1, -1, -1, -1};
+   int settings_written_at = -1000;
    int path_strobe_at [4][$];
 +  int path_publish_at [4][$];
    int path_enabled_until [4] = '{-1, -1, -1, -1};
@@ -250,7 +250,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
  
    // Sample count and monitored frames of each path
    int sample_count [4] = '{-1, -1, -1, -1};
-@@ -169,6 +178,23 @@
+@@ -174,6 +183,23 @@
    int monitor_frames = 0;
    int monitor_publishes = 0;
  
@@ -274,7 +274,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
    // Figures of the run
    int longest_path_run_on = -1;
    int path_fall_at [4] = '{-1, -1, -1, -1};
-@@ -211,7 +237,12 @@
+@@ -216,7 +242,12 @@
      end
      foreach (unit_gate[unit])
        if (unit_gate[unit] < 0) fail($sformatf("root gate %s not found", UNIT_NAME[unit]));
@@ -288,21 +288,23 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
      if (acs_clock_pkg::macro_name.size() != 13)
        fail($sformatf("%0d SRAM macros found, 13 expected", acs_clock_pkg::macro_name.size()));
      note($sformatf("watching %0d clock gates and %0d SRAM macros", acs_clock_pkg::gate_name.size(),
-@@ -231,6 +262,13 @@
+@@ -236,6 +267,15 @@
      return 1'b0;
    endfunction
  
-+  // Tracker strobe or monitor publish of a path in this cycle
++  // Tracker strobe or monitor publish of a path in this cycle or the two after
 +  function automatic bit strobe_due(int path);
-+    foreach (path_strobe_at[path][k]) if (cycle == path_strobe_at[path][k]) return 1'b1;
-+    foreach (path_publish_at[path][k]) if (cycle == path_publish_at[path][k]) return 1'b1;
++    foreach (path_strobe_at[path][k])
++      if (cycle >= path_strobe_at[path][k] && cycle <= path_strobe_at[path][k] + STROBE_RUN_ON) return 1'b1;
++    foreach (path_publish_at[path][k])
++      if (cycle >= path_publish_at[path][k] && cycle <= path_publish_at[path][k] + STROBE_RUN_ON) return 1'b1;
 +    return 1'b0;
 +  endfunction
 +
    // Whether a core root request may be high in this cycle
    function automatic bit allowed(int unit, output string reason);
      reason = "";
-@@ -243,7 +281,7 @@
+@@ -248,7 +288,7 @@
          reason = "the engine has no job, coefficient access, error clear or restart";
        end
        MONITOR: begin
@@ -311,19 +313,21 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
          if (cycle >= restart_at && cycle <= restart_at + RESTART_RUN_ON) return 1'b1;
          for (int p = 0; p < 4; p++)
            if (cycle <= monitor_frame_until[p] || count_unsure[p]) return 1'b1;
-@@ -266,9 +304,9 @@
+@@ -271,11 +311,9 @@
        end
        default: begin
          if (cycle <= path_enabled_until[unit] || cycle == path_clear_at[unit]) return 1'b1;
--        foreach (path_strobe_at[unit][k]) if (cycle == path_strobe_at[unit][k]) return 1'b1;
-+        if (strobe_due(unit)) return 1'b1;
+-        if (settings_follow()) return 1'b1;
+-        foreach (path_strobe_at[unit][k])
+-          if (cycle >= path_strobe_at[unit][k] && cycle <= path_strobe_at[unit][k] + STROBE_RUN_ON) return 1'b1;
++        if (settings_follow() || strobe_due(unit)) return 1'b1;
          if (bist_fall_within(BIST_RESTART_FIRST, BIST_RESTART_LAST + PATH_RUN_ON)) return 1'b1;
--        reason = $sformatf("path %0d is disabled and has no status clear, strobe or restart", unit);
-+        reason = $sformatf("path %0d is disabled and has no status clear, strobe, publish or restart", unit);
+-        reason = $sformatf("path %0d is disabled and has no status clear, strobe, settings write or restart", unit);
++        reason = $sformatf("path %0d is disabled and has no status clear, strobe, publish, settings write or restart", unit);
        end
      endcase
      return 1'b0;
-@@ -296,8 +334,71 @@
+@@ -308,8 +346,71 @@
        if (!value[p] && control_now[p]) begin
          path_enabled_until[p] = access_cycle + PATH_RUN_ON;
          path_fall_at[p] = access_cycle + 1;
@@ -395,7 +399,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
    endfunction
  
    // Effects of the access performed in this cycle
-@@ -334,6 +435,7 @@
+@@ -349,6 +450,7 @@
      int start;
      int number;
      int decimation_mask;
@@ -403,7 +407,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
  
      // Jobs start in arrival order, one every 64 cycles, and output in cycle 70 of the job
      start = (cycle + 1 > engine_last_start + 64) ? cycle + 1 : engine_last_start + 64;
-@@ -346,10 +448,16 @@
+@@ -361,10 +463,16 @@
      sample_count[path]++;
      number = sample_count[path];
  
@@ -422,7 +426,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
          monitor_publishes++;
          frame_closed(path, k);
        end else if (frame_capturing[path][k] && !control_now[4]) begin
-@@ -395,6 +503,14 @@
+@@ -410,6 +518,14 @@
      // Apply a performed control write from its next cycle on
      if (cycle == control_from) begin
        for (int p = 0; p < 4; p++) if (control_next[p] && !control_now[p]) path_restart(p);
@@ -437,7 +441,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
        if (control_now[4] && !control_next[4]) frames_dropped(1'b1);
        control_now = control_next;
        control_from = FOREVER;
-@@ -404,7 +520,9 @@
+@@ -419,7 +535,9 @@
      if (bench.rst_n !== 1'b1) begin
        core_reset_until = cycle + 1;
        core_reset();
@@ -447,28 +451,28 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
  
      // Drop every frame when the BIST hold rises and restart every path after its exit
      if (bist_samples[BIST_FIRST] && !bist_samples[BIST_FIRST + 1]) frames_dropped(1'b0);
-@@ -486,6 +604,7 @@
+@@ -504,6 +622,7 @@
            if (cycle > engine_until) fail($sformatf("path %0d output outside the engine windows", p));
          end
-         while (path_strobe_at[p].size() > 0 && path_strobe_at[p][0] < cycle) void'(path_strobe_at[p].pop_front());
-+        while (path_publish_at[p].size() > 0 && path_publish_at[p][0] < cycle) void'(path_publish_at[p].pop_front());
+         while (path_strobe_at[p].size() > 0 && path_strobe_at[p][0] + STROBE_RUN_ON < cycle) void'(path_strobe_at[p].pop_front());
++        while (path_publish_at[p].size() > 0 && path_publish_at[p][0] + STROBE_RUN_ON < cycle) void'(path_publish_at[p].pop_front());
        end
  
        any_high = 1'b0;
-@@ -508,9 +627,10 @@
-         gate_before[k] = (level === 1'b1);
+@@ -527,10 +646,10 @@
        end
  
--      // Measure the path run-on after the enable bit falls
-+      // Measure the path run-on after the enable bit falls, up to a strobe that opens the gate anew
+       // Measure the path run-on after the enable bit falls, up to the first cycle that is closed or
+-      // open for a settings write
++      // open for a strobe, a publish or a settings write
        for (int p = 0; p < 4; p++) begin
--        if (path_fall_at[p] >= 0 && acs_clock_pkg::gate_enable[unit_gate[PATH0 + p]] !== 1'b1) begin
-+        if (path_fall_at[p] >= 0 && (acs_clock_pkg::gate_enable[unit_gate[PATH0 + p]] !== 1'b1 ||
-+                                     (cycle > path_fall_at[p] && strobe_due(p)))) begin
+         if (path_fall_at[p] >= 0 && (acs_clock_pkg::gate_enable[unit_gate[PATH0 + p]] !== 1'b1 ||
+-                                     (cycle > path_fall_at[p] && settings_follow()))) begin
++                                     (cycle > path_fall_at[p] && (strobe_due(p) || settings_follow())))) begin
            if (cycle - path_fall_at[p] > longest_path_run_on) longest_path_run_on = cycle - path_fall_at[p];
            path_fall_at[p] = -1;
          end
-@@ -527,6 +647,28 @@
+@@ -548,6 +667,28 @@
          end
        end
  
@@ -497,7 +501,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
        // Longest stretch with every core gate closed
        if (any_high) quiet_from = -1;
        else if (quiet_from < 0) quiet_from = cycle;
-@@ -569,13 +711,15 @@
+@@ -590,13 +731,15 @@
  
    initial begin
      void'($value$plusargs("test=%s", run_name));
@@ -514,7 +518,7 @@ diff -ruN base/tb/acs_clock_tb.sv work/tb/acs_clock_tb.sv
      if (accesses_seen == 0) fail("no host access was followed");
      if (reset_cycles_checked == 0) fail("no core reset was checked");
      if (longest_path_run_on > PATH_RUN_ON) fail($sformatf("path run-on of %0d cycles", longest_path_run_on));
-@@ -584,6 +728,19 @@
+@@ -605,6 +748,19 @@
      if (longest_path_run_on >= 0)
        $display("acs_clock_tb: longest path run-on %0d cycle after the enable bit fell", longest_path_run_on);
      $display("acs_clock_tb: %0d monitored frames, %0d published", monitor_frames, monitor_publishes);
@@ -549,7 +553,7 @@ diff -ruN base/tb/acs_tb.sv work/tb/acs_tb.sv
 diff -ruN base/tb/acs_tb_model.svh work/tb/acs_tb_model.svh
 --- base/tb/acs_tb_model.svh
 +++ work/tb/acs_tb_model.svh
-@@ -153,6 +153,50 @@
+@@ -158,6 +158,50 @@
  
    peak_event_t peak_log [4][$];
  
@@ -600,7 +604,7 @@ diff -ruN base/tb/acs_tb_model.svh work/tb/acs_tb_model.svh
    // Output statistics
    bit          seen_output [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
    logic [31:0] last_output [4] = '{32'h0, 32'h0, 32'h0, 32'h0};
-@@ -351,6 +395,7 @@
+@@ -357,6 +401,7 @@
        filter_unsure_until[path] = FOREVER;
      end
      track_restart(path);
@@ -608,7 +612,7 @@ diff -ruN base/tb/acs_tb_model.svh work/tb/acs_tb_model.svh
    endfunction
  
    // Forget every memory image, as at power-up
-@@ -383,6 +428,7 @@
+@@ -389,6 +434,7 @@
        seen_output[p] = 1'b1;
        last_output[p] = 32'h0;
        track_restart(p);
@@ -616,7 +620,7 @@ diff -ruN base/tb/acs_tb_model.svh work/tb/acs_tb_model.svh
      end
      pending.delete();
      driven_last.delete();
-@@ -499,6 +545,7 @@
+@@ -506,6 +552,7 @@
          end
        end
        if (!replaced) pending.push_back(job);
@@ -624,32 +628,18 @@ diff -ruN base/tb/acs_tb_model.svh work/tb/acs_tb_model.svh
      end
      driven_last.delete();
    endfunction
-@@ -676,13 +723,19 @@
+@@ -684,6 +731,7 @@
        if (!hold_on || cycle <= hold_unsure_until)
          if (pending.size() > 0 && cycle >= last_start + 64 && pending[0].capture <= cycle - 1) start_job();
      end
 +    if (timed_at >= 0 && cycle == timed_at + 1) timed_write_apply();
      capture_samples();
+     if (enable_at >= 0 && cycle == enable_at + 1) timed_enable_apply();
      drive_samples();
-     driven_last = driven_now;
-     driven_now.delete();
-   end
- 
--  always @(posedge clk) cycle = cycle + 1;
-+  realtime clk_edge_at = 0.0;
-+
-+  always @(posedge clk) begin
-+    cycle = cycle + 1;
-+    clk_edge_at = $realtime;
-+  end
- 
-   // First cycle that the driver can still fill
-   function automatic int next_free_cycle();
-@@ -724,3 +777,154 @@
-     for (int p = 0; p < 4; p++) count += expected[p].size();
+@@ -739,6 +787,157 @@
      return count;
    endfunction
-+
+ 
 +  // Monitor image updates
 +  function automatic longint wrap16(longint value);
 +    return longint'($signed(value[15:0]));
@@ -800,11 +790,15 @@ diff -ruN base/tb/acs_tb_model.svh work/tb/acs_tb_model.svh
 +    ctrl_reg = value;
 +    timed_at = -1;
 +  endfunction
++
+   // Apply a timed enable after the capture of cycle A + 1, so that a sample at the port in cycle A is
+   // ignored and one in cycle A + 1 is the first of the new run. A job that starts up to three cycles
+   // after the restart cycle A + 1 latches the next filter from before the restart.
 diff -ruN base/tb/acs_tb_tests.svh work/tb/acs_tb_tests.svh
 --- base/tb/acs_tb_tests.svh
 +++ work/tb/acs_tb_tests.svh
-@@ -1238,3 +1238,285 @@
-     monitor_drop_phase();
+@@ -1611,3 +1611,273 @@
+     restart_tracker_phase();
      check_registers();
    endtask
 +
@@ -816,18 +810,6 @@ diff -ruN base/tb/acs_tb_tests.svh work/tb/acs_tb_tests.svh
 +  string landing_unit = "";
 +  int    standby_from = -1;
 +  int    standby_to = -1;
-+
-+  // Cycle A of a write whose request rises at the next falling hclk edge. The port register takes the
-+  // request half a host cycle later, the host clock opens one host cycle after that, and the host side
-+  // starts the access at the next edge. Two clk edges after the first edge that samples the start,
-+  // the core performs the access.
-+  function automatic int access_cycle_next();
-+    longint period_ps;
-+    longint since_ps;
-+    period_ps = 2 * longint'(period_ns * 500.0);
-+    since_ps = longint'(($realtime + 3.5 * HCLK_PERIOD_NS - clk_edge_at) * 1000.0);
-+    return cycle + int'(since_ps / period_ps) + 1 + 2;
-+  endfunction
 +
 +  // Write CTRL so that the core performs it in the first cycle A at or after the earliest one, and
 +  // move the next sample of a path to the port in cycle A plus an offset

@@ -62,6 +62,28 @@ fails = "bench"
 patch = "tests/faults/drd3_no_change1_drop.patch"
 fails = "bench"
 
+# Faults that the repair of every product mends, with their fixes taken out of
+# rtl/, from which the copy is made again
+[[fault]]
+patch = "tests/faults/drr1_macro_clock_closed_in_reset.patch"
+build = "make two-macs-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drr2_controller_clock_stops.patch"
+build = "make two-macs-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drr3_no_first_output_state.patch"
+build = "make two-macs-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drr4_macro_inputs_cleared_at_once.patch"
+build = "make two-macs-sources"
+fails = "bench"
+
 # Clock requests of every gate against the run-on of the specification, on the
 # power workloads, the memory BIST and the path disables
 [[extra_bench]]

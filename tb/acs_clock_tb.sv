@@ -90,6 +90,10 @@ module acs_clock_tb;
 
   // Run-on after the work of each request, in cycles of its own clock
   localparam int PATH_RUN_ON = 1;
+  localparam int STROBE_RUN_ON = 2;
+  localparam int SETTINGS_FIRST = 1;
+  localparam int SETTINGS_LAST = 3;
+  localparam int RESET_RUN_ON = 2;
   localparam int SAMPLE_RUN_ON = 1;
   localparam int PUBLISH_RUN_ON = 3;
   localparam int TRACK_RUN_ON = 1;
@@ -156,6 +160,7 @@ module acs_clock_tb;
   int monitor_change_at = -1;
   int error_clear_at = -1;
   int path_clear_at [4] = '{-1, -1, -1, -1};
+  int settings_written_at = -1000;
   int path_strobe_at [4][$];
   int path_enabled_until [4] = '{-1, -1, -1, -1};
 
@@ -234,7 +239,7 @@ module acs_clock_tb;
   // Whether a core root request may be high in this cycle
   function automatic bit allowed(int unit, output string reason);
     reason = "";
-    if (cycle <= core_reset_until) return 1'b1;
+    if (cycle <= core_reset_until + RESET_RUN_ON) return 1'b1;
     case (unit)
       ENGINE: begin
         if (cycle <= engine_until || cycle >= coef_open_from) return 1'b1;
@@ -266,12 +271,19 @@ module acs_clock_tb;
       end
       default: begin
         if (cycle <= path_enabled_until[unit] || cycle == path_clear_at[unit]) return 1'b1;
-        foreach (path_strobe_at[unit][k]) if (cycle == path_strobe_at[unit][k]) return 1'b1;
+        if (settings_follow()) return 1'b1;
+        foreach (path_strobe_at[unit][k])
+          if (cycle >= path_strobe_at[unit][k] && cycle <= path_strobe_at[unit][k] + STROBE_RUN_ON) return 1'b1;
         if (bist_fall_within(BIST_RESTART_FIRST, BIST_RESTART_LAST + PATH_RUN_ON)) return 1'b1;
-        reason = $sformatf("path %0d is disabled and has no status clear, strobe or restart", unit);
+        reason = $sformatf("path %0d is disabled and has no status clear, strobe, settings write or restart", unit);
       end
     endcase
     return 1'b0;
+  endfunction
+
+  // Every path controller follows a settings write, enabled or not
+  function automatic bit settings_follow();
+    return cycle >= settings_written_at + SETTINGS_FIRST && cycle <= settings_written_at + SETTINGS_LAST;
   endfunction
 
   // Restart of a path: a new sample count and no frame
@@ -310,6 +322,9 @@ module acs_clock_tb;
     end
     registers_until = cycle + ACCESS_RUN_ON;
     if (!access_write) return;
+    if (access_address == 16'h0001 || access_address == 16'h0002 || access_address == 16'h0008 || access_address == 16'h0009 ||
+        access_address[15:3] == 13'h0002 || (access_address[15:4] == 12'h002 && access_address[1:0] == 2'd0))
+      settings_written_at = cycle;
     if (access_address == 16'h0001) control_written(access_data[6:0]);
     if (access_address == 16'h0004 && access_data[0]) error_clear_at = cycle + 1;
     if (access_address[15:4] == 12'h002 && access_address[1:0] == 2'd1) path_clear_at[access_address[3:2]] = cycle + 1;
@@ -435,7 +450,7 @@ module acs_clock_tb;
       end
       ACCESS_OPEN: begin
         if (bench.host_ack === 1'b1) begin
-          if (access_cycle < 0 && cycle > core_reset_until)
+          if (access_cycle < 0 && cycle > core_reset_until + RESET_RUN_ON)
             fail($sformatf("access of address %04h acknowledged without a registers clock", access_address));
           access_state = ACCESS_ACKED;
           coef_open_from = FOREVER;
@@ -454,16 +469,19 @@ module acs_clock_tb;
       enlist_gates();
     end
 
-    // Every core root gate is open in the core reset, from the second reset on
-    if (core_reset_pulses >= 2 && (bench.rst_n !== 1'b1 || cycle <= core_reset_until)) begin
+    // Every core root gate is open in the core reset and at the two edges after it, from the second
+    // reset on
+    if (core_reset_pulses >= 2 && (bench.rst_n !== 1'b1 || cycle <= core_reset_until + RESET_RUN_ON)) begin
       reset_cycles_checked++;
       foreach (unit_gate[unit])
         if (unit != HOST && unit_gate[unit] >= 0 && acs_clock_pkg::gate_enable[unit_gate[unit]] !== 1'b1)
           fail($sformatf("%s closed in the core reset", UNIT_NAME[unit]));
     end
 
+    // Judge macro clock edges from here on, since the macro clocks also run in the bring-up resets
     if (!started && bench.checking) begin
       started = 1'b1;
+      foreach (acs_clock_pkg::macro_name[k]) macro_edges_seen[k] = acs_clock_pkg::macro_bare_edges[k];
       note("judging every clock request from here on");
     end
     if (started) begin
@@ -473,7 +491,7 @@ module acs_clock_tb;
 
       // An access is performed in the cycle in which the registers clock opens
       registers_rose = acs_clock_pkg::gate_enable[unit_gate[REGISTERS]] === 1'b1 && !gate_before[unit_gate[REGISTERS]];
-      if (registers_rose && cycle > core_reset_until) begin
+      if (registers_rose && cycle > core_reset_until + RESET_RUN_ON) begin
         if (access_state == ACCESS_OPEN && access_cycle < 0) access_performed();
         else fail("registers clock opens with no access in flight");
       end
@@ -485,7 +503,7 @@ module acs_clock_tb;
           path_strobe_at[p].push_back(cycle + STROBE_AFTER_OUTPUT);
           if (cycle > engine_until) fail($sformatf("path %0d output outside the engine windows", p));
         end
-        while (path_strobe_at[p].size() > 0 && path_strobe_at[p][0] < cycle) void'(path_strobe_at[p].pop_front());
+        while (path_strobe_at[p].size() > 0 && path_strobe_at[p][0] + STROBE_RUN_ON < cycle) void'(path_strobe_at[p].pop_front());
       end
 
       any_high = 1'b0;
@@ -498,7 +516,7 @@ module acs_clock_tb;
           gate_high[k]++;
           any_high = 1'b1;
         end
-        if ($isunknown(level) && cycle > core_reset_until) begin
+        if ($isunknown(level) && cycle > core_reset_until + RESET_RUN_ON) begin
           fail($sformatf("%s enable is unknown", acs_clock_pkg::gate_name[k]));
         end else if (level === 1'b1 && !allowed(gate_unit[k], reason)) begin
           gate_violations[k]++;
@@ -508,18 +526,21 @@ module acs_clock_tb;
         gate_before[k] = (level === 1'b1);
       end
 
-      // Measure the path run-on after the enable bit falls
+      // Measure the path run-on after the enable bit falls, up to the first cycle that is closed or
+      // open for a settings write
       for (int p = 0; p < 4; p++) begin
-        if (path_fall_at[p] >= 0 && acs_clock_pkg::gate_enable[unit_gate[PATH0 + p]] !== 1'b1) begin
+        if (path_fall_at[p] >= 0 && (acs_clock_pkg::gate_enable[unit_gate[PATH0 + p]] !== 1'b1 ||
+                                     (cycle > path_fall_at[p] && settings_follow()))) begin
           if (cycle - path_fall_at[p] > longest_path_run_on) longest_path_run_on = cycle - path_fall_at[p];
           path_fall_at[p] = -1;
         end
       end
 
-      // Every macro clock edge comes with an access, except in scan and in the BIST
+      // Every macro clock edge comes with an access, except in scan, in the BIST, and in the core reset
+      // up to the second edge after the logic has left it
       foreach (acs_clock_pkg::macro_name[k]) begin
         if (acs_clock_pkg::macro_bare_edges[k] != macro_edges_seen[k]) begin
-          if (bench.test_mode !== 1'b1 && !bist_high_within(BIST_FIRST, BIST_SETTLED) && cycle > core_reset_until + 1) begin
+          if (bench.test_mode !== 1'b1 && !bist_high_within(BIST_FIRST, BIST_SETTLED) && cycle > core_reset_until + 1 + RESET_RUN_ON) begin
             macro_violations++;
             fail($sformatf("%s clocked without an access", acs_clock_pkg::macro_name[k]));
           end

@@ -64,6 +64,10 @@
   int coef_write_bank = NONE;
   bit scenario_mode = 1'b0;
 
+  // Control write that enables paths in a known cycle A
+  int          enable_at = -1;
+  logic [31:0] enable_value = 32'h0;
+
   // Engine queue
   typedef struct {
     int          path;
@@ -681,12 +685,18 @@
         if (pending.size() > 0 && cycle >= last_start + 64 && pending[0].capture <= cycle - 1) start_job();
     end
     capture_samples();
+    if (enable_at >= 0 && cycle == enable_at + 1) timed_enable_apply();
     drive_samples();
     driven_last = driven_now;
     driven_now.delete();
   end
 
-  always @(posedge clk) cycle = cycle + 1;
+  realtime clk_edge_at = 0.0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    clk_edge_at = $realtime;
+  end
 
   // First cycle that the driver can still fill
   function automatic int next_free_cycle();
@@ -727,4 +737,22 @@
     count = 0;
     for (int p = 0; p < 4; p++) count += expected[p].size();
     return count;
+  endfunction
+
+  // Apply a timed enable after the capture of cycle A + 1, so that a sample at the port in cycle A is
+  // ignored and one in cycle A + 1 is the first of the new run. A job that starts up to three cycles
+  // after the restart cycle A + 1 latches the next filter from before the restart.
+  function automatic void timed_enable_apply();
+    logic [31:0] value;
+    value = enable_value & 32'h0000_0f7f;
+    if (value[11:8] < 4) value[11:8] = 4'd4;
+    for (int p = 0; p < 4; p++) begin
+      if (value[p] && !ctrl_reg[p]) begin
+        path_restart(p);
+        path_on[p] = 1'b1;
+        filter_unsure_until[p] = enable_at + 4;
+      end
+    end
+    ctrl_reg = value;
+    enable_at = -1;
   endfunction

@@ -68,6 +68,58 @@
     host_settled_at = $realtime + 8 * HCLK_PERIOD_NS;
   endtask
 
+  // Assert the core reset three quarters into a cycle, while clk is low between two edges
+  task automatic core_reset_in_cycle(input int at);
+    if (at <= cycle) fail($sformatf("bench: core reset for cycle %0d planned too late", at));
+    while (cycle < at) @(negedge clk);
+    #(0.25 * period_ns);
+    rst_n = 1'b0;
+  endtask
+
+  // Cycle A of a write whose request rises at the next falling hclk edge. The port register takes the
+  // request half a host cycle later, the host clock opens one host cycle after that, and the host side
+  // starts the access at the next edge. Two clk edges after the first edge that samples the start,
+  // the core performs the access.
+  function automatic int access_cycle_next();
+    longint period_ps;
+    longint since_ps;
+    period_ps = 2 * longint'(period_ns * 500.0);
+    since_ps = longint'(($realtime + 3.5 * HCLK_PERIOD_NS - clk_edge_at) * 1000.0);
+    return cycle + int'(since_ps / period_ps) + 1 + 2;
+  endfunction
+
+  // Wait for the falling hclk edge from which an access reaches the core in the first cycle A at or
+  // after the earliest one. The caller must post the access at once.
+  task automatic wait_access_cycle(input int earliest, output int performed);
+    // Let the acknowledge of the last access clear its synchronizer, so the request starts on time
+    wait_hclk(4);
+    forever begin
+      @(negedge hclk);
+      performed = access_cycle_next();
+      if (performed >= earliest) break;
+    end
+    if (performed - cycle < 4) fail($sformatf("bench: access for cycle %0d planned too late", performed));
+  endtask
+
+  // Enable paths with a CTRL write that the core performs in a known cycle A. Path 0 gets a sample
+  // at the port in cycle A, which it must ignore, and one in cycle A + 1, the first cycle with the bit
+  // set, whose job starts two cycles after the restart.
+  task automatic ctrl_enable_timed(input logic [31:0] value, input int earliest, input logic [31:0] sample,
+                                   output int performed);
+    logic [31:0] unused;
+    for (int p = 0; p < 4; p++)
+      if (!value[p] && ctrl_reg[p]) fail("bench: a timed enable must not clear a path");
+    wait_access_cycle(earliest, performed);
+    plan_sample(performed, 0, random_tap(8192));
+    plan_sample(performed + 1, 0, sample);
+    enable_value = value;
+    enable_at = performed;
+    host_do(1'b1, ADDR_CTRL, value, BOUND_REGISTER, unused);
+    if (enable_at >= 0) fail($sformatf("bench: timed enable for cycle %0d acknowledged before it took effect", performed));
+    note($sformatf("CTRL %08h performed in cycle %0d, path 0 samples at the port in cycles %0d (ignored) and %0d",
+                   value, performed, performed, performed + 1));
+  endtask
+
   // Every configuration register against its image
   task automatic check_registers();
     reg_expect(ADDR_ID, ID_VALUE);
@@ -624,6 +676,87 @@
     wait_cycles(1600);
     drain();
     check_registers();
+    reset_between_edges_phase();
+  endtask
+
+  // Core resets three quarters into a clk cycle, each while a macro input is high: a host write to a
+  // bank that no path uses, at the offsets -1 to 5 from the cycle A in which the core takes it, engine
+  // reads under full load, and the FFT and power passes of the monitor. The macro inputs must still
+  // change only at a clock edge, which the RTL's own assertions check.
+  task automatic reset_between_edges_phase();
+    localparam int WRITES = 7;
+    localparam int CASES = WRITES + 3;
+    int performed;
+    int last_port;
+    int started;
+    string pass_name;
+
+    note("core resets between clk edges: loading filters 4 and 9");
+    load_random_filter(4, 4096);
+    load_random_filter(9, 4096);
+    for (int k = 0; k < CASES; k++) begin
+      bit monitor;
+      monitor = (k > WRITES);
+      for (int p = 0; p < 4; p++) set_manual(p, 1, 0);
+      reg_write(ADDR_CTRL, monitor ? 32'h0000_081f : 32'h0000_080f);
+      start_streams(4'hf, next_free_cycle() + 8, 0, STREAM_RANDOM);
+      if (k < WRITES) begin
+        int tap;
+        logic [31:0] value;
+        tap = 5 * k + 1;
+        value = random_tap(4096);
+        wait_cycles(400);
+        wait_access_cycle(cycle + 20, performed);
+        note($sformatf("reset case %0d: write of filter 9 tap %0d taken in cycle %0d, core reset in cycle %0d, paths on filter 4",
+                       k, tap, performed, performed + k - 1));
+        fork
+          coef_write(9, tap, value);
+          begin
+            core_reset_in_cycle(performed + k - 1);
+            wait_cycles(5);
+            core_reset_release();
+          end
+        join
+
+        // The interrupted write is performed again, but its partner tap in the word can be lost
+        coef_known[9][tap ^ 1] = 1'b0;
+      end else begin
+        if (k == WRITES) begin
+          // Issue 2 reads a history word and a coefficient word once the fill count is 3 or more
+          wait_cycles(1100);
+          started = last_start;
+          while (last_start == started) @(negedge clk);
+          performed = last_start + 2;
+          note($sformatf("reset case %0d: core reset in issue cycle 2 of a job with fill count 4 or more, cycle %0d", k, performed));
+        end else begin
+          while (stream_index[0] < 64) @(negedge clk);
+          last_port = stream_next[0] - 256;
+          pass_name = (k == WRITES + 1) ? "FFT" : "power";
+          performed = last_port + 1 + ((k == WRITES + 1) ? 250 : 750);
+          note($sformatf("reset case %0d: core reset %0d cycles after cycle 0 of sample 63 of path 0, in its %s pass, cycle %0d",
+                         k, performed - last_port - 1, pass_name, performed));
+        end
+        core_reset_in_cycle(performed);
+        wait_cycles(5);
+        core_reset_release();
+      end
+      stop_streams();
+
+      // The first access after the reset, then the reset values
+      reg_expect(ADDR_CTRL, 32'h0000_0800);
+    end
+    check_registers();
+
+    note("reload filter 9 after the interrupted writes, read it back and run every path on it");
+    load_random_filter(9, 4096);
+    for (int k = 0; k < WRITES; k++) coef_read(9, 5 * k);
+    for (int p = 0; p < 4; p++) set_manual(p, 2, 1);
+    reg_write(ADDR_CTRL, 32'h0000_080f);
+    start_streams(4'hf, next_free_cycle() + 8, 8, STREAM_RANDOM);
+    wait_cycles(8 * 256);
+    drain();
+    for (int p = 0; p < 4; p++) path_status_expect(p);
+    check_registers();
   endtask
 
   // Host reset alone
@@ -876,6 +1009,103 @@
     start_streams(4'hf, next_free_cycle() + 300, 10, STREAM_RANDOM);
     wait_cycles(2900);
     drain();
+    check_registers();
+    bist_reset_phase();
+  endtask
+
+  // Core reset during the memory test, three quarters into a clk cycle, with mbist_en dropped in the
+  // reset or still high when it ends. The first cases reset after mbist_done, while BIST_EN is high
+  // and no macro is accessed, the others while the March runs. Every word is undefined afterwards,
+  // so each case reloads the taps that its traffic uses, starting with one write at once or 3,000
+  // cycles later.
+  task automatic bist_reset_phase();
+    localparam int CASES = 5;
+    localparam int RESET_AFTER [CASES] = '{-1, -1, 700, 2900, 4100};
+    localparam bit BIST_AGAIN [CASES] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1};
+    localparam int WRITE_AFTER [CASES] = '{0, 0, 0, 3000, 0};
+    localparam int FILTER [CASES] = '{16, 21, 26, 11, 31};
+    localparam int TAPS_USED = 8;
+    int entry;
+    int reset_at;
+
+    // The first reset disables the paths, which have no samples left
+    for (int k = 0; k < CASES; k++) begin
+      string moment;
+      string level;
+      moment = (RESET_AFTER[k] < 0) ? "after mbist_done" : $sformatf("%0d cycles into the March", RESET_AFTER[k]);
+      level = BIST_AGAIN[k] ? "still high" : "low";
+      note($sformatf("BIST reset case %0d: core reset %s, mbist_en %s when the reset ends", k, moment, level));
+      @(negedge clk);
+      mbist_en = 1'b1;
+      bist_active = 1'b1;
+      entry = cycle;
+      if (RESET_AFTER[k] < 0) begin
+        while (mbist_done !== 1'b1 && cycle < entry + 40000) @(negedge clk);
+        if (mbist_done !== 1'b1) begin
+          fail("mbist_done never rises");
+          finish_run();
+        end
+        bist_done = 1'b1;
+        reset_at = cycle + 20;
+      end else begin
+        reset_at = entry + RESET_AFTER[k];
+      end
+      core_reset_in_cycle(reset_at);
+      wait_cycles(5);
+      if (!BIST_AGAIN[k]) mbist_en = 1'b0;
+      core_reset_release();
+      for (int f = 0; f < 32; f++)
+        for (int t = 0; t < 128; t++) coef_known[f][t] = 1'b0;
+      for (int p = 0; p < 4; p++)
+        for (int slot = 0; slot < 128; slot++) hist_known[p][slot] = 1'b0;
+
+      // The memory test starts again from its entry and must pass, leaving every word at 0
+      if (BIST_AGAIN[k]) begin
+        bist_active = 1'b1;
+        entry = cycle;
+        while (mbist_done !== 1'b1 && cycle < entry + 40000) @(negedge clk);
+        if (mbist_done !== 1'b1) begin
+          fail("mbist_done never rises after a core reset in the memory test");
+          finish_run();
+        end
+        note($sformatf("memory test after the reset done %0d cycles after the release", cycle - entry));
+        if (cycle - entry > 6000) fail($sformatf("mbist_done rises %0d cycles after the core reset, limit 6000", cycle - entry));
+        bist_done = 1'b1;
+        reg_expect(ADDR_STATUS, status_value());
+        reg_expect(ADDR_MBIST_FAIL, 32'h0);
+        mbist_en = 1'b0;
+        for (int n = 0; n < 64 && mbist_done !== 1'b0; n++) @(negedge clk);
+        if (mbist_done !== 1'b0) fail("mbist_done stays high after mbist_en fell");
+        wait_cycles(8);
+        bist_active = 1'b0;
+        bist_done = 1'b0;
+        for (int f = 0; f < 32; f++)
+          for (int t = 0; t < 128; t++) begin
+            coef_image[f][t] = 32'h0;
+            coef_known[f][t] = 1'b1;
+          end
+      end
+      reg_expect(ADDR_STATUS, status_value());
+      reg_expect(ADDR_MBIST_FAIL, 32'h0);
+      if (WRITE_AFTER[k] > 0) begin
+        note($sformatf("%0d quiet cycles before the reload", WRITE_AFTER[k]));
+        wait_cycles(WRITE_AFTER[k]);
+      end
+
+      // Reload the taps of one filter that four samples use, read them back and run path 0 on it
+      note($sformatf("reload taps 0 to %0d of filter %0d, read back, four samples of path 0", TAPS_USED - 1, FILTER[k]));
+      host_quick = 1'b1;
+      for (int t = 0; t < TAPS_USED; t++) coef_write(FILTER[k], t, random_tap(4096));
+      for (int t = 0; t < TAPS_USED; t++) coef_read(FILTER[k], t);
+      host_quick = 1'b0;
+      set_manual(0, FILTER[k] / 4, FILTER[k] % 4);
+      reg_write(ADDR_CTRL, 32'h0000_0801);
+      start_streams(4'h1, next_free_cycle() + 8, 4, STREAM_RANDOM);
+      wait_cycles(4 * 256);
+      drain();
+      path_status_expect(0);
+      reg_write(ADDR_CTRL, 32'h0000_0800);
+    end
     check_registers();
   endtask
 
@@ -1139,13 +1369,127 @@
     reg_write(ADDR_CTRL, 32'h0000_0800);
   endtask
 
+  // Controller of a disabled path: it must follow the tracker's strobes and PATH_CTRL, so that a job
+  // within three cycles of the restart latches the filter that the controller holds by then
+  task automatic disabled_controller_phase();
+    localparam logic [31:0] VECTOR = 32'h2328_0fa0;
+    localparam logic [31:0] OPPOSITE = 32'hdcd8_f060;
+    int base;
+    int opposite_at;
+    int performed;
+    int narrow;
+    logic [15:0] peak;
+
+    note("disabled controller, automatic mode: path 0 narrows on the constant vector (9000, 4000)");
+    reg_write(ADDR_CTRL, 32'h0000_0800);
+    for (int b = 0; b < 8; b++) reg_write(addr_thresh(b), {16'h0, THRESH_RESET[b]});
+    reg_write(ADDR_HYST, 32'd630);
+    reg_write(addr_path_ctrl(0), 32'h0000_0001);
+    reg_write(ADDR_CTRL, 32'h0000_0801);
+    // Keep the samples 128 cycles apart, so that each decision reaches the controller before the next
+    // job start, as the controller image assumes
+    base = next_free_cycle() + 8;
+    for (int n = 0; n < FILTER_TAPS + 20; n++) plan_sample(base + 128 * n, 0, VECTOR);
+    opposite_at = base + 128 * (FILTER_TAPS + 20);
+    plan_sample(opposite_at, 0, OPPOSITE);
+    wait_cycles(opposite_at - 40 - cycle);
+    narrow = next_filter[0];
+    note($sformatf("path 0 on filter %0d before the opposite vector at port cycle %0d", narrow, opposite_at));
+    if (narrow / 4 > 2) fail($sformatf("bench: controller of path 0 has narrowed only to filter %0d", narrow));
+
+    // Disable while the opposite sample's job runs, so that its output and strobe come after
+    wait_access_cycle(opposite_at + 15, performed);
+    reg_write(ADDR_CTRL, 32'h0000_0800);
+    note($sformatf("CTRL 00000800 performed in cycle %0d, during the job of the opposite vector", performed));
+    wait_cycles(opposite_at + 72 + 33 + 20 - cycle);
+    peak_expect(0, peak);
+    note($sformatf("PEAK[0] reads %0d after the opposite vector, controller image on filter %0d", peak, next_filter[0]));
+    if (peak <= THRESH_RESET[7] || next_filter[0] != 28)
+      fail($sformatf("bench: PEAK[0] %0d and filter %0d do not widen path 0 to bandwidth 7", peak, next_filter[0]));
+
+    // The sample in the first cycle with the bit set must run on filter 28, not on the narrow one
+    wait_cycles(500);
+    ctrl_enable_timed(32'h0000_0801, cycle + 40, VECTOR, performed);
+    drain();
+    path_status_expect(0);
+    reg_write(ADDR_CTRL, 32'h0000_0800);
+
+    // Manual mode, with PATH_CTRL written 3,000 and then 200 cycles after the disable. Only tap 0 of
+    // each filter is needed, because the jobs run right after a restart.
+    for (int k = 0; k < 2; k++) begin
+      int bandwidth;
+      int disabled;
+      bandwidth = 1 + k;
+      coef_write(4 * (bandwidth + 3) + 2, 0, random_tap(16384));
+      if (k > 0) coef_write(4 * bandwidth + 1, 0, random_tap(16384));
+      note($sformatf("disabled controller, manual mode: filter %0d, then PATH_CTRL for filter %0d written %0d cycles after the disable",
+                     4 * bandwidth + 1, 4 * (bandwidth + 3) + 2, (k == 0) ? 3000 : 200));
+      set_manual(0, bandwidth, 1);
+      reg_write(ADDR_CTRL, 32'h0000_0801);
+      plan_sample(next_free_cycle() + 8, 0, random_tap(8192));
+      wait_access_cycle(cycle + 120, disabled);
+      reg_write(ADDR_CTRL, 32'h0000_0800);
+      wait_access_cycle(disabled + ((k == 0) ? 3000 : 200), performed);
+      set_manual(0, bandwidth + 3, 2);
+      note($sformatf("PATH_CTRL[0] performed in cycle %0d, %0d cycles after the disable", performed, performed - disabled));
+      wait_cycles(300);
+      ctrl_enable_timed(32'h0000_0801, cycle + 40, random_tap(8192), performed);
+      drain();
+      path_status_expect(0);
+      reg_write(ADDR_CTRL, 32'h0000_0800);
+    end
+  endtask
+
+  // Restart between a job's start and its output: the tracker takes that output as the first of the
+  // new run, so it only replaces y_prev and PEAK stays 0
+  task automatic restart_tracker_phase();
+    int base;
+    int last_at;
+    int disabled;
+    int enabled;
+    logic [15:0] peak;
+
+    note("restart during a job: filter 13 filled, the path restarted before the job's output");
+    load_random_filter(13, 4096);
+    set_manual(0, 3, 1);
+    reg_write(ADDR_CTRL, 32'h0000_0801);
+    base = next_free_cycle() + 8;
+    for (int n = 0; n < FILTER_TAPS + 5; n++) plan_sample(base + 70 * n, 0, random_tap(8192));
+    last_at = base + 70 * (FILTER_TAPS + 5);
+    plan_sample(last_at, 0, random_tap(8192));
+    wait_cycles(last_at - 40 - cycle);
+    note($sformatf("PEAK[0] image %0d before the last sample at port cycle %0d", track_peak[0][23:8], last_at));
+    if (track_peak[0] == 24'h0) fail("bench: tracker image of path 0 has no peak before the restart");
+
+    host_quick = 1'b1;
+    wait_access_cycle(last_at + 5, disabled);
+    reg_write(ADDR_CTRL, 32'h0000_0800);
+    wait_access_cycle(last_at + 50, enabled);
+    reg_write(ADDR_CTRL, 32'h0000_0801);
+    host_quick = 1'b0;
+    note($sformatf("CTRL 00000800 performed in cycle %0d and 00000801 in cycle %0d, output due in cycle %0d",
+                   disabled, enabled, last_at + 72));
+    if (enabled + 1 >= last_at + 71) fail($sformatf("bench: restart in cycle %0d is not before the output", enabled + 1));
+    wait_cycles(last_at + 72 + 33 + 20 - cycle);
+    peak_expect(0, peak);
+    note($sformatf("PEAK[0] reads %0d after the output of the job that crossed the restart", peak));
+
+    // The new run's outputs carry the changed flag while the filter fills, so PEAK stays 0
+    start_streams(4'h1, next_free_cycle() + 8, 3, STREAM_RANDOM);
+    wait_cycles(3 * 256);
+    drain();
+    peak_expect(0, peak);
+    if (track_peak[0] != 24'h0) fail("bench: tracker image of path 0 has a peak after the restart");
+    reg_write(ADDR_CTRL, 32'h0000_0800);
+  endtask
+
   // Limits: full scale, crowded samples, overrun, all banks locked, disable with valid high
   task automatic test_limits();
     int base;
     logic [31:0] single;
 
-    // Allow the longer fill of the tracker, controller and full-scale phases at 128 taps
-    watchdog_cycles = 290000 + 3 * 256 * (FILTER_TAPS - 64);
+    // Allow the longer fills of the tracker, controller, restart and full-scale phases at 128 taps
+    watchdog_cycles = 290000 + 6 * 256 * (FILTER_TAPS - 64);
     bring_up();
 
     note("bank 0: taps of -32768, full-scale taps, one half-scale tap, ordinary taps");
@@ -1263,5 +1607,7 @@
     monitor_phase();
     decimation_phase();
     monitor_drop_phase();
+    disabled_controller_phase();
+    restart_tracker_phase();
     check_registers();
   endtask
