@@ -39,14 +39,13 @@ set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
 puts [format "eco: setup slack %.3f ns, hold slack %.3f ns, %d limit violations" $setup_slack $hold_slack $limits]
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $limits == 0} {
-    puts "eco: nothing to repair, the final design is the filled one"
-    exit
-}
 
 # Note every cell's master, place, status and nets
 set before {}
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        continue
+    }
     set nets {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -58,13 +57,43 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the routed wires
-# The targets lie 0.03 ns past the margins, because rerouted nets come out a
-# little longer than their estimates.
+# The sign-off's extraction reads up to 10% more wire capacitance on long nets
+# than this one (a buf_1 driving 660 um read 0.28 pF here and 0.307 pF there,
+# against 0.30), so every driver keeps 15% of its capacitance limit in hand.
+# The timing targets lie 0.03 ns past the margins, because rerouted nets come
+# out a little longer than their estimates.
+set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 15}]
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin [expr {$setup_margin + 0.03}]
-repair_timing -hold -hold_margin [expr {$hold_margin + 0.03}]
+repair_design -cap_margin $cap_margin
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $limits > 0} {
+    repair_timing -setup -setup_margin [expr {$setup_margin + 0.03}]
+    repair_timing -hold -hold_margin [expr {$hold_margin + 0.03}]
+}
+
+# Keep the filled design where no cell was added, removed, resized or moved
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr changed
+        continue
+    }
+    lassign [dict get $before $name] master location
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+        incr changed
+    }
+}
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr changed
+    }
+}
+if {$changed == 0} {
+    puts "eco: no cell changed, the final design is the filled one"
+    exit
+}
+puts "eco: $changed cells added, removed or resized"
 
 # Legalize the new and resized cells around the others
 set kept {}
