@@ -677,3 +677,78 @@ spare records.
        release 3.0's RTL and with the fault
        ``tests/faults/drm5_resume_frame_lost.patch`` (the sign-off's faults
        check, run 34)
+
+
+Repair of the delivered products
+================================
+
+The four faults below were found after releases 1.1, 2.0 and 3.1 had been
+delivered, the first three in simulation of all three products and the fourth
+from the RTL and the macro's timing views, which a simulation without delays
+cannot show.
+They sit in ``rtl/``, which every product shares, so each product was laid out
+again from the repaired sources (run 36).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-R1
+     - Each macro's leaf clock is closed from the core reset on and opens only
+       for an access, while the reset drops ``BIST_EN`` at the macro pins at
+       once. After a core reset during the BIST, or a power-up with the BIST
+       enable flop high, a macro's first access falls on the edge at which it
+       first sees ``BIST_EN`` low, and the reload that the interface asks for
+       can be lost.
+     - serious
+     - The macro clocks run while the core reset is asserted and at the two
+       edges after it, ``BIST_EN`` falls one edge after the macro enables,
+       and the core root gates stay open to the fourth edge after ``rst_n``
+       rises.
+     - ``mbist`` run (five core resets after ``mbist_done`` and in the March,
+       with ``mbist_en`` dropped or held, each followed by a reload), fault
+       ``drr1_macro_clock_closed_in_reset`` (bench)
+   * - DR-R2
+     - A disabled path's clock opens only in the cycle of a peak strobe or a
+       publish, and not for a settings write, so its controller never
+       registers the next filter from them. The first job after the enable
+       runs on the filter from before the disable.
+     - serious
+     - The path gate stays open for the two cycles after each strobe and
+       publish of its path and for cycles A + 1 to A + 3 of a write to a
+       controller setting.
+     - ``limits`` run (a strobe after the disable in automatic mode, and
+       ``PATH_CTRL`` written 3,000 and 200 cycles after the disable in manual
+       mode, each followed by an enable with a sample in its first cycle),
+       clock-request bench, fault ``drr2_controller_clock_stops`` (bench)
+   * - DR-R3
+     - The tracker masks only an output in the cycle of the restart, so an
+       output whose job started before a restart is multiplied with the
+       cleared y_prev, ``PEAK`` reads 18,177 and automatic mode stays wide.
+     - serious
+     - A per-path first-output flag, set by the restart and the core reset
+       and cleared by the path's next output, which then only replaces
+       y_prev.
+     - ``limits`` run (a restart between a job's start and its output),
+       fault ``drr3_no_first_output_state`` (bench)
+   * - DR-R4
+     - The core reset cleared the macro enables and the coefficient bank's
+       host select at once, so a reset inside the hold window of a write
+       could switch the address to the engine's word and land the host's
+       half-word there, and one inside an engine read's window left the
+       macro's contents undefined.
+     - serious
+     - Every flop that drives a macro's enable, write, read, address or BIST
+       pin takes the core reset at the next clock edge, and ``BIST_EN`` at
+       the edge after. The coefficient and history banks and the monitor
+       assert that these inputs move only while ``clk`` is high.
+     - ``core_reset`` run (core resets three quarters into a cycle during a
+       coefficient write, an engine read and the monitor's FFT and power
+       passes) with the RTL's assertions, fault
+       ``drr4_macro_inputs_cleared_at_once`` (bench); the assertions came
+       with the fix, so release 1.0's RTL passes this run

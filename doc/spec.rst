@@ -1542,6 +1542,9 @@ it was.
      - Carries the two changes above.
 
 The changes were made in commit 2bff777.
+The repair of the delivered products changed ``rtl/`` again, for every
+product; its changes and their reasons are listed in section Repair of the
+delivered products.
 Three things show that the one-MAC elaboration is unchanged, all in run 27
 (``make signoff`` on a clean clone of commit 89db17b):
 the synthesized netlists and final DEFs of releases 1.0 and 1.1 are byte for
@@ -1627,8 +1630,10 @@ The RTL, testbench and model changes are the patch ``eco/eco1.patch``, which
 ``make eco1-sources`` applies to a copy in ``build/eco1``.
 The patched RTL is synthesized for the equivalence check (``make eco1-synth``).
 
-The stage ``flow/eco1.tcl`` (``make eco1``) makes the change on release 1.0's
-final database.
+Release 1.1 was made by the stage ``flow/eco1.tcl`` (``make eco1`` at commit
+5f06782) on release 1.0's final database.
+The product ``acs_eco1`` is now laid out afresh from the patched sources
+(section Repair of the delivered products).
 For each path it follows the restart flop's net through the gates to the
 register inputs and sorts every gate by the inputs that it reaches.
 A gate that reaches only the monitor's frame registers takes the new signal in
@@ -1658,10 +1663,10 @@ path a NAND2B and two AND2 gates, the copies of the shared gates (one NOR2,
 one OR2 and ten inverters or buffers of the restart nets), and two buffers for
 the fanout of ``CTRL[0]`` and the BIST hold, all with tied inputs.
 
-The configuration ``signoff/acs_eco1.toml`` signs the change off with the same
+The configuration ``signoff/acs_eco1.toml`` signs the product off with the same
 limits as release 1.0.
-Its ``[frozen]`` table starts from release 1.0's final DEF and keeps ports,
-pins, pin order, outline, clock tree and placement.
+For release 1.1 it held a ``[frozen]`` table that started from release 1.0's
+final DEF and kept ports, pins, pin order, outline, clock tree and placement.
 The runs and figures are in the README and in the run records.
 
 
@@ -1672,8 +1677,8 @@ Derivative: two MACs
 two complex MACs and 128-tap filters, for tuners that need steeper skirts.
 It is laid out from RTL on an outline of its own, and its first release will
 be 2.0.
-Releases 1.0 (``acs``) and 1.1 (``acs_eco1``) stay as released, and
-``make signoff`` rebuilds them byte for byte.
+Releases 1.0 (``acs``) and 1.1 (``acs_eco1``) stay as released at their
+commits.
 
 Sources
 -------
@@ -1954,9 +1959,7 @@ Compact derivative
 tuners where die cost rules.
 Its function, register map, ports, clocks, resets, modes, macros and targets
 are those of release 2.0, and its first release is 3.0.
-Releases 1.0, 1.1 and 2.0 stay as released: ``make signoff`` rebuilds all
-three byte for byte (``runs/releases.sha256`` holds their synthesized netlists
-and final DEFs) and signs them off with their own configurations.
+Releases 1.0, 1.1 and 2.0 stay as released at their commits.
 
 Sources
 -------
@@ -2446,15 +2449,18 @@ Implementation
 --------------
 
 ``make eco2-sources`` copies the compact's RTL, testbench and model to
-``build/compact_eco2`` and applies ``eco/eco2.patch``, so that ``make`` still
-rebuilds release 3.0, whose synthesized netlist and final DEF are in
-``runs/releases.sha256``.
+``build/compact_eco2`` and applies ``eco/eco2.patch``, so that the compact's
+own sources stay those of release 3.0.
 The patched RTL is synthesized for the equivalence check
 (``make eco2-synth``).
+The product ``acs_compact_eco2`` is now laid out afresh from that synthesis on
+the compact outline, with its spare clusters and none of them used (section
+Repair of the delivered products).
+The rest of this section describes how release 3.1 was made.
 
-The stage ``flow/eco2.tcl`` (``make eco2``) makes the change in the metal
-layers alone, on release 3.0's routed database, from the spare cells that
-release 3.0 carries (section Compact derivative, Spare cells).
+The stage ``flow/eco2.tcl`` (``make eco2`` at commit 5f06782) made the change
+in the metal layers alone, on release 3.0's routed database, from the spare
+cells that release 3.0 carries (section Compact derivative, Spare cells).
 No cell is added, removed, resized or moved, and the base layers stay as
 they are.
 Timing is closed with spare cells and wiring only, and a hold or slew repair
@@ -2510,11 +2516,11 @@ Targets
 -------
 
 ``signoff/acs_compact_eco2.toml`` includes the locked
-``signoff/acs_compact_eco2.limits.toml``, which holds release 3.0's limits,
-and a ``[frozen]`` table that starts from release 3.0's database and keeps
-ports, pins, pin order, outline and base layers, and the grid's layers
-(TopVia1 and TopMetal1).
-The equivalence check compares the changed netlist with the synthesized
+``signoff/acs_compact_eco2.limits.toml``, which holds release 3.0's limits.
+For release 3.1 it held a ``[frozen]`` table that started from release 3.0's
+database and kept ports, pins, pin order, outline and base layers, and the
+grid's layers (TopVia1 and TopMetal1).
+The equivalence check compares the product's netlist with the synthesized
 patched RTL.
 
 The bench adds five stall scenarios, each of which must fail on release 3.0.
@@ -2555,3 +2561,70 @@ and at the same sample of a frame that the monitor does not take, and count
 stays enabled in both, so ``u_cg_path0`` is open in both (*Mondego-ACS design
 review*, DR-M1).
 Every target of release 3.0 holds unchanged.
+
+
+Repair of the delivered products
+================================
+
+Releases 1.1, 2.0 and 3.1 share four faults of ``rtl/`` (*Mondego-ACS design
+review*, DR-R1 to DR-R4).
+Their repair changes ``rtl/`` for every product, in commits b1b20d3 and
+13f83ed, and the sections above state the repaired behaviour.
+
+.. list-table:: Changes to ``rtl/`` for the repair
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - file
+     - change
+     - reason
+   * - ``acs_coef_bank.sv``, ``acs_hist_bank.sv``, ``acs_spec_mon.sv``,
+       ``acs_mbist.sv``
+     - The flops that drive a macro's enable, write, read, address and BIST
+       pins take the core reset at the next clock edge instead of at once,
+       and ``BIST_EN`` falls one edge after the enables. The banks and the
+       monitor assert that these inputs move only while ``clk`` is high.
+     - A reset inside a macro's hold window could move a coefficient write
+       to another word or disturb a read (DR-R4), and a macro could see its
+       ``BIST_EN`` change at its first access (DR-R1).
+   * - ``acs_coef_bank.sv``, ``acs_hist_bank.sv``, ``acs_spec_mon.sv``
+     - Each macro clock runs while the core reset is asserted and at the two
+       edges after it.
+     - A macro must see its change of ``BIST_EN`` at edges without an access
+       (DR-R1).
+   * - ``acs.sv``
+     - The core root gates stay open two edges past the reset. A path gate
+       opens for the two cycles after each strobe and publish of its path and
+       for cycles A + 1 to A + 3 of a settings write.
+     - DR-R1, and a disabled path's controller must follow its strobes and
+       settings (DR-R2).
+   * - ``acs_regs.sv``
+     - New output ``settings_written``, a pulse in cycle A + 1 of a write to
+       ``CTRL``, ``LOCK``, ``THRESH[b]``, ``HYST``, ``EMIN`` or
+       ``PATH_CTRL[p]``.
+     - DR-R2.
+   * - ``acs_dev_track.sv``
+     - A first-output flag per path, set by the core reset and the restart
+       and cleared by the path's next output, which then only replaces
+       y_prev.
+     - An output of a job that started before a restart was taken against
+       the cleared y_prev (DR-R3).
+
+Layouts
+-------
+
+The repaired products are laid out afresh from their patched sources, not
+changed on the released databases.
+Each keeps its release's die, core and signal pins: the level's settings
+(``flow/config_eco1.tcl``, ``flow/config_two_macs.tcl``,
+``flow/config_compact.tcl``) give the die and core areas, and a file of pin
+placements that ``scripts/released_pins`` generated from the released final
+DEF (``flow/pins_acs.tcl``, ``flow/pins_acs_two_macs.tcl``,
+``flow/pins_acs_compact.tcl``) places every pin where the release has it.
+The floorplan check fails on any other die, core or pin.
+The compact keeps its floorplan, regions and 35 spare clusters, and
+engineering change 2 is synthesized with the rest of its logic, so no spare
+is used.
+The sign-off configurations of ``acs_eco1`` and ``acs_compact_eco2`` judge a
+fresh layout: they carry no ``[frozen]`` table against releases 1.0 and 3.0.
+Every target of the releases holds for the repaired products.
