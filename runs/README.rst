@@ -399,6 +399,18 @@ or routed design, macros included.
      - 0
      - 2.556
      - 36,157 / 44,901 (113 spares in use)
+   * - 36
+     - 682452d, 6e5d742+
+     - the repaired RTL laid out afresh for ``acs_eco1``, ``acs_two_macs``
+       and ``acs_compact_eco2``, and their whole sign-offs: SIGNOFF PASS for
+       each after the capacitance margin of the routed-design repair
+     - +0.681, +0.370, +0.473 (sign-off, every mode)
+     - 0
+     - +0.050, +0.057, +0.066 (fast corner)
+     - 205, 1,022, 1,879
+     - 0
+     - 2.830, 2.961, 2.556
+     - 29,998 / 37,190, 36,298 / 43,935, 36,352 / 44,921 (no spare in use)
 
 A plus after a commit means that the tree had uncommitted changes: the flow
 changes that the run's record describes, and from run 05 on other changes of
@@ -445,3 +457,9 @@ Records
 * Run 33: release 3.0, the compact, with every release
 * Run 34: engineering change 2 in metal, trials and sign-off
 * Run 35: release 3.1, engineering change 2, with every release
+* Run 36: repair of four RTL faults, three fresh layouts
+
+``runs/releases.sha256`` holds the synthesized netlists and final DEFs of
+run 36's three layouts, written by ``sha256sum`` from its build; a clean
+clone of commit 6e5d742 rebuilt all six files byte for byte.
+The checksums of releases 1.0 to 3.1 are in the same file at commit 5f06782.
