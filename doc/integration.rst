@@ -11,47 +11,56 @@ Its function and registers are described in *Mondego-ACS specification* and
 *Mondego-ACS interface*.
 
 The block comes as three products, each with a cell name of its own.
-Release 1.1 (cell ``acs``) has one complex MAC and 64-tap filters.
-The two-MAC derivative (cell ``acs_two_macs``) has two MACs and 128-tap
-filters on a larger outline, carries engineering change 1 and will first be
-released as 2.0.
-The compact derivative (cell ``acs_compact``) is the design of release 2.0
-laid out again on a die about 13% smaller, with 35 clusters of spare cells,
-and will first be released as 3.0 (*Mondego-ACS specification*, section
-Compact derivative).
-Release 3.1 (level ``acs_compact_eco2``, cell ``acs_compact``) is release 3.0
-with engineering change 2 made in its metal layers (section Engineering
-change 2, release 3.1).
+Release 1.1 (level ``acs_eco1``, cell ``acs``) has one complex MAC and 64-tap
+filters and carries engineering change 1.
+Release 2.0 (cell ``acs_two_macs``) has two MACs and 128-tap filters on a
+larger outline, and carries engineering change 1 as well.
+Release 3.1 (level ``acs_compact_eco2``, cell ``acs_compact``) is the two-MAC
+design on the smaller die of the compact derivative (*Mondego-ACS
+specification*, section Compact derivative), with 35 clusters of spare cells,
+and carries engineering change 2 as well (section Engineering change 2,
+release 3.1).
 All of them have the same ports, pin sides, clocks, modes and port budgets.
 Every table of figures below names the cell that it holds, and text that names
 no cell holds for every product.
 
-.. list-table:: Products
+Four faults of the RTL that the three releases share were repaired after
+their delivery (*Mondego-ACS design review*, section Repair of the delivered
+products, and *Mondego-ACS specification*, section Repair of the delivered
+products).
+*Mondego-ACS interface* states the repaired behaviour at the ports.
+Each product is now laid out afresh from its repaired sources.
+Its die, its core and every signal pin's layer, place and size are exactly
+those of its release, and the floorplan check of the build fails on any other.
+The cells inside are placed and routed anew, so the antenna figures, the
+parasitics, the timing models and the power below are those of the new
+layouts.
+
+.. list-table:: Products, run 36
    :header-rows: 1
-   :widths: 24 18 14 16 28
+   :widths: 16 22 18 12 14 18
 
    * - product
+     - level
      - cell
      - MACs, taps
      - ``ID``
      - die (µm)
    * - release 1.1
+     - ``acs_eco1``
      - ``acs``
      - 1, 64
      - 0x41435301
      - 2,072.16 x 1,385.52
-   * - two-MAC derivative
+   * - release 2.0
+     - ``acs_two_macs``
      - ``acs_two_macs``
      - 2, 128
      - 0x41435302
      - 2,121.12 x 1,415.76
-   * - compact derivative
-     - ``acs_compact``
-     - 2, 128
-     - 0x41435302
-     - 1,969.92 x 1,317.48
    * - release 3.1
-     - ``acs_compact`` (level ``acs_compact_eco2``)
+     - ``acs_compact_eco2``
+     - ``acs_compact``
      - 2, 128
      - 0x41435302
      - 1,969.92 x 1,317.48
@@ -64,61 +73,59 @@ Your driver must read it before it loads coefficients, because
 ``acs_compact`` reads the same value as ``acs_two_macs`` because its function
 is the same, so a driver treats the two alike and cannot tell them apart by
 ``ID``.
-The testbench of each product checks the value after reset (run 27).
-In run 32 the testbench of ``acs_compact`` read 0x41435302 from its RTL and
-from its final netlist.
+The testbench of each product checks the value after reset, and in run 36 it
+passed on each product's RTL and on its final netlist.
 
 Each figure below names the run that made it.
-Release 1.1's come mostly from run 25, its sign-off run, and the two-MAC
-derivative's from run 27, its first full pass, whose layout release 2.0
-carries.
-Run 29, the sign-off run of release 2.0, rebuilt that layout byte for byte and
-repeated every one of those figures; the power and IR drop over the sustained
-window, the standby tolerance and the current density come from run 29.
-The compact derivative's figures come from run 32, its first full pass and
-whole sign-off, made on the development build of commit 61ee5ca, which gave
-SIGNOFF PASS.
+Unless it names another, it comes from run 36 (``runs/36_repair.rst``),
+which laid out the three products afresh at commit 6e5d742 and signed each of
+them off whole (SIGNOFF PASS for ``acs_eco1``, ``acs_two_macs`` and
+``acs_compact_eco2``), with the timing record, own checks, views and model
+check of each.
+The releases as delivered were signed off by runs 25 (release 1.1), 29
+(release 2.0) and 35 (release 3.1) at their own commits, and the records of
+those runs keep the figures of the released layouts.
 
 
 Views
 =====
 
-The views of release 1.1 come from the database of engineering change 1,
-``build/eco1/flow/6_final.odb``.
-``make handoff`` builds them and writes them to ``build/eco1/flow/handoff/``,
-and the layout stays beside the database in ``build/eco1/flow/6_final.gds``.
-``make handoff-check`` then compares the timing models with the netlist and
-its parasitics, as described in section Timing models.
-``make signoff`` builds both releases from a clean checkout and the installed
-tools, signs both off and then builds these views.
-Release 1.0's views come from ``build/flow/6_final.odb`` into
-``build/flow/handoff/`` (``make release-1.0-handoff`` and
-``make release-1.0-handoff-check``), with parasitics of the hand-off's own
-extraction as described below.
+Each product's views are written from its final database by one target,
+into a folder beside the database, and the layout stays beside the database
+as ``6_final.gds``.
+A second target compares the timing models with the netlist and its
+parasitics, as described in section Timing models.
+The views name the product's cell in the netlist, the GDS top cell, the
+abstract, the constraints and the timing models, so that the products can
+stand in one chip library without a clash.
 
-The two-MAC derivative (*Mondego-ACS specification*, section Derivative: two
-MACs) is a product of its own.
-Its views name its cell ``acs_two_macs`` in the netlist, the GDS top cell, the
-abstract and the timing models, so that the products can stand in one chip
-library without a clash.
-``make two-macs-handoff`` writes them from ``build/two_macs/flow/6_final.odb``
-into ``build/two_macs/flow/handoff/`` on the parasitics of the derivative's
-whole sign-off, and ``make two-macs-handoff-check`` compares its models with
-the netlist as below.
-``make signoff`` builds and checks them after the derivative's sign-off.
-They are released with release 2.0.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
 
-The compact derivative (*Mondego-ACS specification*, section Compact
-derivative) is a product of its own in the same way, and its views name its
-cell ``acs_compact``.
-``make compact-handoff`` writes them from ``build/compact/flow/6_final.odb``
-into ``build/compact/flow/handoff/`` on the parasitics of the compact's whole
-sign-off, and ``make compact-handoff-check`` compares its models with the
-netlist.
-``make signoff`` builds and checks them after the compact's sign-off, and they
-will be released with release 3.0.
-In run 32 both targets passed, and the netlist, the GDS top cell, the
-abstract, the constraints and the models all named ``acs_compact``.
+   * - product
+     - views and model check
+     - database
+     - views
+   * - release 1.1, ``acs``
+     - ``make eco1-handoff``, ``make eco1-handoff-check`` (also
+       ``make handoff`` and ``make handoff-check``)
+     - ``build/eco1/flow/6_final.odb``
+     - ``build/eco1/flow/handoff/``
+   * - release 2.0, ``acs_two_macs``
+     - ``make two-macs-handoff``, ``make two-macs-handoff-check``
+     - ``build/two_macs/flow/6_final.odb``
+     - ``build/two_macs/flow/handoff/``
+   * - release 3.1, ``acs_compact``
+     - ``make eco2-handoff``, ``make eco2-handoff-check``
+     - ``build/compact_eco2/flow/6_final.odb``
+     - ``build/compact_eco2/flow/handoff/``
+
+``make signoff`` lays out the three products from a clean checkout and the
+installed tools, signs each off, and then builds each product's views and
+runs its model check.
+In run 36 each product's views were built and its model check passed at the
+slow, typical and fast corners, and every view named the product's cell.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +136,7 @@ abstract, the constraints and the models all named ``acs_compact``.
      - how it is made
    * - layout
      - ``build/eco1/flow/6_final.gds``, ``build/two_macs/flow/6_final.gds``,
-       ``build/compact/flow/6_final.gds``
+       ``build/compact_eco2/flow/6_final.gds``
      - The routed DEF streamed out by KLayout, with the standard cells' and
        SRAM macros' layouts merged in. The top cell is named after the
        product's cell.
@@ -158,27 +165,16 @@ abstract, the constraints and the models all named ``acs_compact``.
        names with ``acs_two_macs`` and ``acs_compact``
      - The block in functional mode at each corner, written from the
        functional constraints with that corner's parasitics.
-   * - antenna table
-     - ``acs_antennas.csv``, ``acs_two_macs_antennas.csv``,
-       ``acs_compact_antennas.csv``
-     - The antenna figures and first cell of every signal pin.
+   * - antenna tables
+     - ``acs_antennas.csv`` and ``acs_antennas.rst``, and the same names
+       with ``acs_two_macs`` and ``acs_compact``
+     - The antenna figures and first cell of every signal pin, and the same
+       by port group (section Antennas).
 
-The parasitics of release 1.1 are sign-off's own, taken from a run of its
-extraction alone on the changed layout (``signoff run signoff/acs_eco1.toml
---only parasitics``), so that the models' hold at the pins is the hold that
-sign-off times.
-The parasitics of both derivatives are copied unchanged from their whole
-sign-off runs, so the same holds for their models.
-Release 1.0's hand-off extracted the wires itself, which gave about 2% more
-capacitance than sign-off's extraction.
-There the kit's extraction rules hold nominal values only.
-Sign-off takes the max and min RC corners as the nominal capacitance times
-1.12 and 0.88, so the hand-off scales the capacitance unit of the nominal
-file by the same factors and leaves the resistance as it is.
-The database carries the flow platform's via resistance, which is a tenth of
-the technology LEF's (2 Ω against 20 Ω a cut on Via1 to Via4).
-Before it extracts, the hand-off sets every cut layer back to the technology
-LEF's value, as sign-off does.
+The parasitics are copied unchanged from the product's whole sign-off run
+(``build/signoff-eco1/parasitics``, ``build/signoff-two-macs/parasitics``,
+``build/signoff-eco2/parasitics``), so the hold that the models give at the
+pins is the hold that sign-off times.
 
 Each constraints file is written in a session of its own, with plain numbers
 and no ``source`` or proc call left in it.
@@ -201,9 +197,8 @@ Outline and pins
 
 The block is a rectangle of aspect ratio about 3:2.
 Release 1.1's die and core are derived in *Mondego-ACS specification*,
-section Core outline, the two-MAC derivative's in section Derivative: two
-MACs, Outline, and the compact derivative's in section Compact derivative,
-Outline.
+section Core outline, release 2.0's in section Derivative: two MACs, Outline,
+and release 3.1's in section Compact derivative, Outline.
 Each product's LEF abstract gives its exact outline and the exact position of
 every pin.
 Every coordinate below is measured from the lower-left corner of the die.
@@ -241,16 +236,22 @@ layers.
      - Metal2
      - 21
 
-The pins moved with the outline, so take their positions from the abstract of
-the product that you place.
-The table below gives the span of each group at the pin centres, as the
-abstracts of run 27 (``acs``, ``acs_two_macs``) and run 32 (``acs_compact``)
-place them.
-Release 1.1's final DEF in run 27 is byte for byte that of run 25.
+The pins of each product stand where its release has them.
+The flow places them from a file that ``scripts/released_pins`` generated
+from the released final DEF (``flow/pins_acs.tcl``,
+``flow/pins_acs_two_macs.tcl``, ``flow/pins_acs_compact.tcl``), and in run 36
+the floorplan check (``make eco1-check-floorplan``,
+``make two-macs-check-floorplan``, ``make eco2-check-floorplan``) found the
+die, the core and all 372 signal pins of each product in their released
+places and order.
+The pins differ between the products, because each outline is different, so
+take their positions from the abstract of the product that you place.
+The table below gives the span of each group at the pin centres, as the final
+DEFs of run 36 place them.
 The west pins lie at x = 0.36 µm, the east pins 0.36 µm inside the east edge
 and the south pins at y = 0.36 µm.
 
-.. list-table:: Pin positions (µm), runs 27 and 32
+.. list-table:: Pin positions (µm), run 36
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -295,7 +296,8 @@ Place the block so that the tuner paths reach its west edge and the
 demodulator its east edge.
 The clock and reset pins stand next to the core centre at the middle of the
 south edge, so bring the clocks in from the south.
-Note that their order in ``acs`` differs from that in the two derivatives.
+Note that their order in ``acs`` differs from that in ``acs_two_macs`` and
+``acs_compact``.
 The block routes its signals on Metal2 to Metal5 and its supply on Metal5 and
 TopMetal1, so the chip can cross it only on TopMetal2.
 
@@ -305,9 +307,11 @@ Spare cells
 ``acs_compact`` carries 560 spare cells in 35 clusters, so that a later
 functional change can be made in the metal layers alone (*Mondego-ACS
 specification*, section Compact derivative, Spare cells).
-Release 1.1 and ``acs_two_macs`` have none.
-Every cluster holds the same 16 cells, 223.2 µm² in all, and the 35 clusters
-take 7,811 µm², 1.47% of the synthesized cell area.
+Engineering change 2 is synthesized with the rest of the logic, so every
+spare cell is unused.
+``acs`` and ``acs_two_macs`` have none.
+Every cluster holds the same 16 cells, 223.2 µm² in all, and in run 36 the
+35 clusters took 7,811 µm², 1.46% of the synthesized cell area.
 Each unused input is tied to the value that lets the gate's other inputs
 through, each flop is held in reset and each clock gate has its clock and
 enable low.
@@ -315,20 +319,21 @@ No spare drives a design cell.
 The spare flops are clocked from the nearest design flop's clock, so they
 count among the registers of section Clock insertion, but they lie on no scan
 chain.
-Their power is part of the standard-cell figures of section Power: 51.8 µW at
-full load and 2.8 µW in idle and standby at the slow corner (run 32).
-The flop of ``spare_c21`` draws 2.4 µW of the idle figure, because its clock
-comes from an ungated part of the ``clk`` tree.
+Their power is part of the standard-cell figures of section Power: 52.1 µW at
+full load and 5.2 µW in idle and standby at the slow corner (run 36).
+The flops of ``spare_c20`` and ``spare_c22`` take their clock from the
+ungated ``clk`` net, so their clock pins switch in idle and standby as well.
 
 The clusters are given out by the logic placed in each tile of the core, so
-half of them lie in the south band with the MACs and the engine.
-The table counts them by their centres in the placement log of run 32, with
-the regions of the compact floorplan: the column between the coefficient
-stacks (x = 789.28 to 1,180.32 µm, y = 325.08 to 1,010.86 µm), the north band
-above the stacks and the south band below them.
+about half of them lie in the south band with the MACs and the engine.
+The table counts them by their centres in the placement log of run 36
+(``build/compact_eco2/flow/3_place.log``), with the regions of the compact
+floorplan: the column between the coefficient stacks (x = 789.28 to
+1,180.32 µm, y = 325.08 to 1,010.86 µm), the north band above the stacks and
+the south band below them.
 The final DEF has every spare cell at the place where placement put it.
 
-.. list-table:: Spare clusters of ``acs_compact`` by region, run 32
+.. list-table:: Spare clusters of ``acs_compact`` by region, run 36
    :header-rows: 1
    :widths: 18 44 12 26
 
@@ -341,22 +346,22 @@ The final DEF has every spare cell at the place where placement put it.
      - 8
      - 128
    * - column
-     - 12, 14, 19 to 25, 27
-     - 10
-     - 160
+     - 13, 15, 20 to 25, 27
+     - 9
+     - 144
    * - south band
-     - 0 to 11, 13, 15 to 18
-     - 17
-     - 272
+     - 0 to 12, 14, 16 to 19
+     - 18
+     - 288
    * - all
      -
      - 35
      - 560
 
-Clusters 26 and 28 sit in the north band just above the column, at y = 1,047.5
-and 1,036.0 µm.
+Clusters 26 and 28 sit in the north band just above the column, at
+y = 1,042.1 and 1,040.2 µm.
 
-.. list-table:: Spare cells of ``acs_compact`` by kind and region, run 32
+.. list-table:: Spare cells of ``acs_compact`` by kind and region, run 36
    :header-rows: 1
    :widths: 20 24 10 10 12 12 12
 
@@ -371,106 +376,106 @@ and 1,036.0 µm.
      - ``sg13g2_inv_1``
      - 1
      - 8
-     - 10
-     - 17
+     - 9
+     - 18
      - 35
    * - inverter
      - ``sg13g2_inv_2``
      - 1
      - 8
-     - 10
-     - 17
+     - 9
+     - 18
      - 35
    * - buffer
      - ``sg13g2_buf_1``
      - 1
      - 8
-     - 10
-     - 17
+     - 9
+     - 18
      - 35
    * - buffer
      - ``sg13g2_buf_2``
      - 1
      - 8
-     - 10
-     - 17
+     - 9
+     - 18
      - 35
    * - NAND2
      - ``sg13g2_nand2_1``
      - 1
      - 8
-     - 10
-     - 17
+     - 9
+     - 18
      - 35
    * - NOR2
      - ``sg13g2_nor2_1``
      - 1
      - 8
-     - 10
-     - 17
+     - 9
+     - 18
      - 35
    * - AND-OR
      - ``sg13g2_a21o_1``
      - 1
      - 8
-     - 10
-     - 17
+     - 9
+     - 18
      - 35
    * - OR-AND
      - ``sg13g2_o21ai_1``
      - 1
      - 8
-     - 10
-     - 17
+     - 9
+     - 18
      - 35
    * - MUX2
      - ``sg13g2_mux2_1``
      - 1
      - 8
-     - 10
-     - 17
+     - 9
+     - 18
      - 35
    * - XOR2
      - ``sg13g2_xor2_1``
      - 1
      - 8
-     - 10
-     - 17
+     - 9
+     - 18
      - 35
    * - scan flop with reset
      - ``sg13g2_sdfrbp_1``
      - 1
      - 8
-     - 10
-     - 17
+     - 9
+     - 18
      - 35
    * - clock gate
      - ``sg13g2_lgcp_1``
      - 1
      - 8
-     - 10
-     - 17
+     - 9
+     - 18
      - 35
    * - tie low
      - ``sg13g2_tielo``
      - 3
      - 24
-     - 30
-     - 51
+     - 27
+     - 54
      - 105
    * - tie high
      - ``sg13g2_tiehi``
      - 1
      - 8
-     - 10
-     - 17
+     - 9
+     - 18
      - 35
    * - all
      -
      - 16
      - 128
-     - 160
-     - 272
+     - 144
+     - 288
      - 560
 
 
@@ -486,9 +491,12 @@ An input that the router protected with an ``sg13g2_antennanp`` diode also
 carries that diode's diffusion area.
 The areas come from the cells' own LEF.
 ``scripts/pin_antennas`` sums them again from the final DEF, fails if the
-abstract gives another figure, and writes the tables below and the CSV file
-that lists every pin (``acs_antennas.csv``, ``acs_two_macs_antennas.csv``,
-``acs_compact_antennas.csv``).
+abstract gives another figure, and writes the CSV file that lists every pin
+and the table by port group (``acs_antennas.csv`` and ``acs_antennas.rst``,
+and the same names with ``acs_two_macs`` and ``acs_compact``).
+The tables below are those files as the hand-off wrote them in run 36, and
+for each product the script found the abstract's areas equal to those of the
+nets.
 
 Each input drives one cell inside the block, with one exception in
 ``acs_compact`` given below, and some inputs also carry a diode.
@@ -501,8 +509,10 @@ Take the table of the product that you place.
 Release 1.1, ``acs``
 --------------------
 
-The table was generated by run 22, and the release run 23 regenerated it
-unchanged.
+The table was generated by ``make eco1-handoff`` in run 36
+(``build/eco1/flow/handoff/acs_antennas.rst``).
+Four inputs carry a diode: ``host_wdata[14]``, ``host_wdata[27]``,
+``in_i[4]`` and ``scan_in[0]``.
 
 .. list-table::
    :header-rows: 1
@@ -533,12 +543,12 @@ unchanged.
      - ``sg13g2_buf_1``
      - 0.1807
      - 0.0000
-   * - ``host_wdata`` [0-3, 5-8, 10-14, 16-18, 20, 22-28, 30-31]
+   * - ``host_wdata`` [0-13, 15-26, 28-31]
      - input
      - ``sg13g2_buf_1``
      - 0.1807
      - 0.0000
-   * - ``host_wdata`` [4, 9, 15, 19, 21, 29]
+   * - ``host_wdata`` [14, 27]
      - input
      - ``sg13g2_buf_1``
      - 0.1807
@@ -547,48 +557,53 @@ unchanged.
      - input
      - ``sg13g2_buf_1``
      - 0.1807
-     - 2.0154
+     - 0.0000
    * - ``hrst_n``
      - input
-     - ``sg13g2_buf_2``
-     - 0.2132
+     - ``sg13g2_buf_1``
+     - 0.1807
      - 0.0000
-   * - ``in_i`` [0-2, 4, 6-18, 20-25, 31, 47, 56, 63]
+   * - ``in_i`` [5, 8, 16-18, 20-26, 28-31, 33, 39, 42, 44, 47, 51, 54-56, 58-60]
      - input
      - ``sg13g2_buf_1``
      - 0.1807
      - 0.0000
-   * - ``in_i`` [3, 5]
+   * - ``in_i`` [45]
+     - input
+     - ``sg13g2_dlygate4sd1_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_i`` [27, 32, 34-36, 40-41, 43, 46, 53]
      - input
      - ``sg13g2_dlygate4sd2_1``
      - 0.1092
      - 0.0000
-   * - ``in_i`` [19, 26-30, 32-46, 48-55, 57-62]
+   * - ``in_i`` [0-3, 6-7, 9-15, 19, 37-38, 48-50, 52, 57, 61-63]
      - input
      - ``sg13g2_dlygate4sd3_1``
      - 0.1092
      - 0.0000
-   * - ``in_q`` [0-7, 10-13, 15-16, 19-22, 27-31, 48, 53-54, 59]
+   * - ``in_i`` [4]
+     - input
+     - ``sg13g2_dlygate4sd3_1``
+     - 0.1092
+     - 2.0154
+   * - ``in_q`` [5, 8, 13, 16-31, 33, 39-43, 45, 47, 50-53, 55-56, 58-59, 61]
      - input
      - ``sg13g2_buf_1``
      - 0.1807
      - 0.0000
-   * - ``in_q`` [8-9, 14]
+   * - ``in_q`` [32, 34-38, 44, 46]
      - input
      - ``sg13g2_dlygate4sd2_1``
      - 0.1092
      - 0.0000
-   * - ``in_q`` [17-18, 23-26, 32-47, 49-52, 55-58, 60-63]
+   * - ``in_q`` [0-4, 6-7, 9-12, 14-15, 48-49, 54, 57, 60, 62-63]
      - input
      - ``sg13g2_dlygate4sd3_1``
      - 0.1092
      - 0.0000
-   * - ``in_valid`` [2-3]
-     - input
-     - ``sg13g2_buf_1``
-     - 0.1807
-     - 0.0000
-   * - ``in_valid`` [0-1]
+   * - ``in_valid`` [0-3]
      - input
      - ``sg13g2_buf_2``
      - 0.2132
@@ -600,24 +615,19 @@ unchanged.
      - 0.0000
    * - ``rst_n``
      - input
-     - ``sg13g2_buf_2``
-     - 0.2132
+     - ``sg13g2_buf_1``
+     - 0.1807
      - 0.0000
    * - ``scan_en``
      - input
      - ``sg13g2_buf_2``
      - 0.2132
      - 0.0000
-   * - ``scan_in`` [1, 5-6]
+   * - ``scan_in`` [5-7]
      - input
      - ``sg13g2_buf_1``
      - 0.1807
      - 0.0000
-   * - ``scan_in`` [7]
-     - input
-     - ``sg13g2_buf_1``
-     - 0.1807
-     - 2.0154
    * - ``scan_in`` [2-4]
      - input
      - ``sg13g2_buf_2``
@@ -628,6 +638,11 @@ unchanged.
      - ``sg13g2_buf_2``
      - 0.2132
      - 2.0154
+   * - ``scan_in`` [1]
+     - input
+     - ``sg13g2_buf_4``
+     - 0.3146
+     - 0.0000
    * - ``test_mode``
      - input
      - ``sg13g2_inv_8``
@@ -674,11 +689,11 @@ unchanged.
      - 0.0000
      - 0.7086
 
-Two-MAC derivative, ``acs_two_macs``
-------------------------------------
+Release 2.0, ``acs_two_macs``
+-----------------------------
 
-The table was generated by ``make two-macs-handoff`` in run 27, and the
-script found the abstract's areas equal to those of the nets.
+The table was generated by ``make two-macs-handoff`` in run 36
+(``build/two_macs/flow/handoff/acs_two_macs_antennas.rst``).
 Only ``scan_in[0]`` carries a diode.
 
 .. list-table::
@@ -722,60 +737,85 @@ Only ``scan_in[0]`` carries a diode.
      - 0.0000
    * - ``hrst_n``
      - input
-     - ``sg13g2_buf_2``
-     - 0.2132
+     - ``sg13g2_buf_1``
+     - 0.1807
      - 0.0000
-   * - ``in_i`` [0-4, 6-31, 34-36, 39, 42-43, 48, 50-54, 58, 60-63]
+   * - ``in_i`` [3-4, 7, 14, 16, 18-19, 22, 29-32, 35-40, 43, 45-47]
      - input
      - ``sg13g2_buf_1``
      - 0.1807
      - 0.0000
-   * - ``in_i`` [5, 32-33, 37-38, 40-41, 44-47, 49, 55-57, 59]
+   * - ``in_i`` [41, 44]
+     - input
+     - ``sg13g2_dlygate4sd1_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_i`` [2, 8, 17, 20-21, 23-28, 33-34, 42, 62]
+     - input
+     - ``sg13g2_dlygate4sd2_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_i`` [0-1, 5-6, 9-13, 15, 48-61, 63]
      - input
      - ``sg13g2_dlygate4sd3_1``
      - 0.1092
      - 0.0000
-   * - ``in_q`` [0-31, 34-35, 37, 39, 44, 47, 50-51, 53-54, 56-60, 62]
+   * - ``in_q`` [5-6, 10, 15, 17, 21-26, 28, 32, 37-40, 42, 44, 46-47, 53, 55]
      - input
      - ``sg13g2_buf_1``
      - 0.1807
      - 0.0000
-   * - ``in_q`` [32-33, 36, 38, 40-43, 45-46, 48-49, 52, 55, 61, 63]
+   * - ``in_q`` [35, 43]
+     - input
+     - ``sg13g2_dlygate4sd1_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_q`` [14, 16, 18-20, 27, 29-31, 33-34, 36, 41, 45, 60]
+     - input
+     - ``sg13g2_dlygate4sd2_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_q`` [0-4, 7-9, 11-13, 48-52, 54, 56-59, 61-63]
      - input
      - ``sg13g2_dlygate4sd3_1``
      - 0.1092
      - 0.0000
-   * - ``in_valid`` [0-1, 3]
+   * - ``in_valid`` [1, 3]
      - input
-     - ``sg13g2_buf_2``
-     - 0.2132
+     - ``sg13g2_buf_1``
+     - 0.1807
      - 0.0000
    * - ``in_valid`` [2]
      - input
-     - ``sg13g2_buf_4``
-     - 0.3146
+     - ``sg13g2_buf_8``
+     - 0.7254
+     - 0.0000
+   * - ``in_valid`` [0]
+     - input
+     - ``sg13g2_dlygate4sd1_1``
+     - 0.1092
      - 0.0000
    * - ``mbist_en``
      - input
-     - ``sg13g2_buf_4``
-     - 0.3146
+     - ``sg13g2_buf_2``
+     - 0.2132
      - 0.0000
    * - ``rst_n``
      - input
-     - ``sg13g2_buf_1``
-     - 0.1807
+     - ``sg13g2_buf_2``
+     - 0.2132
      - 0.0000
    * - ``scan_en``
      - input
-     - ``sg13g2_inv_4``
-     - 0.9672
+     - ``sg13g2_buf_1``
+     - 0.1807
      - 0.0000
-   * - ``scan_in`` [1-3, 5-6]
+   * - ``scan_in`` [5]
      - input
      - ``sg13g2_buf_1``
      - 0.1807
      - 0.0000
-   * - ``scan_in`` [4, 7]
+   * - ``scan_in`` [3-4, 7]
      - input
      - ``sg13g2_buf_2``
      - 0.2132
@@ -785,10 +825,25 @@ Only ``scan_in[0]`` carries a diode.
      - ``sg13g2_buf_2``
      - 0.2132
      - 2.0154
+   * - ``scan_in`` [2]
+     - input
+     - ``sg13g2_buf_4``
+     - 0.3146
+     - 0.0000
+   * - ``scan_in`` [1]
+     - input
+     - ``sg13g2_buf_8``
+     - 0.7254
+     - 0.0000
+   * - ``scan_in`` [6]
+     - input
+     - ``sg13g2_dlygate4sd3_1``
+     - 0.1092
+     - 0.0000
    * - ``test_mode``
      - input
-     - ``sg13g2_inv_8``
-     - 1.9344
+     - ``sg13g2_inv_4``
+     - 0.9672
      - 0.0000
    * - ``host_ack``
      - output
@@ -831,16 +886,16 @@ Only ``scan_in[0]`` carries a diode.
      - 0.0000
      - 0.7086
 
-Compact derivative, ``acs_compact``
------------------------------------
+Release 3.1, ``acs_compact``
+----------------------------
 
-The table was generated by ``make compact-handoff`` in run 32, and the script
-found the abstract's areas equal to those of the nets.
-Thirteen inputs carry a diode, seven bits of ``host_addr`` and six of
-``host_wdata``.
-``test_mode`` drives two cells, the ``sg13g2_buf_4`` of a repair buffer tree
-and the select of the ``sg13g2_mux2_1`` by which ``rst_n`` bypasses
-``u_rst_core`` in test mode, so its gate area is the sum of both.
+The table was generated by ``make eco2-handoff`` in run 36
+(``build/compact_eco2/flow/handoff/acs_compact_antennas.rst``).
+Twelve inputs carry a diode: eight bits of ``host_wdata``, ``in_i[34]``,
+``scan_in[0]``, ``scan_in[1]`` and ``test_mode``.
+``test_mode`` drives three cells, an ``sg13g2_inv_4``, the select of an
+``sg13g2_mux2_2`` and an ``sg13g2_nor2b_1``, so its gate area is the sum of
+all three.
 
 .. list-table::
    :header-rows: 1
@@ -861,85 +916,100 @@ and the select of the ``sg13g2_mux2_1`` by which ``rst_n`` bypasses
      - ``sg13g2_buf_16``
      - 1.4508
      - 0.0000
-   * - ``host_addr`` [1-2, 5-7, 11, 13-15]
+   * - ``host_addr`` [2, 4, 6, 8-15]
      - input
      - ``sg13g2_buf_1``
      - 0.1807
      - 0.0000
-   * - ``host_addr`` [0, 3-4, 8-10, 12]
+   * - ``host_addr`` [0-1, 3, 5, 7]
      - input
-     - ``sg13g2_buf_1``
-     - 0.1807
-     - 2.0154
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
    * - ``host_req``
      - input
      - ``sg13g2_buf_1``
      - 0.1807
      - 0.0000
-   * - ``host_wdata`` [4-5, 16-18, 26, 28, 30-31]
+   * - ``host_wdata`` [0, 3]
      - input
      - ``sg13g2_buf_1``
      - 0.1807
      - 0.0000
-   * - ``host_wdata`` [0, 2]
+   * - ``host_wdata`` [31]
      - input
      - ``sg13g2_buf_1``
      - 0.1807
      - 2.0154
-   * - ``host_wdata`` [1, 3, 6-7, 9-11, 14-15, 19-20, 23-25, 27]
+   * - ``host_wdata`` [1-2, 4-5, 7, 9, 12-16, 19, 21, 23-30]
      - input
      - ``sg13g2_buf_2``
      - 0.2132
      - 0.0000
-   * - ``host_wdata`` [8, 12-13, 21]
+   * - ``host_wdata`` [6, 10-11, 17-18, 20, 22]
      - input
      - ``sg13g2_buf_2``
      - 0.2132
      - 2.0154
-   * - ``host_wdata`` [22, 29]
+   * - ``host_wdata`` [8]
      - input
      - ``sg13g2_buf_4``
      - 0.3146
      - 0.0000
    * - ``host_we``
      - input
-     - ``sg13g2_buf_2``
-     - 0.2132
+     - ``sg13g2_buf_1``
+     - 0.1807
      - 0.0000
    * - ``hrst_n``
      - input
-     - ``sg13g2_buf_1``
-     - 0.1807
-     - 0.0000
-   * - ``in_i`` [0-3, 6, 10-13, 15, 17-22, 25-27, 29-30, 32-36, 38-63]
-     - input
-     - ``sg13g2_buf_1``
-     - 0.1807
-     - 0.0000
-   * - ``in_i`` [4-5, 7-9, 14, 16, 23-24, 28, 31, 37]
-     - input
-     - ``sg13g2_dlygate4sd3_1``
-     - 0.1092
-     - 0.0000
-   * - ``in_q`` [0-1, 3-6, 8-10, 13-18, 21-23, 26-31, 33-35, 37, 39-40, 42, 46-63]
-     - input
-     - ``sg13g2_buf_1``
-     - 0.1807
-     - 0.0000
-   * - ``in_q`` [2, 7, 11-12, 19-20, 24-25, 32, 36, 38, 41, 43-45]
-     - input
-     - ``sg13g2_dlygate4sd3_1``
-     - 0.1092
-     - 0.0000
-   * - ``in_valid`` [1-3]
-     - input
-     - ``sg13g2_buf_1``
-     - 0.1807
-     - 0.0000
-   * - ``in_valid`` [0]
-     - input
      - ``sg13g2_buf_2``
      - 0.2132
+     - 0.0000
+   * - ``in_i`` [0-1, 3-15, 17-20, 22-27, 29-31, 33, 35-37, 39-43, 46-48, 51, 54-63]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``in_i`` [2, 16]
+     - input
+     - ``sg13g2_dlygate4sd2_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_i`` [21, 28, 32, 38, 44-45, 49-50, 52-53]
+     - input
+     - ``sg13g2_dlygate4sd3_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_i`` [34]
+     - input
+     - ``sg13g2_dlygate4sd3_1``
+     - 0.1092
+     - 2.0154
+   * - ``in_q`` [2-11, 13-20, 24, 27-34, 36-37, 39, 43-54, 58-61, 63]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``in_q`` [62]
+     - input
+     - ``sg13g2_dlygate4sd2_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_q`` [0-1, 12, 21-23, 25-26, 35, 38, 40-42, 55-57]
+     - input
+     - ``sg13g2_dlygate4sd3_1``
+     - 0.1092
+     - 0.0000
+   * - ``in_valid`` [0-2]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``in_valid`` [3]
+     - input
+     - ``sg13g2_dlygate4sd1_1``
+     - 0.1092
      - 0.0000
    * - ``mbist_en``
      - input
@@ -948,44 +1018,39 @@ and the select of the ``sg13g2_mux2_1`` by which ``rst_n`` bypasses
      - 0.0000
    * - ``rst_n``
      - input
-     - ``sg13g2_buf_1``
-     - 0.1807
+     - ``sg13g2_buf_2``
+     - 0.2132
      - 0.0000
    * - ``scan_en``
-     - input
-     - ``sg13g2_buf_1``
-     - 0.1807
-     - 0.0000
-   * - ``scan_in`` [1-2, 4-5]
-     - input
-     - ``sg13g2_buf_1``
-     - 0.1807
-     - 0.0000
-   * - ``scan_in`` [0]
      - input
      - ``sg13g2_buf_2``
      - 0.2132
      - 0.0000
+   * - ``scan_in`` [3, 5-6]
+     - input
+     - ``sg13g2_buf_1``
+     - 0.1807
+     - 0.0000
+   * - ``scan_in`` [2, 4]
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 0.0000
+   * - ``scan_in`` [0-1]
+     - input
+     - ``sg13g2_buf_2``
+     - 0.2132
+     - 2.0154
    * - ``scan_in`` [7]
      - input
      - ``sg13g2_buf_4``
      - 0.3146
      - 0.0000
-   * - ``scan_in`` [3]
-     - input
-     - ``sg13g2_dlygate4sd1_1``
-     - 0.1092
-     - 0.0000
-   * - ``scan_in`` [6]
-     - input
-     - ``sg13g2_dlygate4sd3_1``
-     - 0.1092
-     - 0.0000
    * - ``test_mode``
      - input
-     - ``sg13g2_buf_4``, ``sg13g2_mux2_1``
-     - 0.7215
-     - 0.0000
+     - ``sg13g2_inv_4 sg13g2_mux2_2 sg13g2_nor2b_1``
+     - 1.6159
+     - 2.0154
    * - ``host_ack``
      - output
      - ``sg13g2_buf_1``
@@ -1046,7 +1111,7 @@ each corner, on the strap of each rail nearest to the point, so each VSS tap
 is 15 µm east of its VDD tap.
 The sign-off's IR check feeds the grid at exactly these points.
 
-.. list-table:: Supply taps of ``acs`` on TopMetal1, release 1.1 (µm)
+.. list-table:: Supply taps of ``acs`` on TopMetal1, run 36 (µm)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -1081,7 +1146,7 @@ The sign-off's IR check feeds the grid at exactly these points.
      - 1,036.66
      - north-east
 
-.. list-table:: Supply taps of ``acs_two_macs`` on TopMetal1, run 27 (µm)
+.. list-table:: Supply taps of ``acs_two_macs`` on TopMetal1, run 36 (µm)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -1116,7 +1181,7 @@ The sign-off's IR check feeds the grid at exactly these points.
      - 1,059.35
      - north-east
 
-.. list-table:: Supply taps of ``acs_compact`` on TopMetal1, run 32 (µm)
+.. list-table:: Supply taps of ``acs_compact`` on TopMetal1, run 36 (µm)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -1151,23 +1216,52 @@ The sign-off's IR check feeds the grid at exactly these points.
      - 985.63
      - north-east
 
-The taps of each derivative are those that its grid stage wrote, in run 27
-for ``acs_two_macs`` (``build/two_macs/flow/power_sources.toml``) and in
-run 32 for ``acs_compact`` (``build/compact/flow/power_sources.toml``).
+The three tables are copied from the files that the grid stage
+(``flow/pdn.tcl``) wrote in run 36, in the layouts that ``make eco1-gds``,
+``make two-macs-gds`` and ``make eco2-gds`` built:
+``build/eco1/flow/power_sources.toml``,
+``build/two_macs/flow/power_sources.toml`` and
+``build/compact_eco2/flow/power_sources.toml``.
 They equal the feed points of the product's sign-off configuration
-(``signoff/acs_two_macs.toml``, ``signoff/acs_compact.toml``), and the
-floorplan check found each of them on its rail's strap.
+(``signoff/acs_feed_points.toml``, ``signoff/acs_two_macs.toml``,
+``signoff/acs_compact_eco2.toml``), and the floorplan check of run 36 found
+each of them on its rail's strap.
 
 The specification's limit on static IR drop (*Mondego-ACS specification*,
 section Power grid) is judged at the slow corner, 1.08 V, with full-load
 power, and measured from these taps.
+Its 2% at 1.25 times full load is 1.6% at the full load that sign-off
+applies.
 The block is flat, so the whole of that budget is used inside it.
 Your grid must therefore deliver the supply at the taps and charge none of its
 own drop to the block.
-In run 32 the sign-off of ``acs_compact`` found 0.29% (3.10 mV) of drop on
-``VDD`` and 0.31% (3.38 mV) on ``VSS`` at its sustained full load of
-37.51 mW, against the specification's 1.6% for that load (section Compact
-derivative, Targets).
+
+.. list-table:: Static IR drop at the slow corner, run 36
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - layout and window
+     - full load
+     - ``VDD``
+     - ``VSS``
+   * - ``acs``, whole full-load run, sign-off
+     - 20.17 mW
+     - 0.21% (2.27 mV)
+     - 0.26% (2.81 mV)
+   * - ``acs``, sustained window, analysis
+     - 22.85 mW
+     - 0.23% (2.46 mV)
+     - 0.28% (3.06 mV)
+   * - ``acs_two_macs``, sustained window, sign-off
+     - 36.94 mW
+     - 0.31% (3.37 mV)
+     - 0.32% (3.42 mV)
+   * - ``acs_compact``, sustained window, sign-off
+     - 37.54 mW
+     - 0.34% (3.69 mV)
+     - 0.29% (3.13 mV)
+
+Every figure is within the limit of 1.6%.
 
 Current density
 ---------------
@@ -1181,155 +1275,155 @@ on Via1 to Via4 and 1.4 mA per cut on TopVia1.
 The LEF gives no temperature for these figures, and the check does not derate
 them for the specification's 125 °C.
 For ``acs_two_macs`` and ``acs_compact`` the currents are each sign-off's
-own, whose window is the sustained one; for release 1.1 they come from the
-analysis of its layout over the same window
-(``make eco1-sustained-analysis``), because its sign-off takes the whole
-full-load run.
+own, whose window is the sustained one.
+For ``acs`` they come from an analysis of its layout over its own sustained
+window (``make eco1-sustained-analysis``), because its sign-off takes the
+whole full-load run.
 The grid of Metal2 and Metal3 holds only the via stacks from the rails to
 Metal4 and Metal5.
 
-.. list-table:: Worst current density at 1.25 times sustained full load, in
-   percent of the LEF's limit
+.. list-table:: Worst current density at 1.25 times sustained full load, in percent of the LEF's limit, run 36
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - layer, cut or place
-     - ``acs``, release 1.1 (22.96 mW)
-     - ``acs_two_macs`` (37.10 mW)
-     - ``acs_compact`` (37.51 mW)
+     - ``acs`` (22.85 mW)
+     - ``acs_two_macs`` (36.94 mW)
+     - ``acs_compact`` (37.54 mW)
    * - Metal1 rails, 0.44 µm
-     - 26.5%
-     - 30.6%
-     - 23.2%
-   * - Metal1 pin stubs of cells, 0.25 µm
-     - 34.1%
-     - 32.1%
-     - 32.6% (0.26 µm pin)
+     - 21.3%
+     - 20.4%
+     - 21.9%
+   * - Metal1 supply pins of cells, 0.26 µm
+     - 26.0%
+     - 31.5%
+     - 30.9%
    * - Metal4, the SRAMs' supply pins
-     - 8.6%
-     - 12.9%
-     - 12.3%
+     - 8.4%
+     - 13.2%
+     - 12.4%
    * - Metal5 straps
-     - 10.3%
-     - 18.0%
-     - 15.8%
+     - 10.1%
+     - 18.3%
+     - 15.9%
    * - TopMetal1 straps
      - 2.7%
-     - 4.6%
-     - 5.1%
+     - 4.7%
+     - 5.2%
    * - Via1 to Via4, rail stacks
-     - 4.8%
-     - 6.9%
-     - 6.7%
+     - 5.0%
+     - 6.4%
+     - 7.9%
    * - Via4 onto the SRAMs' supply pins
      - 2.0%
-     - 3.8%
+     - 3.9%
      - 3.8%
    * - TopVia1, TopMetal1 to Metal5
      - 2.9%
-     - 5.1%
-     - 4.7%
+     - 5.2%
+     - 4.8%
    * - worst item at any of the ten taps
      - 2.9%
-     - 5.1%
-     - 5.1%
+     - 5.2%
+     - 5.2%
    * - largest current into one tap
-     - 8.25 mA
-     - 12.70 mA
-     - 11.87 mA
+     - 8.08 mA
+     - 12.92 mA
+     - 11.97 mA
 
-.. list-table:: Taps at 1.25 times sustained full load: current fed (mA) and worst segment or via at the tap (% of the limit)
+.. list-table:: Taps at 1.25 times sustained full load: current fed (mA) and worst segment or via at the tap (% of the limit), run 36
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
    * - rail and tap
+     - ``acs`` (mA)
+     - ``acs`` (%)
      - ``acs_two_macs`` (mA)
      - ``acs_two_macs`` (%)
-     - release 1.1 (mA)
-     - release 1.1 (%)
      - ``acs_compact`` (mA)
      - ``acs_compact`` (%)
    * - VDD 1, south-west
-     - 12.49
-     - 5.1
-     - 7.97
+     - 7.80
      - 2.7
-     - 11.70
-     - 5.1
+     - 12.72
+     - 5.2
+     - 11.77
+     - 5.2
    * - VSS 1, south-west
-     - 12.70
-     - 4.6
-     - 8.25
+     - 8.08
      - 2.9
-     - 11.87
-     - 3.6
+     - 12.92
+     - 4.7
+     - 11.97
+     - 3.7
    * - VDD 2, south-east
-     - 10.63
-     - 4.3
-     - 5.85
+     - 5.93
      - 2.0
-     - 10.84
+     - 10.39
+     - 4.2
+     - 10.75
      - 4.7
    * - VSS 2, south-east
-     - 10.44
-     - 3.7
-     - 5.84
+     - 5.89
      - 2.1
-     - 11.13
-     - 3.5
+     - 10.22
+     - 3.6
+     - 11.01
+     - 3.4
    * - VDD 3, centre
-     - 7.54
-     - 3.0
-     - 5.19
+     - 5.22
      - 1.9
+     - 7.30
+     - 2.9
      - 6.27
      - 2.5
    * - VSS 3, centre
-     - 7.87
-     - 3.1
-     - 5.30
+     - 5.31
      - 1.9
+     - 7.62
+     - 3.0
      - 6.69
      - 2.6
    * - VDD 4, north-west
-     - 6.53
-     - 3.2
-     - 4.37
+     - 4.31
      - 2.2
-     - 7.83
+     - 6.65
+     - 3.3
+     - 7.87
      - 3.5
    * - VSS 4, north-west
-     - 6.45
-     - 3.0
-     - 4.21
+     - 4.16
      - 2.0
-     - 7.00
+     - 6.56
+     - 3.0
+     - 7.06
      - 2.7
    * - VDD 5, north-east
-     - 5.75
-     - 3.0
-     - 3.21
+     - 3.20
      - 1.6
-     - 6.78
+     - 5.70
+     - 2.9
+     - 6.79
      - 3.1
    * - VSS 5, north-east
-     - 5.48
-     - 2.6
-     - 2.98
+     - 2.99
      - 1.5
-     - 6.73
+     - 5.44
+     - 2.6
+     - 6.71
      - 2.6
 
 Nothing is over its limit in any of the three layouts.
 A cut array is judged by its whole current over all its cuts, because the IR
 analysis splits a large array into several resistors without their cut counts.
-The Metal1 pin stubs read higher than the rails beside them, because the
-analysis can send rail current through a node inside a 0.25 µm pin.
-The figures come from run 29 (release 1.1's analysis and the two-MAC
-derivative's sign-off) and run 32 (the compact's sign-off).
+The Metal1 supply pins of the cells read higher than the rails beside them,
+because the analysis can send rail current through a node inside a cell's
+pin.
+The figures come from run 36 (``make eco1-current-density``,
+``make two-macs-current-density`` and ``make eco2-current-density``), and
 ``build/own_checks_eco1/current_density/report.txt``,
 ``build/own_checks_two_macs/current_density/report.txt`` and
-``build/own_checks_compact/current_density/report.txt`` list the worst item of
+``build/own_checks_eco2/current_density/report.txt`` list the worst item of
 every layer, cut and tap.
 
 
@@ -1337,14 +1431,12 @@ Power
 =====
 
 The power of the workloads comes from the testbench's activity on the final
-netlist with its extracted parasitics, one of the own checks that
-``make signoff`` runs (``make eco1-power`` for release 1.1,
-``make two-macs-power`` for the two-MAC derivative and ``make compact-power``
-for the compact).
+netlist with its extracted parasitics, one of the own checks of each product
+(``make eco1-power``, ``make two-macs-power`` and ``make eco2-power``).
 Each workload runs on the netlist in the simulator, its activity is dumped
 over a window of the run, and the timer computes the power of that window with
 each corner's Liberty models and the sign-off's parasitics of that corner.
-Each derivative's ratios are taken against its own full load.
+Each product's ratios are taken against its own full load.
 
 .. list-table:: Windows counted, all products
    :header-rows: 1
@@ -1371,7 +1463,7 @@ Each derivative's ratios are taken against its own full load.
        in the middle of a monitored frame, from 16 cycles after the last root
        gate has closed
 
-.. list-table:: Power of the workloads, ``acs``, release 1.1, run 25 (mW)
+.. list-table:: Power of the workloads, ``acs``, run 36 (mW)
    :header-rows: 1
    :widths: 18 16 16 16 16
 
@@ -1382,47 +1474,46 @@ Each derivative's ratios are taken against its own full load.
      - total
    * - full load
      - slow
-     - 20.706
+     - 20.600
      - 2.094
-     - 22.801
+     - 22.694
    * - partial load
      - slow
-     - 6.399
+     - 6.440
      - 0.192
-     - 6.591
+     - 6.632
    * - idle
      - slow
-     - 1.035
+     - 1.093
      - 0.015
-     - 1.049
+     - 1.108
    * - standby
      - slow
-     - 1.036
+     - 1.094
      - 0.015
-     - 1.050
+     - 1.109
    * - full load
      - typical
-     - 25.202
+     - 25.062
      - 2.452
-     - 27.655
+     - 27.514
    * - partial load
      - typical
-     - 7.771
+     - 7.817
      - 0.208
-     - 7.979
+     - 8.024
    * - idle
      - typical
-     - 1.248
+     - 1.320
      - 0.002
-     - 1.250
+     - 1.323
    * - standby
      - typical
-     - 1.247
+     - 1.319
      - 0.002
-     - 1.249
+     - 1.322
 
-.. list-table:: Ratios against the specification's limits, ``acs``,
-   release 1.1, run 25
+.. list-table:: Ratios against the specification's limits, ``acs``, run 36
    :header-rows: 1
    :widths: 44 16 20 20
 
@@ -1432,26 +1523,22 @@ Each derivative's ratios are taken against its own full load.
      - typical
    * - standard-cell idle power to standard-cell full-load power
      - at most 15%
-     - 5.00%
-     - 4.95%
+     - 5.31%
+     - 5.27%
    * - partial-load block power, SRAMs included, to full-load block power
      - at most 40%
-     - 28.91%
-     - 28.85%
+     - 29.22%
+     - 29.16%
    * - standard-cell standby power to standard-cell full-load power
      - at most 15%
-     - 5.00%
-     - 4.95%
+     - 5.31%
+     - 5.26%
    * - standard-cell standby power to standard-cell idle power
      - 100% within 3%
-     - 100.08%
-     - 99.92%
+     - 100.07%
+     - 99.93%
 
-Release 1.0's figures of run 23 were computed on the hand-off's own nominal
-extraction at both corners: idle 4.99% and partial load 28.87% at the slow
-corner, with 20.398 mW of standard-cell power at full load.
-
-.. list-table:: Power of the workloads, ``acs_two_macs``, run 27 (mW)
+.. list-table:: Power of the workloads, ``acs_two_macs``, run 36 (mW)
    :header-rows: 1
    :widths: 18 16 16 16 16
 
@@ -1462,47 +1549,46 @@ corner, with 20.398 mW of standard-cell power at full load.
      - total
    * - full load
      - slow
-     - 28.902
+     - 28.765
      - 7.368
-     - 36.270
+     - 36.133
    * - partial load
      - slow
-     - 8.423
+     - 8.459
      - 0.539
-     - 8.962
+     - 8.999
    * - idle
      - slow
-     - 1.087
+     - 1.157
      - 0.015
-     - 1.101
+     - 1.171
    * - standby
      - slow
-     - 1.088
+     - 1.158
      - 0.015
-     - 1.103
+     - 1.173
    * - full load
      - typical
-     - 35.023
+     - 34.904
      - 8.664
-     - 43.687
+     - 43.568
    * - partial load
      - typical
-     - 10.173
+     - 10.233
      - 0.609
-     - 10.782
+     - 10.842
    * - idle
      - typical
-     - 1.306
+     - 1.393
      - 0.002
-     - 1.309
+     - 1.395
    * - standby
      - typical
-     - 1.305
+     - 1.392
      - 0.002
-     - 1.308
+     - 1.394
 
-.. list-table:: Ratios against the specification's limits, ``acs_two_macs``,
-   run 27
+.. list-table:: Ratios against the specification's limits, ``acs_two_macs``, run 36
    :header-rows: 1
    :widths: 44 16 20 20
 
@@ -1512,22 +1598,22 @@ corner, with 20.398 mW of standard-cell power at full load.
      - typical
    * - standard-cell idle power to standard-cell full-load power
      - at most 15%
-     - 3.76%
-     - 3.73%
+     - 4.02%
+     - 3.99%
    * - partial-load block power, SRAMs included, to full-load block power
      - at most 40%
-     - 24.71%
-     - 24.68%
+     - 24.90%
+     - 24.89%
    * - standard-cell standby power to standard-cell full-load power
      - at most 15%
-     - 3.76%
-     - 3.73%
+     - 4.03%
+     - 3.99%
    * - standard-cell standby power to standard-cell idle power
-     - 100% within 4%
+     - 100% within 3%
      - 100.10%
      - 99.93%
 
-.. list-table:: Power of the workloads, ``acs_compact``, run 32 (mW)
+.. list-table:: Power of the workloads, ``acs_compact``, run 36 (mW)
    :header-rows: 1
    :widths: 18 16 16 16 16
 
@@ -1538,47 +1624,46 @@ corner, with 20.398 mW of standard-cell power at full load.
      - total
    * - full load
      - slow
-     - 29.289
+     - 29.329
      - 7.368
-     - 36.657
+     - 36.697
    * - partial load
      - slow
-     - 8.412
+     - 8.656
      - 0.539
-     - 8.951
+     - 9.195
    * - idle
      - slow
-     - 1.009
+     - 1.187
      - 0.015
-     - 1.024
+     - 1.202
    * - standby
      - slow
-     - 1.010
+     - 1.188
      - 0.015
-     - 1.025
+     - 1.203
    * - full load
      - typical
-     - 35.517
+     - 35.597
      - 8.664
-     - 44.180
+     - 44.260
    * - partial load
      - typical
-     - 10.172
+     - 10.480
      - 0.609
-     - 10.780
+     - 11.089
    * - idle
      - typical
-     - 1.216
+     - 1.437
      - 0.002
-     - 1.218
+     - 1.439
    * - standby
      - typical
-     - 1.215
+     - 1.436
      - 0.002
-     - 1.217
+     - 1.438
 
-.. list-table:: Ratios against the specification's limits, ``acs_compact``,
-   run 32
+.. list-table:: Ratios against the specification's limits, ``acs_compact``, run 36
    :header-rows: 1
    :widths: 44 16 20 20
 
@@ -1588,25 +1673,25 @@ corner, with 20.398 mW of standard-cell power at full load.
      - typical
    * - standard-cell idle power to standard-cell full-load power
      - at most 15%
-     - 3.45%
-     - 3.42%
+     - 4.05%
+     - 4.04%
    * - partial-load block power, SRAMs included, to full-load block power
      - at most 40%
-     - 24.42%
-     - 24.40%
+     - 25.06%
+     - 25.05%
    * - standard-cell standby power to standard-cell full-load power
      - at most 15%
-     - 3.45%
-     - 3.42%
+     - 4.05%
+     - 4.03%
    * - standard-cell standby power to standard-cell idle power
-     - 100% within 4%
-     - 100.11%
-     - 99.92%
+     - 100% within 3%
+     - 100.10%
+     - 99.93%
 
 The SRAM figures of ``acs_compact`` equal those of ``acs_two_macs`` in every
 workload, since the testbench gives the macros the same activity.
-Its standard cells draw 1.3% more at full load and 7% less in idle at the slow
-corner than those of ``acs_two_macs``.
+Its standard cells draw 2.0% more at full load and 2.6% more in idle at the
+slow corner than those of ``acs_two_macs``.
 The figures include the spare cells of section Spare cells.
 
 Standby
@@ -1618,41 +1703,59 @@ hours.
 From release 1.1 the monitor drops the frame of a disabled path, so
 ``u_cg_mon`` closes within 12 cycles of the write, and every root clock gate
 of the core (paths, engine, monitor and tracker) is closed in standby.
-Release 1.0 keeps ``u_cg_mon`` open until a path is enabled again.
-``acs_two_macs`` and ``acs_compact`` carry the same change.
-The clock-request bench on their routed netlists saw ``u_cg_mon`` closed
-within 10 cycles of every disable, in run 27 and in run 32.
+All three products carry this change.
+In run 36 the clock-request bench on each product's routed netlist
+(``make eco1-clock-bench``, ``make two-macs-clock-bench``,
+``make eco2-clock-bench``) saw ``u_cg_mon`` closed from cycle A + 10 of the
+write at the latest, over 15 disables of every path, and release 1.0's RTL on
+the same runs (``make release-1.0-standby``) kept it open, for 20,426 cycles
+beyond its windows in the ``standby`` run, as it must.
 
 The idle run measures the block from reset and the standby run after full
 load, with every clock gate closed in both windows and no sample or host
 access in either.
 Their clock and switching power is therefore the same, and only the leakage
 of the states that the registers and nets hold can differ.
-Over all input states of its cells the slow Liberty puts the netlist's
-standard-cell leakage between 22.5 and 52.0 µW, so the held states can move
-the standard-cell power by at most 29.6 µW, 2.9% of idle's 1.02 mW, which is
-where the tolerance of 3% comes from.
-That bound was derived on release 1.0's netlist.
-The two-MAC derivative's netlist has cells of its own, so its tolerance is
-derived in the same way from its own netlist: 24.95 to 59.52 µW, a spread of
-34.57 µW, which is 3.18% of its idle standard-cell power of 1.087 mW, so 4%.
-The own power check derives it on every run (``--standby-tolerance derive``)
-and judges the standby of each derivative against its own tolerance.
-On release 1.1's netlist the same rule gives 2.86%, so its 3% stands.
-In run 27 its standard-cell leakage at the slow corner was 37.0 µW in the
-idle window and 38.8 µW in the standby window.
-The compact's netlist also has cells of its own, and run 32 derived its
-tolerance from it: 25.24 to 60.21 µW over its 44,341 standard cells, the
-spare cells left out, a spread of 34.97 µW, which is 3.47% of its idle
-standard-cell power of 1.009 mW, so 4% as for ``acs_two_macs``.
-Its standard-cell leakage at the slow corner was 37.7 µW in the idle window
-and 39.6 µW in the standby window.
-Host accesses are not covered: register reads at the testbench's rate with
-every path off raise the standard-cell power of release 1.x from 1.02 to
-1.59 mW, and no run has measured them on either derivative.
+Over all input states of its cells the slow Liberty bounds each netlist's
+standard-cell leakage as the table below gives, so the held states can move
+the standard-cell power by at most the spread.
+The own power check derives the standby tolerance from that spread on every
+run (``--standby-tolerance derive``), as its share of the idle standard-cell
+power rounded up to a whole percent, and judges standby against it.
+The spare cells of ``acs_compact`` are left out of its spread.
 
-.. list-table:: Standard-cell standby power at the slow corner, runs 24, 25,
-   27 and 32
+.. list-table:: Standby tolerance derived from each netlist, slow corner, run 36
+   :header-rows: 1
+   :widths: 22 22 14 24 18
+
+   * - netlist
+     - leakage over all input states (µW)
+     - spread (µW)
+     - spread against idle standard-cell power
+     - tolerance
+   * - ``acs``
+     - 22.01 to 50.91
+     - 28.90
+     - 2.64% of 1.093 mW
+     - 3%
+   * - ``acs_two_macs``
+     - 25.05 to 59.57
+     - 34.52
+     - 2.98% of 1.157 mW
+     - 3%
+   * - ``acs_compact``
+     - 25.39 to 60.46
+     - 35.07
+     - 2.95% of 1.187 mW
+     - 3%
+
+In run 36 the standard-cell leakage at the slow corner was 31.7 µW in the
+idle window and 33.3 µW in the standby window for ``acs``, 36.9 and 38.8 µW
+for ``acs_two_macs``, and 38.0 and 39.8 µW for ``acs_compact``.
+Host accesses are not covered, because no run has measured the power of
+register accesses with every path off.
+
+.. list-table:: Standard-cell standby power at the slow corner, run 36
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -1661,54 +1764,43 @@ every path off raise the standard-cell power of release 1.x from 1.02 to
      - standby (mW)
      - standby to full load
      - standby to idle
-   * - ``acs``, release 1.0, ``u_cg_mon`` open
-     - 20.705
-     - 2.955
-     - 14.27%
-     - 285.66%
-   * - ``acs``, release 1.1
-     - 20.706
-     - 1.036
-     - 5.00%
-     - 100.08%
-   * - ``acs_two_macs``, run 27
-     - 28.902
-     - 1.088
-     - 3.76%
+   * - ``acs``
+     - 20.600
+     - 1.094
+     - 5.31%
+     - 100.07%
+   * - ``acs_two_macs``
+     - 28.765
+     - 1.158
+     - 4.03%
      - 100.10%
-   * - ``acs_compact``, run 32
-     - 29.289
-     - 1.010
-     - 3.45%
-     - 100.11%
+   * - ``acs_compact``
+     - 29.329
+     - 1.188
+     - 4.05%
+     - 100.10%
 
 The typical corner runs at 1.20 V against 1.08 V at the slow corner, so its
 switching power is the higher of the two.
 The figures leave out glitch power, because the activity comes from a
 simulation without cell delays.
-The sign-off of release 1.1 takes its full-load power over the whole
-full-load run from the first output, 20.28 mW at the slow corner, including
-the first frames, in which the filters still fill and the monitor has not yet
-run on every path.
-The sign-off of ``acs_two_macs`` takes it over the sustained window only,
-from the cycle by which every path has run a job of all 128 taps and has had
-its first monitored frame published to the last output (18,432 cycles).
-That gives 37.10 mW, 2.3% above the own check's 36.27 mW.
-Over the own check's exact 16,384 cycles the sign-off reads 0.9% above it, the
-difference between the two simulations and power engines, and the window's
-first 2,048 cycles, which hold a second round of monitor work on every path,
-add the rest.
-Over the first-output window ``acs_two_macs`` read 27.35 mW (run 27), because
-for 246 µs of its 384 µs the 128-tap filters were still filling and their
-missing taps were fed as zeros.
-The sign-off of ``acs_compact`` takes the same sustained window of 18,432
-cycles and gives 37.51 mW in run 32, also 2.3% above the own check's
-36.66 mW.
-Its power over the own check's exact 16,384 cycles and over the first-output
-window was not measured.
-Over the same sustained window release 1.1's layout gives 22.96 mW and
-0.25% of IR drop, which is an analysis of its layout
-(``make eco1-sustained-analysis``), not its sign-off.
+The sign-off of ``acs`` takes its full-load power over the whole full-load
+run from the first output to the last (51,136 cycles), 20.17 mW at the slow
+corner in run 36, including the first frames, in which the filters still fill
+and the monitor has not yet run on every path.
+The sign-offs of ``acs_two_macs`` and ``acs_compact`` take it over the
+sustained window only, from the cycle by which every path has run a job of
+all 128 taps and has had its first monitored frame published to the last
+output (18,432 cycles).
+That gives 36.94 mW and 37.54 mW, 2.2% and 2.3% above the own check's
+36.13 mW and 36.70 mW.
+The two figures come from different windows, simulations and power engines,
+and the sustained window's first 2,048 cycles hold a second round of monitor
+work on every path.
+Over its own sustained window, from the cycle by which every path has filled
+its 64 taps and has had its first monitored frame published (30,533 cycles),
+the layout of ``acs`` gives 22.85 mW and 0.28% of IR drop, which is an
+analysis of its layout (``make eco1-sustained-analysis``), not its sign-off.
 
 
 Metal fill and density
@@ -1728,12 +1820,10 @@ The block's timing was signed off without metal fill, so the capacitance that
 your fill adds next to the block's wires is not in its figures.
 
 All of this holds for every product.
-The final DEF of ``acs_two_macs`` in run 27 holds ``sg13g2_fill_1``,
+In run 36 the final DEF of each product holds ``sg13g2_fill_1``,
 ``sg13g2_fill_2``, ``sg13g2_fill_4`` and ``sg13g2_fill_8`` and no decap cell
-or metal fill, and its sign-off ran the main and extra rules with 0 markers
+or metal fill, and each sign-off ran the main and extra rules with 0 markers
 and did not check density.
-The same holds for the final DEF and the sign-off of ``acs_compact`` in
-run 32.
 
 
 Clocks and resets
@@ -1811,9 +1901,9 @@ registers, so balance your clock tree to that mean, which section Clock
 insertion gives.
 
 The budgets are the same for every product.
-The constraints files of ``acs_two_macs`` in run 27 and of ``acs_compact`` in
-run 32 give every port the same delays as those of release 1.1, and each
-names a register of its own by ``-reference_pin``.
+In run 36 the constraints files of ``acs_two_macs`` and ``acs_compact`` give
+every port the same delays as those of ``acs`` in each mode, and each names a
+register of its own by ``-reference_pin``.
 
 .. list-table::
    :header-rows: 1
@@ -1861,9 +1951,9 @@ on it.
 With ``test_mode`` at 1, ``rst_n`` and ``hrst_n`` reach every flop's reset
 directly, and the block bounds that path to 7.5 ns from the pin without clock
 latency.
-In ``acs_compact`` the reset from ``rst_n`` takes 7.21 ns to reach
-``u_path3.sample_valid_q`` at the slow corner, and the recovery check there
-has +0.044 ns in shift mode, the tightest item of its sign-off (run 32).
+In run 36 the worst recovery check of that path in shift mode at the slow
+corner has +1.098 ns in ``acs``, +1.418 ns in ``acs_two_macs`` and
++1.033 ns in ``acs_compact``.
 The path switches only when ``rst_n`` changes in test mode, and the shift
 steps of section Scan shift hold it high.
 
@@ -1938,7 +2028,7 @@ macros have two each, and none on ``hclk``.
 The mean and the skew are taken over the registers, at the midpoint of the
 early and late arrival of each, as the port budgets count them.
 
-.. list-table:: Clock insertion of ``acs``, release 1.1, run 25
+.. list-table:: Clock insertion of ``acs``, run 36
    :header-rows: 1
    :widths: 10 8 18 18 18 14 14
 
@@ -1951,187 +2041,178 @@ early and late arrival of each, as the port budgets count them.
      - skew at the registers (ps)
    * - slow
      - ``clk``
-     - 1.736 to 1.986
-     - 1.736 to 1.938
-     - 1.857 to 1.986
-     - 1.924
-     - 129
+     - 1.662 to 1.978
+     - 1.662 to 1.861
+     - 1.717 to 1.978
+     - 1.885
+     - 261
    * - slow
      - ``hclk``
-     - 0.847 to 0.868
+     - 0.848 to 0.867
      - none
-     - 0.847 to 0.868
-     - 0.853
-     - 21
+     - 0.848 to 0.867
+     - 0.863
+     - 19
    * - typical
      - ``clk``
-     - 1.113 to 1.280
-     - 1.113 to 1.241
-     - 1.180 to 1.280
-     - 1.225
-     - 100
+     - 1.059 to 1.273
+     - 1.059 to 1.223
+     - 1.108 to 1.273
+     - 1.201
+     - 165
    * - typical
      - ``hclk``
-     - 0.545 to 0.558
+     - 0.544 to 0.567
      - none
-     - 0.545 to 0.558
-     - 0.554
-     - 13
-   * - fast
-     - ``clk``
-     - 0.744 to 0.870
-     - 0.744 to 0.833
-     - 0.780 to 0.870
-     - 0.823
-     - 90
-   * - fast
-     - ``hclk``
-     - 0.369 to 0.387
-     - none
-     - 0.369 to 0.387
-     - 0.384
-     - 18
-
-.. list-table:: Clock insertion of ``acs_two_macs``, run 27
-   :header-rows: 1
-   :widths: 10 8 18 18 18 14 14
-
-   * - corner
-     - clock
-     - insertion delay (ns)
-     - SRAM clock pins (ns)
-     - registers (ns)
-     - mean at the registers (ns)
-     - skew at the registers (ps)
-   * - slow
-     - ``clk``
-     - 1.848 to 2.146
-     - 1.848 to 2.009
-     - 1.967 to 2.146
-     - 2.041
-     - 179
-   * - slow
-     - ``hclk``
-     - 0.890 to 0.926
-     - none
-     - 0.890 to 0.926
-     - 0.895
-     - 36
-   * - typical
-     - ``clk``
-     - 1.171 to 1.370
-     - 1.171 to 1.283
-     - 1.229 to 1.370
-     - 1.295
-     - 141
-   * - typical
-     - ``hclk``
-     - 0.579 to 0.586
-     - none
-     - 0.579 to 0.586
-     - 0.583
-     - 6
-   * - fast
-     - ``clk``
-     - 0.777 to 0.925
-     - 0.777 to 0.861
-     - 0.809 to 0.925
-     - 0.865
-     - 115
-   * - fast
-     - ``hclk``
-     - 0.390 to 0.408
-     - none
-     - 0.390 to 0.408
-     - 0.403
-     - 18
-
-.. list-table:: Clock insertion of ``acs_compact``, run 32
-   :header-rows: 1
-   :widths: 10 8 18 18 18 14 14
-
-   * - corner
-     - clock
-     - insertion delay (ns)
-     - SRAM clock pins (ns)
-     - registers (ns)
-     - mean at the registers (ns)
-     - skew at the registers (ps)
-   * - slow
-     - ``clk``
-     - 1.930 to 2.415
-     - 1.930 to 2.167
-     - 2.031 to 2.415
-     - 2.156
-     - 384
-   * - slow
-     - ``hclk``
-     - 0.990 to 1.016
-     - none
-     - 0.990 to 1.016
-     - 1.007
-     - 25
-   * - typical
-     - ``clk``
-     - 1.217 to 1.580
-     - 1.217 to 1.391
-     - 1.278 to 1.580
-     - 1.360
-     - 302
-   * - typical
-     - ``hclk``
-     - 0.632 to 0.660
-     - none
-     - 0.632 to 0.660
-     - 0.654
-     - 29
-   * - fast
-     - ``clk``
-     - 0.806 to 1.075
-     - 0.806 to 0.937
-     - 0.829 to 1.075
-     - 0.899
-     - 246
-   * - fast
-     - ``hclk``
-     - 0.436 to 0.459
-     - none
-     - 0.436 to 0.459
-     - 0.452
+     - 0.544 to 0.567
+     - 0.562
      - 23
+   * - fast
+     - ``clk``
+     - 0.702 to 0.866
+     - 0.702 to 0.845
+     - 0.743 to 0.866
+     - 0.804
+     - 123
+   * - fast
+     - ``hclk``
+     - 0.372 to 0.393
+     - none
+     - 0.372 to 0.393
+     - 0.389
+     - 21
+
+.. list-table:: Clock insertion of ``acs_two_macs``, run 36
+   :header-rows: 1
+   :widths: 10 8 18 18 18 14 14
+
+   * - corner
+     - clock
+     - insertion delay (ns)
+     - SRAM clock pins (ns)
+     - registers (ns)
+     - mean at the registers (ns)
+     - skew at the registers (ps)
+   * - slow
+     - ``clk``
+     - 1.911 to 2.252
+     - 1.911 to 2.252
+     - 2.009 to 2.242
+     - 2.103
+     - 233
+   * - slow
+     - ``hclk``
+     - 0.950 to 0.961
+     - none
+     - 0.950 to 0.961
+     - 0.956
+     - 12
+   * - typical
+     - ``clk``
+     - 1.230 to 1.473
+     - 1.230 to 1.473
+     - 1.288 to 1.432
+     - 1.346
+     - 144
+   * - typical
+     - ``hclk``
+     - 0.610 to 0.631
+     - none
+     - 0.610 to 0.631
+     - 0.626
+     - 21
+   * - fast
+     - ``clk``
+     - 0.819 to 1.013
+     - 0.819 to 1.013
+     - 0.865 to 0.963
+     - 0.909
+     - 97
+   * - fast
+     - ``hclk``
+     - 0.424 to 0.438
+     - none
+     - 0.424 to 0.438
+     - 0.434
+     - 14
+
+.. list-table:: Clock insertion of ``acs_compact``, run 36
+   :header-rows: 1
+   :widths: 10 8 18 18 18 14 14
+
+   * - corner
+     - clock
+     - insertion delay (ns)
+     - SRAM clock pins (ns)
+     - registers (ns)
+     - mean at the registers (ns)
+     - skew at the registers (ps)
+   * - slow
+     - ``clk``
+     - 1.877 to 2.245
+     - 1.877 to 1.995
+     - 1.980 to 2.245
+     - 2.106
+     - 265
+   * - slow
+     - ``hclk``
+     - 0.961 to 0.985
+     - none
+     - 0.961 to 0.985
+     - 0.972
+     - 23
+   * - typical
+     - ``clk``
+     - 1.193 to 1.447
+     - 1.193 to 1.300
+     - 1.251 to 1.447
+     - 1.338
+     - 196
+   * - typical
+     - ``hclk``
+     - 0.601 to 0.634
+     - none
+     - 0.601 to 0.634
+     - 0.626
+     - 33
+   * - fast
+     - ``clk``
+     - 0.796 to 0.980
+     - 0.796 to 0.894
+     - 0.835 to 0.980
+     - 0.896
+     - 145
+   * - fast
+     - ``hclk``
+     - 0.404 to 0.433
+     - none
+     - 0.404 to 0.433
+     - 0.426
+     - 29
 
 The model check of each product prints the insertion delay, the mean and the
-skew.
-The SRAM and register columns are read from the same check's per-pin tables,
-those of release 1.1 from its rebuild in run 27, whose figures equal run 25's.
-The registers of ``acs_compact`` include its 35 spare flops, which change none
-of its figures.
-Release 1.0's views, timed on the hand-off's own extraction (runs 22 and 23),
-gave 1.742 to 2.001 ns for ``clk`` at the slow corner, with a mean of 1.932 ns
-and 138 ps of skew.
-The change adds no clock cell, so the difference is that of the extraction.
+skew (``model_check.log`` in the product's hand-off folder), and the SRAM and
+register columns are read from the same check's per-pin tables
+(``check/slow_netlist.tsv`` and the same for the other corners).
+The registers of ``acs_compact`` include its 35 spare flops.
 
-In every product the clock tree reaches the SRAM macros ahead of the
-registers.
-In ``acs_two_macs`` at the slow corner the earliest SRAM clock pin
-(``u_mon_power``, 1.848 ns) is 119 ps ahead of the earliest register, 193 ps
-ahead of the registers' mean and 298 ps ahead of the latest register.
-The timing record of run 27 adds the 5% derates and an ``sg13g2_buf_2``
-driving the clock pin, and there the same SRAM pin is at 1.88 ns and the
-latest register at 2.39 ns, 0.51 ns apart.
-The record of release 1.1 in the same run gives 1.77 and 2.22 ns, 0.45 ns
-apart.
-In ``acs_compact`` at the slow corner the earliest SRAM clock pin
-(``u_mon_capture``, 1.930 ns) is 102 ps ahead of the earliest register,
-227 ps ahead of the registers' mean and 485 ps ahead of the latest register,
-and the timing record of run 32 puts the same two pins at 1.99 and 2.71 ns,
-0.72 ns apart.
-A single register widens the compact's skew.
-``u_path3.sample_valid_q`` takes ``clk`` at 2.415 ns, 168 ps after the next
-latest register, and without it the registers span 216 ps.
-The sign-off's port-skew check of run 32 finds this register 0.258 ns after
-the mean of the 346 ``clk`` port registers at the slow corner, within its
-bound of 0.5 ns, and the 83 ``hclk`` port registers within 17 ps of theirs.
+In every product the clock tree reaches an SRAM macro first.
+At the slow corner the earliest SRAM clock pin of ``acs``
+(``u_mon.u_mon_power``, 1.662 ns) is 55 ps ahead of the earliest register,
+223 ps ahead of the registers' mean and 316 ps ahead of the latest register.
+In ``acs_two_macs`` the earliest (``u_mon.u_mon_capture``, 1.911 ns) is 98 ps
+ahead of the earliest register and 192 ps ahead of the registers' mean, and
+an SRAM clock pin is also the latest sink (``u_engine.u_coef_bank.g_macro[5]``,
+2.252 ns), 10 ps after the latest register.
+In ``acs_compact`` the earliest (``u_engine.u_hist_bank.g_macro[0]``,
+1.877 ns) is 103 ps ahead of the earliest register, 229 ps ahead of the
+registers' mean and 368 ps ahead of the latest register.
+The timing records of run 36 (``make eco1-timing-record``,
+``make two-macs-timing-record``, ``make eco2-timing-record``) add the 5%
+derates and an ``sg13g2_buf_2`` driving the clock pin, and there ``clk``
+reaches its sinks from 1.70 to 2.21 ns in ``acs``, from 1.95 to 2.51 ns in
+``acs_two_macs`` and from 1.92 to 2.51 ns in ``acs_compact``, 0.51, 0.56 and
+0.59 ns apart.
 The block's own timing covers this spread, and no port meets an SRAM pin,
 because every input is registered at the port and every output comes from a
 flop.
@@ -2141,15 +2222,13 @@ You must allow for it in two ways:
   earliest or latest insertion or their midpoint.
   A tree builder that reads the models' insertion arcs takes the earliest
   figure from an SRAM pin.
-  For ``acs_two_macs`` at the slow corner the midpoint of 1.848 and 2.146 ns
-  is 1.997 ns, 44 ps ahead of the registers' mean of 2.041 ns (63 ps for
-  ``acs``), and every port budget would shift by that much.
-  For ``acs_compact`` the midpoint of 1.930 and 2.415 ns is 2.172 ns, 16 ps
-  after the registers' mean of 2.156 ns, so there the shift goes the other
-  way.
+  For ``acs`` at the slow corner the midpoint of 1.662 and 1.978 ns is
+  1.820 ns, 65 ps ahead of the registers' mean of 1.885 ns (about 20 ps for
+  ``acs_two_macs`` and 45 ps for ``acs_compact``), and every port budget
+  would shift by that much.
 * A chip-level report of latency or skew over the block's clock pins shows
-  the whole spread, about 0.3 ns without derates and 0.5 ns in the timing
-  record (0.5 and 0.7 ns for ``acs_compact``).
+  the whole spread, 0.32 to 0.37 ns without derates and 0.51 to 0.59 ns in
+  the timing record.
   It lies inside the block and is signed off there, so leave it out of the
   chip's skew budget.
 
@@ -2159,9 +2238,9 @@ give.
 Model check
 -----------
 
-``make handoff-check`` times the block's port paths twice at each corner,
-once in the netlist with that corner's parasitics and once in a wrapper that
-holds the model.
+``make eco1-handoff-check`` (or ``make handoff-check``) times the block's
+port paths twice at each corner, once in the netlist with that corner's
+parasitics and once in a wrapper that holds the model.
 Both sessions read the functional constraints with every port delay set to 0
 and the uncertainties left out, so each slack reads as a setup or hold time or
 a clock-to-output delay.
@@ -2177,33 +2256,21 @@ Before it times anything, the check fails when the netlist's module, the
 abstract's macro, an SDC's design, a SPEF's design or a model's library and
 cell do not all name the level's cell (``acs``, ``acs_two_macs`` or
 ``acs_compact``).
-``make two-macs-handoff-check`` and ``make compact-handoff-check`` run the
-same check on the derivatives' views.
+``make two-macs-handoff-check`` and ``make eco2-handoff-check`` run the same
+check on the views of ``acs_two_macs`` and ``acs_compact``.
 
-In run 25 every port group and clock of release 1.1's models was within
-1.5 ps of the netlist at every corner, as in runs 22 and 23 for release 1.0.
-A model of the fast corner checked against the slow netlist failed at every
-port group, as it must.
-In run 27 every port group and clock of the models of ``acs_two_macs`` was
-within 1.0 ps of the netlist at every corner, and every view named the cell
-``acs_two_macs``.
-In run 32 every port group and clock of the models of ``acs_compact`` was
-within 6.0 ps of the netlist at every corner, and every view named the cell
+In run 36 the check passed for every product at the slow, typical and fast
+corners, and every view named the product's cell.
+Every port group and clock of the models was within 2.3 ps of the netlist for
+``acs``, within 2.1 ps for ``acs_two_macs`` and within 5.5 ps for
 ``acs_compact``.
-The largest difference is the late clock-to-output of ``mbist_done`` at the
-slow corner (+6.0 ps against a bound of 10 ps), and every other port group
-was within 1.9 ps.
-The check of a fast model against the slow netlist was not repeated on either
-derivative.
-Release 1.1's models are written on the sign-off's own parasitics, so their
-hold at the pins is the hold that sign-off times.
-Release 1.0's hand-off extracted the wires itself, with about 2% more
-capacitance than the sign-off's, so against the sign-off's parasitics its
-models read up to 41 ps slower at the slow corner and up to 12 ps at the fast
-one, which left an early clock-to-output up to 9 ps late and a hold time up to
-5 ps short.
-If you integrate release 1.0, keep 10 ps of hold margin at its pins.
-The record of run 22 gives release 1.0's tables.
+The largest difference is the late clock-to-output of ``scan_out`` in
+``acs_compact`` at the slow corner (+5.5 ps against a bound of 54.1 ps), and
+every other port group of the three products was within 2.5 ps.
+A model of the fast corner checked against the slow netlist fails at every
+port group, as it must.
+That was seen on release 1.1's layout at its commit (run 25) and was not
+repeated in run 36.
 
 
 Test modes
@@ -2230,11 +2297,13 @@ To shift:
 ``scan_en`` opens every clock gate, and ``test_mode`` keeps every SRAM
 disabled, so shifting never accesses a memory.
 The netlist of the hand-off carries the chains.
-The project's scan-shift check shifted through every chain of each
-product's final netlist, in run 27 for ``acs`` and ``acs_two_macs`` and in
-run 32 for ``acs_compact``, with every macro enable held low.
+In run 36 the project's scan-shift check shifted through every chain of each
+product's final netlist (``make eco1-scan-shift``,
+``make two-macs-scan-shift``, ``make eco2-scan-shift``), with every macro
+enable held low.
+The spare flops of ``acs_compact`` lie on no chain.
 
-.. list-table:: Scan chains, runs 27 and 32
+.. list-table:: Scan chains, run 36
    :header-rows: 1
    :widths: 16 14 22 24 24
 
@@ -2245,39 +2314,39 @@ run 32 for ``acs_compact``, with every macro enable held low.
      - ``acs_compact`` flops
    * - 0
      - ``clk``
-     - 610
-     - 667
-     - 667
+     - 613
+     - 670
+     - 672
    * - 1
      - ``clk``
-     - 608
-     - 667
-     - 667
+     - 612
+     - 670
+     - 672
    * - 2
      - ``clk``
-     - 609
-     - 671
-     - 669
+     - 613
+     - 673
+     - 676
    * - 3
      - ``clk``
-     - 610
-     - 667
-     - 667
+     - 612
+     - 672
+     - 673
    * - 4
      - ``clk``
-     - 689
-     - 741
-     - 667
+     - 687
+     - 716
+     - 673
    * - 5
      - ``clk``
-     - 528
-     - 593
-     - 669
+     - 537
+     - 624
+     - 672
    * - 6
      - ``clk``
-     - 609
-     - 667
-     - 667
+     - 612
+     - 671
+     - 673
    * - 7
      - ``hclk``
      - 91
@@ -2285,9 +2354,9 @@ run 32 for ``acs_compact``, with every macro enable held low.
      - 91
    * - all
      -
-     - 4,354
-     - 4,764
-     - 4,764
+     - 4,377
+     - 4,787
+     - 4,802
 
 Only shift is a timed mode of the block.
 If your test program captures with ``scan_en`` at 0, time that capture in the
@@ -2310,8 +2379,8 @@ To run it:
 #. Raise ``mbist_en`` and hold it. It is an asynchronous level, and dropping
    it early stops the BIST with ``mbist_done`` still 0.
 #. Wait for ``mbist_done``. It rises within 6,000 ``clk`` cycles (5,159 in the
-   bench of ``acs`` and 5,194 in that of ``acs_two_macs``, run 27, and 5,194
-   in that of ``acs_compact``, run 32).
+   bench of ``acs`` and 5,194 in those of ``acs_two_macs`` and
+   ``acs_compact``, run 36).
 #. Read ``mbist_fail``, which is 1 if any macro failed. The host can read the
    failing macros in ``MBIST_FAIL``.
 #. Drop ``mbist_en``. ``mbist_done`` falls, and the block leaves the BIST.
@@ -2324,6 +2393,8 @@ A coefficient access waits until the BIST has ended and holds back every
 later access, register reads included, so do not start one during the BIST.
 A core reset during the BIST leaves every macro's contents undefined, so
 reload all filters after it.
+The first coefficient write of that reload, at any time after the reset, is an
+ordinary write (*Mondego-ACS interface*, section Concurrent requests).
 If ``mbist_en`` is still high when the reset ends, the BIST starts again from
 its beginning.
 
@@ -2331,153 +2402,54 @@ its beginning.
 Engineering change 2, release 3.1
 =================================
 
-Release 3.1, the level ``acs_compact_eco2``, is release 3.0 with engineering
-change 2 made in the metal layers alone (*Mondego-ACS specification*, section
-Engineering change 2): a path whose samples stop while its enable bit stays
-set has its monitored frame dropped 1,025 to 2,048 cycles after its last
-sample, so that ``u_cg_mon`` closes.
-Its cell is still ``acs_compact``, and its outline, ports, pins, pin order,
-base layers, constraints and port budgets are release 3.0's, which the frozen
-check of its sign-off holds against release 3.0's final DEF.
-``ID`` still reads 0x41435302; *Mondego-ACS interface*, section Stalled path,
-says how a driver or a test program tells release 3.1 from release 3.0.
-``make eco2-handoff`` writes its views from ``build/compact_eco2/flow/6_final.odb``
-into ``build/compact_eco2/flow/handoff/`` on the parasitics of its whole
-sign-off, with the same names as release 3.0's, and
-``make eco2-handoff-check`` compares its timing models with the layout at the
-slow, typical and fast corners; both passed in run 34.
-The table of pin antenna areas is release 3.0's (section Antennas): the
-script wrote the same table from the changed layout in run 34, since no port
-net changed.
+Release 3.1, the level ``acs_compact_eco2``, carries engineering change 2
+(*Mondego-ACS specification*, section Engineering change 2).
+A background tuner stops sending samples while it retunes, and the head unit
+leaves its path enabled.
+The change drops that path's monitored frame 1,025 to 2,048 cycles after its
+last sample, so that ``u_cg_mon`` closes during the stall.
+*Mondego-ACS interface*, section Stalled path, gives what you see at the ports
+and registers, and how a test program can tell the change from release 3.0.
+``ID`` reads 0x41435302, as in release 2.0, because a driver needs no change.
+The cell is ``acs_compact``, and ``make eco2-handoff`` builds the views, all
+named ``acs_compact``, into ``build/compact_eco2/flow/handoff/`` (section
+Views).
 
-Spares used
------------
+The change is synthesized with the rest of the logic, so the layout uses none
+of its spare cells (section Spare cells).
+Release 3.1 as delivered had made it in the metal layers of release 3.0, with
+the stage ``flow/eco2.tcl``, which runs at commit 5f06782 and is not part of
+the current build.
 
-The change took 113 of the 420 spare logic cells and flops (ties not
-counted) from 17 of the 35 clusters, at most 17 of any one kind, and left the
-other 18 clusters whole.
-The table, which ``make eco2-spares-table`` generated from the changed DEF
-and the stage's list of used spares, counts them by cluster.
-The list itself, with each instance's function, is
-``build/compact_eco2/flow/6_final.spares_used.txt``; the flops are listed
-with the RTL registers that they hold (``u_mon.time_base_q[0]`` to ``[9]``,
-``u_mon.time_base_wrap_q``, ``u_mon.sample_seen_q[0]`` to ``[3]``), and the
-gates with their names in the stage.
-Used spares keep their ``spare_`` names.
+The change's own targets hold on the layout of run 36.
+The clock-request bench on the routed netlist (``make eco2-clock-bench``) saw
+``u_cg_mon`` closed from 3 cycles after the drop at the latest, over four
+stalls, within the 12 cycles that the specification allows, and release 3.0's
+RTL on the same runs (``make release-3.0-stall``) kept it open, as it must.
+The power runs ``stall_power`` and ``stall_reference`` give the same stimulus
+at partial load with path 0 alone, stopped under capture of a monitored frame
+and at the same sample of a frame that the monitor does not take
+(*Mondego-ACS specification*, section Engineering change 2, Targets).
+Path 0 stays enabled in both, so ``u_cg_path0`` runs in both, and
+``u_cg_mon`` is closed in both (``make eco2-power``).
 
-.. include:: generated/eco2_spares.rst
-
-Eleven of the used cells are spare clock gates: the flops of the column's
-clusters take the clock gate of their own cluster, clocked from a leaf of the
-ungated ``clk`` tree and enabled by ``u_cg_mon``'s enable ORed with
-``scan_en``, and count as gated flops of the monitor.
-The four other flops hang on leaves of the monitor's clock tree.
-All 15 lie on ``clk`` scan chains.
-A later change can still take 20 flops, 24 clock gates and the gates of the
-18 untouched clusters, most of them in the south band and the north band's
-east end.
-
-Mask layers
------------
-
-Metal1 to Metal5 and Via1 to Via4 differ from release 3.0; every other layer
-of the GDS is the same, TopVia1 and TopMetal1 included, as
-``make eco2-layers`` found by comparing the two GDS files layer by layer in
-run 34, and as the frozen check requires of TopVia1 and TopMetal1.
-A revision of release 3.0's wafers therefore needs the nine masks of Metal1
-to Metal5 and Via1 to Via4.
-The stage routed 286 nets again, and no cell was added, removed, resized or
-moved.
-
-Timing and power that changed
------------------------------
-
-The figures are run 34's whole sign-off of ``acs_compact_eco2`` beside run 32's
-of release 3.0, at the slow corner unless named.
-
-.. list-table:: Release 3.1 against release 3.0
+.. list-table:: Standard-cell power during a stall, ``acs_compact``, run 36 (mW)
    :header-rows: 1
    :widths: 44 28 28
 
    * - figure
-     - release 3.1 (run 34)
-     - release 3.0 (run 32)
-   * - setup slack, every mode
-     - +0.044 ns (recovery, shift)
-     - +0.044 ns (recovery, shift)
-   * - setup slack, functional
-     - +0.232 ns
-     - +0.346 ns
-   * - hold slack, fast corner, functional and shift
-     - +0.074 ns and +0.077 ns
-     - +0.071 ns and +0.086 ns
-   * - hold slack, slow corner, functional
-     - +0.101 ns
-     - +0.210 ns
-   * - ``clk`` insertion and skew at the registers
-     - 2.322 ns and 0.549 ns
-     - 2.318 ns and 0.383 ns
-   * - worst clock slew at a register, typical corner
-     - 131 ps
-     - 56 ps
-   * - port skew
-     - 0.259 ns
-     - 0.258 ns
-   * - wire length and vias
-     - 3,706,751 µm and 365,656
-     - 3,669,374 µm and 363,924
-   * - full-load power in the sustained window
-     - 37.71 mW
-     - 37.51 mW
-   * - static IR drop, worst rail
-     - 0.31% (3.38 mV, VSS)
-     - 0.31% (3.38 mV, VSS)
-   * - current density, worst segment at 1.25 times full load
-     - 32.63% of its limit
-     - 32.6% of its limit
-
-The power of the workloads comes from ``make eco2-power`` on the changed
-netlist with run 34's sign-off parasitics, at the slow corner.
-
-.. list-table:: Standard-cell power of release 3.1 (run 34), slow corner
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - workload
-     - release 3.1
-     - release 3.0
-   * - full load, whole block (own check's window)
-     - 36.85 mW
-     - 36.66 mW (run 32)
-   * - idle, standard cells, against full load
-     - 1.072 mW, 3.64%
-     - 1.009 mW, 3.45% (run 32)
-   * - partial load, whole block, against full load
-     - 9.058 mW, 24.58%
-     - 8.951 mW, 24.42% (run 32)
-   * - standby against idle, derived tolerance
-     - 100.11%, 4%
-     - 100.11%, 4% (run 32)
+     - slow
+     - typical
    * - a stall after the bound, ``stall_power``
-     - 1.726 mW
-     - 3.657 mW (run 34, same stimulus)
+     - 1.910
+     - 2.331
    * - the same stimulus with the stalled frame never monitored,
        ``stall_reference``
-     - 1.726 mW
-     - 1.661 mW (run 34, same stimulus)
+     - 1.910
+     - 2.331
    * - stall against its reference
-     - 100.02% (+0.3 µW), within 4%
-     - 220.23% (+1,997 µW), outside 4%
-
-In both stall runs path 0 stays enabled, so ``u_cg_path0`` runs in both
-(*Mondego-ACS design review*, DR-M1); in release 3.0 ``u_cg_mon`` runs through
-the stall as well, and in release 3.1 it is closed.
-Idle, partial load and the reference draw about 60 µW more than in release
-3.0: the eleven spare clock gates take their clock from leaves of the
-ungated ``clk`` tree, which switch in every cycle, whereas release 3.0's
-spare flops hung on gated leaves, and the change's branches load those
-leaves.
-Every power target of release 3.0 still holds.
+     - 100.01% (+0.3 µW), within 3%
+     - 100.01%
 
 
 Figures
@@ -2486,9 +2458,8 @@ Figures
 Every figure in the README's table of targets and results names the run that
 produced it, and ``runs/`` keeps the table of runs and a record of each run
 that decided something.
-The figures of ``acs_two_macs`` in these notes come from runs 27 and 29,
-those of ``acs_compact`` from run 32, and those of release 3.1
-(``acs_compact_eco2``) from run 34.
+The figures of the three products in these notes come from run 36, at commit
+6e5d742, unless a sentence names another run.
 The power of the workloads comes from the testbench's activity, and a
 figure that rests on an abstract or typical-only SRAM model is marked as an
 estimate.

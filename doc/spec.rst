@@ -2415,7 +2415,7 @@ while the path is enabled, so the path's sample registers and clock branch
 switch throughout the stall (*Mondego-ACS design review*, DR-M1).
 The tolerance is derived from the changed netlist by the rule of
 *Mondego-ACS integration notes*, section Standby, which gave 4% for release
-3.0 (run 32).
+3.0 (run 32) and 3% for the repaired layout (run 36).
 Release 3.0's figure on the same stimulus is reported beside it.
 
 Disable, restart, reset, BIST and scan

@@ -1,8 +1,8 @@
 # Mondego-ACS: release 1.1 over the sustained full-load window
 
 # Release 1.1 is signed off over the whole full-load run. This analysis takes
-# its power and IR drop over the window that the derivative is signed off with,
-# and is run with --only power,ir on the release's layout.
+# its power and IR drop over its own sustained window, defined as the
+# derivative's is, and is run with --only power,ir on the product's layout.
 include = ["signoff/acs_eco1.limits.toml", "signoff/acs_common.toml", "signoff/acs_feed_points.toml"]
 design = "signoff/analysis/acs_eco1_sustained.json"
 
