@@ -194,6 +194,10 @@ DRC (862 rules), LVS, antennas and routing are clean on all three, and the
 three outlines, cores and pins equal the releases', as the floorplan check
 requires.
 
+``bash .ci/run`` on a clean clone of commit 6e5d742 with an empty home
+folder, with nothing else running, took 11.1 minutes (17:48:21 to 17:59:26
+UTC) and exited with 0.
+
 Coverage is 98.75% of lines and 98.50% of branches (compact 98.76% and
 98.51%), and the mutant draw, the same for the three, caught 27 of 30 and
 19 of 20 with both benches and 24 and 16 with the design's own bench alone
