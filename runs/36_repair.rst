@@ -194,6 +194,16 @@ DRC (862 rules), LVS, antennas and routing are clean on all three, and the
 three outlines, cores and pins equal the releases', as the floorplan check
 requires.
 
+``make signoff`` on a clean clone of commit ad12385, whose tree differs from
+6e5d742 in documents only, with an empty home folder and nothing else
+running, took 51.7 minutes (18:10:57 to 19:02:39 UTC) and exited with 0:
+SIGNOFF PASS for the three products, with ``record`` passing 27, 28 and 28
+figures against the rows above, every own check, view and model check
+passing, and the six synthesized netlists and final DEFs equal to this run's
+(``make release-rebuild-check``).
+The clone lay apart from the locked limits, so ``lock`` was not applicable
+there.
+
 ``bash .ci/run`` on a clean clone of commit 6e5d742 with an empty home
 folder, with nothing else running, took 11.1 minutes (17:48:21 to 17:59:26
 UTC) and exited with 0.
