@@ -222,9 +222,12 @@ What is open
   detailed routing, against 76 in release 2.0, and its setup slack fell from
   +0.757 to +0.370 ns; the detailed router clears the overflow with no
   violation. The cause was not studied.
-* At a release, where the clock request bench does not count, the design's
-  own bench catches 24 of the 30 mutants of the new draw (80.0%); no release
-  run was made on these layouts.
+* ``signoff run signoff/<level>.toml --release -j 5`` on each of the three
+  layouts, side by side from 19:05 UTC, printed SIGNOFF FAIL on ``mutants``
+  alone (``fail all: 80 % (at least 85), 24 of 30 caught (2 others proved
+  equivalent)``), every other check passing. At a release the clock request
+  bench does not count, and the six mutants that only it catches change no
+  port; the proof that would replace them did not conclude.
 * The bench sees DR-R4 only through the RTL's own assertions, which came
   with the fix, so it cannot fail on release RTL for that fault; the fault
   ``drr4_macro_inputs_cleared_at_once`` shows it failing with the fix taken
